@@ -1,0 +1,274 @@
+// Return assembler. The pass record follows its broadcast down a delay line
+// and meets the partitions' response rows in the gather register (E8). At E9
+// each lane served by the pass picks its old word out of the 16 bank rows and
+// applies its prefix; lanes of a half-wave collect over its passes and the
+// entry leaves for the return queue with the last pass.
+module tau_return_assembler
+  import tau_pkg::*;
+(
+  input  logic                            core_clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
+  // pass record from the dispatcher (E3)
+  input  logic [1:0]                      rec_kind,
+  input  logic [1:0]                      rec_part,
+  input  logic                            rec_first,
+  input  logic                            rec_last,
+  input  logic [TAG_W-1:0]                rec_tag,
+  input  logic [LANES-1:0]                rec_mask,
+  input  logic                            rec_minmax,
+  input  logic                            rec_signed,
+  input  logic                            rec_max,
+  input  logic [LANES-1:0]                rec_served,
+  input  logic [LANES*4-1:0]              rec_bank,
+  input  logic [BANKS-1:0]                rec_bank_chan,
+  input  logic [LANES*WORD_W-1:0]         rec_prefix,
+
+  // partition response rows (E7)
+  input  logic [BANKS*ROW_DATA_W-1:0]     rsp_data,
+
+  // completed entry toward the return queue
+  output logic                            entry_valid,
+  output logic [LANES*WORD_W-1:0]         entry_data,
+  output logic [TAG_W-1:0]                entry_tag,
+  output logic [LANES-1:0]                entry_mask,
+
+  // tile read beat toward the tile port
+  output logic                            tile_data_valid,
+  output logic [TILE_DATA_W-1:0]          tile_data,
+
+  output logic                            busy
+);
+
+  localparam int HEAD_W = 2 + 1 + 1 + TAG_W + LANES + 3;
+  localparam int LANES_W = BANKS + LANES * (1 + 4 + WORD_W);
+  localparam int STAGES = 5;
+
+  // record delay line, E4 to E8 for the head and E4 to E7 for the lanes
+  logic [1:0]          kind [STAGES];
+  logic [HEAD_W-1:0]   head [STAGES];
+  logic [LANES_W-1:0]  lanes [STAGES-1];
+  logic [STAGES-1:0]   stage_clk;
+  logic [STAGES-1:0]   stage_load;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      for (int s = 0; s < STAGES; s++) begin
+        kind[s] <= KIND_NONE;
+      end
+    end else begin
+      kind[0] <= rec_kind;
+      for (int s = 1; s < STAGES; s++) begin
+        kind[s] <= kind[s-1];
+      end
+    end
+  end
+
+  // each stage is clocked only behind a broadcast that carries something
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage
+    logic [HEAD_W-1:0] stage_head;
+
+    if (s == 0) begin : g_first
+      assign stage_load[s] = rec_kind != KIND_NONE;
+    end else begin : g_next
+      assign stage_load[s] = kind[s-1] != KIND_NONE;
+    end
+
+    clock_gate u_stage_gate (
+      .clk         (core_clk),
+      .enable      (stage_load[s]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[s])
+    );
+
+    if (s == 0) begin : g_first_head
+      always_ff @(posedge stage_clk[s]) begin
+        stage_head <= {rec_part, rec_first, rec_last, rec_tag, rec_mask, rec_minmax, rec_signed, rec_max};
+      end
+    end else begin : g_next_head
+      always_ff @(posedge stage_clk[s]) begin
+        stage_head <= head[s-1];
+      end
+    end
+
+    assign head[s] = stage_head;
+
+    if (s < STAGES - 1) begin : g_lanes
+      logic [LANES_W-1:0] stage_lanes;
+
+      if (s == 0) begin : g_first_lanes
+        always_ff @(posedge stage_clk[s]) begin
+          stage_lanes <= {rec_bank_chan, rec_served, rec_bank, rec_prefix};
+        end
+      end else begin : g_next_lanes
+        always_ff @(posedge stage_clk[s]) begin
+          stage_lanes <= lanes[s-1];
+        end
+      end
+
+      assign lanes[s] = stage_lanes;
+    end
+  end
+
+  // last record stage: crossbar selects decoded, and the second adder input
+  // prepared (the prefix for IADD, its inverted key for min/max)
+  logic [1:0]              part8;
+  logic                    first8;
+  logic                    last8;
+  logic [TAG_W-1:0]        tag8;
+  logic [LANES-1:0]        mask8;
+  logic                    minmax8;
+  logic                    signed8;
+  logic                    max8;
+  logic                    minmax7;
+  logic                    signed7;
+  logic                    max7;
+  logic [WORD_W-1:0]       flip7;
+  logic [BANKS-1:0]        bank_chan7;
+  logic [LANES-1:0]        served7;
+  logic [LANES*4-1:0]      bank7;
+  logic [LANES*WORD_W-1:0] prefix7;
+  logic [BANKS-1:0]        bank_chan8;
+  logic [LANES-1:0]        served8;
+  logic [BANKS-1:0]        select8 [LANES];
+  logic [WORD_W-1:0]       addend8 [LANES];
+  logic                    atomic7;
+  logic                    lanes_clk;
+
+  assign {part8, first8, last8, tag8, mask8, minmax8, signed8, max8} = head[STAGES-1];
+  assign {minmax7, signed7, max7} = head[STAGES-2][2:0];
+  assign {bank_chan7, served7, bank7, prefix7} = lanes[STAGES-2];
+  assign flip7 = {signed7 ^ max7, {(WORD_W - 1){max7}}};
+  assign atomic7 = kind[STAGES-2] == KIND_ATOMIC;
+
+  clock_gate u_lanes_gate (
+    .clk         (core_clk),
+    .enable      (atomic7),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
+    bank_chan8 <= bank_chan7;
+    served8 <= served7;
+    for (int i = 0; i < LANES; i++) begin
+      addend8[i] <= minmax7 ? ~(prefix7[WORD_W*i +: WORD_W] ^ flip7) : prefix7[WORD_W*i +: WORD_W];
+      for (int b = 0; b < BANKS; b++) begin
+        select8[i][b] <= bank7[4*i +: 4] == 4'(b);
+      end
+    end
+  end
+
+  // gather register, clocked for atomic passes and tile reads
+  logic [ROW_DATA_W-1:0] gather [BANKS];
+  logic                  gather_clk;
+
+  clock_gate u_gather_gate (
+    .clk         (core_clk),
+    .enable      (atomic7 | (kind[STAGES-2] == KIND_TILE_RD)),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      gather[b] <= rsp_data[ROW_DATA_W*b +: ROW_DATA_W];
+    end
+  end
+
+  // crossbar: each bank's word by the channel of its lane, then the lane's bank
+  logic [WORD_W-1:0] word [BANKS];
+  logic [WORD_W-1:0] old [LANES];
+  logic [WORD_W-1:0] prefix [LANES];
+  logic [WORD_W-1:0] sum [LANES];
+  logic [LANES-1:0]  not_less;
+  logic [WORD_W-1:0] result [LANES];
+  logic [WORD_W-1:0] collect [LANES];
+  logic [WORD_W-1:0] flip;
+
+  assign flip = {signed8 ^ max8, {(WORD_W - 1){max8}}};
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      word[b] = bank_chan8[b] ? gather[b][2*WORD_W-1:WORD_W] : gather[b][WORD_W-1:0];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      old[i] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        old[i] = old[i] | ({WORD_W{select8[i][b]}} & word[b]);
+      end
+      prefix[i] = minmax8 ? ~addend8[i] ^ flip : addend8[i];
+    end
+  end
+
+  // prefix apply on one adder per lane: old + prefix for IADD; for min/max
+  // the carry of key(old) - key(prefix) tells which of the two is kept
+  for (genvar i = 0; i < LANES; i++) begin : g_apply
+    tau_adder #(
+      .WIDTH (WORD_W)
+    ) u_apply (
+      .a         (old[i] ^ flip),
+      .b         (addend8[i]),
+      .carry_in  (minmax8),
+      .sum       (sum[i]),
+      .carry_out (not_less[i])
+    );
+  end
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      if (!minmax8) begin
+        result[i] = sum[i];
+      end else if (not_less[i]) begin
+        result[i] = prefix[i];
+      end else begin
+        result[i] = old[i];
+      end
+      if (served8[i]) begin
+        entry_data[WORD_W*i +: WORD_W] = result[i];
+      end else if (first8) begin
+        entry_data[WORD_W*i +: WORD_W] = '0;
+      end else begin
+        entry_data[WORD_W*i +: WORD_W] = collect[i];
+      end
+    end
+  end
+
+  // lanes of earlier passes
+  logic collect_clk;
+
+  clock_gate u_collect_gate (
+    .clk         (core_clk),
+    .enable      ((kind[STAGES-1] == KIND_ATOMIC) & !last8),
+    .test_enable (scan_en),
+    .gated_clk   (collect_clk)
+  );
+
+  always_ff @(posedge collect_clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      collect[i] <= entry_data[WORD_W*i +: WORD_W];
+    end
+  end
+
+  assign entry_valid = (kind[STAGES-1] == KIND_ATOMIC) & last8;
+  assign entry_tag = tag8;
+  assign entry_mask = mask8;
+
+  // tile read beat: the four rows of the addressed partition
+  assign tile_data_valid = kind[STAGES-1] == KIND_TILE_RD;
+
+  always_comb begin
+    for (int k = 0; k < BANKS_PER_PART; k++) begin
+      tile_data[ROW_DATA_W*k +: ROW_DATA_W] = gather[BANKS_PER_PART*part8 + k];
+    end
+  end
+
+  always_comb begin
+    busy = rec_kind != KIND_NONE;
+    for (int s = 0; s < STAGES; s++) begin
+      busy = busy | (kind[s] != KIND_NONE);
+    end
+  end
+
+endmodule

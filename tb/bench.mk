@@ -1,0 +1,42 @@
+# Builds and runs tau_tb with Verilator and Icarus, from the repository root:
+#   make -f tb/bench.mk bench          every run in Verilator, timed
+#   make -f tb/bench.mk run TEST=ops   one run in Verilator
+#   make -f tb/bench.mk icarus TEST=ops
+BENCH_DIR ?= build/bench
+PKG := rtl/tau_pkg.sv $(filter-out rtl/tau_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*.sv))) model/fakeregfile_128x64.v model/ICGx1_ASAP7_75t_L.v
+TB := tb/tau_ref_pkg.sv tb/tau_tb.sv
+RUNS := ops combine conflict tile backpressure review reset_core reset_fab regs "random +seed=1" "random +seed=2" workload
+TEST ?= ops
+PERIOD ?= 0.909
+
+export TMPDIR ?= /tmp
+
+.PHONY: build bench run icarus
+
+$(BENCH_DIR)/obj/Vtau_tb: $(RTL) $(TB)
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module tau_tb --Mdir $(BENCH_DIR)/obj -o Vtau_tb $(RTL) $(TB) > $(BENCH_DIR)/verilator.log 2>&1 \
+	  || (tail -40 $(BENCH_DIR)/verilator.log; exit 1)
+
+build: $(BENCH_DIR)/obj/Vtau_tb
+
+run: build
+	$(BENCH_DIR)/obj/Vtau_tb +test=$(TEST) +period_ns=$(PERIOD)
+
+# each run's last line must be BENCH PASS; the total time is printed
+bench: build
+	@start=$$(date +%s.%N); status=0; \
+	for run in $(RUNS); do \
+	  t0=$$(date +%s.%N); \
+	  $(BENCH_DIR)/obj/Vtau_tb +test=$$run +period_ns=$(PERIOD) > $(BENCH_DIR)/run_$$(echo $$run | tr ' +=' '___').log 2>&1; \
+	  last=$$(tail -1 $(BENCH_DIR)/run_$$(echo $$run | tr ' +=' '___').log); \
+	  t1=$$(date +%s.%N); \
+	  printf '%-20s %6.2f s  %s\n' "$$run" $$(echo "$$t1 - $$t0" | bc) "$$last"; \
+	  case "$$last" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	end=$$(date +%s.%N); printf 'total %6.2f s\n' $$(echo "$$end - $$start" | bc); exit $$status
+
+icarus: $(RTL) $(TB)
+	iverilog -g2012 -s tau_tb -o $(BENCH_DIR)/tau_tb.vvp $(RTL) $(TB)
+	vvp -n $(BENCH_DIR)/tau_tb.vvp +test=$(TEST) +period_ns=$(PERIOD)

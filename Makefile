@@ -1,0 +1,125 @@
+# Arrowroot-TAU implementation flow
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+export THREADS FLOW_HOME
+export BUILD_DIR := $(BUILD)
+export TMPDIR := /tmp
+
+all: synth-tau_top partition-place
+
+# Content stamps: a stage depends on the stamps of its inputs, and a stamp is
+# rewritten only when the file's content changes, so a regenerated but equal
+# input reruns nothing.
+STAMPS := $(BUILD)/stamp
+stamp = $(patsubst %,$(STAMPS)/%.sha,$(1))
+
+$(STAMPS)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+FORCE:
+
+# run-time copies of the platform's gzipped Liberty files
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIB_FAMILIES := AO_%_nldm_211120 INVBUF_%_nldm_220122 OA_%_nldm_211120 SIMPLE_%_nldm_211120
+LIB_CORNERS := LVT_SS LVT_TT LVT_FF SLVT_SS SLVT_TT SLVT_FF
+UNPACKED_LIBS := $(foreach corner,$(LIB_CORNERS),\
+  $(patsubst %,$(BUILD)/lib/asap7sc7p5t_%.lib,$(subst %,$(corner),$(LIB_FAMILIES))))
+
+$(BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@.tmp && mv $@.tmp $@
+
+libs: $(UNPACKED_LIBS)
+
+# RTL by level
+PARTITION_RTL := rtl/tau_pkg.sv $(filter-out rtl/tau_%,$(wildcard rtl/*.sv))
+TOP_RTL := rtl/tau_pkg.sv $(filter-out rtl/tau_pkg.sv,$(wildcard rtl/*.sv))
+FLOW_SETUP := flow/setup.tcl
+
+# synthesis
+SYNTH_INPUTS := flow/synth.tcl flow/abc_delay.script $(FLOW_SETUP)
+
+$(BUILD)/bank_partition/synth.v: $(call stamp,$(PARTITION_RTL) $(SYNTH_INPUTS)) | libs
+	@mkdir -p $(@D)
+	LEVEL=bank_partition RTL_FILES="$(PARTITION_RTL)" \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+$(BUILD)/tau_top/synth.v: $(call stamp,$(TOP_RTL) $(SYNTH_INPUTS)) | libs
+	@mkdir -p $(@D)
+	LEVEL=tau_top RTL_FILES="$(TOP_RTL)" BLACK_BOXES=bank_partition \
+	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+
+synth-bank_partition: $(BUILD)/bank_partition/synth.v
+synth-tau_top: $(BUILD)/tau_top/synth.v
+
+# bank partition, one database per stage
+PART := $(BUILD)/bank_partition
+PART_SDC := constraints/bank_partition_func.sdc
+run_partition = LEVEL=bank_partition $(OPENROAD) -no_init -exit -log $(PART)/$(1).log \
+  flow/partition/$(2).tcl > /dev/null || { tail -20 $(PART)/$(1).log; exit 1; }
+
+$(PART)/2_scan.odb: $(call stamp,flow/partition/scan.tcl $(FLOW_SETUP) $(PART)/synth.v)
+	$(call run_partition,2_scan,scan)
+
+$(PART)/3_floorplan.odb: $(call stamp,flow/partition/floorplan.tcl $(FLOW_SETUP) $(PART)/2_scan.odb)
+	$(call run_partition,3_floorplan,floorplan)
+
+$(PART)/4_pdn.odb: $(call stamp,flow/partition/pdn.tcl $(FLOW_SETUP) $(PART)/3_floorplan.odb)
+	$(call run_partition,4_pdn,pdn)
+
+$(PART)/5_global_place.odb: $(call stamp,flow/partition/global_place.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/4_pdn.odb)
+	$(call run_partition,5_global_place,global_place)
+
+$(PART)/6_scan_chains.odb: $(call stamp,flow/partition/scan_chains.tcl $(FLOW_SETUP) $(PART)/5_global_place.odb)
+	$(call run_partition,6_scan_chains,scan_chains)
+
+$(PART)/7_place.odb: $(call stamp,flow/partition/place.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/6_scan_chains.odb)
+	$(call run_partition,7_place,place)
+
+partition-scan: $(PART)/2_scan.odb
+partition-floorplan: $(PART)/3_floorplan.odb
+partition-pdn: $(PART)/4_pdn.odb
+partition-global_place: $(PART)/5_global_place.odb
+partition-scan_chains: $(PART)/6_scan_chains.odb
+partition-place: $(PART)/7_place.odb
+
+# Picture for the run record. Qt draws it off screen, with no display.
+runs/bank_partition_place.png: $(call stamp,flow/partition/image.tcl $(PART)/7_place.odb)
+	QT_QPA_PLATFORM=offscreen LEVEL=bank_partition $(OPENROAD) -no_init -exit \
+	  -log $(PART)/image.log flow/partition/image.tcl > /dev/null
+
+partition-image: runs/bank_partition_place.png
+
+# Floorplan and scan targets of the placed partition. The check reads the
+# database that it is given, so it can also be pointed at an earlier stage.
+CHECK_ODB ?= $(PART)/7_place.odb
+check-floorplan: $(CHECK_ODB)
+	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit \
+	  -log $(PART)/check_floorplan.log flow/check_floorplan.tcl
+
+# CI: the partition through global placement and scan stitching, with its
+# constraints, macros and supplies checked
+ci-partition: $(PART)/6_scan_chains.odb
+	for mode in func shift; do \
+	  MODE=$$mode LEVEL=bank_partition $(OPENROAD) -no_init -exit \
+	    -log $(PART)/ci_checks_$$mode.log flow/partition/ci_checks.tcl > /dev/null \
+	    || { tail -20 $(PART)/ci_checks_$$mode.log; exit 1; }; \
+	done
+	$(MAKE) check-floorplan CHECK_ODB=$(PART)/6_scan_chains.odb
+
+# top level, from the partition's views
+include flow/top.mk
+
+.PHONY: all libs synth-bank_partition synth-tau_top partition-scan partition-floorplan \
+  partition-pdn partition-global_place partition-scan_chains partition-place partition-image \
+  check-floorplan ci-partition

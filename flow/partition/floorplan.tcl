@@ -1,0 +1,134 @@
+# Partition floorplan: outline, bank macros, rows, taps and pins
+source flow/setup.tcl
+read_stage $level_dir/2_scan.odb
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.054
+set row_height 0.27
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Outline from the scan netlist's area and the plan's 93 x 96 um aspect. The
+# core sits four rows inside the die, clear of the edge pins.
+set utilization 0.53
+set aspect [expr {96.0 / 93.0}]
+set margin [expr {4 * $row_height}]
+
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set core_area [expr {$cell_area / $utilization}]
+set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
+set core_height [snap [expr {$core_area / $core_width}] $row_height]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+utl::info FLW 10 [format "cells and macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+suppress_message PPL 70
+
+# Bank macros
+# This is the south-west partition, with the spine to the east and the channel
+# between partition rows to the north. Each bank slice is a strip parallel to
+# the spine, bank 0 next to it. The macro sits at the strip's south (outer)
+# end against its west side, mirrored so that its pin edge faces east into
+# the slice's own logic.
+set strip_width [expr {$core_width / 4}]
+set macro_halo 2.0
+foreach inst $macros {
+  if {![regexp {u_bank([0-3])} [$inst getName] -> bank]} {
+    utl::error FLW 11 "macro [$inst getName] belongs to no bank slice"
+  }
+  set strip [expr {3 - $bank}]
+  set x [expr {$margin + $strip * $strip_width + ($strip == 0 ? 0 : $macro_halo)}]
+  place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation MY
+  $inst setPlacementStatus LOCKED
+
+  # keep-out for the global placer, which does not see the cut rows
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# taps, with the rows cut back around each macro as its keep-out
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pins
+# Every signal pin is on the east edge, on M4 at two tracks' spacing, from the
+# north-east corner (nearest the die centre) down: clock, reset and scan
+# enable, the bank controls, the broadcast lane by lane, the response, and the
+# scan chain ends last.
+set pins {core_clk rst_core_n scan_en}
+foreach bus {cmd_bank_valid cmd_kind cmd_opcode cmd_bank_lane} {
+  set width [llength [get_ports $bus\[*\]]]
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend pins "$bus\[$bit\]"
+  }
+}
+for {set lane 0} {$lane < 8} {incr lane} {
+  for {set bit 0} {$bit < 7} {incr bit} {
+    lappend pins "cmd_row\[[expr {7 * $lane + $bit}]\]"
+  }
+  lappend pins "cmd_chan\[$lane\]"
+  for {set bit 0} {$bit < 32} {incr bit} {
+    lappend pins "cmd_operand\[[expr {32 * $lane + $bit}]\]"
+    lappend pins "cmd_compare\[[expr {32 * $lane + $bit}]\]"
+  }
+}
+for {set bit 0} {$bit < 256} {incr bit} {
+  lappend pins "rsp_data\[$bit\]"
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+if {[llength $pins] != [llength [$block getBTerms]]} {
+  utl::error FLW 12 "[llength $pins] pins listed for [llength [$block getBTerms]] ports"
+}
+
+# M4 and M5 tracks both start 12 nm from the die origin, at 48 nm pitch.
+set track_offset 0.012
+set track_pitch 0.048
+set pin_pitch [expr {2 * $track_pitch}]
+set first_track [expr {ceil(($margin - $track_offset) / $track_pitch)}]
+set last_track [expr {floor(($die_height - $margin - $track_offset) / $track_pitch)}]
+set east_slots [expr {int(($last_track - $first_track) / 2) + 1}]
+
+# east edge from the north-east corner down, then the north edge westward
+set y [expr {$track_offset + $last_track * $track_pitch}]
+foreach pin [lrange $pins 0 [expr {$east_slots - 1}]] {
+  place_pin -pin_name $pin -layer M4 -location [list $die_width $y] \
+    -pin_size {0.096 0.024} -force_to_die_boundary
+  set y [expr {$y - $pin_pitch}]
+}
+set north [lrange $pins $east_slots end]
+if {[llength $north]} {
+  utl::warn FLW 13 "[llength $north] pins spill onto the north edge"
+  set x [expr {$track_offset + floor(($die_width - $margin - $track_offset) / $track_pitch) * $track_pitch}]
+  foreach pin $north {
+    if {$x < $margin} {
+      utl::error FLW 14 "pins do not fit on the east and north edges"
+    }
+    place_pin -pin_name $pin -layer M5 -location [list $x $die_height] \
+      -pin_size {0.024 0.096} -force_to_die_boundary
+    set x [expr {$x - $pin_pitch}]
+  }
+}
+
+write_stage $level_dir/3_floorplan.odb

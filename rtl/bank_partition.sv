@@ -1,6 +1,8 @@
-// Bank partition: four bank slices behind one input register, and the FP32
-// adders. With fewer than four adders, banks 2j and 2j+1 share adder j (pairs
-// from bank 0 up), and the dispatcher sends at most one FADD per pair per pass.
+// Bank partition: the E4 input register for the broadcast, four bank slices
+// that each drive their 64-bit response lane from their own E7 register, and
+// the FP32 adders. With fewer than four adders, banks 2j and 2j+1 share adder
+// j (pairs from bank 0 up), and the dispatcher sends at most one FADD per pair
+// per pass.
 module bank_partition
   import tau_pkg::*;
 (

@@ -123,7 +123,7 @@ module bank_slice
     select_kind <= kind;
   end
 
-  // macro; a tile write needs no read
+  // macro, not read for a tile write
   logic        read_enable;
   logic [63:0] macro_read_data;
   logic        write_enable;
@@ -170,7 +170,7 @@ module bank_slice
 
   // Operations two and three ahead have not reached the macro when this read
   // was sampled (the one three ahead wrote at the same edge), so their rows
-  // replace the read data before the stage 6 register, youngest first.
+  // replace the read data ahead of the E6 register, youngest first.
   logic             hold_match;
   logic             result_match;
   logic [63:0]      result_row_data;
@@ -268,7 +268,7 @@ module bank_slice
     read_addend_nan <= unpack_nan;
   end
 
-  // the adder port select is unqualified by a stage clock, so it has its own reset
+  // A shared adder picks its bank on this bit, so it is reset and clocked every cycle.
   always_ff @(posedge core_clk) begin
     if (!rst_core_n) begin
       fadd_request <= 1'b0;

@@ -67,7 +67,8 @@ module fp32_add
     return sticky;
   endfunction
 
-  // old operand with the hidden bit assumed; zero and special classes override later
+  // Old operand with the hidden bit assumed. Zero and special classes
+  // override the datapath result later.
   logic        old_sign;
   logic [7:0]  old_exponent;
   logic [23:0] old_mantissa;
@@ -96,8 +97,11 @@ module fp32_add
   logic       old_above;
   logic       addend_above;
 
-  assign difference_old = 9'(fast_sum(32'(old_exponent), 32'({1'b1, ~addend_exponent}), 1'b1));
-  assign difference_addend = 9'(fast_sum(32'(addend_exponent), 32'({1'b1, ~old_exponent}), 1'b1));
+  // The addend's exponent plus and minus one arrive ready, so neither
+  // difference needs a carry in (b - a = (b + 1) + ~a, a - b = a + ~(b - 1)).
+  // A zero or special addend wraps them, and its result is overridden.
+  assign difference_old = 9'(fast_sum(32'(old_exponent), 32'({1'b1, ~addend_exponent_prev}), 1'b0));
+  assign difference_addend = 9'(fast_sum(32'(addend_exponent_next), 32'({1'b1, ~old_exponent}), 1'b0));
   assign old_exponent_ge = ~difference_old[8];
   assign exponent_equal = (old_exponent == addend_exponent);
   assign old_above = (old_exponent == addend_exponent_next);
@@ -135,7 +139,9 @@ module fp32_add
   logic [63:0] upper_pair;
   logic [23:0] upper_plain;
   logic [23:0] upper_plus_one;
-  logic [31:0] far_result [2];
+  logic        far_top [2];
+  logic [31:0] far_high [2];
+  logic [31:0] far_low [2];
 
   assign upper_pair = compound_sum(32'({1'b0, big_mantissa[23:1]}), 32'({effective_sub, small_aligned[25:3]}));
   assign upper_plain = upper_pair[23:0];
@@ -188,7 +194,11 @@ module fp32_add
     // one place left at exponent 1 underflows unless it rounds over, which clears the fraction anyway
     assign left_result = {big_sign, left_rounded[22] ? big_exponent : big_exponent_prev, {left_rounded[20:0], left_low} & {23{big_exponent != 8'd1}}};
 
-    assign far_result[sticky] = ({32{upper[23]}} & carry_result) | ({32{~upper[23] & upper[22]}} & place_result) | ({32{~upper[23] & ~upper[22]}} & left_result);
+    // An addition either carries out or lands in place, and a subtraction
+    // lands in place or one left, so a single late bit picks the case.
+    assign far_top[sticky] = effective_sub ? upper[22] : upper[23];
+    assign far_high[sticky] = effective_sub ? place_result : carry_result;
+    assign far_low[sticky] = effective_sub ? left_result : place_result;
   end
 
   // near path candidates: exponents equal (either sign), old one above, addend one above
@@ -202,8 +212,6 @@ module fp32_add
   logic [24:0] addend_above_difference;
   logic [4:0]  equal_forward_count;
   logic [4:0]  equal_reverse_count;
-  logic [4:0]  old_above_count;
-  logic [4:0]  addend_above_count;
   logic [4:0]  apart_count;
 
   assign old_wide = {old_mantissa, 1'b0};
@@ -233,8 +241,8 @@ module fp32_add
   logic        near_underflow;
   logic        use_near;
 
-  // each candidate is normalized before the sign of the equal-exponent difference is known
   assign apart_difference = old_above ? old_above_difference : addend_above_difference;
+
   always_comb begin
     if (exponent_equal) begin
       near_difference = equal_negative ? ~equal_pair[24:0] : equal_pair[32 +: 25];
@@ -248,7 +256,6 @@ module fp32_add
   end
 
   assign near_shifted = normalize(near_difference, near_count);
-
   assign near_base_exponent = addend_above ? addend_exponent : old_exponent;
 
   // the anticipated count can be one short
@@ -301,10 +308,16 @@ module fp32_add
   assign take_near = ~take_special & use_near;
   assign take_far = ~take_special & ~use_near;
 
-  // result select, flat so that the late far path picks in one level
+  // far result on the sticky bit, then the late case bit
+  logic        far_top_picked;
+  logic [31:0] far_result;
+
+  assign far_top_picked = small_sticky ? far_top[1] : far_top[0];
+  assign far_result = far_top_picked ? (small_sticky ? far_high[1] : far_high[0]) : (small_sticky ? far_low[1] : far_low[0]);
+
+  // result select, flat so that the far path picks in one level
   assign sum = ({32{take_special}} & special_result)
              | ({32{take_near}} & near_result)
-             | ({32{take_far & ~small_sticky}} & far_result[0])
-             | ({32{take_far & small_sticky}} & far_result[1]);
+             | ({32{take_far}} & far_result);
 
 endmodule

@@ -15,8 +15,6 @@ module fp32_minmax
   logic        old_nan;
   logic [31:0] old_flushed;
   logic [31:0] addend_flushed;
-  logic        raw_less;
-  logic        raw_greater;
   logic        magnitude_less;
   logic        magnitude_greater;
   logic        old_less;
@@ -27,11 +25,11 @@ module fp32_minmax
   assign old_flushed = old_zero ? {old_word[31], 31'd0} : old_word;
   assign addend_flushed = {addend_sign, addend_exponent, addend_mantissa[22:0]};
 
-  // sign-magnitude order; the compare runs on the raw old word and a flushed one is patched after
-  assign raw_less = fast_less(32'(old_word[30:0]), 32'(addend_flushed[30:0]));
-  assign raw_greater = fast_less(32'(addend_flushed[30:0]), 32'(old_word[30:0]));
-  assign magnitude_less = old_zero ? (addend_exponent != 8'd0) : raw_less;
-  assign magnitude_greater = old_zero ? 1'b0 : raw_greater;
+  // The compares run on the raw old word. A subnormal old word compares
+  // below every flushed nonzero addend, and against a zero addend of its own
+  // sign either pick stores the same flushed bits.
+  assign magnitude_less = fast_less(32'(old_word[30:0]), 32'(addend_flushed[30:0]));
+  assign magnitude_greater = fast_less(32'(addend_flushed[30:0]), 32'(old_word[30:0]));
 
   always_comb begin
     if (old_word[31] != addend_sign) begin

@@ -1,10 +1,10 @@
-// Pass dispatcher (E3). Each pass gives every bank the lowest pending lane
-// that targets it, a group leader standing for its whole group; pending lanes
-// that conflict wait for a later pass, and the E2 register holds until the
-// last one. Atomic passes, tile writes and tile reads share broadcast cycles
-// round-robin. A half-wave's first pass needs a return credit and a tile read
-// needs a tile read buffer credit. One broadcast register feeds all four
-// partitions, and a pass record leaves with it toward the return assembler.
+// Pass dispatcher (E3). Every pass gives each bank the lowest pending lane
+// that targets it (a group leader stands for its whole group), and the E2
+// register holds until the lanes in conflict have had their passes. Atomic
+// passes, tile writes and tile reads share broadcast cycles round-robin; a
+// first pass needs a return credit and a tile read a read buffer credit. One
+// broadcast register drives all four partitions, and a pass record leaves
+// with it for the return assembler.
 module tau_dispatcher
   import tau_pkg::*;
 (
@@ -61,7 +61,9 @@ module tau_dispatcher
   output logic [BANKS*LANE_W-1:0]               cmd_bank_lane,
 
   // pass record
-  output logic [1:0]                            rec_kind,
+  output logic                                  rec_atomic,
+  output logic                                  rec_write,
+  output logic                                  rec_read,
   output logic [1:0]                            rec_part,
   output logic                                  rec_first,
   output logic                                  rec_last,
@@ -346,17 +348,13 @@ module tau_dispatcher
   // pass record
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      rec_kind <= KIND_NONE;
+      rec_atomic <= 1'b0;
+      rec_write <= 1'b0;
+      rec_read <= 1'b0;
     end else begin
-      if (grant_atomic) begin
-        rec_kind <= KIND_ATOMIC;
-      end else if (grant_write) begin
-        rec_kind <= KIND_TILE_WR;
-      end else if (grant_read) begin
-        rec_kind <= KIND_TILE_RD;
-      end else begin
-        rec_kind <= KIND_NONE;
-      end
+      rec_atomic <= grant_atomic;
+      rec_write <= grant_write;
+      rec_read <= grant_read;
     end
   end
 

@@ -11,7 +11,9 @@ module tau_return_assembler
   input  logic                            scan_en,
 
   // pass record from the dispatcher (E3)
-  input  logic [1:0]                      rec_kind,
+  input  logic                            rec_atomic,
+  input  logic                            rec_write,
+  input  logic                            rec_read,
   input  logic [1:0]                      rec_part,
   input  logic                            rec_first,
   input  logic                            rec_last,
@@ -46,7 +48,9 @@ module tau_return_assembler
   localparam int STAGES = 5;
 
   // record delay line, E4 to E8 for the head and E4 to E7 for the lanes
-  logic [1:0]          kind [STAGES];
+  logic [STAGES-1:0]   atomic_line;
+  logic [STAGES-1:0]   write_line;
+  logic [STAGES-1:0]   read_line;
   logic [HEAD_W-1:0]   head [STAGES];
   logic [LANES_W-1:0]  lanes [STAGES-1];
   logic [STAGES-1:0]   stage_clk;
@@ -54,14 +58,13 @@ module tau_return_assembler
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
-      for (int s = 0; s < STAGES; s++) begin
-        kind[s] <= KIND_NONE;
-      end
+      atomic_line <= '0;
+      write_line <= '0;
+      read_line <= '0;
     end else begin
-      kind[0] <= rec_kind;
-      for (int s = 1; s < STAGES; s++) begin
-        kind[s] <= kind[s-1];
-      end
+      atomic_line <= {atomic_line[STAGES-2:0], rec_atomic};
+      write_line <= {write_line[STAGES-2:0], rec_write};
+      read_line <= {read_line[STAGES-2:0], rec_read};
     end
   end
 
@@ -70,9 +73,9 @@ module tau_return_assembler
     logic [HEAD_W-1:0] stage_head;
 
     if (s == 0) begin : g_first
-      assign stage_load[s] = rec_kind != KIND_NONE;
+      assign stage_load[s] = rec_atomic | rec_write | rec_read;
     end else begin : g_next
-      assign stage_load[s] = kind[s-1] != KIND_NONE;
+      assign stage_load[s] = atomic_line[s-1] | write_line[s-1] | read_line[s-1];
     end
 
     clock_gate u_stage_gate (
@@ -140,7 +143,7 @@ module tau_return_assembler
   assign {minmax7, signed7, max7} = head[STAGES-2][2:0];
   assign {bank_chan7, served7, bank7, prefix7} = lanes[STAGES-2];
   assign flip7 = {signed7 ^ max7, {(WORD_W - 1){max7}}};
-  assign atomic7 = kind[STAGES-2] == KIND_ATOMIC;
+  assign atomic7 = atomic_line[STAGES-2];
 
   clock_gate u_lanes_gate (
     .clk         (core_clk),
@@ -166,7 +169,7 @@ module tau_return_assembler
 
   clock_gate u_gather_gate (
     .clk         (core_clk),
-    .enable      (atomic7 | (kind[STAGES-2] == KIND_TILE_RD)),
+    .enable      (atomic7 | read_line[STAGES-2]),
     .test_enable (scan_en),
     .gated_clk   (gather_clk)
   );
@@ -240,7 +243,7 @@ module tau_return_assembler
 
   clock_gate u_collect_gate (
     .clk         (core_clk),
-    .enable      ((kind[STAGES-1] == KIND_ATOMIC) & !last8),
+    .enable      (atomic_line[STAGES-1] & !last8),
     .test_enable (scan_en),
     .gated_clk   (collect_clk)
   );
@@ -251,12 +254,12 @@ module tau_return_assembler
     end
   end
 
-  assign entry_valid = (kind[STAGES-1] == KIND_ATOMIC) & last8;
+  assign entry_valid = atomic_line[STAGES-1] & last8;
   assign entry_tag = tag8;
   assign entry_mask = mask8;
 
   // tile read beat: the four rows of the addressed partition
-  assign tile_data_valid = kind[STAGES-1] == KIND_TILE_RD;
+  assign tile_data_valid = read_line[STAGES-1];
 
   always_comb begin
     for (int k = 0; k < BANKS_PER_PART; k++) begin
@@ -264,11 +267,6 @@ module tau_return_assembler
     end
   end
 
-  always_comb begin
-    busy = rec_kind != KIND_NONE;
-    for (int s = 0; s < STAGES; s++) begin
-      busy = busy | (kind[s] != KIND_NONE);
-    end
-  end
+  assign busy = rec_atomic | rec_write | rec_read | (|atomic_line) | (|write_line) | (|read_line);
 
 endmodule

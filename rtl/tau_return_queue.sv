@@ -1,9 +1,9 @@
 // Return queue: 128 entries in four 128x64 macros (two lanes each) with tag
-// and mask in a flop array beside them, then a prefetch register and the
-// output register that drives ret_*. An entry goes straight to the output or
-// prefetch register when nothing older is stored. The macros are read one
-// cycle ahead into the free register, so ret_valid stays high every cycle
-// while entries are stored and ret_ready is high.
+// and mask in a flop array beside them, followed by a prefetch register and
+// the output register that drives ret_*. An entry goes straight to the output
+// or prefetch register when nothing older is stored. The macros are read one
+// cycle ahead into the free register, so ret_valid stays high on consecutive
+// cycles while ret_ready is high.
 module tau_return_queue
   import tau_pkg::*;
 (

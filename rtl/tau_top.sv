@@ -228,7 +228,9 @@ module tau_top
   logic [1:0]                         cmd_kind;
   logic [BANKS-1:0]                   cmd_bank_valid;
   logic [BANKS*LANE_W-1:0]            cmd_bank_lane;
-  logic [1:0]                         rec_kind;
+  logic                               rec_atomic;
+  logic                               rec_write;
+  logic                               rec_read;
   logic [1:0]                         rec_part;
   logic                               rec_first;
   logic                               rec_last;
@@ -292,7 +294,9 @@ module tau_top
     .cmd_kind             (cmd_kind),
     .cmd_bank_valid       (cmd_bank_valid),
     .cmd_bank_lane        (cmd_bank_lane),
-    .rec_kind             (rec_kind),
+    .rec_atomic           (rec_atomic),
+    .rec_write            (rec_write),
+    .rec_read             (rec_read),
     .rec_part             (rec_part),
     .rec_first            (rec_first),
     .rec_last             (rec_last),
@@ -399,7 +403,9 @@ module tau_top
     .core_clk        (core_clk),
     .rst_n           (rst_core_sync_n),
     .scan_en         (scan_en),
-    .rec_kind        (rec_kind),
+    .rec_atomic      (rec_atomic),
+    .rec_write       (rec_write),
+    .rec_read        (rec_read),
     .rec_part        (rec_part),
     .rec_first       (rec_first),
     .rec_last        (rec_last),

@@ -86,19 +86,62 @@ $(PART)/6_scan_chains.odb: $(call stamp,flow/partition/scan_chains.tcl $(FLOW_SE
 $(PART)/7_place.odb: $(call stamp,flow/partition/place.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/6_scan_chains.odb)
 	$(call run_partition,7_place,place)
 
+$(PART)/8_cts.odb: $(call stamp,flow/partition/cts.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/7_place.odb)
+	$(call run_partition,8_cts,cts)
+
+# Detailed routing takes most of the run: THREADS=8 halves it.
+$(PART)/final.odb $(PART)/final.def &: $(call stamp,flow/partition/route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/8_cts.odb)
+	$(call run_partition,9_route,route)
+
+$(PART)/final.gds: $(call stamp,flow/partition/gds.py $(PART)/final.def)
+	LEVEL=bank_partition klayout -zz -r flow/partition/gds.py > $(PART)/gds.log 2>&1 \
+	  || { tail -20 $(PART)/gds.log; exit 1; }
+
+# hand-off views, each timing model in a session of its own
+VIEWS := $(PART)/views
+VIEW_CORNERS := ss tt ff
+VIEW_INPUTS := flow/partition/views.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/final.odb
+run_view = LEVEL=bank_partition VIEW=$(1) CORNERS=$(2) $(OPENROAD) -no_init -exit \
+  -log $(VIEWS)/$(3).log flow/partition/views.tcl > /dev/null || { tail -20 $(VIEWS)/$(3).log; exit 1; }
+
+$(VIEWS)/bank_partition.lef: $(call stamp,$(VIEW_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_view,lef,ss,lef)
+
+$(VIEWS)/bank_partition_%.lib: $(call stamp,$(VIEW_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_view,lib,$*,lib_$*)
+
+$(VIEWS)/bank_partition.v $(VIEWS)/bank_partition.spef $(VIEWS)/bank_partition.sdc &: $(call stamp,$(VIEW_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_view,netlist,ss,netlist)
+
+PARTITION_VIEWS := $(VIEWS)/bank_partition.lef $(VIEW_CORNERS:%=$(VIEWS)/bank_partition_%.lib) \
+  $(VIEWS)/bank_partition.v $(VIEWS)/bank_partition.spef $(VIEWS)/bank_partition.sdc
+
 partition-scan: $(PART)/2_scan.odb
 partition-floorplan: $(PART)/3_floorplan.odb
 partition-pdn: $(PART)/4_pdn.odb
 partition-global_place: $(PART)/5_global_place.odb
 partition-scan_chains: $(PART)/6_scan_chains.odb
 partition-place: $(PART)/7_place.odb
+partition-cts: $(PART)/8_cts.odb
+partition-route: $(PART)/final.odb
+partition-gds: $(PART)/final.gds
+partition-views: $(PARTITION_VIEWS)
+partition-final: partition-cts partition-route partition-gds partition-views
 
-# Picture for the run record. Qt draws it off screen, with no display.
+# Pictures for the run records. Qt draws them off screen, with no display.
 runs/bank_partition_place.png: $(call stamp,flow/partition/image.tcl $(PART)/7_place.odb)
-	QT_QPA_PLATFORM=offscreen LEVEL=bank_partition $(OPENROAD) -no_init -exit \
+	QT_QPA_PLATFORM=offscreen LEVEL=bank_partition IMAGE_STAGE=place $(OPENROAD) -no_init -exit \
 	  -log $(PART)/image.log flow/partition/image.tcl > /dev/null
 
+runs/bank_partition_route.png: $(call stamp,flow/partition/image.tcl $(PART)/final.odb)
+	QT_QPA_PLATFORM=offscreen LEVEL=bank_partition IMAGE_STAGE=route $(OPENROAD) -no_init -exit \
+	  -log $(PART)/image_route.log flow/partition/image.tcl > /dev/null
+
 partition-image: runs/bank_partition_place.png
+partition-route-image: runs/bank_partition_route.png
 
 # Floorplan and scan targets of the placed partition. The check reads the
 # database that it is given, so it can also be pointed at an earlier stage.
@@ -120,6 +163,14 @@ ci-partition: $(PART)/6_scan_chains.odb
 # top level, from the partition's views
 include flow/top.mk
 
+# the project's own checks: four-state simulation, scan shift, Vt share
+include flow/checks.mk
+
+# protocol models, outside CI (about five minutes)
+model:
+	$(MAKE) -C proto model
+
 .PHONY: all libs synth-bank_partition synth-tau_top partition-scan partition-floorplan \
   partition-pdn partition-global_place partition-scan_chains partition-place partition-image \
-  check-floorplan ci-partition
+  partition-cts partition-route partition-gds partition-views partition-final partition-route-image \
+  check-floorplan ci-partition model

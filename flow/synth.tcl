@@ -21,6 +21,7 @@ read_slang {*}$slang_args {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $level
 
+
 # coarse, with hierarchy
 synth -top $level -run :fine
 
@@ -64,7 +65,13 @@ set file [open $constraint_file w]
 puts $file "set_driving_cell [lindex $min_buffer 0]"
 puts $file "set_load 3.898"
 close $file
-abc -script flow/abc_delay.script -constr $constraint_file {*}$lib_args {*}$synth_dont_use_args
+if {$level eq "bank_partition"} {
+  abc -script flow/abc_delay.script -constr $constraint_file {*}$lib_args {*}$synth_dont_use_args
+} else {
+  # The top's stages have slack to spare, and the least-delay script gives it a
+  # third more cells (70,858 against 53,244), so its default script recovers area.
+  abc -D 750 -constr $constraint_file {*}$lib_args {*}$synth_dont_use_args
+}
 
 setundef -zero
 splitnets
@@ -75,4 +82,20 @@ insbuf -buf {*}$min_buffer
 # reports and netlist
 tee -o $level_dir/synth_check.txt check -assert -mapped
 tee -o $level_dir/synth_stat.txt stat {*}$lib_args -liberty $macro_lib
+# slang copies a black box's generate-scope constants onto its instances as
+# parameters, which no later tool reads; the block has no parameter of its own
+foreach module $black_boxes {
+  set dump_file $level_dir/black_box_cells.il
+  tee -q -o $dump_file dump t:$module
+  set file [open $dump_file]
+  set names {}
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} [read $file]] {
+    lappend names $name
+  }
+  close $file
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
+
 write_verilog -noattr -noexpr -nohex -nodec $level_dir/synth.v

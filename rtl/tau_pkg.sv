@@ -2,7 +2,7 @@
 package tau_pkg;
 
   // sizing
-  parameter int FP_ADDERS = 4;
+  parameter int FP_ADDERS = 2;
 
   // geometry
   parameter int LANES = 8;
@@ -24,7 +24,7 @@ package tau_pkg;
 
   // scan chains
   parameter int SCAN_PART_CHAINS = 4;
-  parameter int SCAN_TOP_CHAINS = 12;
+  parameter int SCAN_TOP_CHAINS = 14;
   parameter int SCAN_CHAINS = SCAN_TOP_CHAINS + PARTS * SCAN_PART_CHAINS;
 
   // opcodes

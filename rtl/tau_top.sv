@@ -333,8 +333,8 @@ module tau_top
     .cmd_bank_lane  (cmd_bank_lane[11:0]),
     .rsp_data       (rsp_data[255:0]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[15:12]),
-    .scan_out       (scan_out[15:12])
+    .scan_in        (scan_in[SCAN_TOP_CHAINS + 0 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out       (scan_out[SCAN_TOP_CHAINS + 0 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   bank_partition u_part1 (
@@ -350,8 +350,8 @@ module tau_top
     .cmd_bank_lane  (cmd_bank_lane[23:12]),
     .rsp_data       (rsp_data[511:256]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (scan_out[19:16])
+    .scan_in        (scan_in[SCAN_TOP_CHAINS + 1 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out       (scan_out[SCAN_TOP_CHAINS + 1 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   bank_partition u_part2 (
@@ -367,8 +367,8 @@ module tau_top
     .cmd_bank_lane  (cmd_bank_lane[35:24]),
     .rsp_data       (rsp_data[767:512]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[23:20]),
-    .scan_out       (scan_out[23:20])
+    .scan_in        (scan_in[SCAN_TOP_CHAINS + 2 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out       (scan_out[SCAN_TOP_CHAINS + 2 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   bank_partition u_part3 (
@@ -384,8 +384,8 @@ module tau_top
     .cmd_bank_lane  (cmd_bank_lane[47:36]),
     .rsp_data       (rsp_data[1023:768]),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[27:24]),
-    .scan_out       (scan_out[27:24])
+    .scan_in        (scan_in[SCAN_TOP_CHAINS + 3 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS]),
+    .scan_out       (scan_out[SCAN_TOP_CHAINS + 3 * SCAN_PART_CHAINS +: SCAN_PART_CHAINS])
   );
 
   // chains of the top's own flops are stitched by the flow

@@ -15,6 +15,7 @@ export TMPDIR ?= /tmp
 .PHONY: build bench run icarus
 
 $(BENCH_DIR)/obj/Vtau_tb: $(RTL) $(TB)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tau_tb --Mdir $(BENCH_DIR)/obj -o Vtau_tb $(RTL) $(TB) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/verilator.log; exit 1)
@@ -24,13 +25,13 @@ build: $(BENCH_DIR)/obj/Vtau_tb
 run: build
 	$(BENCH_DIR)/obj/Vtau_tb +test=$(TEST) +period_ns=$(PERIOD)
 
-# each run's last line must be BENCH PASS; the total time is printed
+# each run's last line before the simulator's own report must be BENCH PASS; the total time is printed
 bench: build
 	@start=$$(date +%s.%N); status=0; \
 	for run in $(RUNS); do \
 	  t0=$$(date +%s.%N); \
 	  $(BENCH_DIR)/obj/Vtau_tb +test=$$run +period_ns=$(PERIOD) > $(BENCH_DIR)/run_$$(echo $$run | tr ' +=' '___').log 2>&1; \
-	  last=$$(tail -1 $(BENCH_DIR)/run_$$(echo $$run | tr ' +=' '___').log); \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/run_$$(echo $$run | tr ' +=' '___').log | tail -1); \
 	  t1=$$(date +%s.%N); \
 	  printf '%-20s %6.2f s  %s\n' "$$run" $$(echo "$$t1 - $$t0" | bc) "$$last"; \
 	  case "$$last" in "BENCH PASS"*) ;; *) status=1 ;; esac; \
@@ -38,5 +39,6 @@ bench: build
 	end=$$(date +%s.%N); printf 'total %6.2f s\n' $$(echo "$$end - $$start" | bc); exit $$status
 
 icarus: $(RTL) $(TB)
+	mkdir -p $(BENCH_DIR)
 	iverilog -g2012 -s tau_tb -o $(BENCH_DIR)/tau_tb.vvp $(RTL) $(TB)
 	vvp -n $(BENCH_DIR)/tau_tb.vvp +test=$(TEST) +period_ns=$(PERIOD)

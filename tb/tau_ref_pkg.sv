@@ -3,6 +3,9 @@ package tau_ref_pkg;
 
   import tau_pkg::*;
 
+  // Every function here is pure and carries a no_inline_task pragma, so the compiled bench keeps one
+  // copy of each instead of expanding it at every call.
+
   // request-to-return latency without contention, and the specification's limit
   localparam int LATENCY_CYCLES = 10;
   localparam int LATENCY_LIMIT = 13;

@@ -115,7 +115,6 @@ module tau_tb;
   int          error_limit;
   real         core_period_ns;
   int          cyc;
-  int          fcyc;
   logic        ahb_other_wait;
   logic        ahb_hold_bus;
 
@@ -338,6 +337,12 @@ module tau_tb;
 
   logic [31:0] model_mem [4096];
   logic        model_known [4096];
+
+  // values a word may hold after a core reset cut off the operations on it
+  localparam int CANDIDATES = 16;
+  logic        any_value [4096];
+  int          candidate_count [4096];
+  logic [31:0] candidate_value [4096][CANDIDATES];
   logic [31:0] shadow_mem [4096];
 
   int unsigned m_atomics;
@@ -403,6 +408,11 @@ module tau_tb;
   logic [255:0] ex_data [EXP_DEPTH];
   logic [95:0]  ex_addr [EXP_DEPTH];
   logic [3:0]   ex_op [EXP_DEPTH];
+  int           ex_passes [EXP_DEPTH];
+  logic [255:0] ex_old [EXP_DEPTH];
+  logic [255:0] ex_new [EXP_DEPTH];
+  logic [255:0] ex_operand [EXP_DEPTH];
+  logic [255:0] ex_compare [EXP_DEPTH];
   int           ex_acc [EXP_DEPTH];
   int           ex_pred [EXP_DEPTH];
   int           ex_slot [EXP_DEPTH];
@@ -454,7 +464,6 @@ module tau_tb;
   int           tile_rsp_seen;
   int           last_ret_edge;
   int           last_rsp_edge;
-  int           last_latency;
   int           first_req_ready_edge;
   int           first_wr_ready_edge;
   int           first_rd_ready_edge;
@@ -561,6 +570,7 @@ module tau_tb;
     ex_mask[index] = req_mask;
     ex_addr[index] = req_addr;
     ex_op[index] = req_opcode;
+    ex_passes[index] = passes;
     ex_acc[index] = cyc;
     ex_slot[index] = slot;
     ex_check[index] = rq_check[rq_head];
@@ -576,6 +586,10 @@ module tau_tb;
       end
       result = halfwave_execute(req_opcode, req_mask, req_addr, req_operand, req_compare, old_words);
       ex_data[index] = result[255:0];
+      ex_old[index] = old_words;
+      ex_new[index] = result[511:256];
+      ex_operand[index] = req_operand;
+      ex_compare[index] = req_compare;
       for (int i = 0; i < 8; i++)
         if (req_mask[i])
           model_mem[req_addr[12*i +: 12]] = result[256 + 32*i +: 32];
@@ -665,7 +679,6 @@ module tau_tb;
     int slot;
     index = ex_head;
     slot = ex_slot[index];
-    last_latency = ex_first_seen - ex_acc[index];
     if (slot >= 0) begin
       slot_done[slot] = ex_first_seen;
       slot_data[slot] = s_ret_data;
@@ -697,6 +710,24 @@ module tau_tb;
     last_ret_edge = cyc;
   endfunction
 
+  function automatic logic is_candidate(input logic [11:0] word, input logic [31:0] value);
+    for (int c = 0; c < CANDIDATES; c++)
+      if (c < candidate_count[word] && candidate_value[word][c] === value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void add_candidate(input logic [11:0] word, input logic [31:0] value);
+    if (is_candidate(word, value))
+      return;
+    if (candidate_count[word] >= CANDIDATES) begin
+      any_value[word] = 1'b1;
+      return;
+    end
+    candidate_value[word][candidate_count[word]] = value;
+    candidate_count[word]++;
+  endfunction
+
   function automatic void check_tile_response();
     int index;
     int slot;
@@ -712,6 +743,9 @@ module tau_tb;
           // adopt the value of a word lost in a reset, unless a later write has set it
           if (beat_write_seq[et_addr[index]] != et_write_seq[index])
             continue;
+          if (!any_value[{et_addr[index], 3'(w)}] && !is_candidate({et_addr[index], 3'(w)}, s_tile_rsp_data[32*w +: 32]))
+            fail($sformatf("word %03h holds %08h after a core reset, neither before nor after an operation on it",
+                           {et_addr[index], 3'(w)}, s_tile_rsp_data[32*w +: 32]));
           model_mem[{et_addr[index], 3'(w)}] = s_tile_rsp_data[32*w +: 32];
           shadow_mem[{et_addr[index], 3'(w)}] = s_tile_rsp_data[32*w +: 32];
           model_known[{et_addr[index], 3'(w)}] = 1'b1;
@@ -885,13 +919,12 @@ module tau_tb;
   logic [11:0]  ah_addr [AHB_DEPTH];
   logic [31:0]  ah_wdata [AHB_DEPTH];
   logic [2:0]   ah_size [AHB_DEPTH];
+  logic [1:0]   ah_trans [AHB_DEPTH];
   int           ah_gap [AHB_DEPTH];
   logic [31:0]  ah_rdata [AHB_DEPTH];
   logic         ah_done [AHB_DEPTH];
   logic         ah_abandoned [AHB_DEPTH];
   int           ah_waits [AHB_DEPTH];
-  int           ah_start_cyc [AHB_DEPTH];
-  int           ah_end_cyc [AHB_DEPTH];
   int           ah_issued;
   int           ah_next;
   int           ah_gap_left;
@@ -904,6 +937,7 @@ module tau_tb;
   int           fab_reset_edges;
   logic         fab_judged;
   int           hreadyout_low_run;
+  int           wait_state_limit;
 
   function automatic void ahb_drive_idle();
     ahb_hsel = 1'b0;
@@ -914,7 +948,6 @@ module tau_tb;
   endfunction
 
   function automatic void fab_step();
-    fcyc++;
 
     if (!rst_fab_n) begin
       // the slave signals ready during reset and in the first cycle after it
@@ -932,8 +965,10 @@ module tau_tb;
       ap_valid = 1'b0;
       dp_valid = 1'b0;
       ah_gap_left = -1;
-      ahb_drive_idle();
-      ahb_hwdata = rand32(2);
+      if (!ahb_hold_bus) begin
+        ahb_drive_idle();
+        ahb_hwdata = rand32(2);
+      end
       rst_fab_n = fab_reset_want;
       return;
     end
@@ -962,10 +997,11 @@ module tau_tb;
       if (s_hreadyout === 1'b1) begin
         ah_rdata[dp_index] = s_hrdata;
         ah_done[dp_index] = 1'b1;
-        ah_end_cyc[dp_index] = cyc;
         dp_valid = 1'b0;
       end else begin
         ah_waits[dp_index]++;
+        if (ah_waits[dp_index] == wait_state_limit + 1)
+          fail($sformatf("AHB access to %03h has more than %0d wait states", ah_addr[dp_index], wait_state_limit));
       end
     end
 
@@ -988,9 +1024,8 @@ module tau_tb;
         ap_index = ah_next % AHB_DEPTH;
         ah_next++;
         ah_gap_left = -1;
-        ah_start_cyc[ap_index] = cyc;
         ahb_hsel = 1'b1;
-        ahb_htrans = 2'b10;
+        ahb_htrans = ah_trans[ap_index];
         ahb_haddr = ah_addr[ap_index];
         ahb_hwrite = ah_write[ap_index];
         ahb_hsize = ah_size[ap_index];
@@ -1006,8 +1041,14 @@ module tau_tb;
 
   function automatic int ahb_push(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                                   input int gap, input logic [2:0] size);
+    return ahb_push_trans(write, addr, wdata, gap, size, 2'b10);
+  endfunction
+
+  function automatic int ahb_push_trans(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                                        input int gap, input logic [2:0] size, input logic [1:0] trans);
     int index;
     index = ah_issued % AHB_DEPTH;
+    ah_trans[index] = trans;
     ah_write[index] = write;
     ah_addr[index] = addr;
     ah_wdata[index] = wdata;
@@ -1106,11 +1147,8 @@ module tau_tb;
   task automatic fill_memory();
     logic [255:0] data;
     for (int beat = 0; beat < 512; beat++) begin
-      /* verilator unroll_disable */
-      for (int w = 0; w < 8; w++) begin
-        /* verilator unroll_disable */
+      for (int w = 0; w < 8; w++)
         data[32*w +: 32] = fill_value();
-      end
       push_tile_write(9'(beat), data, 0, -1, 1'b1);
     end
     drain(4000, "fill");
@@ -1118,18 +1156,16 @@ module tau_tb;
   endtask
 
   task automatic check_memory();
-    for (int beat = 0; beat < 512; beat++) begin
-      /* verilator unroll_disable */
+    for (int beat = 0; beat < 512; beat++)
       push_tile_read(9'(beat), 0, -1, 1'b1);
-    end
     drain(4000, "final memory read");
   endtask
 
   // settle event counters, then compare every register with the model
   task automatic check_registers(input string what);
-    logic [31:0] status;
     core_wait(12);
-    fab_wait(8);
+    fab_wait(10);
+    ahb_expect(REG_STATUS, 32'h0000_0002, {what, " STATUS (idle, out of reset)"});
     ahb_expect(REG_ID, ID_VALUE, {what, " ID"});
     ahb_expect(REG_CTRL, {31'd0, count_en}, {what, " CTRL"});
     ahb_expect(REG_ERROR, {31'd0, m_error}, {what, " ERROR"});
@@ -1138,7 +1174,6 @@ module tau_tb;
     ahb_expect(REG_EXTRA_PASSES, m_extra, {what, " EXTRA_PASSES"});
     ahb_expect(REG_TILE_BEATS, m_beats, {what, " TILE_BEATS"});
     ahb_expect(REG_RETURN_STALLS, m_stalls, {what, " RETURN_STALLS"});
-    ahb_expect(REG_STATUS, 32'h0000_0002, {what, " STATUS (idle, out of reset)"});
   endtask
 
   task automatic finish_test();
@@ -1294,16 +1329,11 @@ module tau_tb;
     while (done < count) begin
       batch_size = (count - done > 128) ? 128 : count - done;
       row_base = rand_below(0, 128);
-      for (int b = 0; b < 512; b++) begin
-        /* verilator unroll_disable */
+      for (int b = 0; b < 512; b++)
         dirty_beat[b] = 1'b0;
-      end
-      for (int i = 0; i < 16; i++) begin
-        /* verilator unroll_disable */
+      for (int i = 0; i < 16; i++)
         mask[i] = 8'h00;
-      end
       for (int v = 0; v < batch_size; v++) begin
-        /* verilator unroll_disable */
         h = v / 8;
         l = v % 8;
         word = word_addr(4'(2 * l + h % 2), 7'(row_base + h / 2), rand32(0) % 2 == 1);
@@ -1319,7 +1349,6 @@ module tau_tb;
           push_tile_write(9'(b), shadow_beat(9'(b)), 0, -1, 1'b1);
       fence();
       for (int i = 0; i < (batch_size + 7) / 8; i++) begin
-        /* verilator unroll_disable */
         // unused lanes still carry distinct words
         for (int j = 0; j < 8; j++)
           if (!mask[i][j])
@@ -1336,10 +1365,8 @@ module tau_tb;
   endtask
 
   task automatic load_vector_file(input string path, input int columns, output int count);
-    for (int i = 0; i < 1024; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 1024; i++)
       file_words[i] = 32'd0;
-    end
     $readmemh(path, file_words);
     count = int'(file_words[0]);
     if (count <= 0 || count * columns + 1 > 1024) begin
@@ -1358,7 +1385,6 @@ module tau_tb;
     // hand-typed FP32 add vectors: the model first, then the design in both operand orders
     load_vector_file("tests/cases/fp32_add.memh", 3, count);
     for (int i = 0; i < count; i++) begin
-      /* verilator unroll_disable */
       a = file_words[1 + 3 * i];
       b = file_words[2 + 3 * i];
       expected = file_words[3 + 3 * i];
@@ -1376,7 +1402,6 @@ module tau_tb;
 
     load_vector_file("tests/cases/fp32_minmax.memh", 4, count);
     for (int i = 0; i < count; i++) begin
-      /* verilator unroll_disable */
       a = file_words[1 + 4 * i];
       b = file_words[2 + 4 * i];
       if (fp32_minmax(a, b, 1'b0) !== file_words[3 + 4 * i] || fp32_minmax(b, a, 1'b0) !== file_words[3 + 4 * i] ||
@@ -1409,10 +1434,8 @@ module tau_tb;
       32'd5, 32'h1234_5678, 32'hCAFE_F00D, 32'h9234_5678, 32'h1234_5678
     };
     for (int op = 0; op < 6; op++) begin
-      /* verilator unroll_disable */
       count = 0;
       for (int i = 0; i < 12; i++) begin
-        /* verilator unroll_disable */
         if (int_vectors[5 * i] == 32'(op)) begin
           if (atomic_apply(4'(op), int_vectors[5 * i + 1], int_vectors[5 * i + 2], int_vectors[5 * i + 3]) !==
               int_vectors[5 * i + 4])
@@ -1425,7 +1448,6 @@ module tau_tb;
       end
       // then random operands with extremes
       for (int i = count; i < 200; i++) begin
-        /* verilator unroll_disable */
         vec_old[i] = chance(0, 30) ? {rand32(0) % 2 == 1 ? 2'b10 : 2'b01, 30'(rand32(0))} : rand32(0);
         vec_operand[i] = chance(0, 20) ? vec_old[i] : rand32(0);
         vec_compare[i] = chance(0, 50) ? vec_old[i] : vec_old[i] ^ (32'd1 << rand_below(0, 32));
@@ -1435,9 +1457,7 @@ module tau_tb;
 
     // random FP32 operands weighted to special values
     for (int op = 6; op < 9; op++) begin
-      /* verilator unroll_disable */
       for (int i = 0; i < 512; i++) begin
-        /* verilator unroll_disable */
         vec_old[i] = rand_fp(0, rand_fp(0, 32'h3F80_0000));
         vec_operand[i] = rand_fp(0, vec_old[i]);
         vec_compare[i] = rand32(0);
@@ -1447,9 +1467,7 @@ module tau_tb;
 
     // reserved opcodes write nothing and return the current value
     for (int op = 9; op < 16; op++) begin
-      /* verilator unroll_disable */
       for (int i = 0; i < 24; i++) begin
-        /* verilator unroll_disable */
         vec_old[i] = rand32(0);
         vec_operand[i] = rand32(0);
         vec_compare[i] = vec_old[i];
@@ -1473,17 +1491,12 @@ module tau_tb;
     timing_check = 1'b1;
     last_pass_edge = -100;
     for (int round = 0; round < 6; round++) begin
-      /* verilator unroll_disable */
       for (int code = 0; code < 16; code++) begin
-        /* verilator unroll_disable */
         op = 4'(code);
         for (pattern = 0; pattern < 9; pattern++) begin
-          /* verilator unroll_disable */
           // group words on distinct banks, or sharing banks in the later patterns
-          for (int g = 0; g < 8; g++) begin
-            /* verilator unroll_disable */
+          for (int g = 0; g < 8; g++)
             words[g] = word_addr(4'((g * 3 + round) % 16), 7'(rand32(0)), rand32(0) % 2 == 1);
-          end
           if (pattern == 6)
             words[1] = word_addr(word_bank(words[0]), 7'(words[0][11:5] + 7'd1), 1'b0);
           if (pattern == 7)
@@ -1499,10 +1512,8 @@ module tau_tb;
               mask = 8'b1011_0110;
             end
             5: begin
-              for (int i = 0; i < 8; i++) begin
-                /* verilator unroll_disable */
+              for (int i = 0; i < 8; i++)
                 groups[i] = rand_below(0, 3);
-              end
               mask = 8'(rand32(0));
             end
             6: groups = '{0, 1, 0, 1, 0, 1, 2, 2};
@@ -1512,22 +1523,16 @@ module tau_tb;
               mask = 8'h00;
             end
           endcase
-          for (int i = 0; i < 8; i++) begin
-            /* verilator unroll_disable */
+          for (int i = 0; i < 8; i++)
             addr[12*i +: 12] = words[groups[i]];
-          end
           operand = operands_for(0, op, addr);
           // ties and extremes for the min and max groups
           if (round % 2 == 1)
-            for (int i = 0; i < 8; i++) begin
-              /* verilator unroll_disable */
+            for (int i = 0; i < 8; i++)
               operand[32*i +: 32] = (i % 2 == 0) ? 32'h8000_0000 : 32'h7FFF_FFFF;
-            end
           if (round == 4)
-            for (int i = 0; i < 8; i++) begin
-              /* verilator unroll_disable */
+            for (int i = 0; i < 8; i++)
               operand[32*i +: 32] = 32'(i % 3) + 32'hFFFF_FFFE;
-            end
           push_request(op, mask, addr, operand, compares_for(0, op, mask, addr, operand), 0, -1, 1'b1);
         end
       end
@@ -1547,9 +1552,7 @@ module tau_tb;
 
     timing_check = 1'b1;
     for (int code = 0; code < 16; code++) begin
-      /* verilator unroll_disable */
       for (int shape = 0; shape < 10; shape++) begin
-        /* verilator unroll_disable */
         word = word_addr(4'(rand32(0)), 7'(rand32(0)), rand32(0) % 2 == 1);
         bank = int'(word_bank(word));
         mask = 8'hFF;
@@ -1565,10 +1568,8 @@ module tau_tb;
                addr[12*i +: 12] = word_addr(4'(bank), 7'(word[11:5] + 7'(i / 2)), i % 2 == 1);
           4: begin
             addr = distinct_banks(0);
-            for (int i = 0; i < 3; i++) begin
-              /* verilator unroll_disable */
+            for (int i = 0; i < 3; i++)
               addr[12*(5 + i) +: 12] = word_addr(word_bank(addr[11:0]), 7'(addr[11:5] + 7'(i + 1)), 1'b1);
-            end
           end
           5: for (int i = 0; i < 8; i++)
                addr[12*i +: 12] = word_addr(4'((bank & 4'hC) | (i % 4)), 7'(word[11:5] + 7'(i / 4)), 1'b0);
@@ -1626,11 +1627,11 @@ module tau_tb;
     drain(2000, "tile after atomic");
     beat = 9'(rand32(0));
     word = {beat, 3'(rand_below(0, 8))};
-    word_b = {beat, word[2:1] + 2'd1, rand32(0) % 2 == 1};
+    // the second word's bank has an FP32 adder of its own, so the passes pair up lane by lane
+    word_b = {beat, word[2:1] ^ 2'b10, rand32(0) % 2 == 1};
     lanes_a = two_words ? lanes / 2 : lanes;
     mask = 8'((1 << lanes) - 1);
     for (int i = 0; i < 8; i++) begin
-      /* verilator unroll_disable */
       addr[12*i +: 12] = (i < lanes_a) ? word : word_b;
       // every pass changes its word
       case (op)
@@ -1661,12 +1662,10 @@ module tau_tb;
     earliest_cut = -1;
     stale = 1'b0;
     for (int k = 0; k <= passes; k++) begin
-      /* verilator unroll_disable */
       state = beat_before;
       value_a = beat_before[32*word[2:0] +: 32];
       value_b = beat_before[32*word_b[2:0] +: 32];
       for (int p = 0; p < k; p++) begin
-        /* verilator unroll_disable */
         if (p < lanes_a)
           value_a = atomic_apply(op, value_a, operand[32*p +: 32], compare[32*p +: 32]);
         if (two_words && p < lanes - lanes_a)
@@ -1738,7 +1737,6 @@ module tau_tb;
     if (slot_data[2][255:32] !== '0)
       fail("FADD racing a tile write returned data on inactive lanes");
     for (int w = 0; w < 8; w++) begin
-      /* verilator unroll_disable */
       model_mem[{beat, 3'(w)}] = beat_after[32*w +: 32];
       shadow_mem[{beat, 3'(w)}] = beat_after[32*w +: 32];
     end
@@ -1754,17 +1752,13 @@ module tau_tb;
 
     // fill and resolve at one beat per cycle
     first_wr_accept_edge = -1;
-    for (int b = 0; b < 512; b++) begin
-      /* verilator unroll_disable */
+    for (int b = 0; b < 512; b++)
       push_tile_write(9'(b), rand256(0), 0, -1, 1'b1);
-    end
     drain(2000, "fill rate");
     first_rd_accept_edge = -1;
     first_rsp_edge = -1;
-    for (int b = 0; b < 512; b++) begin
-      /* verilator unroll_disable */
+    for (int b = 0; b < 512; b++)
       push_tile_read(9'(b), 0, -1, 1'b1);
-    end
     drain(2000, "resolve rate");
     $display("tile: 512 writes accepted on edges %0d to %0d, 512 reads on edges %0d to %0d, responses on edges %0d to %0d",
              first_wr_accept_edge, last_wr_accept_edge, first_rd_accept_edge, last_rd_accept_edge,
@@ -1776,7 +1770,6 @@ module tau_tb;
 
     // write and read of one beat in the same cycle, and one cycle apart either way
     for (int round = 0; round < 24; round++) begin
-      /* verilator unroll_disable */
       beat = 9'(rand32(0));
       at = cyc + 6;
       case (round % 4)
@@ -1805,23 +1798,15 @@ module tau_tb;
 
     // reads held behind a full response buffer, then writes of the same beats accepted after them
     rsp_ready_percent = 0;
-    for (int i = 0; i < 4; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++)
       beats[i] = 9'(rand32(0));
-    end
-    for (int i = 0; i < 40; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 40; i++)
       push_tile_read(beats[i % 4], 0, -1, 1'b1);
-    end
     core_wait(60);
-    for (int i = 0; i < 8; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++)
       push_tile_write(beats[i % 4], rand256(0), 0, -1, 1'b1);
-    end
-    for (int i = 0; i < 8; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++)
       push_tile_read(beats[i % 4], 0, -1, 1'b1);
-    end
     core_wait(100);
     rsp_ready_percent = 100;
     drain(2000, "tile ordering behind a full buffer");
@@ -1829,12 +1814,9 @@ module tau_tb;
     // random mixes on a few beats, both ports, random spacing and backpressure
     tile_gap_percent = 40;
     rsp_ready_percent = 70;
-    for (int i = 0; i < 4; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++)
       beats[i] = 9'(rand32(0));
-    end
     for (int i = 0; i < 400; i++) begin
-      /* verilator unroll_disable */
       if (chance(0, 50))
         push_tile_write(beats[rand_below(0, 4)], rand256(0), 0, -1, 1'b1);
       else
@@ -1848,7 +1830,6 @@ module tau_tb;
     // atomics and tile beats on the same rows
     tile_ambiguous_cases = 0;
     for (int offset = -3; offset <= 8; offset++) begin
-      /* verilator unroll_disable */
       tile_read_after_atomic(OP_FADD, 1, 1'b0, offset);
       tile_read_after_atomic(OP_IADD, 1, 1'b0, offset);
       tile_read_after_atomic(OP_FADD, 8, 1'b0, offset);
@@ -1857,16 +1838,13 @@ module tau_tb;
       tile_read_after_atomic(OP_FADD, 8, 1'b1, offset);
       tile_write_against_atomic(offset);
     end
-    for (int offset = 9; offset <= 12; offset++) begin
-      /* verilator unroll_disable */
+    for (int offset = 9; offset <= 12; offset++)
       tile_read_after_atomic(OP_FADD, 8, 1'b0, offset);
-    end
     $display("tile: %0d same-row cases went the way the contract leaves open", tile_ambiguous_cases);
 
     // atomics and tile beats interleaved on the same banks, other rows
     tile_gap_percent = 20;
     for (int i = 0; i < 300; i++) begin
-      /* verilator unroll_disable */
       if (i % 3 == 0) begin
         beat = 9'(rand32(0));
         if (beat[2] == 1'b0)
@@ -1876,10 +1854,8 @@ module tau_tb;
       end
       op = random_opcode(0);
       addr = one_pass_lanes(0, op);
-      for (int l = 0; l < 8; l++) begin
-        /* verilator unroll_disable */
+      for (int l = 0; l < 8; l++)
         addr[12*l + 5] = 1'b0;
-      end
       push_generated(0, op, random_mask(0), addr, -1);
     end
     drain(8000, "tile and atomics on the same banks");
@@ -1891,6 +1867,9 @@ module tau_tb;
 
   task automatic test_backpressure();
     int          accepted_before;
+    logic [31:0] passes_before;
+    logic [31:0] passes_held;
+    int          credited_passes;
     int          low_run;
     int          held;
     logic [31:0] status;
@@ -1898,15 +1877,13 @@ module tau_tb;
     choose_regions(0, 20);
 
     // returns held until the queue and the credits are full
+    ahb_read(REG_PASSES, passes_before);
     ret_ready_percent = 0;
     accepted_before = req_accepted;
-    for (int i = 0; i < 200; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 200; i++)
       push_random_atomic(0);
-    end
     low_run = 0;
     for (int i = 0; i < 2000 && low_run < 64; i++) begin
-      /* verilator unroll_disable */
       @(posedge core_clk);
       low_run = (s_req_ready === 1'b0) ? low_run + 1 : 0;
     end
@@ -1921,15 +1898,20 @@ module tau_tb;
     if (status !== 32'h0)
       fail($sformatf("STATUS %08h while returns are held, expected 0", status));
 
+    // exactly the half-waves with a return credit have issued their passes
+    credited_passes = 0;
+    for (int i = 0; i < RETURN_CREDITS && i < ex_count; i++)
+      credited_passes += ex_passes[(ex_head + i) % EXP_DEPTH];
+    ahb_read(REG_PASSES, passes_held);
+    if (passes_held - passes_before != credited_passes)
+      fail($sformatf("%0d passes issued with returns held, the first %0d half-waves need %0d",
+                     passes_held - passes_before, RETURN_CREDITS, credited_passes));
+
     // tile traffic still flows while atomics wait for credits
-    for (int i = 0; i < 32; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 32; i++)
       push_random_tile(0, 50);
-    end
-    for (int i = 0; i < 400 && (tw_count > 0 || tr_count > 0 || et_count > 0); i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 400 && (tw_count > 0 || tr_count > 0 || et_count > 0); i++)
       @(posedge core_clk);
-    end
     if (tw_count > 0 || tr_count > 0 || et_count > 0)
       fail("tile traffic stalled while atomics waited for return credits");
     ret_ready_percent = 100;
@@ -1937,37 +1919,28 @@ module tau_tb;
 
     // random return backpressure with a steady stream
     ret_ready_percent = 35;
-    for (int i = 0; i < 400; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 400; i++)
       push_random_atomic(0);
-    end
     drain(8000, "random return backpressure");
     ret_ready_percent = 100;
 
     // tile responses held until the read buffer is full; atomics keep flowing
     rsp_ready_percent = 0;
     accepted_before = tile_rd_accepted;
-    for (int i = 0; i < 64; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 64; i++)
       push_random_tile(0, 0);
-    end
     low_run = 0;
     for (int i = 0; i < 1000 && low_run < 64; i++) begin
-      /* verilator unroll_disable */
       @(posedge core_clk);
       low_run = (s_tile_rd_ready === 1'b0) ? low_run + 1 : 0;
     end
     $display("backpressure: %0d tile reads accepted with tile_rsp_ready low", tile_rd_accepted - accepted_before);
     if (tile_rd_accepted - accepted_before >= 64)
       fail("every tile read was accepted with tile_rsp_ready low");
-    for (int i = 0; i < 32; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 32; i++)
       push_random_atomic(0);
-    end
-    for (int i = 0; i < 400 && (rq_count > 0 || ex_count > 0); i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 400 && (rq_count > 0 || ex_count > 0); i++)
       @(posedge core_clk);
-    end
     if (rq_count > 0 || ex_count > 0)
       fail("atomics stalled while tile reads waited for the response buffer");
     rsp_ready_percent = 100;
@@ -1977,7 +1950,6 @@ module tau_tb;
     ret_ready_percent = 0;
     rsp_ready_percent = 0;
     for (int i = 0; i < 300; i++) begin
-      /* verilator unroll_disable */
       push_random_atomic(0);
       if (i % 2 == 0)
         push_random_tile(0, 50);
@@ -2002,26 +1974,47 @@ module tau_tb;
       @(posedge fab_clk);
   endtask
 
-  // core reset asserted mid-cycle; in-flight work is lost and its words become unknown
+  // core reset asserted within a cycle; in-flight work is lost and its words become unknown
   task automatic core_reset_assert();
-    #(0.27);
+    int          index;
+    logic [11:0] word;
+    @(posedge core_clk);
+    #(0.15 + 0.05 * rand_below(0, 13));
     rst_core_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = cyc + 1;
-    for (int i = 0; i < ex_count; i++)
-      for (int l = 0; l < 8; l++)
-        if (ex_mask[(ex_head + i) % EXP_DEPTH][l])
-          model_known[ex_addr[(ex_head + i) % EXP_DEPTH][12*l +: 12]] = 1'b0;
-    // the transfers on the ports at the next edge are lost as well
-    if (req_valid)
-      for (int l = 0; l < 8; l++)
-        if (req_mask[l])
-          model_known[req_addr[12*l +: 12]] = 1'b0;
+    for (int k = 0; k < 4096; k++) begin
+      any_value[k] = 1'b0;
+      candidate_count[k] = 0;
+    end
+
+    // each word under an unreturned half-wave holds its value before or after one of its operations
+    for (int i = 0; i < ex_count; i++) begin
+      index = (ex_head + i) % EXP_DEPTH;
+      for (int l = 0; l < 8; l++) begin
+        if (ex_mask[index][l]) begin
+          word = ex_addr[index][12*l +: 12];
+          model_known[word] = 1'b0;
+          if (!ex_check[index]) begin
+            any_value[word] = 1'b1;
+          end else if (op_combines(ex_op[index])) begin
+            add_candidate(word, ex_old[index][32*l +: 32]);
+            add_candidate(word, ex_new[index][32*l +: 32]);
+          end else begin
+            add_candidate(word, ex_data[index][32*l +: 32]);
+            add_candidate(word, atomic_apply(ex_op[index], ex_data[index][32*l +: 32], ex_operand[index][32*l +: 32],
+                                             ex_compare[index][32*l +: 32]));
+          end
+        end
+      end
+    end
+
+    // beats under tile writes not yet known to have reached the banks
     for (int b = 0; b < 512; b++)
-      if (beat_write_seq[b] > beat_write_done[b] || (tile_wr_valid && tile_wr_addr == 9'(b)))
+      if (beat_write_seq[b] > beat_write_done[b])
         for (int w = 0; w < 8; w++) begin
-          /* verilator unroll_disable */
           model_known[{9'(b), 3'(w)}] = 1'b0;
+          any_value[{9'(b), 3'(w)}] = 1'b1;
         end
     ex_head = 0;
     ex_count = 0;
@@ -2048,10 +2041,8 @@ module tau_tb;
     first_rd_accept_edge = -1;
     rst_core_n = 1'b1;
     core_in_reset = 1'b0;
-    for (int b = 0; b < 512; b++) begin
-      /* verilator unroll_disable */
+    for (int b = 0; b < 512; b++)
       beat_write_done[b] = beat_write_seq[b];
-    end
   endtask
 
   // requests and tile transfers that wait on the ports through a reset, on words of known value
@@ -2065,30 +2056,22 @@ module tau_tb;
     req_valid = 1'b0;
     tile_wr_valid = 1'b0;
     tile_rd_valid = 1'b0;
-    for (int k = 0; k < 4096; k++) begin
-      /* verilator unroll_disable */
+    for (int k = 0; k < 4096; k++)
       shadow_mem[k] = model_mem[k];
-    end
     for (int attempt = 0; attempt < 100; attempt++) begin
-      /* verilator unroll_disable */
       addr = distinct_banks(0);
       known = 1'b1;
-      for (int l = 0; l < 8; l++) begin
-        /* verilator unroll_disable */
+      for (int l = 0; l < 8; l++)
         known = known & model_known[addr[12*l +: 12]];
-      end
       if (known)
         break;
     end
     push_generated(0, OP_IADD, 8'hFF, addr, -1);
     for (int attempt = 0; attempt < 100; attempt++) begin
-      /* verilator unroll_disable */
       beat = 9'(rand32(0));
       known = 1'b1;
-      for (int w = 0; w < 8; w++) begin
-        /* verilator unroll_disable */
+      for (int w = 0; w < 8; w++)
         known = known & model_known[{beat, 3'(w)}];
-      end
       for (int l = 0; l < 8; l++)
         if (word_beat(addr[12*l +: 12]) == beat || word_beat(addr[12*l +: 12]) == (beat ^ 9'h100))
           known = 1'b0;
@@ -2113,9 +2096,6 @@ module tau_tb;
 
   task automatic test_review();
     logic [95:0]  addr;
-    logic [255:0] operand;
-    logic [31:0]  value;
-    int           first_ret;
     int           index;
 
     timing_check = 1'b1;
@@ -2127,10 +2107,8 @@ module tau_tb;
     if (slot_done[0] - slot_acc[0] != LATENCY_CYCLES + 7)
       fail($sformatf("eight-lane same-word FADD returned after %0d cycles, expected %0d",
                      slot_done[0] - slot_acc[0], LATENCY_CYCLES + 7));
-    for (int i = 0; i < 4; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++)
       push_generated(0, OP_FADD, 8'hFF, lanes_on_word(12'h000), i);
-    end
     drain(400, "review FADD chains back to back");
     for (int i = 1; i < 4; i++)
       if (slot_done[i] - slot_done[i - 1] != 8)
@@ -2138,14 +2116,10 @@ module tau_tb;
                        slot_done[i] - slot_done[i - 1]));
 
     // FADD to distinct banks back to back on the same words: eight atomics per cycle
-    for (int i = 0; i < 8; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 8; i++)
       addr[12*i +: 12] = 12'(4 * i);
-    end
-    for (int i = 0; i < 48; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 48; i++)
       push_generated(0, OP_FADD, 8'hFF, addr, (i == 0) ? 0 : (i == 47) ? 1 : -1);
-    end
     drain(400, "review FADD distinct banks");
     if (slot_done[1] - slot_done[0] != 47)
       fail($sformatf("48 FADD half-waves on distinct banks returned over %0d cycles, expected 48",
@@ -2154,7 +2128,6 @@ module tau_tb;
 
     // tile read of the FADD's row 1, 2 and 3 cycles after its dispatch, and around it
     for (int offset = 0; offset <= 7; offset++) begin
-      /* verilator unroll_disable */
       tile_read_after_atomic(OP_FADD, 1, 0, offset);
       tile_read_after_atomic(OP_FADD, 8, 0, offset);
     end
@@ -2174,12 +2147,9 @@ module tau_tb;
 
     // a tile write accepted after a read of the same beat must not overtake it
     for (int round = 0; round < 4; round++) begin
-      /* verilator unroll_disable */
       rsp_ready_percent = (round < 2) ? 0 : 100;
-      for (int i = 0; i < 24; i++) begin
-        /* verilator unroll_disable */
+      for (int i = 0; i < 24; i++)
         push_tile_read(9'(17 + round), 0, -1, 1'b1);
-      end
       core_wait(40);
       push_tile_write(9'(17 + round), rand256(0), 0, -1, 1'b1);
       push_tile_read(9'(17 + round), 0, -1, 1'b1);
@@ -2187,6 +2157,31 @@ module tau_tb;
       rsp_ready_percent = 100;
       drain(1000, "review tile write after read");
     end
+
+    // AHB transfer in the cycle in which the fabric reset ends, taken at the first edge out of reset
+    fab_reset_want = 1'b0;
+    fab_wait(4);
+    fab_reset_want = 1'b1;
+    @(posedge fab_clk);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hold_bus = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    ahb_hsize = 3'd2;
+    @(posedge fab_clk);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = 32'h0;
+    @(posedge fab_clk);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hold_bus = 1'b0;
+    count_en = 1'b0;
+    ahb_expect(REG_CTRL, 32'h0, "review write in the cycle in which fabric reset ends");
+    ahb_write(REG_CTRL, 32'h1);
+    count_en = 1'b1;
 
     // AHB transfer in the first cycle after a fabric reset; HREADYOUT is checked high throughout
     fabric_reset(4);
@@ -2211,7 +2206,6 @@ module tau_tb;
                      ah_rdata[index], ah_waits[index]));
     core_reset_release();
     for (int i = 0; i < 12; i++) begin
-      /* verilator unroll_disable */
       index = ahb_push(1'b0, REG_ERROR, 32'd0, 0, 3'd2);
       ahb_wait(index);
       if (ah_rdata[index] !== 32'd0)
@@ -2339,15 +2333,12 @@ module tau_tb;
   task automatic random_phase(input int stream, input int half_waves);
     logic [3:0] op;
     logic [8:0] beat;
-    int         tile_ops;
     choose_regions(stream, 10 + rand_below(stream, 20));
     req_gap_percent = chance(stream, 50) ? 0 : rand_below(stream, 60);
     tile_gap_percent = rand_below(stream, 60);
     ret_ready_percent = chance(stream, 30) ? 100 : 20 + rand_below(stream, 80);
     rsp_ready_percent = chance(stream, 30) ? 100 : 20 + rand_below(stream, 80);
-    tile_ops = 0;
     for (int i = 0; i < half_waves; i++) begin
-      /* verilator unroll_disable */
       op = random_opcode(stream);
       push_generated(stream, op, random_mask(stream), random_lanes(stream, op), -1);
       if (tile_beat_count > 0 && chance(stream, 30)) begin
@@ -2356,7 +2347,6 @@ module tau_tb;
           push_tile_write(beat, rand256(stream), 0, -1, 1'b1);
         else
           push_tile_read(beat, 0, -1, 1'b1);
-        tile_ops++;
       end
     end
     drain(40000, "random phase");
@@ -2365,19 +2355,15 @@ module tau_tb;
     tile_gap_percent = 0;
     ret_ready_percent = 100;
     rsp_ready_percent = 100;
-    for (int i = 0; i < tile_beat_count; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < tile_beat_count; i++)
       push_tile_read(9'(tile_beats_list[i]), 0, -1, 1'b1);
-    end
     drain(4000, "random phase fence");
   endtask
 
   task automatic test_random();
     background_ahb = 1'b1;
-    for (int phase = 0; phase < 8; phase++) begin
-      /* verilator unroll_disable */
+    for (int phase = 0; phase < 12; phase++)
       random_phase(0, 200 + rand_below(0, 200));
-    end
     background_ahb = 1'b0;
     fab_wait(40);
   endtask
@@ -2391,7 +2377,6 @@ module tau_tb;
     ret_ready_percent = 70;
     rsp_ready_percent = 70;
     for (int i = 0; i < half_waves; i++) begin
-      /* verilator unroll_disable */
       op = random_opcode(stream);
       push_generated(stream, op, random_mask(stream), random_lanes(stream, op), -1);
       if (chance(stream, 40))
@@ -2407,10 +2392,8 @@ module tau_tb;
     rsp_ready_percent = 100;
     drain(20000, "after reset");
     check_memory();
-    for (int k = 0; k < 4096; k++) begin
-      /* verilator unroll_disable */
+    for (int k = 0; k < 4096; k++)
       shadow_mem[k] = model_mem[k];
-    end
   endtask
 
   task automatic test_reset_core();
@@ -2420,7 +2403,6 @@ module tau_tb;
 
     core_regs = '{REG_ERROR, REG_ATOMICS, REG_PASSES, REG_EXTRA_PASSES, REG_TILE_BEATS, REG_RETURN_STALLS};
     for (int round = 0; round < 3; round++) begin
-      /* verilator unroll_disable */
       start_mixed_traffic(0, 300);
       core_wait(150 + rand_below(0, 200));
 
@@ -2433,14 +2415,12 @@ module tau_tb;
 
       // wait for the fabric side to see the reset, then every core register answers at once
       status = 32'd0;
-      for (int i = 0; i < 40 && status[0] !== 1'b1; i++) begin
-        /* verilator unroll_disable */
+      for (int i = 0; i < 40 && status[0] !== 1'b1; i++)
         ahb_read(REG_STATUS, status);
-      end
       if (status[0] !== 1'b1)
         fail("STATUS.CORE_RESET not set during core reset");
+      ahb_expect(REG_STATUS, 32'h0000_0003, "STATUS during core reset");
       for (int i = 0; i < 6; i++) begin
-        /* verilator unroll_disable */
         index = ahb_push(1'b0, core_regs[i], 32'd0, 0, 3'd2);
         ahb_wait(index);
         if (ah_rdata[index] !== 32'd0 || ah_waits[index] != 0)
@@ -2459,7 +2439,6 @@ module tau_tb;
       // release; offered transfers go in the first cycle their ready is high, registers right away
       core_reset_release();
       for (int i = 0; i < 10; i++) begin
-        /* verilator unroll_disable */
         index = ahb_push(1'b0, REG_RETURN_STALLS, 32'd0, 0, 3'd2);
         ahb_wait(index);
         if (ah_rdata[index] > m_stalls)
@@ -2475,7 +2454,6 @@ module tau_tb;
 
   task automatic test_reset_fab();
     int          index;
-    logic [31:0] value;
 
     // CTRL returns to its reset value; nothing else changes
     index = ahb_push(1'b1, REG_CTRL, 32'h0, 0, 3'd2);
@@ -2485,15 +2463,33 @@ module tau_tb;
     push_generated(0, 4'd12, 8'h0F, distinct_banks(0), -1);
     drain(200, "reserved before fabric reset");
     fab_wait(4);
-    fabric_reset(2);
+
+    // a write to CTRL presented on the bus during the reset is ignored
+    fab_reset_want = 1'b0;
+    fab_wait(2);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hold_bus = 1'b1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = REG_CTRL;
+    ahb_hwrite = 1'b1;
+    fab_wait(1);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hwdata = 32'h0;
+    fab_wait(1);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hold_bus = 1'b0;
+    fab_reset_want = 1'b1;
+    while (!rst_fab_n)
+      @(posedge fab_clk);
     count_en = 1'b1;
     ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after fabric reset");
     check_registers("after quiet fabric reset");
 
     for (int round = 0; round < 4; round++) begin
-      /* verilator unroll_disable */
       start_mixed_traffic(0, 300);
-      background_ahb = 1'b0;
       core_wait(100 + rand_below(0, 100));
 
       // reset in the middle of a core-register handshake, with core traffic running
@@ -2522,20 +2518,18 @@ module tau_tb;
 
   task automatic test_regs();
     logic [31:0] value;
-    logic [3:0]  op;
     int          index;
     int          first;
+    int          last;
     logic [11:0] unmapped [6];
 
     // feedthrough: walking one and walking zero on every bit
     ft_mode = 1;
     for (int bit_index = 0; bit_index < 288; bit_index++) begin
-      /* verilator unroll_disable */
       ft_pattern = 288'd1 << bit_index;
       @(posedge core_clk);
     end
     for (int bit_index = 0; bit_index < 288; bit_index++) begin
-      /* verilator unroll_disable */
       ft_pattern = ~(288'd1 << bit_index);
       @(posedge core_clk);
     end
@@ -2551,7 +2545,6 @@ module tau_tb;
     check_registers("read-only writes");
     unmapped = '{12'h024, 12'h028, 12'h040, 12'h100, 12'h800, 12'hFFC};
     for (int i = 0; i < 6; i++) begin
-      /* verilator unroll_disable */
       ahb_write(unmapped[i], 32'hFFFF_FFFF);
       index = ahb_push(1'b0, unmapped[i], 32'd0, 0, 3'd2);
       ahb_wait(index);
@@ -2599,14 +2592,12 @@ module tau_tb;
     choose_regions(0, 20);
     ret_ready_percent = 60;
     for (int i = 0; i < 300; i++) begin
-      /* verilator unroll_disable */
       push_random_atomic(0);
       if (i % 3 == 0)
         push_random_tile(0, 40);
     end
     // counter reads during traffic stay within the bench's counts
     for (int i = 0; i < 10; i++) begin
-      /* verilator unroll_disable */
       index = ahb_push(1'b0, REG_PASSES, 32'd0, 0, 3'd2);
       ahb_wait(index);
       if (ah_rdata[index] > m_passes)
@@ -2620,10 +2611,8 @@ module tau_tb;
 
     // STATUS.CORE_IDLE clears while returns are held
     ret_ready_percent = 0;
-    for (int i = 0; i < 4; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++)
       push_generated(0, OP_IADD, 8'hFF, distinct_banks(0), -1);
-    end
     core_wait(40);
     ahb_read(REG_STATUS, value);
     if (value !== 32'h0)
@@ -2639,7 +2628,6 @@ module tau_tb;
     core_wait(10);
     ret_ready_percent = 50;
     for (int i = 0; i < 60; i++) begin
-      /* verilator unroll_disable */
       push_random_atomic(0);
       if (i % 4 == 0)
         push_random_tile(0, 50);
@@ -2652,15 +2640,19 @@ module tau_tb;
     ahb_write(REG_CTRL, 32'h1);
     count_en = 1'b1;
     core_wait(10);
-    for (int i = 0; i < 20; i++) begin
-      /* verilator unroll_disable */
+    for (int i = 0; i < 20; i++)
       push_generated(0, OP_UMAX, 8'hFF, lanes_on_word(12'(rand32(0))), -1);
-    end
     drain(1000, "counting again");
     check_registers("counting again");
 
-    // COUNT_CLEAR
-    ahb_write(REG_CTRL, 32'h3);
+    // COUNT_CLEAR right behind a counter read, and a counter read right behind the clear
+    first = ahb_push(1'b0, REG_ATOMICS, 32'd0, 0, 3'd2);
+    index = ahb_push(1'b1, REG_CTRL, 32'h3, 0, 3'd2);
+    last = ahb_push(1'b0, REG_ATOMICS, 32'd0, 0, 3'd2);
+    ahb_wait(last);
+    if (ah_rdata[first] !== m_atomics || ah_rdata[last] !== 32'd0)
+      fail($sformatf("ATOMICS read %0d before and %0d after COUNT_CLEAR, expected %0d and 0", ah_rdata[first],
+                     ah_rdata[last], m_atomics));
     m_atomics = 0;
     m_passes = 0;
     m_extra = 0;
@@ -2683,7 +2675,10 @@ module tau_tb;
   endtask
 
   task automatic ahb_hsel_override_test();
-    // an IDLE transfer and a deselected NONSEQ to CTRL change nothing
+    int first;
+    int index;
+    int last;
+    // IDLE, BUSY and deselected transfers to CTRL change nothing
     @(posedge fab_clk);
     #(FAB_DRIVE_NS + 0.05);
     ahb_hold_bus = 1'b1;
@@ -2699,11 +2694,25 @@ module tau_tb;
     @(posedge fab_clk);
     #(FAB_DRIVE_NS + 0.05);
     ahb_hwdata = 32'h0;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b01;
+    @(posedge fab_clk);
+    #(FAB_DRIVE_NS + 0.05);
+    ahb_hwdata = 32'h0;
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
     @(posedge fab_clk);
     ahb_hold_bus = 1'b0;
-    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after IDLE and deselected writes");
+    ahb_expect(REG_CTRL, CTRL_RESET, "CTRL after IDLE, BUSY and deselected writes");
+
+    // an incrementing burst: NONSEQ then SEQ beats, each a full transfer
+    first = ahb_push_trans(1'b0, REG_ID, 32'd0, 0, 3'd2, 2'b10);
+    index = ahb_push_trans(1'b0, REG_CTRL, 32'd0, 0, 3'd2, 2'b11);
+    last = ahb_push_trans(1'b0, REG_STATUS, 32'd0, 0, 3'd2, 2'b11);
+    ahb_wait(last);
+    if (ah_rdata[first] !== ID_VALUE || ah_rdata[index] !== CTRL_RESET || ah_rdata[last] !== 32'h2)
+      fail($sformatf("burst read of ID, CTRL, STATUS returned %08h %08h %08h", ah_rdata[first], ah_rdata[index],
+                     ah_rdata[last]));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2731,7 +2740,6 @@ module tau_tb;
 
     // contention-free latency of each bank, one lane at a time
     for (int bank = 0; bank < 16; bank++) begin
-      /* verilator unroll_disable */
       drain(200, "latency");
       last_pass_edge = -100;
       addr = distinct_banks(0);
@@ -2743,7 +2751,6 @@ module tau_tb;
     latency_min = latency[0];
     latency_max = latency[0];
     for (int bank = 0; bank < 16; bank++) begin
-      /* verilator unroll_disable */
       if (latency[bank] < latency_min)
         latency_min = latency[bank];
       if (latency[bank] > latency_max)
@@ -2762,7 +2769,6 @@ module tau_tb;
     drain(200, "workload");
     start_ns = $realtime;
     for (int i = 0; i < 3000; i++) begin
-      /* verilator unroll_disable */
       op = ops[rand_below(0, op_count)];
       addr = one_pass_lanes(0, op);
       if (halfwave_passes(op, 8'hFF, addr) != 1)
@@ -2777,7 +2783,6 @@ module tau_tb;
     // FADD alone, lanes on distinct banks
     lanes_done = 0;
     for (int i = 0; i < 600; i++) begin
-      /* verilator unroll_disable */
       addr = distinct_banks(0);
       push_generated(0, OP_FADD, 8'hFF, addr, (i == 0) ? 0 : (i == 599) ? 1 : -1);
       lanes_done += 8;
@@ -2789,15 +2794,11 @@ module tau_tb;
     extra_cycles = 0;
     extra_passes = 0;
     for (int code = 0; code < 16; code++) begin
-      /* verilator unroll_disable */
       drain(400, "workload chains");
       for (int i = 0; i < 12; i++) begin
-        /* verilator unroll_disable */
         if (op_combines(4'(code))) begin
-          for (int l = 0; l < 8; l++) begin
-            /* verilator unroll_disable */
+          for (int l = 0; l < 8; l++)
             addr[12*l +: 12] = word_addr(4'(code), 7'(l * 5 + i), l % 2 == 1);
-          end
         end else begin
           addr = lanes_on_word(word_addr(4'(code), 7'(i), 1'b0));
         end
@@ -2806,7 +2807,6 @@ module tau_tb;
       drain(1000, "workload chains");
       passes = halfwave_passes(4'(code), 8'hFF, addr);
       for (int i = 1; i < 12; i++) begin
-        /* verilator unroll_disable */
         gap = slot_done[i] - slot_done[i - 1];
         extra_cycles += gap - 1;
         extra_passes += passes - 1;
@@ -2814,10 +2814,8 @@ module tau_tb;
     end
     timing_check = 1'b0;
 
-    for (int bank = 0; bank < 16; bank++) begin
-      /* verilator unroll_disable */
+    for (int bank = 0; bank < 16; bank++)
       $display("FIGURE latency_bank%0d_cycles %0d", bank, latency[bank]);
-    end
     $display("FIGURE latency_min_cycles %0d", latency_min);
     $display("FIGURE latency_max_cycles %0d", latency_max);
     $display("FIGURE cycles_per_extra_pass %0.2f", real'(extra_cycles) / real'(extra_passes));
@@ -2834,7 +2832,6 @@ module tau_tb;
     errors = 0;
     error_limit = 30;
     cyc = 0;
-    fcyc = 0;
     test_name = "random";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
@@ -2898,7 +2895,6 @@ module tau_tb;
     tile_rsp_seen = 0;
     last_ret_edge = -1;
     last_rsp_edge = -1;
-    last_latency = -1;
     first_req_ready_edge = -1;
     first_wr_ready_edge = -1;
     first_rd_ready_edge = -1;
@@ -2918,6 +2914,8 @@ module tau_tb;
       model_mem[k] = 32'd0;
       model_known[k] = 1'b0;
       shadow_mem[k] = 32'd0;
+      any_value[k] = 1'b0;
+      candidate_count[k] = 0;
     end
     for (int b = 0; b < 512; b++) begin
       beat_write_seq[b] = 0;
@@ -2944,6 +2942,10 @@ module tau_tb;
     fab_reset_edges = 0;
     fab_judged = 1'b0;
     hreadyout_low_run = 0;
+    core_period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    // 16 at the functional clocks; a slower core_clk stretches the handshake
+    wait_state_limit = (core_period_ns <= 0.92) ? 16 : int'(16.0 * core_period_ns / 0.909);
     tile_ambiguous_cases = 0;
 
     $display("tau_tb: test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns, FP_ADDERS %0d",
@@ -2951,26 +2953,36 @@ module tau_tb;
 
     start_up();
     fill_memory();
-    case (test_name)
-      "ops":          test_ops();
-      "combine":      test_combine();
-      "conflict":     test_conflict();
-      "tile":         test_tile();
-      "backpressure": test_backpressure();
-      "review":       test_review();
-      "reset_core":   test_reset_core();
-      "reset_fab":    test_reset_fab();
-      "regs":         test_regs();
-      "random":       test_random();
-      "workload":     test_workload();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "ops")
+      test_ops();
+    else if (test_name == "combine")
+      test_combine();
+    else if (test_name == "conflict")
+      test_conflict();
+    else if (test_name == "tile")
+      test_tile();
+    else if (test_name == "backpressure")
+      test_backpressure();
+    else if (test_name == "review")
+      test_review();
+    else if (test_name == "reset_core")
+      test_reset_core();
+    else if (test_name == "reset_fab")
+      test_reset_fab();
+    else if (test_name == "regs")
+      test_regs();
+    else if (test_name == "random")
+      test_random();
+    else if (test_name == "workload")
+      test_workload();
+    else
+      fail($sformatf("unknown test %s", test_name));
     finish_test();
     if (test_name == "workload")
       $display("FIGURE cycles %0d", cyc);
 
-    $display("tau_tb: %0d core cycles, %0d half-waves, %0d tile writes, %0d tile reads, %0d errors",
-             cyc, req_accepted, tile_wr_accepted, tile_rd_accepted, errors);
+    $display("tau_tb: %0d core cycles, %0d half-waves, %0d tile writes, %0d tile reads, %0d returns and %0d tile responses checked, %0d errors",
+             cyc, req_accepted, tile_wr_accepted, tile_rd_accepted, returns_seen, tile_rsp_seen, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

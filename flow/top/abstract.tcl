@@ -1,0 +1,61 @@
+# Partition abstract for the top: its LEF, or its timing model at one corner (ABSTRACT_VIEW lef or lib)
+source flow/setup.tcl
+
+set source $::env(ABSTRACT_SOURCE)
+set abstract_dir $::env(ABSTRACT_DIR)
+set view $::env(ABSTRACT_VIEW)
+file mkdir $abstract_dir
+
+read_stage $source
+set block [ord::get_db_block]
+
+if {$view eq "lef"} {
+  # Before routing the partition shows only its rails and straps, so every layer that it may route on is
+  # blocked whole. The top then keeps to M6 and above over it.
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  for {set level_number 1} {$level_number <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level_number} {
+    set layer [$tech findRoutingLayer $level_number]
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+  }
+  write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+} else {
+  # One corner a session: with several loaded, every model gets the slow corner's clock-to-output.
+  if {[llength $corners] != 1} {
+    utl::error FLW 40 "write one timing model a session, not [llength $corners] corners"
+  }
+
+  # A driving cell would be counted into every arc of the model, so the SDC must have none.
+  set sdc constraints/${level}_func.sdc
+  set file [open $sdc]
+  set text [read $file]
+  close $file
+  if {[regexp -line {^\s*set_driving_cell} $text]} {
+    utl::error FLW 41 "$sdc sets a driving cell, which the timing model would count twice"
+  }
+
+  # A database with a clock tree times its registers by propagated clocks.
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      set ::clock_tree_built 1
+      break
+    }
+  }
+  read_constraints func
+
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+
+  write_timing_model -library_name ${level}_$corners -cell_name $level $abstract_dir/${level}_$corners.lib
+}

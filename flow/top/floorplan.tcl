@@ -1,0 +1,220 @@
+# tau_top floorplan: outline, partitions, queue macros, rows and pins
+source flow/top/setup.tcl
+
+open_session
+read_partition_models
+read_db $level_dir/2_scan.odb
+design_settings
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# objects by master
+set partitions {}
+set queue_macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq $partition} {
+    lappend partitions $inst
+  } elseif {[$master getName] eq $macro_name} {
+    lappend queue_macros $inst
+  } else {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+set queue_macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $queue_macros]
+if {[llength $partitions] != 4 || [llength $queue_macros] != 4} {
+  utl::error FLW 1 "expected 4 partitions and 4 queue macros, found [llength $partitions] and [llength $queue_macros]"
+}
+
+# Outline. The top's own region (the spine, and bands along the north and south edges where the partitions
+# leave height over) holds the scan netlist's cells and the queue macros at 48%, since repair and the clock
+# tree add a tenth to a fifth. With the four partitions and the channel between their rows this gives the die
+# area, and the 1.2:1 aspect its sides. A partition row starts on a multiple of 2.16 um, where the M4 tracks
+# and the cell rows meet. place_macro then shifts a mirrored copy by a few nanometres to put its pins on track.
+set site_width 0.054
+set row_height 0.27
+set grid 2.16
+set utilization 0.48
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [um [$partition_master getWidth]]
+set partition_height [um [$partition_master getHeight]]
+set macro_master [[lindex $queue_macros 0] getMaster]
+set macro_width [um [$macro_master getWidth]]
+set macro_height [um [$macro_master getHeight]]
+set macro_area [expr {4 * $macro_width * $macro_height}]
+set top_area [expr {($cell_area + $macro_area) / $utilization}]
+
+set channel [expr {[snap [expr {$partition_height + 8.0}] $grid] - $partition_height}]
+set partition_area [expr {4 * $partition_width * $partition_height + 2 * $partition_width * $channel}]
+set height [expr {sqrt(($partition_area + $top_area) / 1.2)}]
+set stack [expr {2 * $partition_height + $channel}]
+set band [expr {max(0, ceil(($height - $stack) / 2 / $grid)) * $grid}]
+set south_y $band
+set north_y [expr {$band + $partition_height + $channel}]
+set die_height [expr {$north_y + $partition_height + $band}]
+set die_width [snap [expr {1.2 * $die_height}] $site_width]
+set spine_left $partition_width
+set spine_right [expr {$die_width - $partition_width}]
+set spine_width [expr {$spine_right - $spine_left}]
+
+set region_area [expr {$die_width * $die_height - $partition_area}]
+utl::info FLW 2 [format "die %.3f x %.3f um, spine %.3f um wide, bands %.3f um, channel %.3f um,\
+  partitions %.3f x %.3f um" $die_width $die_height $spine_width $band $channel $partition_width $partition_height]
+utl::info FLW 3 [format "top cells %.0f um2 and queue macros %.0f um2 fill %.1f%% of the top's %.0f um2" \
+  $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $region_area}] $region_area]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+top_routing_layers
+
+# Partition p sits in column p / 2 and row p % 2. Each copy is mirrored so that its port edge, the master's
+# east edge, faces the spine and its ports' corner faces the die centre.
+foreach inst $partitions {
+  regexp {(\d+)$} [$inst getName] -> index
+  set east [expr {$index / 2}]
+  set north [expr {$index % 2}]
+  set orientation [lindex {R0 MX MY R180} [expr {2 * $east + $north}]]
+  set x [expr {$east ? $spine_right : 0}]
+  set y [expr {$north ? $north_y : $south_y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Queue macros: two mirrored pairs stacked north of the spine's centre, below the request and return
+# registers. Every pin is on the master's west edge, so the west macro of a pair is flipped and both face
+# a shared pin-access channel, which is kept free of cells.
+set access_channel 5.0
+set north_band 16.0
+set centre_x [expr {$die_width / 2}]
+set pair_top [snap [expr {$die_height - $north_band}] 2.16]
+foreach inst $queue_macros pair {0 0 1 1} side {west east west east} {
+  set y [expr {$pair_top - ($pair + 1) * $macro_height}]
+  if {$side eq "west"} {
+    set x [expr {$centre_x - $access_channel / 2 - $macro_width}]
+    set orientation MY
+  } else {
+    set x [expr {$centre_x + $access_channel / 2}]
+    set orientation R0
+  }
+  place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] \
+    -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
+
+# Rows. Cells go in the spine and the bands only, so every row beside a partition is cut back to the spine
+# less a 2 um halo. The rows on the north and south edges go too, since their outer rails would lose their
+# vias at the die edge. The halo around the queue macros leaves no row in their pin-access channel.
+set halo 2.0
+set site_step [expr {int(round($site_width * $dbu))}]
+set spine_row_left [expr {int(round([snap [expr {$spine_left + $halo}] $site_width] * $dbu))}]
+set spine_row_sites [expr {int(floor(($spine_width - 2 * $halo) / $site_width))}]
+set band_row_sites [expr {int(floor($die_width / $site_width))}]
+foreach row [$block getRows] {
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orientation [$row getOrient]
+  set y [lindex [$row getOrigin] 1]
+  set bottom [um $y]
+  set top [um [[$row getBBox] yMax]]
+  odb::dbRow_destroy $row
+  if {$bottom == 0 || $top > $die_height - $row_height} {
+    continue
+  }
+  if {$top > $south_y - $halo && $bottom < $die_height - $band + $halo} {
+    odb::dbRow_create $block $name $row_site $spine_row_left $y $orientation HORIZONTAL $spine_row_sites $site_step
+  } else {
+    odb::dbRow_create $block $name $row_site 0 $y $orientation HORIZONTAL $band_row_sites $site_step
+  }
+}
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $halo -halo_width_y 1 -row_min_width 3
+
+# Pins. Over a partition a pin may only use M7 (north and south) or M6 (west and east); over the top's own
+# stretch of edge (the spine's, or all of it with bands) it may also use M5. Slots are every second track,
+# nearest the centre first.
+proc edge_slots {from to layer offset pitch} {
+  set slots {}
+  set first [expr {int(ceil(($from - $offset) / $pitch))}]
+  for {set track $first} {$offset + $track * $pitch <= $to} {incr track 2} {
+    lappend slots [list [expr {$offset + $track * $pitch}] $layer]
+  }
+  return $slots
+}
+
+proc bus_ports {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set found {}
+    foreach port [get_ports $pattern] {
+      lappend found [get_full_name $port]
+    }
+    lappend names {*}[lsort -dictionary $found]
+  }
+  return $names
+}
+
+set margin 1.0
+set own_left [expr {$band > 0 ? $margin : $spine_left + $margin}]
+set own_right [expr {$band > 0 ? $die_width - $margin : $spine_right - $margin}]
+set spine_slots [concat [edge_slots $own_left $own_right M5 0.012 0.048] \
+  [edge_slots $margin [expr {$die_width - $margin}] M7 0.016 0.064]]
+set west_slots {}
+set east_slots {}
+foreach slot $spine_slots {
+  if {[lindex $slot 0] < $centre_x} {
+    lappend west_slots $slot
+  } else {
+    lappend east_slots $slot
+  }
+}
+set west_slots [lsort -real -decreasing -index 0 $west_slots]
+set east_slots [lsort -real -increasing -index 0 $east_slots]
+
+proc place_edge {ports slots edge die_width die_height} {
+  if {[llength $ports] > [llength $slots]} {
+    utl::error FLW 5 "[llength $ports] pins do not fit the $edge edge's [llength $slots] slots"
+  }
+  foreach name $ports slot [lrange $slots 0 [expr {[llength $ports] - 1}]] {
+    lassign $slot position layer
+    switch $edge {
+      north {set location [list $position [expr {$die_height - 0.096}]]}
+      south {set location [list $position 0.096]}
+      west {set location [list 0.096 $position]}
+      east {set location [list [expr {$die_width - 0.096}] $position]}
+    }
+    set size [expr {$edge in {north south} ? {0.032 0.192} : {0.192 0.032}}]
+    if {$layer eq "M5"} {
+      set size {0.024 0.192}
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+  }
+}
+
+# North: core_clk at the centre, the request to its west and the return to its east.
+place_edge [concat core_clk [bus_ports {rst_core_n req_valid req_ready req_opcode* req_mask* req_tag* \
+  req_addr* req_operand* req_compare*}]] $west_slots north $die_width $die_height
+place_edge [bus_ports {ret_valid ret_ready ret_mask* ret_tag* ret_data*}] $east_slots north $die_width $die_height
+
+# South: fab_clk at the centre, the tile port to its west, the registers and scan to its east.
+place_edge [concat fab_clk [bus_ports {tile_wr_* tile_rd_* tile_rsp_*}]] $west_slots south $die_width $die_height
+place_edge [bus_ports {rst_fab_n ahb_* scan_*}] $east_slots south $die_width $die_height
+
+# West and east: the feedthrough at mid-height, bit for bit straight across.
+set middle [expr {$die_height / 2}]
+set ft_count [llength [get_ports ft_in*]]
+set ft_slots [edge_slots [expr {$middle - $ft_count * 0.064}] [expr {$middle + $ft_count * 0.064 + 0.128}] \
+  M6 0.016 0.064]
+place_edge [bus_ports ft_in*] $ft_slots west $die_width $die_height
+place_edge [bus_ports ft_out*] $ft_slots east $die_width $die_height
+
+write_stage $level_dir/3_floorplan.odb

@@ -1,0 +1,10 @@
+# Picture of the placed top
+source flow/top/setup.tcl
+read_top_stage $level_dir/7_place.odb
+
+# supply straps hide the cells
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+set die [[ord::get_db_block] getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
+save_image -area $area -resolution 0.2 [file normalize runs/tau_top_place.png]

@@ -174,3 +174,9 @@ model:
   partition-pdn partition-global_place partition-scan_chains partition-place partition-image \
   partition-cts partition-route partition-gds partition-views partition-final partition-route-image \
   check-floorplan ci-partition model
+
+# continuous integration, as .ci/run calls it
+ci:
+	flow/ci.sh
+
+.PHONY: ci

@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/tau_top_func.sdc",
-      "constraints/tau_top_shift.sdc"
+      "constraints/tau_top_func.sdc"
     ]
   },
   "goal": {

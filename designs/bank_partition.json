@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/bank_partition_func.sdc",
-      "constraints/bank_partition_shift.sdc"
+      "constraints/bank_partition_func.sdc"
     ]
   },
   "goal": {

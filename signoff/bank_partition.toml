@@ -14,11 +14,48 @@ model = ["model/fakeregfile_128x64.v"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bank_partition_func.sdc"]
+sdc = ["constraints/bank_partition_func.sdc", "constraints/bank_partition_drivers.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/bank_partition_shift.sdc"]
+sdc = ["constraints/bank_partition_shift.sdc", "constraints/bank_partition_drivers.sdc"]
+
+# Port budgets derived at the top: the broadcast and gather stages keep 55% of
+# the 909 ps period outside the partition (the specification's partition budgets).
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rst_core_n"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Shift mode runs at 10 ns; every port keeps at least its functional budget.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# drivers and loads of every port: a buffer of the top's broadcast tree, and
+# the top's gather register with its wire
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 # Scan is added by the flow after synthesis: flops are swapped to SDFH and
 # stitched by location, and the clock gates' test enable is scan_en.

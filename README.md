@@ -1,0 +1,59 @@
+# Arrowroot-TAU
+
+Arrowroot-TAU is the image-atomic unit of a tile-based GPU shader core, in ASAP7 at 1.1 GHz. It holds a 16 KB tile
+(32 x 32 pixels at 128 bits) in 16 SRAM banks and executes shader image atomics beside them: integer add, signed and
+unsigned min and max, compare-exchange, and FP32 add, min and max, each returning the old value. One 8-lane half-wave
+enters per cycle; a combiner merges integer lanes that hit one word, a dispatcher splits the rest into passes with at
+most one operation per bank, and every bank runs its read-modify-write in a one-cycle ALU loop, so dependent atomics
+to one word issue on consecutive cycles. A tile port fills and resolves the tile at 256 bits per cycle through the same
+bank pipelines, and an AHB-Lite slave on the fabric clock holds the control registers and event counters.
+
+The block is built in two levels: four hardened copies of `bank_partition` (four bank slices and four
+`fakeregfile_128x64` macros each) in a 2 x 2 around a central spine that holds `tau_top`'s own logic and the four
+return-queue macros.
+
+![Placed tau_top](runs/tau_top_place.png)
+
+The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green), from the run
+recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the port and register behaviour
+`doc/interface.rst`, and the integration notes `doc/integration.rst`.
+
+## Status
+
+The design is **not signed off**. The RTL, testbench, protocol models and both levels through placement are in
+place; RTL freeze has not been declared. Figures below come from commit `d179b65`'s RTL and flow unless a row names
+another run; each run has a record in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | bench `+test=workload`, sign-off bench |
+| Cycles per extra pass | 1 | 1.00, every opcode | bench `+test=workload` |
+| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | bench `+test=workload` |
+| Core clock, partition | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -27.3 ps, TNS -1.2 ns | `runs/partition_fp_adders.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -222.5 ps, TNS -160.7 ns, on the return stage (open) | `runs/tau_top_place.txt` |
+| Hold at FF, routed timing, fabric clock | met at every corner and mode | not yet measured (no clock tree at the top) | |
+| Partition utilization | 53% | 53% at the floorplan, 58% placed | `make check-floorplan` |
+| Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine | `runs/tau_top_place.txt` |
+| SLVT share | at most 25% of cells | partition 17.2% placed | `make check-vt-bank_partition` |
+| Static IR drop | 3% per rail (2% top, 1% partition) | not yet measured | |
+| Cells, partition | about 24,000 (locked ceiling 48,000) | 26,610 synthesized | `runs/partition_fp_adders.rst` |
+| Cells, top own | about 20,000 (sign-off allows 1.5 x 40,000 in synthesis) | 53,246 synthesized, 2.7 times the estimate | `runs/top_synthesis_mapping.rst` |
+| Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688, top 13 + 1 chains; shift simulation passes on the partition | `make check-scan-bank_partition` |
+
+What is open stands in `signoff/pending`, each row with its figure.
+
+## Using it
+
+The tools the project needs are on the machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS
+is signed off), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, and the ASAP7
+platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the Debian package `rumur`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan, scan-shift and Vt checks, the four-state simulation, and `signoff run --early` at both levels. Ends with a passed/failed count. |
+| `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
+| `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`. |
+| `make model` | The two Murphi models (about five minutes). |
+| `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |
+
+`build/` may be a link to a cache folder; every result in it is rebuilt from the committed files.

@@ -41,6 +41,11 @@ everything that crosses between them. Timing sign-off is at SS (0.63 V,
 belongs to, which the chip supplies directly, and the block divides no
 clock.
 
+The register handshake between the two clocks assumes that three core_clk
+periods plus a synchronizer's clock-to-output and setup are shorter than two
+fab_clk periods. This holds for a core_clk period below about 1.6 ns and
+leaves about 2 ns of margin at 909 ps.
+
 Resets
 ======
 
@@ -48,8 +53,8 @@ Resets
 to ``core_clk``. The block synchronizes its release (two core_clk edges), so
 it carries no timing budget. ``core_clk`` must run while the reset is
 asserted, because the core registers reset synchronously at its edges.
-A core reset shorter than about two fab_clk cycles may not show in
-STATUS.CORE_RESET.
+A request or tile beat offered at the first core_clk edge after
+``rst_core_n`` falls is taken and dropped by the reset.
 
 ``rst_fab_n`` is the fabric's bus reset. The fabric must release it
 synchronously to ``fab_clk``, and it is timed like an AHB input (1.25 ns). It
@@ -66,8 +71,9 @@ Ports, pins and budgets
 =======================
 
 Budgets are external delays in the functional mode, on both inputs and outputs.
-On the north and south edges the pins use M5 along the spine's 55 um and M7
-over the partitions, and on the west and east edges they use M6.
+On the north and south edges the pins use M5 along the spine (78.6 um wide in
+the placed top) and M7 over the partitions, and on the west and east edges
+they use M6.
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +129,10 @@ over the partitions, and on the west and east edges they use M6.
      -
    * - scan
      - south
-     - 58
+     - 62
      - both
      - shift mode
-     - 28 chains
+     - 30 chains
    * - feedthrough in
      - west
      - 288
@@ -140,10 +146,10 @@ over the partitions, and on the west and east edges they use M6.
      - 455 ps
      - at mid-height
 
-The north edge has 910 pins. At two tracks per pin, 572 fit on M5 along the
-spine and the other 338 take about 43 um of M7 over the partitions, so the
-request and return pins span about 100 um centred on the spine. The south edge
-has 682 pins and spans about 70 um. The feedthrough pins take about 37 um of
+The north edge has 910 pins. At two tracks per pin, 819 fit on M5 along the
+78.6 um spine and the other 91 take about 12 um of M7 over the partitions, so
+the request and return pins span about 90 um centred on the spine. The south
+edge has 686 pins and spans about 66 um, within the spine. The feedthrough pins take about 37 um of
 M6 at the middle of the west and east edges. The pin order is part of the
 hand-off.
 
@@ -170,11 +176,13 @@ logic's power from the testbench's workload run.
 Scan
 ====
 
-The block has full scan with 28 chains on ``scan_in[27:0]`` and
-``scan_out[27:0]``.
-Chains 0 to 10 hold the top's core_clk flops and chain 11 its fab_clk flops.
-Chain 12 + 4p + j is chain j of partition p. Each chain holds about 1,000
-flops or fewer and stays within one clock domain.
+The block has full scan with 30 chains on ``scan_in[29:0]`` and
+``scan_out[29:0]``. Chains 0 to 12 hold the top's core_clk flops and chain 13
+its fab_clk flops. Chain 14 + 4p + j is chain j of partition p, with 687 or
+688 flops. Each chain holds fewer than 1,000 flops and stays within one clock
+domain. The scan cells have an inverted output only, so the ``scan_out`` of a
+chain of odd length is inverted. The flow writes each chain's order and
+inversion to ``scan_chains.txt``, which is part of the hand-off.
 
 The test mode sets ``scan_mode`` to 1 for shift and capture, which bypasses
 the core reset synchronizer, so ``rst_core_n`` acts directly. ``scan_en`` is 1
@@ -211,7 +219,7 @@ the installed tools:
 
 For the partition level the hand-off adds its abstract and timing model, and
 for the top its DEF. The pin order, and the latency of each of the 16 banks
-measured by the testbench (10 cycles planned, 13 at most), complete it. The
+measured by the testbench (10 cycles on every bank, 13 at most), complete it. The
 block meets its targets when the assembled design passes flat timing with
 extracted parasitics across both levels and every bank returns within 13
 cycles.

@@ -320,17 +320,18 @@ Feedthrough, clocks, resets and scan
      - 1 in test, 0 in the functional mode
    * - ``scan_in``
      - in
-     - 28
+     - 30
      - both
      - shift mode
-     - chain inputs, chains 0 to 11 the top's, 12 + 4p + j partition p's
-       chain j
+     - chain inputs, chains 0 to 12 the top's core_clk chains, 13 its fab_clk
+       chain, 14 + 4p + j partition p's chain j
    * - ``scan_out``
      - out
-     - 28
+     - 30
      - both
      - shift mode
-     - chain outputs, numbered as ``scan_in``
+     - chain outputs, numbered as ``scan_in``, inverted for a chain of odd
+       length
 
 Handshake rules
 ===============
@@ -386,9 +387,10 @@ cycles later. A half-wave with mask 0 takes one pass and returns its tag with
 
 The block issues the first pass of a half-wave only with a free return credit,
 and there are 129 (128 queue entries and the output stage). With ``ret_ready``
-held low it therefore takes at least 129 half-waves. A few more can wait
-before the dispatcher, and then ``req_ready`` stays low until returns are
-taken. ``req_ready`` also falls for n - 1 cycles while a half-wave of n passes
+held low it takes exactly 132 half-waves, the 129 with credits and three more
+in the request pipeline, and then ``req_ready`` stays low until returns are
+taken. A credit comes back in the cycle after each return handshake.
+``req_ready`` also falls for n - 1 cycles while a half-wave of n passes
 issues, so a stream of such half-waves is taken at one per n cycles.
 
 Tile beats
@@ -403,7 +405,9 @@ words 0x4D8 to 0x4DF, and word 0x4D9 is in bits [63:32].
 Read data returns in the acceptance order of the reads, with no address or tag.
 With ``tile_rsp_ready`` high and nothing else competing for the banks, tile
 reads are taken at one beat per cycle. The latency of a tile read is not a
-target, and a testbench checks its data and order only.
+target, and a testbench checks its data and order only. As built,
+``tile_rsp_valid`` rises 8 cycles after the ``tile_rd`` handshake when nothing
+else waits, and the read buffer holds 8 beats.
 
 Registers
 =========
@@ -419,17 +423,48 @@ bits of ``ahb_hwdata``. ``ahb_hresp`` is always OKAY. Read data is on
 read that directly follows a write to the same register returns the written
 value.
 
-Reads and writes of ID and STATUS, reads of CTRL, CTRL writes with
-COUNT_CLEAR at 0, writes to the counters and accesses to unmapped addresses
-have no wait state. Unmapped addresses read 0
-and ignore writes. Reads of ERROR and the counters, writes of ERROR, and CTRL
-writes with COUNT_CLEAR set go through a handshake with the core domain, and
-``ahb_hreadyout`` is low until it completes. The number of these wait states
-depends on the phase of the two clocks and is not fixed. It is about 3 to 5
-with an idle handshake, and a few more when another core-domain access ended
-just before. A testbench takes more than 16 as a hang. While the core domain
-is in reset (STATUS.CORE_RESET is 1), these accesses have no wait state, a read
-returns 0 and a write has no effect.
+Accesses to ID, CTRL and STATUS, and to unmapped addresses, have no wait
+state. Unmapped addresses read 0 and ignore writes. Reads and writes of ERROR
+and the counters go through a handshake with the core domain, and
+``ahb_hreadyout`` is low until it completes. A write to a counter changes
+nothing but still takes the handshake. The number of wait states depends on
+the phase of the two clocks. With the address phase at fab_clk edge A it is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Access
+     - Wait states
+     - Bound
+   * - ID, CTRL, STATUS, unmapped
+     - 0
+     - 0
+   * - core-domain read, handshake idle
+     - 3 to 4
+     - 5
+   * - core-domain write, handshake idle (the request rises at A+1, because
+       it needs HWDATA)
+     - 4 to 5
+     - 6
+   * - core-domain read right after another core-domain access
+     - 5 to 7
+     - 9
+   * - core-domain read or write behind a COUNT_CLEAR
+     - up to 11 (read), up to 12 (write)
+     - 15
+   * - core-domain access while STATUS.CORE_RESET is 1
+     - 0
+     - 0
+
+A testbench takes more wait states than the bound as a hang. While
+STATUS.CORE_RESET is 1 a read of a core-domain register returns 0 and a write
+has no effect.
+
+COUNT_CLEAR is posted. A CTRL write with COUNT_CLEAR set has no wait state,
+and the clear rides on the next handshake. Every later core-domain access waits
+behind it, so the order on the bus is kept, and a counter read right after the
+clear returns 0.
 
 Map
 ---
@@ -453,7 +488,8 @@ Map
      - RW
      - 0x00000001 (fabric reset)
      - bit 0 COUNT_EN, the counters count while it is 1. Bit 1 COUNT_CLEAR,
-       writing 1 clears all five counters, reads 0. Other bits read 0.
+       writing 1 clears all five counters (posted), reads 0. Other bits read
+       0.
    * - 0x008
      - STATUS
      - RO
@@ -461,7 +497,8 @@ Map
      - bit 0 CORE_RESET, the core domain is in reset. Bit 1 CORE_IDLE, no
        accepted request or tile access is unfinished in the core (1 while the
        core is in reset). Both are synchronized into ``fab_clk`` and lag the
-       core by two to three fab_clk cycles.
+       core by two to three fab_clk cycles, and CORE_RESET falls later (see
+       Registers in reset).
    * - 0x00C
      - ERROR
      - RW1C
@@ -504,19 +541,26 @@ its response is taken.
 Registers in reset
 ------------------
 
-While ``rst_fab_n`` is low, ``ahb_hreadyout`` is high, no register changes and
-no transfer is taken. ``ahb_hreadyout`` is also high in the first cycle after
-the reset, and a transfer whose address phase is in that cycle is taken. A
-fabric reset sets CTRL to 0x00000001 and leaves ERROR and the counters as they
-are. For the first four fab_clk cycles after it, a core-domain access gets
-wait states, so that an acknowledge left from a handshake that the reset cut
-off has returned to low before a new handshake starts.
+From the first fab_clk edge at which ``rst_fab_n`` is low, ``ahb_hreadyout``
+is high, ``ahb_hrdata`` is 0, no register changes and no transfer is taken.
+Before that edge ``ahb_hreadyout`` keeps its value, because the reset is
+synchronous. ``ahb_hreadyout`` is also high in the first cycle after the
+reset, and a transfer whose address phase is in that cycle is taken. A fabric
+reset sets CTRL to 0x00000001 and leaves ERROR and the counters as they are. A
+core-domain write or COUNT_CLEAR under way may or may not take effect, and a
+COUNT_CLEAR that had not yet started is dropped. For the first three fab_clk
+cycles after the reset a core-domain access waits, so that an acknowledge left
+from a handshake that the reset cut off is not taken for a new one.
 
-A core reset clears ERROR and the counters and leaves CTRL as it is. The rules
-for core-domain accesses while STATUS.CORE_RESET is 1 are given above under
-Transfers. Note that CORE_RESET lags the core reset, so an access shortly after
-the core reset starts or ends may still go through the handshake. It then
-returns the cleared value 0, or waits until the core half leaves reset.
+A core reset clears ERROR and the counters and leaves CTRL as it is.
+STATUS.CORE_RESET rises two to three fab_clk cycles after the core reset
+starts, and from then on core-domain accesses complete at once as given under
+Transfers, and a pending COUNT_CLEAR is dropped. An access already waiting, or
+one that starts before the fabric has seen the reset, completes with 0, or with
+the value already read if the acknowledge had left the core. It ends at most
+10.6 ns after ``rst_core_n`` falls. After the release, STATUS.CORE_RESET falls
+about three core_clk cycles plus two fab_clk cycles later, and until then
+reads return 0 although the counters already count.
 
 Conflicts and order
 ===================
@@ -547,7 +591,12 @@ word's value before the lane's own operation.
    * - a half-wave and a tile beat that holds one of its words
      - the order of issue at the dispatcher, free as seen at the ports while
        both wait. Each lane's operation falls wholly before or after the
-       beat, and the beat may fall between two passes of one half-wave.
+       beat.
+   * - a tile beat and the passes of one half-wave
+     - free. The beat may fall between two passes of the half-wave. For
+       example, with FADD lanes 0 and 1 on one word and a tile write of its
+       beat waiting, lane 1 can see the written value while lane 0 saw the
+       value before it.
    * - a tile write and a tile read of one beat
      - acceptance order. If both are taken in the same cycle, the read is the
        older and returns the data from before the write.
@@ -569,6 +618,10 @@ word's value before the lane's own operation.
        every event of that work.
    * - COUNT_CLEAR and an event in the core cycle in which the clear is taken
      - the clear wins, and the event is not counted
+   * - counter read right after a COUNT_CLEAR
+     - a counter read that directly follows the CTRL write goes in the same
+       handshake as the clear and returns 0. A later read includes the events
+       counted after the clear.
    * - ERROR write of 1 and a reserved opcode in the same core cycle
      - the bit stays set
    * - reserved opcode (9 to 15)
@@ -584,17 +637,21 @@ word's value before the lane's own operation.
        banks keep their contents, but a word under an operation or tile write
        in flight holds either its value before or its value after that
        access. Ready and valid outputs are low from the first core_clk edge in
-       reset. A request or tile beat taken at that edge is dropped with the
-       rest, and a return or tile response taken at that edge is delivered.
+       reset.
+   * - a transfer at the first core_clk edge after ``rst_core_n`` falls
+     - the ready and valid registers reset at that edge, so they are still
+       high in the cycle before it. A request or tile beat offered at that
+       edge is taken and dropped by the reset. A return or tile response taken
+       at that edge is delivered.
    * - first cycle after a core reset
      - ``req_ready``, ``tile_wr_ready`` and ``tile_rd_ready`` can rise at the
        third core_clk edge after ``rst_core_n`` rises (the fourth if the rise
        is close to an edge), and a transfer offered in the first cycle in
        which ready is high is taken
    * - fabric reset in mid-traffic
-     - an AHB transfer under way is abandoned, and a core-domain write under
-       way may or may not take effect. Core traffic carries on, and CTRL
-       returns to 0x00000001.
+     - an AHB transfer under way is abandoned, and a core-domain write or
+       COUNT_CLEAR under way may or may not take effect. Core traffic and
+       counting carry on, and CTRL returns to 0x00000001.
    * - first cycle after a fabric reset
      - ``ahb_hreadyout`` is high, and a transfer in that cycle is taken
    * - stalled return port

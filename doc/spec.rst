@@ -55,7 +55,8 @@ Levels and names
      - ``bank_partition``
      - 24,000 cells, 4 bank macros
 
-Partition p holds banks 4p to 4p+3. Inside it, ``u_bank0`` to ``u_bank3`` are
+The measured counts of the first synthesis are given under Sizes. Partition p
+holds banks 4p to 4p+3. Inside it, ``u_bank0`` to ``u_bank3`` are
 instances of ``bank_slice``, and slice k holds local bank k. The partition is
 instantiated with no parameter override.
 
@@ -549,20 +550,49 @@ operands 9 and 11, lane 0 returns 5 and writes 9. Lane 4 then sees 9, returns
 Passes
 ======
 
-A pass issues at most one bank operation per bank. In each pass the dispatcher
-picks, for each bank, the lowest pending lane that targets it (for a group,
-its lowest lane). The number of passes of a half-wave is the largest number of
-bank operations on any one bank, and at least 1. The passes of one half-wave
-issue on consecutive cycles when nothing else waits, and each extra pass costs
-one cycle. While a half-wave needs more passes the combiner holds and
-``req_ready`` falls.
+A pass issues at most one bank operation per bank. The dispatcher works on the
+half-wave in E2, where each group is represented by its leader, the lowest
+active lane of the group. In every pass it issues each pending leader that has
+no lower pending leader in conflict with it. Two leaders are in conflict when
+they target the same bank, or, for FADD with ``FP_ADDERS`` below 4, two banks
+that share an adder. Each bank (or shared adder) therefore serves its lowest
+pending lane, and the number of passes of a half-wave is the largest number of
+bank operations on any one bank or shared adder, and at least 1. The passes of
+one half-wave issue on consecutive cycles when nothing else waits, and each
+extra pass costs one cycle. While a half-wave needs more passes the combiner
+holds and ``req_ready`` falls.
 
-With ``FP_ADDERS`` below 4 a pass also carries at most one FADD per adder. At
-2, local banks 0 and 1 of a partition share adder 0 and banks 2 and 3 share
+With ``FP_ADDERS`` below 4 a pass carries at most one FADD per adder. At 2,
+local banks 0 and 1 of a partition share adder 0 and banks 2 and 3 share
 adder 1. At 3, banks 0 and 1 share and banks 2 and 3 have their own. Of two
 banks that share an adder, the one whose pending lane is lower goes first. The
 choice changes no returned value, because the two operations are on different
-words.
+words. The shared adder takes the odd bank's operands when the odd bank has an
+FADD in its ALU cycle, and the even bank's otherwise.
+
+Arbitration
+-----------
+
+Atomic passes, tile writes and tile reads share the broadcast cycles
+round-robin among those that wait and are allowed to go. The order of
+preference depends on the last owner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Last cycle granted to
+     - Order of preference
+   * - atomic pass
+     - tile write, tile read, atomic pass
+   * - tile write
+     - tile read, atomic pass, tile write
+   * - tile read, or reset
+     - atomic pass, tile write, tile read
+
+A half-wave may request only if its first pass has a return credit (later
+passes need none), and a tile read only with a read buffer credit. A cycle
+with no grant keeps the last owner.
 
 A half-wave with no active lane takes one empty pass and one return credit, and
 returns its tag with mask 0 and data 0 at the normal latency.
@@ -620,51 +650,55 @@ captures its result at the edge that ends its cycle.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 18 75
+   :widths: 7 16 77
 
    * - Cycle
      - Place
      - Work, and the register or macro pin that takes it
    * - 0
      - spine, north end
-     - handshake, request input register
+     - request input register, loaded on acceptance behind a clock gate (no
+       skid buffer)
    * - 1
      - spine
-     - combiner A (address match matrix, bank decode, pairwise operand
-       compares)
+     - combiner match: bank, row and channel of each lane, same-word matches
+       for the combining opcodes, group leaders, the conflict matrix, and 28
+       pairwise operand compares on a key that turns every min and max into an
+       unsigned minimum
    * - 2
      - spine
-     - combiner B (each lane's exclusive prefix and each group's operand,
-       with carry-save sums and one-hot min and max selects)
+     - combiner prefix: each lane's running fold over the members of its group
+       at or below it (a carry-save sum for IADD, a one-hot winner for min and
+       max, ties to the lower lane)
    * - 3
      - spine centre
-     - dispatcher (pass selection, FP adder and credit checks, tile
-       arbitration), broadcast register (one set for all four partitions) and
-       pass record
+     - dispatcher: the folds are finished with an add, pass selection,
+       arbitration and credits, broadcast register (one set for all four
+       partitions) and pass record
    * - 4
      - partition corner
      - partition input register
    * - 5
      - bank slice
-     - lane select (8:1), read address into the macro (sampled at E5)
+     - lane select into the select register, read address into the macro
+       (sampled at E5)
    * - 6
      - bank slice
-     - macro read, read data register, row compares for forwarding
+     - macro read, forwarding, old-word register
    * - 7
      - bank slice
-     - forwarding and the one-cycle ALU, result register, old row into the
-       partition output register (``rsp_data``)
+     - ALU, result register, old row into the partition output register
+       (``rsp_data``)
    * - 8
      - bank slice
-     - full-row macro write (sampled at E8), one write stage for every
-       operation
+     - full-row macro write (sampled at E8)
    * - 8
      - spine centre
-     - gather register takes ``rsp_data`` of all 16 banks
+     - the gather stage captures the partitions' response rows
    * - 9
      - spine
-     - return crossbar (16:1 per lane), prefix apply, return output register
-       or queue
+     - the return stage selects each lane's bank and channel, applies its
+       prefix and merges, into the return output register or the queue
    * - 10
      - north edge
      - ``ret_valid`` is high, and the return is taken at E10 if ``ret_ready``
@@ -681,68 +715,178 @@ A half-wave of n passes is returned n - 1 cycles later than a single-pass one,
 because its last pass sets the gather. Any further delay comes from the tile
 port, from credits or from ``ret_ready``.
 
+Front end
+---------
+
+``req_ready`` is a register. It is set for the next cycle only if a new
+request is sure to have a place, that is if E0 will be empty, or E1 will be
+empty, or the half-wave in E2 is sure to leave (it needs one pass, has its
+credit, and the arbiter serves atomics first). After a core reset it rises in
+the third cycle after ``rst_core_n`` rises.
+
+In E3 the group's leader sends the group total to its bank and every other
+member keeps its prefix for the return stage. A leader, and every lane of a
+non-combining opcode, gets the neutral prefix of its opcode, so it returns the
+old word unchanged:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Opcode
+     - Neutral prefix
+   * - IADD
+     - 0x00000000
+   * - UMIN
+     - 0xFFFFFFFF
+   * - SMIN
+     - 0x7FFFFFFF
+   * - UMAX
+     - 0x00000000
+   * - SMAX
+     - 0x80000000
+
+The pass record goes down a clock-gated delay line beside the partitions'
+pipeline and meets their response rows at the gather stage. The return
+assembler keeps a half-wave's partial entry across tile beats that fall between
+its passes, and the entry leaves with the last pass.
+
+Bank pipeline
+-------------
+
+Each bank slice gates the clock of every stage register with its own
+``clock_gate``. The enable of each gate is in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 64
+
+   * - Edge
+     - Register (clock enable)
+     - Contents
+   * - E4
+     - partition input (OR of ``cmd_bank_valid``). The bank valid bits are
+       not gated and have a synchronous reset.
+     - every ``cmd_`` field
+   * - E5
+     - select (bank valid and kind not NONE)
+     - lane row, channel (0 for a tile beat), operand (for a tile beat the
+       words of lanes 2k and 2k+1), compare, opcode, kind
+   * - E5
+     - macro read, not a register
+     - read enable for every operation but a tile write, read address the
+       lane row
+   * - E6
+     - old word (select valid)
+     - old word and other word, both forwarded, row, channel, operand,
+       compare, opcode, kind, and the unpacked addend (sign, exponent,
+       exponent plus and minus one, significand with its hidden bit and the
+       subnormal flush, zero, infinity and NaN flags)
+   * - E7
+     - result and response (old-word valid)
+     - new word, other word, row, channel, write flag, and ``rsp_data``, the
+       old row in channel order
+   * - E8
+     - macro write, not a register
+     - write enable for a valid atomic with an opcode that is not reserved,
+       and for a tile write, full row with every mask bit set
+   * - E8
+     - hold (result valid)
+     - row and written data
+
 Forwarding and the ALU loop
 ===========================
 
 A bank operation reads its row at E5 and writes the full 64-bit row at E8,
 three cycles later. An operation issued 1, 2 or 3 cycles after another one to
-the same row therefore cannot see its write in the macro. In its ALU cycle the
-later operation takes the row from the results of the operations 1, 2 and 3
-cycles ahead of it in the same bank and row, youngest first, and the macro
-covers anything older. The row compares are made a cycle early, beside the
-macro read, so the ALU cycle only steers the forward multiplexer.
+the same row therefore cannot see that write in the macro. Every valid
+operation, tile reads and reserved opcodes included, yields the row as it
+stands after it, and a later operation takes the youngest such row while it
+passes from E5 to E6:
 
-The case of 3 cycles ahead is a read and a write of one row at the same edge.
-The macro then returns the old row, and the forwarded result replaces it. A
-tile write is a forwarding source like an atomic, and a tile read takes
-forwarded rows like an atomic, so a tile read issued right after an FADD to its
-row returns the sum.
+* The operation 1 ahead is in its ALU cycle at the same time. Its row and
+  channel are compared in that cycle, and its ALU output goes straight into
+  this operation's old-word register (same word) or other-word register (other
+  channel of the same row).
+* Otherwise the macro data is replaced by the row of the operation 2 ahead,
+  from its result register.
+* Otherwise it is replaced by the row of the operation 3 ahead, from the hold
+  register. That operation wrote the macro at the same edge as this one read
+  it, so the macro returned the old row.
 
-The bank writes the whole row, with the new channel merged into the forwarded
-old row and every mask bit set. A reserved opcode or a failing CMPXCHG leaves
-the row unchanged (the slice may write it back as it was).
+The macro covers anything older. Matching is by row alone, because every write
+is a full row. The bank writes the row with the new channel merged into the
+forwarded other word and every mask bit set. A reserved opcode and a tile read
+write nothing, and a failing CMPXCHG writes the row back unchanged. A tile
+write is a forwarding source like an atomic, and a tile read takes forwarded
+rows like an atomic, so a tile read issued right after an FADD to its row
+returns the sum.
 
 Back-to-back operations to one word must issue on consecutive cycles, so the
-loop from the result register through the forward multiplexer and the ALU back
-to the result register closes in one cycle for every opcode, FADD included.
-For FADD this is the critical path of the design. The addend is unpacked a
-stage early, the forwarded value is kept unpacked (sign, exponent, and
-significand with its hidden bit), and the packing and special cases that the
-next operation does not need move to the write stage. SLVT cells are allowed
-on this loop. The logic budget at SS is about 700 ps, which is 909 ps less
-clock-to-output, setup, 27 ps of uncertainty and the 5% OCV derate.
+loop closes in one cycle for every opcode, FADD included. It runs from the E6
+old-word register through the ALU and the forward multiplexer back into the E6
+old-word register. The addend is unpacked in the select cycle, a stage ahead
+of the loop, and nothing is deferred to the write stage.
 
-If placed timing shows that the loop cannot close, the fallback is a two-stage
-FADD. The dispatcher would then hold every operation that follows an FADD to
-the same row by one cycle, atomics and tile reads alike. That fallback misses
-the throughput target for FADD chains on one word, and it would stand as a
-listed miss.
+The FP32 adder decides the special cases early and picks them in its final
+AND-OR. A far path serves an effective add, and an effective subtract with an
+exponent difference of 2 or more, or of 1 without cancellation. It aligns with
+saturation and uses a 24-bit compound adder (sum and sum plus one), so rounding
+to nearest even only picks one of them. A near path serves an effective
+subtract with equal exponents or exponents one apart. It forms the candidates
+a - b, b - a, a - b/2 and b - a/2 and normalizes with a leading-one
+anticipator and a leading-zero count. FMIN and FMAX compare the raw old word,
+which gives the same result as comparing the flushed values.
+
+The loop has about 740 ps of logic in 25 gate levels: about 230 ps of exponent
+difference, 110 ps of alignment, 175 ps of compound add and 190 ps of case,
+sticky, special and forward selects. This is above the budget of about 700 ps
+(909 ps less clock-to-output, setup, 27 ps of uncertainty and the 5% OCV
+derate), and SLVT cells are allowed on the loop. The placed partition at
+``FP_ADDERS`` = 2 misses by 27.3 ps on this loop with an ideal clock (run
+record "Partition: four FP32 adders against two").
+
+If the loop cannot close, the fallback is a two-stage FADD. The dispatcher
+would then hold every operation that follows an FADD to the same row by one
+cycle, atomics and tile reads alike. That fallback misses the throughput
+target for FADD chains on one word, and it would stand as a listed miss.
 
 Tile port
 =========
 
-Tile writes and tile reads are accepted into small queues whose ready outputs
-come from registers. A beat takes a whole broadcast cycle, with no atomic pass
-in it. Tile writes, tile reads and atomic passes share the broadcast cycles
-round-robin among those that wait and are allowed to go.
+Tile writes and tile reads are accepted into two-entry queues whose ready
+outputs come from registers. A beat takes a whole broadcast cycle, with no
+atomic pass in it, and is arbitrated as given under Passes.
 
-Acceptance sets the order between the two tile ports. An accepted tile access
-waits until every older accepted access to the same beat on the other tile
-port has issued. If a write and a read are accepted in the same cycle, the read
-is the older. Once both have issued, the bank pipeline keeps their order,
-because every access reads at E5 and writes at E8 of its own issue cycle.
+Acceptance sets the order between the two tile ports. Each queue entry notes
+the older entries of the other queue that address the same beat and waits
+until they have issued. If a write and a read are accepted in the same cycle,
+the read is the older. Once both have issued, the bank pipeline keeps their
+order, because every access reads at E5 and writes at E8 of its own issue.
 
-A tile write is a full-row write in the write stage of four banks. A tile read
-passes the read and forwarding stages and leaves on the banks' ``rsp_data``
-lanes at E7 like the old row of an atomic. Read data goes into the tile read
-buffer, and a tile read issues only with a free entry there. The buffer has
-one entry of 256 bits per cycle of the loop from issue to the release of an
-entry, about 10, so resolve runs at one beat per cycle while ``tile_rsp_ready``
-is high. ``tile_rsp_data`` returns in the acceptance order of the reads.
+A tile beat is broadcast to the addressed partition only, with all four banks
+valid, lane 2k picked for bank k and the beat's row ``t[8:2]`` on every lane.
+The write data rides on the operand lines. A tile write is a full-row write in
+the write stage of four banks, leaves no pass record and uses no read buffer
+entry. It reaches the macros 6 cycles after its handshake when nothing else
+waits. A tile read passes the read and forwarding stages and leaves on the
+banks' ``rsp_data`` lanes at E7 like the old row of an atomic.
+
+Read data goes into the tile read buffer, which has 8 entries of 256 bits and
+8 credits. A tile read issues only with a credit, which is taken at issue and
+given back at the ``tile_rsp`` handshake. Eight entries cover the eight cycles
+from a read's issue to the reuse of its credit, so resolve runs at one beat per
+cycle while ``tile_rsp_ready`` is high. ``tile_rsp_valid`` is high 8 cycles
+after the ``tile_rd`` handshake when nothing else waits, and
+``tile_rsp_data`` returns in the acceptance order of the reads.
+``tile_rsp_data`` is driven from the buffer head through an 8:1 multiplexer,
+not from a register of its own. The multiplexer meets the 365 ps output budget
+with 255 ps of slack before placement.
 
 The order between the tile port and the request port is the order of issue at
-the dispatcher. An atomic and a tile access to the same word that both wait may
-go in either order, and a tile beat may fall between two passes of one
+the dispatcher. Tile beats and atomics are ordered per bank operation, not per
+half-wave. An atomic and a tile access to the same word that both wait may go
+in either order, and a tile beat may fall between two passes of one
 half-wave.
 
 Return path
@@ -750,27 +894,33 @@ Return path
 
 A half-wave's first pass issues only with a free return credit. There are 129
 credits, one for each of the 128 queue entries and one for the output stage.
-A credit is taken by the first pass and given back when the return is taken at
-the port.
+A credit is taken by the first pass and given back in the cycle after the
+return handshake. A 130th half-wave in flight would overflow the queue.
 
-The return queue has 128 entries. The 256 data bits are held in four
-``sram_1r1w_128x64`` macros, two lanes each, and the 18 bits of
-tag and mask in a 128 x 18 flop array beside them. An entry bypasses the queue
-into the output stage when the queue is empty, which keeps the latency at 10
-cycles. A flop prefetch stage after the macros hides their read cycle, so
-``ret_valid`` stays high on consecutive cycles while the queue drains.
+The 256 data bits of the 128 queue entries are held in four
+``sram_1r1w_128x64`` macros, two lanes each, and the 18 bits of tag and mask
+in a 128 x 18 flop array beside them. In front of the queue are the output
+register, which drives ``ret_*``, and a prefetch register. A new entry goes
+straight into the output or the prefetch register when nothing older is stored
+and a place is free, which keeps the latency at 10 cycles. Otherwise it is
+written into the four macros and the array. The macros are read one cycle
+ahead into whichever register is free, so ``ret_valid`` stays high on
+consecutive cycles while the queue drains.
+
 Returns leave in acceptance order, and ``ret_valid``, ``ret_mask``,
 ``ret_tag`` and ``ret_data`` stay stable while ``ret_valid`` is high and
-``ret_ready`` is low.
+``ret_ready`` is low. With ``ret_ready`` held low the block takes 132
+half-waves, the 129 that hold credits and three more in E0, E1 and E2.
 
 Registers
 =========
 
 The AHB-Lite slave ``tau_regs`` runs on ``fab_clk``. ID, CTRL and STATUS live
-in the fabric domain and need no wait state. ERROR, the five event counters
-and the COUNT_CLEAR command of CTRL live in the core domain, and an access to
-them waits for a handshake with the core. The interface document lists every register with its reset value and
-access type.
+in the fabric domain and need no wait state. ERROR and the five event counters
+live in the core domain, and an access to them waits for a handshake with the
+core. The COUNT_CLEAR command of CTRL is posted: the CTRL write completes at
+once and the clear rides on the next handshake. The interface document lists
+every register with its reset value, access type and wait states.
 
 .. list-table::
    :header-rows: 1
@@ -787,7 +937,8 @@ access type.
    * - 0x004
      - CTRL
      - fabric
-     - COUNT_EN (synchronized into the core), COUNT_CLEAR (a core command)
+     - COUNT_EN (synchronized into the core), COUNT_CLEAR (a posted core
+       command)
    * - 0x008
      - STATUS
      - fabric
@@ -801,65 +952,110 @@ access type.
      - core
      - 32-bit event counters
 
-A core-domain access uses one four-phase request and acknowledge handshake
-with a two-flop synchronizer each way. The fabric half registers the address,
-the write flag and the write data, which stay stable while the request is
-high, and raises the request. The core half takes the request in the first
-core cycle in which it sees it synchronized. In that cycle a read samples the
-register into a hold register and a write takes effect at the closing edge,
-and the core half raises the acknowledge. The fabric half ends the transfer
-when it sees the acknowledge, and drops the request. The core half drops the
-acknowledge when the request has fallen, and the fabric half starts a new
-handshake only after it has seen the acknowledge low.
+Handshake
+---------
+
+The fabric half (``u_ahb``) and the core half (``u_counters``) share one
+four-phase request and acknowledge handshake with a two-flop synchronizer each
+way. The command (register select, ERROR clear, counter clear) is loaded at the
+edge at which ``hs_req`` rises and held until the next rise. A new request
+starts only when the request and the synchronized acknowledge are both low,
+STATUS.CORE_RESET is 0, and a three-cycle drain has run out. The drain
+restarts after a fabric reset and after a request that a core reset dropped,
+so that a late acknowledge of the dropped request is waited out rather than
+taken for the next access.
+
+The core half acts once, in the first cycle in which the synchronized request
+is high and its acknowledge low. In that cycle it clears the counters if asked
+(that cycle's events are dropped), clears ERROR if asked (a reserved opcode in
+the same cycle wins over the clear), loads the read data, and raises the
+acknowledge. A counter read in a command that also clears returns 0. The
+acknowledge falls one edge after the request is seen low.
+
+A core-domain write needs HWDATA, so its request rises one fabric cycle later
+than a read's. A CTRL write updates COUNT_EN at the end of its data phase, and
+COUNT_EN reaches the counters two to three core_clk edges later. A write to a
+read-only counter goes through the handshake and changes nothing.
+
+The handshake relies on the core clock being fast enough. Three core periods
+plus the synchronizer's clock-to-output and setup must be less than two fabric
+periods, which holds for a core period below about 1.6 ns. At 909 ps the
+margin is about 2 ns.
+
+Counters
+--------
 
 The counters count in the core cycles in which the synchronized COUNT_EN is 1.
-Their events are ``evt_atomics`` (active lanes accepted, 0 to 8 per cycle),
-``evt_pass``, ``evt_extra_pass``, ``evt_tile_beat`` and ``evt_return_stall``,
-each registered by the unit that produces it. ERROR.OPCODE is set from
-``evt_reserved_op`` whatever COUNT_EN is.
+ERROR.OPCODE is set from ``evt_reserved_op`` whatever COUNT_EN is. Every event
+is registered by the unit that produces it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Event
+     - Timing
+   * - ``evt_atomics``
+     - number of active lanes (0 to 8), in the second cycle after acceptance
+   * - ``evt_reserved_op``
+     - one pulse per half-wave with a reserved opcode, in the second cycle
+       after acceptance
+   * - ``evt_pass``, ``evt_extra_pass``
+     - atomic passes (empty ones included) and passes beyond a half-wave's
+       first, in the cycle after issue
+   * - ``evt_tile_beat``
+     - tile beats, in the cycle after issue
+   * - ``evt_return_stall``
+     - one cycle after a cycle with ``ret_valid`` high and ``ret_ready`` low
+   * - ``core_idle``
+     - 1 in reset and while nothing is in flight in the request pipeline, the
+       pass records, the credits, the tile queues and the read buffer
 
 Clocks and crossings
 ====================
 
 ``core_clk`` (909 ps) clocks everything but the register block's fabric half,
 which runs on ``fab_clk`` (2.5 ns). The two clocks are asynchronous, and every
-signal that crosses between them is listed here.
+signal that crosses between them is listed here (instance names under
+``u_regs``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 34 14 52
 
    * - Signal
      - Direction
      - Crossing
-   * - CTRL.COUNT_EN
+   * - ``u_ahb.count_en`` (CTRL.COUNT_EN)
      - fab to core
-     - ``sync_2ff``, a level
-   * - core reset state (STATUS.CORE_RESET)
-     - core to fab
-     - ``sync_2ff`` on the inverted ``rst_core_sync_n``
-   * - ``core_idle`` (STATUS.CORE_IDLE)
-     - core to fab
-     - ``sync_2ff``, a level registered in the core
-   * - handshake request
+     - ``u_counters.u_sync_count_en``, a level
+   * - ``u_ahb.hs_req``
      - fab to core
-     - ``sync_2ff``
-   * - handshake acknowledge
-     - core to fab
-     - ``sync_2ff``
-   * - address, write flag, write data
+     - ``u_counters.u_sync_req``
+   * - ``u_ahb.hs_sel``, ``hs_error_clear``, ``hs_count_clear``
      - fab to core
-     - not synchronized, stable while the request is high
-   * - read data
+     - not synchronized, stable while the request is high and qualified by
+       ``u_sync_req``
+   * - ``u_counters.hs_ack``
      - core to fab
-     - not synchronized, stable while the acknowledge is high
+     - ``u_ahb.u_sync_ack``
+   * - ``u_counters.hs_rdata``
+     - core to fab
+     - not synchronized, into ``u_ahb.ahb_hrdata``, stable while the
+       acknowledge is high and qualified by ``u_sync_ack``
+   * - ``u_counters.core_reset`` (STATUS.CORE_RESET)
+     - core to fab
+     - ``u_ahb.u_sync_core_reset``
+   * - ``core_idle`` from ``u_dispatcher`` (STATUS.CORE_IDLE)
+     - core to fab
+     - ``u_ahb.u_sync_core_idle``, a level registered in the core
    * - ``rst_core_n``
      - pin to core
      - ``reset_sync``
 
-The two data buses are the only multi-bit paths between the domains. They are
-qualified by the handshake, so they carry a written timing exception and no
-synchronizer.
+The command fields and the read data are the only multi-bit paths between the
+domains. They are qualified by the handshake, so they carry a written timing
+exception and no synchronizer.
 
 ``core_clk`` enters on the north edge at the spine and runs as a balanced trunk
 to the die centre. From there four equal branches reach the partitions' clock
@@ -893,62 +1089,76 @@ valid and ready output (``req_ready``, ``ret_valid``, ``tile_wr_ready``,
 reset to 0. It is low from the first core_clk edge at which
 ``rst_core_sync_n`` is low, and it can rise one cycle after the release. A
 transfer offered in the first cycle in which a ready output is high is taken.
-``ahb_hreadyout`` is the exception. AHB-Lite requires it high during the reset
-and in the first cycle after it, so it stays high, and the synchronous reset
-keeps every register from changing while ``rst_fab_n`` is low.
+Because the ready registers reset at an edge, a transfer offered at the first
+core_clk edge after ``rst_core_n`` falls still sees ready high, and the reset
+drops it. ``ahb_hreadyout`` is the exception to the rule. AHB-Lite requires it
+high during the reset and in the first cycle after it, so it is set at the
+first fab_clk edge with ``rst_fab_n`` low and stays high, and the synchronous
+reset keeps every register from changing while ``rst_fab_n`` is low.
 
 Core reset alone
 ----------------
 
-A core reset clears the combiner, the dispatcher, every bank pipeline, the tile
-queues, the tile read buffer, the return queue pointers, the credits, ERROR and
-the five counters. Every request and tile access that was accepted and not
-finished is dropped, and so is every return and tile response still held. The
-macros keep their contents, except that a word under an operation or tile write
-in flight holds either its value before that access or its value after it.
+At the first core_clk edge with ``rst_core_sync_n`` low the combiner, the
+dispatcher, every bank pipeline, the tile queues, the tile read buffer, the
+return queue pointers, the credits, ERROR, the five counters and the
+acknowledge are cleared, and the core half's reset flag rises. Every request
+and tile access that was accepted and not finished is dropped, and so is every
+return and tile response still held. The macros keep their contents, except
+that a word under an operation or tile write in flight holds either its value
+before that access or its value after it.
 
-The fabric domain keeps running. STATUS.CORE_RESET reads 1 two to three
-fab_clk cycles after ``rst_core_sync_n`` falls, and 0 again two to three
-cycles after it rises. While CORE_RESET is 1 the fabric half of the handshake
-is held in reset, and an access to a core-domain register completes at once
-with no wait state. A read then returns 0 and a write is dropped. An access
-that is waiting when CORE_RESET rises completes in the same way. A core reset shorter
-than about two fab_clk cycles may not show in STATUS at all, and then a
-waiting access is taken by the core half when it leaves reset.
+The fabric domain keeps running. STATUS.CORE_RESET rises two to three fab_clk
+cycles after the core reset starts. From then on a core-domain access
+completes at once with no wait state, a read returns 0, and writes and pending
+COUNT_CLEARs are dropped. A handshake in flight completes with 0, or with the
+value already read if the acknowledge had left the core. An access that starts
+before the fabric has seen the reset completes with 0 within the same bound.
+As measured, the transfer ends at most 10.6 ns after ``rst_core_n`` falls,
+by the fifth fabric edge (the sixth allowing for synchronizer resolution).
+
+The core half keeps its reset flag high after the release until it has seen
+the request low, so the fabric always learns of a core reset. STATUS.CORE_RESET
+falls about three core cycles plus two fabric cycles after the release. Until
+then reads return 0 although the counters already count. The core's
+copy of COUNT_EN is 0 for the first two core cycles after the release, so no
+event is counted in them.
 
 The feedthrough stages have no reset and keep shifting.
 
 Fabric reset alone
 ------------------
 
-A fabric reset sets CTRL to 0x00000001 and resets the fabric half of the
-handshake and the fabric-side synchronizers, so STATUS reads 0 for the first
-two fab_clk cycles after it. The core half of the handshake returns to idle
-when it sees the request fall. A core-domain write that was under way may or
-may not have taken effect. The core domain and all its traffic carry on, and
-counting follows the reset value of COUNT_EN once it has passed the
-synchronizer.
+From the first fab_clk edge with ``rst_fab_n`` low, HREADYOUT is 1, HRDATA is
+0, CTRL is 0x00000001, and the request, a pending clear and a waiting access
+are cleared. Nothing changes while the reset is held. In the part of a cycle
+before that first edge HREADYOUT keeps its old value, because the reset is
+synchronous. In the first cycle after the release HREADYOUT is high and a
+transfer there is taken. STATUS reads 0 for the first two cycles after the
+release, while its synchronizers refill.
 
-An acknowledge left over from a handshake that the reset cut off can still be
-high for a few cycles after the reset, while the fabric half's acknowledge
-synchronizer restarts at 0. To avoid taking it for a new acknowledge, the
-fabric half starts no handshake in the first four fab_clk cycles after a
-fabric reset. A core-domain access in those cycles gets wait states. Four
-cycles cover the worst case, in which the request falls at the first edge of a
-one-cycle reset and the core half needs up to three core_clk cycles to drop
-the acknowledge.
+A handshake in flight is abandoned. The core half may still carry it out, so
+an interrupted ERROR write or COUNT_CLEAR may or may not take effect, and a
+COUNT_CLEAR that had not yet started is dropped. The core half returns to idle
+when it sees the request low. The core domain and its traffic carry on,
+counting goes on, and COUNT_EN returns to 1.
 
 Scan
 ====
 
 The design has full scan. The flow swaps every flop for an SDFH scan flop and
 stitches the chains by location, and the RTL only declares the ports. Chains
-stay within one clock domain and hold about 1,000 flops or fewer.
+stay within one clock domain and hold fewer than 1,000 flops.
 
-* The top has 12 chains of its own. Chains 0 to 10 hold its core_clk flops
-  and chain 11 its fab_clk flops.
-* Each partition has 4 chains. Partition p's chain j is top chain 12 + 4p + j,
-  and its ``scan_in`` and ``scan_out`` are wired straight to the top ports.
+* The top has 14 chains of its own (``SCAN_TOP_CHAINS``). Chains 0 to 12 hold
+  its core_clk flops and chain 13 its fab_clk flops.
+* Each partition has 4 chains of 687 or 688 flops. Partition p's chain j is
+  top chain 14 + 4p + j, and its ``scan_in`` and ``scan_out`` are wired
+  straight to the top ports.
+* The top has ``SCAN_CHAINS`` = 30 scan inputs and outputs.
+* The SDFH cell has only an inverted output, so a chain's ``scan_out`` is the
+  inverse of its last bit when the chain's length is odd. The flow writes each
+  chain's order and inversion to ``scan_chains.txt``.
 * In ``scan_mode`` the reset synchronizer is bypassed, so ``rst_core_sync_n``
   follows the ``rst_core_n`` pin during shift and capture.
 * Every clock gate has ``scan_en`` on its test enable, so the gated clocks run
@@ -970,89 +1180,128 @@ feedthrough enters on the west edge and leaves on the east edge.
 Sizes
 -----
 
-The sizes below are derived from the plan's estimates and the kit's cell and
-macro sizes. The first synthesis replaces the plan's estimates with measured
-counts, and every derived row is then recomputed from them before the
-floorplan scripts take their numbers.
+The first synthesis (commit feebaf4 and its parent) replaces the plan's
+estimates with measured counts. Cell counts include the macros and clock
+gates unless a column says otherwise.
 
-.. list-table:: Floorplan sizes
+.. list-table:: Cells per level
    :header-rows: 1
-   :widths: 40 18 42
+   :widths: 34 22 44
+
+   * - Level
+     - Plan's estimate
+     - First synthesis
+   * - ``bank_partition``, ``FP_ADDERS`` = 4
+     - 24,000 cells
+     - 34,869 cells (2,750 flops, 17 clock gates, 4 macros)
+   * - ``bank_partition``, ``FP_ADDERS`` = 2
+     - 24,000 cells
+     - 26,610 cells (2,752 flops, 17 clock gates, 4 macros)
+   * - ``tau_top``, own cells
+     - 20,000 cells, about 11,000 of them flops
+     - 53,246 cells flat (12,778 flops with the 2 reset synchronizer flops,
+       154 clock gates, 4 macros), ABC's default script at 750 ps. The
+       least-delay script gave 70,858.
+   * - whole block, ``FP_ADDERS`` = 4
+     - 116,000 cells
+     - about 193,000 cells
+   * - whole block, ``FP_ADDERS`` = 2
+     - 116,000 cells
+     - about 160,000 cells
+
+In the partition, a hierarchical quick map at ``FP_ADDERS`` = 4 gives 2,767
+cells for each ``bank_slice`` (of which the ALU 577, ``fp32_minmax`` 269 and
+``fp32_unpack`` 67) and 3,195 for each ``fp32_add``. The top's units, from a
+hierarchical area map, are:
+
+.. list-table:: Cells per unit of the top
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Cells without clock gates
+     - Flops
+   * - ``tau_req_input``
+     - 706
+     - 638
+   * - ``tau_combiner_match``
+     - 5,425
+     - 722
+   * - ``tau_combiner_prefix``
+     - 8,986
+     - 968
+   * - ``tau_dispatcher``
+     - 7,984
+     - 1,010
+   * - ``tau_return_assembler``
+     - 14,878
+     - 3,076
+   * - ``tau_return_queue`` (and 4 macros)
+     - 8,690
+     - 2,897
+   * - ``tau_tile_port``
+     - 6,730
+     - 2,632
+   * - ``tau_feedthrough``
+     - 576
+     - 576
+   * - ``tau_regs``
+     - 1,028
+     - 258
+
+The counts are high against the estimate because ABC maps the partition for
+the least delay, which the FADD loop needs. The partition's cell area is about
+3,600 um2 of logic, close to the plan's. Both settings of the sizing parameter
+are far above the 116,000 cells of the requirements, and ``FP_ADDERS`` = 2
+gives the nearer total (see Sizing parameter).
+
+.. list-table:: Floorplan at ``FP_ADDERS`` = 2
+   :header-rows: 1
+   :widths: 36 30 34
 
    * - Quantity
      - Value
      - Source
-   * - partition cells
-     - 24,000
-     - plan's estimate
-   * - average cell area, scan flops included
-     - 0.15 um2
-     - plan's estimate
-   * - macro
-     - 8.36 x 33.6 um, 280.9 um2
-     - kit LEF
-   * - scan flop (SDFHx1)
-     - 1.35 x 0.27 um, 0.36 um2
-     - kit LEF
+   * - partition cells and macros
+     - 4,296 um2
+     - scan netlist
    * - partition utilization
      - 53%
      - target
-   * - top flops
-     - 11,000
-     - plan's estimate (breakdown below)
-   * - top cell area with logic
-     - 4,800 um2
-     - plan's estimate (11,000 flops at 0.36 um2 plus logic)
-   * - partition cell area
-     - 3,600 um2
-     - 24,000 x 0.15
-   * - partition macro area
-     - 1,124 um2
-     - 4 x 280.9
-   * - partition area needed
-     - 8,913 um2
-     - (3,600 + 1,124) / 0.53
-   * - partition outline
-     - 93 x 96 um (8,928 um2)
-     - from the area needed and the die's ratio
-   * - channel between the rows
-     - 8 um
-     - limit 12 um
-   * - spine width
-     - 55 um
-     - sized for the top at about 53%
-   * - edge clearance
-     - 2 um per side
-     - die less partitions, spine and channel
-   * - die
-     - 245 x 204 um (1.20:1)
-     - 2 x 93 + 55 + 4 by 2 x 96 + 8 + 4
-   * - spine area
-     - 11,220 um2
-     - 55 x 204
-   * - top area
-     - 5,924 um2
-     - 4,800 + 4 x 280.9
-   * - spine utilization
-     - 53%
-     - 5,924 / 11,220
+   * - partition core
+     - 88.614 x 91.530 um
+     - sized at 53%
+   * - partition die
+     - 90.774 x 93.690 um
+     - core and a 1.08 um edge
+   * - partition placed utilization
+     - 58%
+     - placed run, after repair
+   * - top die
+     - 260.172 x 216.810 um (1.2:1)
+     - placed run with an earlier top netlist
+   * - spine between the partition columns
+     - 78.624 um
+     - same run
+   * - bands along the north and south edges
+     - 10.8 um
+     - same run
+   * - channel between the partition rows
+     - 7.83 um
+     - same run, limit 12 um
+   * - top cells
+     - 9,457 um2 on 17,158 um2 of rows (55.1%)
+     - same run
    * - queue macro block
      - 22 x 68 um
-     - 2 x 8.36 + 5 um channel by 2 x 33.6
-   * - partition pins
-     - 865
-     - port list, scan included
-   * - partition pin edge at two M4 tracks
-     - 83 um of 96 um
-     - 865 x 2 x 0.048 um
+     - 2 x 8.36 + 5 um channel by 2 x 33.6 um
 
-The plan's count of the top's flops is the tag and mask array (2,304), the tile
-read buffer (about 2,560), the lane prefixes held from cycle 2 to cycle 9
-(about 1,500), the combiner, broadcast and gather registers (about 2,900), the
-feedthrough (576) and the output and prefetch stages (about 550), plus the
-control, which comes to about 11,000 scan flops. The top is sized from its
-flops, because their area alone is more than 20,000 average cells would
-take.
+The top's floorplan script sizes its own region (the spine between the
+partition columns, and bands along the north and south edges) for the scan
+netlist's cells and the queue macros at 48%, because repair and the clock tree
+add a tenth to a fifth, and derives the die from that region, the four
+partitions and the 1.2:1 ratio. The top's die above is from the placed run of
+an earlier top netlist and is recomputed when the top is placed again.
 
 Placement
 ---------
@@ -1154,12 +1403,16 @@ extracted parasitics checks that the two shares add up.
 Sizing parameter
 ================
 
-``FP_ADDERS`` sets the FP32 adders per partition. Four are planned, and 2 to 4
-are accepted. At 4 every bank has its own adder. Below 4, two banks share an
-adder placed between them, and a pass carries at most one FADD per adder (see
-Passes). At 2 the FADD rate halves to four lanes per cycle, while every other
-opcode keeps its rate. The parameter lives in ``tau_pkg``, so the partition is
-always instantiated without an override.
+``FP_ADDERS`` sets the FP32 adders per partition, and 2 to 4 are accepted. At
+4 every bank has its own adder. Below 4, two banks share an adder placed
+between them, and a pass carries at most one FADD per adder (see Passes).
+
+``tau_pkg`` sets ``FP_ADDERS`` = 2. With four adders the block came to about
+193,000 cells and with two to about 160,000 (see Sizes), so two gives the total
+nearest the 116,000 cells of the requirements. The workload's FADD rate is then
+4.04 atomics per cycle (8.00 with four adders), and every other opcode keeps
+8.00. The parameter lives in ``tau_pkg``, so the partition is always
+instantiated without an override.
 
 Verification
 ============
@@ -1168,10 +1421,14 @@ The specification and a bit-exact SystemVerilog reference model come before
 the RTL. The reference model computes every returned value, the stored values,
 the pass count of each half-wave and the tile data from this specification.
 
+Testbench
+---------
+
 The self-checking top-level testbench is written from this specification by
 someone other than the RTL's author. It drives all ports, checks every return,
 tile response and register read against the reference model, and checks the
-handshake rules of the interface document. Its runs are:
+handshake rules of the interface document. It is built with Verilator and run
+from the repository root with ``+test=NAME``:
 
 .. list-table::
    :header-rows: 1
@@ -1179,52 +1436,182 @@ handshake rules of the interface document. Its runs are:
 
    * - Run
      - Content
-   * - ``+test=review``
-     - the failing case of every design review finding
-   * - ``+test=conflict``
+   * - ``ops``
+     - every opcode against the reference model, with the hand-typed FP32
+       vectors of ``tests/cases`` in both operand orders
+   * - ``combine``
+     - combining groups of every combining opcode and their prefixes
+   * - ``conflict``
      - bank conflicts, same-word chains of every opcode (one cycle per extra
-       pass), combining, reserved opcodes, all-masked half-waves
-   * - ``+test=tile``
+       pass), reserved opcodes, half-waves with mask 0
+   * - ``tile``
      - fill and resolve, tile beats against atomics, a write and a read of one
        beat in either order and in the same cycle, a tile read 1, 2 and 3
-       cycles after an FADD to its row
-   * - ``+test=backpressure``
-     - ``ret_ready`` and ``tile_rsp_ready`` held low until the credits and the
-       read buffer are used up, then released
-   * - ``+test=reset_core``
-     - a core reset alone in mid-traffic, AHB reads during it, an access on
+       cycles after an FADD to its row, the round-robin order
+   * - ``backpressure``
+     - ``ret_ready`` held low until all 129 credits are used, then high for
+       one cycle, and ``tile_rsp_ready`` held low until the read buffer is
+       full, with nothing lost
+   * - ``review``
+     - the failing case of every design review finding
+   * - ``reset_core``
+     - a core reset alone in mid-traffic, AHB accesses during it, an access on
        every port in the first cycle after it
-   * - ``+test=reset_fab``
+   * - ``reset_fab``
      - a fabric reset alone in mid-traffic, an AHB transfer in the first cycle
        after it
-   * - ``+test=workload``
+   * - ``regs``
+     - the register map, wait states, back-to-back and burst transfers,
+       COUNT_EN, COUNT_CLEAR next to counter reads, ERROR, the feedthrough
+   * - ``random``
+     - random half-waves of every opcode and mask with tile traffic, seeds 1
+       and 2
+   * - ``workload``
      - a sustained workload that gives the activity for power and prints the
        figures below
 
-The workload run prints ``FIGURE atomics_per_cycle`` (lanes on distinct banks
-or combining, every opcode whose rate the sizing parameter does not set, and
-FADD too when ``FP_ADDERS`` is 4), the FADD rate on its own, the cycles per
-extra pass on same-word chains of each opcode, and the contention-free latency
-of every bank with ``FIGURE latency_min_cycles`` and
-``FIGURE latency_max_cycles``.
+Every run passes, in 5.7 s in all after a Verilator build of 6 to 8 minutes.
+The workload figures at ``FP_ADDERS`` = 2 are:
 
-Two small Murphi models check the protocol before its RTL is written. The
-message model covers requests, passes, returns, credits and tile beats, and
-treats a message that a state does not expect as an error. The bank pipeline
-model runs one bank cycle by cycle with the tables of this specification and
-only the stalls and forwarding paths stated here. Both check data, order and
-deadlock at the smallest size at which requests collide. ``make model`` runs
-them outside CI. Their sizes, what they leave out and what they found are
-listed with the design review.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Measured
+     - Target
+   * - ``atomics_per_cycle``
+     - 8.00
+     - 8
+   * - ``fadd_atomics_per_cycle``
+     - 4.04
+     - 4 at ``FP_ADDERS`` = 2
+   * - ``cycles_per_extra_pass``
+     - 1.00
+     - 1
+   * - ``latency_min_cycles``, ``latency_max_cycles``
+     - 10, 10 (every one of the 16 banks)
+     - at most 13, equal for every bank
+
+``atomics_per_cycle`` counts lanes on distinct banks or combining, in every
+opcode whose rate the sizing parameter does not set. The sign-off mutant run
+meets its bars, and each surviving mutant gets a better test.
+
+Protocol models
+---------------
+
+Two Murphi models check the protocol at the smallest size at which requests
+collide. The message model covers requests, passes, returns, credits and tile
+beats, and treats a message that a state does not expect as an error. The bank
+pipeline model runs one bank cycle by cycle with the tables of this
+specification and only the stalls and forwarding paths stated here. ``make
+model`` runs them outside CI (rumur 2025.02.02, C compiled with ``-O2
+-mcx16``, 4 threads), in about 5.5 minutes in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 16 14 12
+
+   * - Target
+     - Constants
+     - Result
+     - States
+     - Time
+   * - ``messages``
+     - four FP adders
+     - no error
+     - 4,199,560
+     - 71 s
+   * - ``messages_shared_adder``
+     - ``SHARED_ADDER`` (``FP_ADDERS`` = 2)
+     - no error
+     - 5,040,448
+     - 83 s
+   * - ``pipeline``
+     - ``FADD_STAGES`` = 1
+     - no error
+     - 2,544,217
+     - 68 s
+   * - ``pipeline_fallback``
+     - ``FADD_STAGES`` = 2, ``HOLD_TILE_READS``
+     - no error
+     - 2,794,057
+     - 68 s
+   * - ``pipeline_fallback_atomics_only``
+     - ``FADD_STAGES`` = 2, hold on atomics only
+     - expected error found
+     - under 0.2 million
+     - under 1 s
+
+Both models check these properties:
+
+* data: each lane's value and each tile read against a sequential reference
+  in dispatch order, and the final memory,
+* order: no lane ahead of a lower pending lane on one word, tile beats in
+  acceptance order, returns in acceptance order,
+* credits: the credits in use equal the half-waves between their first pass
+  and their return, and never exceed the limit,
+* deadlock: once the requesters stop and the consumers are ready, everything
+  accepted finishes.
+
+The message model has 2 lanes on 2 words (one per bank), 1-bit words, one
+queue entry plus the output stage, one access queued per tile port, one tile
+beat, one read buffer entry and at most 3 accepted items in flight. Its bank
+applies an operation at dispatch, which the pipeline model justifies, the
+combiner and dispatcher are one stage, arbitration is free rather than
+round-robin (so starvation under continuous traffic is not checked), and tags
+count modulo 2. It leaves out two words in one bank, two beats, min and max,
+reserved opcodes, AHB and reset. The pipeline model has one bank with 2 rows of
+2 one-bit channels, takes IADD and FADD both as an increment, and merges the
+broadcast register into the partition input register. It leaves out the lane
+select, the other opcodes, the read enable, clock gating and reset.
+
+Writing the models settled these rules, which the sections above state:
+
+* tile beats and atomics are ordered per bank operation, not per half-wave,
+* the return assembler keeps a half-wave's partial entry across tile beats
+  between its passes,
+* credits are taken at the first pass and returned at the return handshake,
+  128 plus the output stage exactly,
+* a half-wave with mask 0 takes one pass and one credit,
+* a tile write leaves no record and uses no read buffer entry,
+* a read buffer entry is reserved at dispatch and freed at the ``tile_rsp``
+  handshake,
+* forwarding has three sources, youngest first, matched by row.
+
+Their findings are listed with the design review.
+
+Own checks and sign-off
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Check
+     - Content
+     - Result
+   * - ``check-four-state``
+     - Icarus simulation in which ``req_ready``, ``ret_valid``,
+       ``tile_wr_ready``, ``tile_rd_ready``, ``tile_rsp_valid``,
+       ``ahb_hreadyout`` and ``ahb_hresp`` are never unknown after reset
+     - pass, 0 unknown in 811 core and 295 fabric cycles
+   * - ``check-scan-LEVEL``
+     - shift simulation through every chain
+     - pass for ``bank_partition`` (4 chains, 2,752 flops, longest 688),
+       no ``tau_top`` result yet
+   * - ``check-vt-LEVEL``
+     - SLVT share of the placed cells, limit 25%
+     - ``bank_partition`` 17.2% of 30,300 cells, no ``tau_top`` result yet
+
+Each check has been seen to fail on a bad input.
 
 Sign-off is the ``signoff`` command, configured for ``bank_partition`` and
 ``tau_top``. It checks the testbench on RTL and netlists, coverage, mutants,
 equivalence, clock-domain crossings, timing in both modes at the slow and fast
 corners, port budgets, the layout checks, the power grid and IR drop. The
-project's own scripts add a scan shift simulation through every chain, a short
-four-state simulation in which no control output is unknown after reset, the
-flat timing across both levels, and the targets that the command does not
-measure.
+project's own checks add the flat timing across both levels and the targets
+that the command does not measure.
 
 Targets
 =======
@@ -1254,7 +1641,7 @@ at RTL freeze.
        AHB 1.25 ns
      - sign-off timing
    * - latency
-     - at most 13 cycles without contention, equal for every bank (10 planned)
+     - at most 13 cycles without contention, equal for every bank (10 measured)
      - workload run
    * - throughput
      - 8 atomics per cycle (8.8 G/s) on distinct banks or combining lanes,
@@ -1285,5 +1672,6 @@ at RTL freeze.
      - floorplan and scan check, shift simulation
    * - cells
      - partition 24,000 and top 20,000 of its own planned, with a sign-off
-       setting of twice each as a ceiling
+       setting of twice each as a ceiling (measured 26,610 and 53,246, see
+       Sizes)
      - sign-off size

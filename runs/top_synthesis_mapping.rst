@@ -5,8 +5,8 @@ Top: technology mapping of the spine
 ``flow/synth.tcl`` first mapped both levels with ABC's least-delay script
 (``flow/abc_delay.script``: ``dch`` then ``map -B 0.9`` with no target, then
 buffering and sizing). For ``tau_top`` that gave 70,858 cells in the flat
-netlist, against a planned size of 20,000 and a sign-off ceiling of 1.5 times
-the locked 40,000. The hierarchical quick map of the same RTL gave 50,873, so
+netlist, against a planned size of 20,000, and the sign-off size check allows 1.5
+times the locked setting of 40,000 (twice the estimate), so 60,000. The hierarchical quick map of the same RTL gave 50,873, so
 most of the growth was the mapping and not the logic.
 
 Four syntheses of the RTL at commit feebaf4's parent were compared in

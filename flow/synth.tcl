@@ -68,9 +68,12 @@ close $file
 if {$level eq "bank_partition"} {
   abc -script flow/abc_delay.script -constr $constraint_file {*}$lib_args {*}$synth_dont_use_args
 } else {
-  # The top's stages have slack to spare, and the least-delay script gives it a
-  # third more cells (70,858 against 53,244), so its default script recovers area.
-  abc -D 750 -constr $constraint_file {*}$lib_args {*}$synth_dont_use_args
+  # The least-delay script gives the top a third more cells (70,858 against
+  # 53,244), so its default script recovers area. Its target is set 300 ps
+  # inside the period for the wires across the spine: at 750 ps ABC flattened
+  # the return stage's prefix adders into ripple chains (+15 ps before
+  # placement, +89 ps at 600 ps, with the same cell count).
+  abc -D 600 -constr $constraint_file {*}$lib_args {*}$synth_dont_use_args
 }
 
 setundef -zero

@@ -1,7 +1,8 @@
 // Return assembler. The pass record follows its broadcast down a delay line
-// and meets the partitions' response rows in the gather register (E8). At E9
-// each lane served by the pass picks its old word out of the 16 bank rows and
-// applies its prefix; lanes of a half-wave collect over its passes and the
+// and meets the partitions' response rows at the gather register (E8), which
+// keeps only the word that each lane needs (lane w carries word w of the
+// addressed partition on a tile read). At E9 each lane served by the pass
+// applies its prefix, lanes of a half-wave collect over its passes, and the
 // entry leaves for the return queue with the last pass.
 module tau_return_assembler
   import tau_pkg::*;
@@ -43,16 +44,16 @@ module tau_return_assembler
   output logic                            busy
 );
 
-  localparam int HEAD_W = 2 + 1 + 1 + TAG_W + LANES + 3;
-  localparam int LANES_W = BANKS + LANES * (1 + 4 + WORD_W);
+  localparam int HEAD_W = 1 + 1 + TAG_W + LANES + 3;
+  localparam int LANES_W = 2 + BANKS + LANES * (1 + 4 + WORD_W);
   localparam int STAGES = 5;
 
-  // record delay line, E4 to E8 for the head and E4 to E7 for the lanes
+  // record delay line, E4 to E8 for the head and E4 to E6 for the lanes
   logic [STAGES-1:0]   atomic_line;
   logic [STAGES-1:0]   write_line;
   logic [STAGES-1:0]   read_line;
   logic [HEAD_W-1:0]   head [STAGES];
-  logic [LANES_W-1:0]  lanes [STAGES-1];
+  logic [LANES_W-1:0]  lanes [STAGES-2];
   logic [STAGES-1:0]   stage_clk;
   logic [STAGES-1:0]   stage_load;
 
@@ -87,7 +88,7 @@ module tau_return_assembler
 
     if (s == 0) begin : g_first_head
       always_ff @(posedge stage_clk[s]) begin
-        stage_head <= {rec_part, rec_first, rec_last, rec_tag, rec_mask, rec_minmax, rec_signed, rec_max};
+        stage_head <= {rec_first, rec_last, rec_tag, rec_mask, rec_minmax, rec_signed, rec_max};
       end
     end else begin : g_next_head
       always_ff @(posedge stage_clk[s]) begin
@@ -97,12 +98,12 @@ module tau_return_assembler
 
     assign head[s] = stage_head;
 
-    if (s < STAGES - 1) begin : g_lanes
+    if (s < STAGES - 2) begin : g_lanes
       logic [LANES_W-1:0] stage_lanes;
 
       if (s == 0) begin : g_first_lanes
         always_ff @(posedge stage_clk[s]) begin
-          stage_lanes <= {rec_bank_chan, rec_served, rec_bank, rec_prefix};
+          stage_lanes <= {rec_part, rec_bank_chan, rec_served, rec_bank, rec_prefix};
         end
       end else begin : g_next_lanes
         always_ff @(posedge stage_clk[s]) begin
@@ -114,9 +115,49 @@ module tau_return_assembler
     end
   end
 
-  // last record stage: crossbar selects decoded, and the second adder input
-  // prepared (the prefix for IADD, its inverted key for min/max)
-  logic [1:0]              part8;
+  // E7 record stage: for each bank the channel that its lanes read, and each
+  // lane's bank as a one-hot select. A tile read beat takes channel 0 on even
+  // lanes and channel 1 on odd lanes, and lane w the bank of word w in the
+  // addressed partition.
+  logic [1:0]              part6;
+  logic                    read6;
+  logic [BANKS-1:0]        bank_chan6;
+  logic [LANES-1:0]        served6;
+  logic [LANES*4-1:0]      bank6;
+  logic [LANES*WORD_W-1:0] prefix6;
+  logic [BANKS-1:0]        pick6 [LANES];
+  logic [BANKS-1:0]        pick7 [LANES];
+  logic [BANKS-1:0]        even_chan7;
+  logic [BANKS-1:0]        odd_chan7;
+  logic [LANES-1:0]        served7;
+  logic [LANES*WORD_W-1:0] prefix7;
+
+  assign read6 = read_line[STAGES-3];
+  assign {part6, bank_chan6, served6, bank6, prefix6} = lanes[STAGES-3];
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      pick6[i] = '0;
+      if (read6) begin
+        pick6[i][{part6, 2'(i / 2)}] = 1'b1;
+      end else if (served6[i]) begin
+        pick6[i][bank6[4*i +: 4]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[STAGES-2]) begin
+    for (int i = 0; i < LANES; i++) begin
+      pick7[i] <= pick6[i];
+    end
+    even_chan7 <= read6 ? '0 : bank_chan6;
+    odd_chan7 <= read6 ? '1 : bank_chan6;
+    served7 <= served6;
+    prefix7 <= prefix6;
+  end
+
+  // E8 lane state: the second adder input prepared (the prefix for IADD, the
+  // inverted prefix with its sign bit flipped for signed min/max)
   logic                    first8;
   logic                    last8;
   logic [TAG_W-1:0]        tag8;
@@ -126,23 +167,13 @@ module tau_return_assembler
   logic                    max8;
   logic                    minmax7;
   logic                    signed7;
-  logic                    max7;
-  logic [WORD_W-1:0]       flip7;
-  logic [BANKS-1:0]        bank_chan7;
-  logic [LANES-1:0]        served7;
-  logic [LANES*4-1:0]      bank7;
-  logic [LANES*WORD_W-1:0] prefix7;
-  logic [BANKS-1:0]        bank_chan8;
   logic [LANES-1:0]        served8;
-  logic [BANKS-1:0]        select8 [LANES];
   logic [WORD_W-1:0]       addend8 [LANES];
   logic                    atomic7;
   logic                    lanes_clk;
 
-  assign {part8, first8, last8, tag8, mask8, minmax8, signed8, max8} = head[STAGES-1];
-  assign {minmax7, signed7, max7} = head[STAGES-2][2:0];
-  assign {bank_chan7, served7, bank7, prefix7} = lanes[STAGES-2];
-  assign flip7 = {signed7 ^ max7, {(WORD_W - 1){max7}}};
+  assign {first8, last8, tag8, mask8, minmax8, signed8, max8} = head[STAGES-1];
+  assign {minmax7, signed7} = head[STAGES-2][2:1];
   assign atomic7 = atomic_line[STAGES-2];
 
   clock_gate u_lanes_gate (
@@ -153,19 +184,31 @@ module tau_return_assembler
   );
 
   always_ff @(posedge lanes_clk) begin
-    bank_chan8 <= bank_chan7;
     served8 <= served7;
     for (int i = 0; i < LANES; i++) begin
-      addend8[i] <= minmax7 ? ~(prefix7[WORD_W*i +: WORD_W] ^ flip7) : prefix7[WORD_W*i +: WORD_W];
-      for (int b = 0; b < BANKS; b++) begin
-        select8[i][b] <= bank7[4*i +: 4] == 4'(b);
-      end
+      addend8[i] <= minmax7 ? ~(prefix7[WORD_W*i +: WORD_W] ^ {signed7, {(WORD_W - 1){1'b0}}}) : prefix7[WORD_W*i +: WORD_W];
     end
   end
 
   // gather register, clocked for atomic passes and tile reads
-  logic [ROW_DATA_W-1:0] gather [BANKS];
-  logic                  gather_clk;
+  logic [WORD_W-1:0] even_word [BANKS];
+  logic [WORD_W-1:0] odd_word [BANKS];
+  logic [WORD_W-1:0] picked [LANES];
+  logic [WORD_W-1:0] gather [LANES];
+  logic              gather_clk;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      even_word[b] = rsp_data[ROW_DATA_W*b + WORD_W*even_chan7[b] +: WORD_W];
+      odd_word[b] = rsp_data[ROW_DATA_W*b + WORD_W*odd_chan7[b] +: WORD_W];
+    end
+    for (int i = 0; i < LANES; i++) begin
+      picked[i] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        picked[i] = picked[i] | ({WORD_W{pick7[i][b]}} & (i % 2 == 1 ? odd_word[b] : even_word[b]));
+      end
+    end
+  end
 
   clock_gate u_gather_gate (
     .clk         (core_clk),
@@ -175,43 +218,33 @@ module tau_return_assembler
   );
 
   always_ff @(posedge gather_clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      gather[b] <= rsp_data[ROW_DATA_W*b +: ROW_DATA_W];
+    for (int i = 0; i < LANES; i++) begin
+      gather[i] <= picked[i];
     end
   end
 
-  // crossbar: each bank's word by the channel of its lane, then the lane's bank
-  logic [WORD_W-1:0] word [BANKS];
+  // prefix apply on one adder per lane: old + prefix for IADD. For min/max
+  // the carry of old - prefix (sign bits flipped when signed) is set when old
+  // is not less, so min keeps the prefix on a carry and max keeps it without.
   logic [WORD_W-1:0] old [LANES];
   logic [WORD_W-1:0] prefix [LANES];
   logic [WORD_W-1:0] sum [LANES];
   logic [LANES-1:0]  not_less;
   logic [WORD_W-1:0] result [LANES];
   logic [WORD_W-1:0] collect [LANES];
-  logic [WORD_W-1:0] flip;
-
-  assign flip = {signed8 ^ max8, {(WORD_W - 1){max8}}};
 
   always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      word[b] = bank_chan8[b] ? gather[b][2*WORD_W-1:WORD_W] : gather[b][WORD_W-1:0];
-    end
     for (int i = 0; i < LANES; i++) begin
-      old[i] = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        old[i] = old[i] | ({WORD_W{select8[i][b]}} & word[b]);
-      end
-      prefix[i] = minmax8 ? ~addend8[i] ^ flip : addend8[i];
+      old[i] = gather[i];
+      prefix[i] = ~addend8[i] ^ {signed8, {(WORD_W - 1){1'b0}}};
     end
   end
 
-  // prefix apply on one adder per lane: old + prefix for IADD; for min/max
-  // the carry of key(old) - key(prefix) tells which of the two is kept
   for (genvar i = 0; i < LANES; i++) begin : g_apply
     tau_adder #(
       .WIDTH (WORD_W)
     ) u_apply (
-      .a         (old[i] ^ flip),
+      .a         ({old[i][WORD_W-1] ^ signed8, old[i][WORD_W-2:0]}),
       .b         (addend8[i]),
       .carry_in  (minmax8),
       .sum       (sum[i]),
@@ -223,7 +256,7 @@ module tau_return_assembler
     for (int i = 0; i < LANES; i++) begin
       if (!minmax8) begin
         result[i] = sum[i];
-      end else if (not_less[i]) begin
+      end else if (not_less[i] ^ max8) begin
         result[i] = prefix[i];
       end else begin
         result[i] = old[i];
@@ -258,12 +291,12 @@ module tau_return_assembler
   assign entry_tag = tag8;
   assign entry_mask = mask8;
 
-  // tile read beat: the four rows of the addressed partition
+  // tile read beat
   assign tile_data_valid = read_line[STAGES-1];
 
   always_comb begin
-    for (int k = 0; k < BANKS_PER_PART; k++) begin
-      tile_data[ROW_DATA_W*k +: ROW_DATA_W] = gather[BANKS_PER_PART*part8 + k];
+    for (int i = 0; i < LANES; i++) begin
+      tile_data[WORD_W*i +: WORD_W] = gather[i];
     end
   end
 

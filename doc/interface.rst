@@ -419,9 +419,9 @@ A transfer is taken at a ``fab_clk`` edge at which ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. The register is the word at
 ``ahb_haddr[11:2]``. ``ahb_hsize`` is ignored, so a narrow write writes all 32
 bits of ``ahb_hwdata``. ``ahb_hresp`` is always OKAY. Read data is on
-``ahb_hrdata`` in the cycle in which ``ahb_hreadyout`` ends the data phase. A
-read that directly follows a write to the same register returns the written
-value.
+``ahb_hrdata`` in the cycle in which ``ahb_hreadyout`` ends the data phase,
+and ``ahb_hrdata`` then holds until the next read completes. A read that
+directly follows a write to the same register returns the written value.
 
 Accesses to ID, CTRL and STATUS, and to unmapped addresses, have no wait
 state. Unmapped addresses read 0 and ignore writes. Reads and writes of ERROR
@@ -589,9 +589,13 @@ word's value before the lane's own operation.
    * - two half-waves on one word
      - acceptance order, the later one sees every lane of the earlier one
    * - a half-wave and a tile beat that holds one of its words
-     - the order of issue at the dispatcher, free as seen at the ports while
-       both wait. Each lane's operation falls wholly before or after the
-       beat.
+     - the order of issue at the dispatcher. When atomic passes, tile writes
+       and tile reads all wait, the dispatcher takes them in turn: after an
+       atomic pass a tile write, then a tile read, then an atomic pass (the
+       rotation starts with atomics after a reset). Seen at the ports the
+       order is free, since a port cannot tell when the other accesses
+       reached the dispatcher. Each lane's operation falls wholly before or
+       after the beat.
    * - a tile beat and the passes of one half-wave
      - free. The beat may fall between two passes of the half-wave. For
        example, with FADD lanes 0 and 1 on one word and a tile write of its
@@ -644,7 +648,7 @@ word's value before the lane's own operation.
        edge is taken and dropped by the reset. A return or tile response taken
        at that edge is delivered.
    * - first cycle after a core reset
-     - ``req_ready``, ``tile_wr_ready`` and ``tile_rd_ready`` can rise at the
+     - ``req_ready``, ``tile_wr_ready`` and ``tile_rd_ready`` rise at the
        third core_clk edge after ``rst_core_n`` rises (the fourth if the rise
        is close to an edge), and a transfer offered in the first cycle in
        which ready is high is taken

@@ -477,6 +477,7 @@ module tau_tb;
   // reset state
   logic         core_in_reset;
   int           core_reset_edge;
+  int           core_release_edge;
   logic         outputs_judged;
   logic         ret_held;
   logic [7:0]   held_ret_mask;
@@ -938,6 +939,8 @@ module tau_tb;
   logic         fab_judged;
   int           hreadyout_low_run;
   int           wait_state_limit;
+  logic         hrdata_held;
+  logic [31:0]  hrdata_last;
 
   function automatic void ahb_drive_idle();
     ahb_hsel = 1'b0;
@@ -965,6 +968,7 @@ module tau_tb;
       ap_valid = 1'b0;
       dp_valid = 1'b0;
       ah_gap_left = -1;
+      hrdata_held = 1'b0;
       if (!ahb_hold_bus) begin
         ahb_drive_idle();
         ahb_hwdata = rand32(2);
@@ -990,6 +994,12 @@ module tau_tb;
       hreadyout_low_run = (s_hreadyout === 1'b1) ? 0 : hreadyout_low_run + 1;
       if (hreadyout_low_run == 200)
         fail("ahb_hreadyout low for 200 fabric cycles");
+
+      // read data changes only in a data phase
+      if (hrdata_held && !dp_valid && s_hrdata !== hrdata_last)
+        fail($sformatf("ahb_hrdata changed from %08h to %08h with no transfer in its data phase", hrdata_last, s_hrdata));
+      hrdata_last = s_hrdata;
+      hrdata_held = !ahb_hold_bus;
     end
 
     // data phase
@@ -1196,10 +1206,12 @@ module tau_tb;
     @(posedge core_clk);
     #(0.3);
     rst_core_n = 1'b1;
+    core_release_edge = cyc;
     core_in_reset = 1'b0;
     core_wait(24);
     if (first_req_ready_edge < 0 || first_wr_ready_edge < 0 || first_rd_ready_edge < 0)
       fail("ready outputs not high 24 cycles after the initial reset");
+    check_ready_rise("initial reset");
     ahb_expect(REG_ID, ID_VALUE, "after reset ID");
     ahb_expect(REG_CTRL, CTRL_RESET, "after reset CTRL");
     ahb_expect(REG_STATUS, 32'h0000_0002, "after reset STATUS");
@@ -1463,6 +1475,23 @@ module tau_tb;
         vec_compare[i] = rand32(0);
       end
       run_vectors(4'(op), 512);
+    end
+
+    // FMIN and FMAX magnitude compares of normal values of one sign that agree above one bit and
+    // differ in it. Each group of 16 vectors covers the 16 banks with one bit position.
+    for (int op = 7; op < 9; op++) begin
+      for (int i = 0; i < 992; i++) begin
+        for (int attempt = 0; attempt < 64; attempt++) begin
+          a = rand32(0);
+          b = a ^ (32'd1 << ((i / 16) % 31)) ^ (rand32(0) & ((32'd1 << ((i / 16) % 31)) - 32'd1));
+          if (a[30:23] != 8'h00 && a[30:23] != 8'hFF && b[30:23] != 8'h00 && b[30:23] != 8'hFF)
+            break;
+        end
+        vec_old[i] = a;
+        vec_operand[i] = b;
+        vec_compare[i] = rand32(0);
+      end
+      run_vectors(4'(op), 992);
     end
 
     // reserved opcodes write nothing and return the current value
@@ -1743,6 +1772,87 @@ module tau_tb;
     fence();
   endtask
 
+  // Tile writes, tile reads and atomic passes that all wait share the broadcast cycles round-robin,
+  // so one tile write and one tile read issue between two passes. The passes see the writes in a
+  // word of the written beat and count themselves in a word of the read beat.
+  task automatic tile_round_robin();
+    logic [8:0]   write_beat;
+    logic [8:0]   read_beat;
+    logic [11:0]  seen_word;
+    logic [11:0]  count_word;
+    logic [255:0] written;
+    logic [255:0] data;
+    logic [95:0]  addr;
+    logic [255:0] operand;
+    logic [255:0] compare;
+    logic [31:0]  value;
+    int           at;
+    int           seen [8];
+    int           reads_at [9];
+
+    drain(2000, "round robin");
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      write_beat = 9'(rand32(0));
+      read_beat = 9'(rand32(0));
+      seen_word = {write_beat, 3'(rand_below(0, 8))};
+      count_word = {read_beat, 3'(rand_below(0, 8))};
+      if (write_beat != read_beat && word_bank(seen_word) != word_bank(count_word))
+        break;
+    end
+    written = model_beat(write_beat);
+    written[32*seen_word[2:0] +: 32] = 32'h5EE0_0000;
+    push_tile_write(write_beat, written, 0, -1, 1'b1);
+    data = model_beat(read_beat);
+    data[32*count_word[2:0] +: 32] = 32'd0;
+    push_tile_write(read_beat, data, 0, -1, 1'b1);
+    fence();
+
+    // two half-waves of four CMPXCHG passes: even lanes fail on the seen word, odd lanes count
+    at = cyc + 6;
+    for (int h = 0; h < 2; h++) begin
+      for (int i = 0; i < 8; i++) begin
+        addr[12*i +: 12] = (i % 2 == 1) ? count_word : seen_word;
+        operand[32*i +: 32] = (i % 2 == 1) ? 32'(4 * h + i / 2 + 1) : 32'hFFFF_FFFF;
+        compare[32*i +: 32] = (i % 2 == 1) ? 32'(4 * h + i / 2) : 32'hFFFF_FFFF;
+      end
+      push_request(OP_CMPXCHG, 8'hFF, addr, operand, compare, at, 12 + h, 1'b0);
+    end
+    for (int j = 0; j < 12; j++) begin
+      written[32*seen_word[2:0] +: 32] = 32'h5EE0_0000 + 32'(j + 1);
+      push_tile_write(write_beat, written, at, -1, 1'b1);
+      push_tile_read(read_beat, at, j, 1'b0);
+    end
+    drain(2000, "round robin");
+
+    for (int p = 0; p < 8; p++) begin
+      seen[p] = int'(slot_data[12 + p / 4][64 * (p % 4) +: 32] - 32'h5EE0_0000);
+      value = slot_data[12 + p / 4][64 * (p % 4) + 32 +: 32];
+      if (value !== 32'(p))
+        fail($sformatf("round robin: pass %0d counted %08h, expected %0d", p, value, p));
+      if (p > 0 && seen[p] != seen[p - 1] + 1)
+        fail($sformatf("round robin: %0d tile writes issued between passes %0d and %0d, expected 1",
+                       seen[p] - seen[p - 1], p - 1, p));
+    end
+    for (int k = 0; k < 9; k++)
+      reads_at[k] = 0;
+    for (int j = 0; j < 12; j++) begin
+      value = slot_data[j][32*count_word[2:0] +: 32];
+      data[32*count_word[2:0] +: 32] = value;
+      if (value > 32'd8 || slot_data[j] !== data)
+        fail($sformatf("round robin: tile read %0d returned %064h", j, slot_data[j]));
+      else
+        reads_at[value]++;
+    end
+    for (int k = 1; k < 8; k++)
+      if (reads_at[k] != 1)
+        fail($sformatf("round robin: %0d tile reads issued between passes %0d and %0d, expected 1",
+                       reads_at[k], k - 1, k));
+
+    model_mem[count_word] = 32'd8;
+    shadow_mem[count_word] = 32'd8;
+    fence();
+  endtask
+
   task automatic test_tile();
     int          at;
     logic [8:0]  beat;
@@ -1840,7 +1950,11 @@ module tau_tb;
     end
     for (int offset = 9; offset <= 12; offset++)
       tile_read_after_atomic(OP_FADD, 8, 1'b0, offset);
-    $display("tile: %0d same-row cases went the way the contract leaves open", tile_ambiguous_cases);
+    $display("tile: %0d same-row cases took an order that the specification leaves free", tile_ambiguous_cases);
+
+    // issue order when tile writes, tile reads and atomic passes all wait
+    for (int round = 0; round < 4; round++)
+      tile_round_robin();
 
     // atomics and tile beats interleaved on the same banks, other rows
     tile_gap_percent = 20;
@@ -2040,9 +2154,20 @@ module tau_tb;
     first_wr_accept_edge = -1;
     first_rd_accept_edge = -1;
     rst_core_n = 1'b1;
+    core_release_edge = cyc;
     core_in_reset = 1'b0;
     for (int b = 0; b < 512; b++)
       beat_write_done[b] = beat_write_seq[b];
+  endtask
+
+  // The release is a third of a cycle after an edge, so the synchronizer lets the ready registers
+  // rise at the third edge after it, and the bench first samples them high before the fourth.
+  task automatic check_ready_rise(input string what);
+    int expected;
+    expected = core_release_edge + 4;
+    if (first_req_ready_edge != expected || first_wr_ready_edge != expected || first_rd_ready_edge != expected)
+      fail($sformatf("%s: rst_core_n rose after edge %0d, req_ready, tile_wr_ready and tile_rd_ready first high before edges %0d, %0d and %0d, expected %0d",
+                     what, core_release_edge, first_req_ready_edge, first_wr_ready_edge, first_rd_ready_edge, expected));
   endtask
 
   // requests and tile transfers that wait on the ports through a reset, on words of known value
@@ -2213,6 +2338,7 @@ module tau_tb;
     end
     drain(2000, "review after core reset");
     check_first_cycle_acceptance("review");
+    check_ready_rise("review core reset");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2446,6 +2572,7 @@ module tau_tb;
       end
       core_wait(30);
       check_first_cycle_acceptance("core reset");
+      check_ready_rise("core reset");
       ahb_read(REG_STATUS, status);
       resynchronise();
       check_registers("after core reset");
@@ -2942,6 +3069,8 @@ module tau_tb;
     fab_reset_edges = 0;
     fab_judged = 1'b0;
     hreadyout_low_run = 0;
+    hrdata_held = 1'b0;
+    hrdata_last = '0;
     core_period_ns = 0.909;
     void'($value$plusargs("period_ns=%f", core_period_ns));
     // 16 at the functional clocks; a slower core_clk stretches the handshake

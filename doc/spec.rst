@@ -872,16 +872,17 @@ entry. It reaches the macros 6 cycles after its handshake when nothing else
 waits. A tile read passes the read and forwarding stages and leaves on the
 banks' ``rsp_data`` lanes at E7 like the old row of an atomic.
 
-Read data goes into the tile read buffer, which has 8 entries of 256 bits and
-8 credits. A tile read issues only with a credit, which is taken at issue and
-given back at the ``tile_rsp`` handshake. Eight entries cover the eight cycles
-from a read's issue to the reuse of its credit, so resolve runs at one beat per
-cycle while ``tile_rsp_ready`` is high. ``tile_rsp_valid`` is high 8 cycles
-after the ``tile_rd`` handshake when nothing else waits, and
-``tile_rsp_data`` returns in the acceptance order of the reads.
-``tile_rsp_data`` is driven from the buffer head through an 8:1 multiplexer,
-not from a register of its own. The multiplexer meets the 365 ps output budget
-with 255 ps of slack before placement.
+Read data goes into the tile read buffer, which is a 256-bit output register
+that drives ``tile_rsp_data`` and ``tile_rsp_valid`` and 7 entries behind it,
+with 8 credits in all. A returning beat goes straight into the output register
+when that is free and the buffer is empty; otherwise it waits in the buffer,
+and the output register reloads from the buffer head as it frees. A tile read
+issues only with a credit, which is taken at issue and given back at the
+``tile_rsp`` handshake. Eight entries cover the eight cycles from a read's
+issue to the reuse of its credit, so resolve runs at one beat per cycle while
+``tile_rsp_ready`` is high. ``tile_rsp_valid`` is high 8 cycles after the
+``tile_rd`` handshake when nothing else waits, and ``tile_rsp_data`` returns in
+the acceptance order of the reads.
 
 The order between the tile port and the request port is the order of issue at
 the dispatcher. Tile beats and atomics are ordered per bank operation, not per

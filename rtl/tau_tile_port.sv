@@ -2,7 +2,7 @@
 // tile_rsp. Each queue entry records the older entries of the other queue that
 // address the same beat and waits until they have issued; a read accepted in
 // the same cycle as a write counts as the older one. A read issues only with a
-// buffer credit, one per buffer entry.
+// credit, one per entry of the read buffer and the output register.
 module tau_tile_port
   import tau_pkg::*;
 (
@@ -195,17 +195,31 @@ module tau_tile_port
   assign rd_part = {rd_beat[1] ^ rd_beat[4], rd_beat[0] ^ rd_beat[5]};
   assign rd_row = rd_beat[8:2];
 
-  // Read buffer: tile_rsp_data is the head entry. The head stays in place
-  // until it is taken, so the port holds steady while tile_rsp_ready is low.
-  logic [TILE_DATA_W-1:0]              buffer [CREDITS];
+  // Read buffer and output register. A beat goes straight into the output
+  // register when that is free and the buffer is empty, and waits in the
+  // buffer otherwise, so the output register adds no cycle to a tile read.
+  // tile_rsp_data and tile_rsp_valid leave from flops because the port budget
+  // leaves no room for the buffer's head multiplexer.
+  localparam int DEPTH = CREDITS - 1;
+
+  logic [TILE_DATA_W-1:0]              buffer [DEPTH];
+  logic [TILE_DATA_W-1:0]              head_beat;
   logic [BUF_PTR_W-1:0]                buf_head;
   logic [BUF_PTR_W-1:0]                buf_tail;
-  logic [BUF_PTR_W:0]                  buf_count;
-  logic [BUF_PTR_W:0]                  buf_count_next;
+  logic [BUF_PTR_W-1:0]                buf_count;
+  logic                                buf_empty;
+  logic                                buf_push;
+  logic                                buf_pop;
+  logic                                out_free;
+  logic                                out_load;
   logic                                rsp_pop;
 
   assign rsp_pop = tile_rsp_valid & tile_rsp_ready;
-  assign buf_count_next = buf_count + (BUF_PTR_W + 1)'(data_valid) - (BUF_PTR_W + 1)'(rsp_pop);
+  assign out_free = !tile_rsp_valid | tile_rsp_ready;
+  assign buf_empty = buf_count == '0;
+  assign buf_pop = out_free & !buf_empty;
+  assign buf_push = data_valid & !(out_free & buf_empty);
+  assign out_load = buf_pop | (out_free & data_valid);
 
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
@@ -214,20 +228,24 @@ module tau_tile_port
       buf_count <= '0;
       tile_rsp_valid <= 1'b0;
     end else begin
-      buf_head <= buf_head + BUF_PTR_W'(rsp_pop);
-      buf_tail <= buf_tail + BUF_PTR_W'(data_valid);
-      buf_count <= buf_count_next;
-      tile_rsp_valid <= buf_count_next != '0;
+      if (buf_pop) begin
+        buf_head <= (buf_head == BUF_PTR_W'(DEPTH - 1)) ? '0 : buf_head + 1'b1;
+      end
+      if (buf_push) begin
+        buf_tail <= (buf_tail == BUF_PTR_W'(DEPTH - 1)) ? '0 : buf_tail + 1'b1;
+      end
+      buf_count <= buf_count + BUF_PTR_W'(buf_push) - BUF_PTR_W'(buf_pop);
+      tile_rsp_valid <= !out_free | !buf_empty | data_valid;
     end
   end
 
-  for (genvar e = 0; e < CREDITS; e++) begin : g_buffer
+  for (genvar e = 0; e < DEPTH; e++) begin : g_buffer
     logic                   buffer_clk;
     logic [TILE_DATA_W-1:0] beat;
 
     clock_gate u_buffer_gate (
       .clk         (core_clk),
-      .enable      (data_valid && buf_tail == BUF_PTR_W'(e)),
+      .enable      (buf_push && buf_tail == BUF_PTR_W'(e)),
       .test_enable (scan_en),
       .gated_clk   (buffer_clk)
     );
@@ -239,7 +257,28 @@ module tau_tile_port
     assign buffer[e] = beat;
   end
 
-  assign tile_rsp_data = buffer[buf_head];
+  always_comb begin
+    head_beat = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (buf_head == BUF_PTR_W'(e)) begin
+        head_beat = buffer[e];
+      end
+    end
+  end
+
+  // output register
+  logic out_clk;
+
+  clock_gate u_rsp_gate (
+    .clk         (core_clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    tile_rsp_data <= buf_empty ? data : head_beat;
+  end
 
   // read credits
   assign credits_next = credits - CREDIT_W'(rd_issue) + CREDIT_W'(rsp_pop);

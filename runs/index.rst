@@ -1,0 +1,63 @@
+====
+Runs
+====
+
+Every run that decided something, newest last. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 10% on the register file, whose
+typical-only view makes those figures estimates. Placed runs use an ideal
+clock and placement parasitics. A dash means the stage that gives the figure
+was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - partition, four FP32 adders
+     - bank_partition, 7392573
+     - detailed placement
+     - -7.4 ps
+     - -84 ps
+     - -11.5 ps (FF, ideal clock)
+     - \-
+     - \-
+     - 5,502 um2, 57%
+     - `partition_fp_adders.rst`
+   * - partition, two FP32 adders
+     - bank_partition, feebaf4
+     - detailed placement
+     - -27.3 ps
+     - -1,199 ps
+     - \-
+     - \-
+     - \-
+     - 4,699 um2, 58%
+     - `partition_fp_adders.rst`, `bank_partition_place.txt`
+   * - top, least-delay mapping
+     - tau_top, 1eb6d5f (partitions with four adders)
+     - detailed placement
+     - -116.6 ps
+     - -44.6 ns
+     - \-
+     - \-
+     - \-
+     - die 280.6 x 233.8 um
+     - `top_synthesis_mapping.rst`
+   * - top, default mapping at 750 ps
+     - tau_top, feebaf4
+     - detailed placement
+     - -222.5 ps
+     - -160.7 ns
+     - \-
+     - \-
+     - \-
+     - die 260.2 x 216.8 um, 55.1% of rows
+     - `tau_top_place.txt`, `top_return_stage.rst`

@@ -220,10 +220,10 @@ report_tns -min
 # Timing repair
 # Setup first, then hold at both corners. The hold margin covers the
 # difference to extracted parasitics and the register files' own 50 ps of
-# hold on their inputs. Each setup pass retimes the whole propagated tree,
-# so the passes are capped and global route repairs again.
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 20 -verbose
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 15 -verbose
+# hold on their inputs. Each setup pass retimes the whole propagated tree and
+# takes seconds here, so setup repair is held to the worst path.
+repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 20 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
 
 detailed_placement
 optimize_mirroring

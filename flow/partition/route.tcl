@@ -30,10 +30,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_design.rpt
 
-# The passes are capped as after the tree: each one retimes the propagated tree.
+# Setup repair is held to the worst path, as after the tree.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_last_gasp -max_passes 40 -verbose
-repair_timing -hold -hold_margin 15 -setup_margin 0 -max_buffer_percent 15 -verbose
+repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt

@@ -1387,6 +1387,79 @@ module tau_tb;
     end
   endtask
 
+  // Targeted FADD operands by i % 3: near-path cancellation at the smallest exponents, so that
+  // sums land on either side of 2^-126; exponents one apart with the larger mantissa near 1 and
+  // the difference's leading one at any place; far-path subtraction that loses one place, over
+  // the whole exponent range.
+  function automatic logic [31:0] fadd_edge_operand(input int i);
+    logic [7:0]  exponent;
+    logic [22:0] fraction;
+    case (i % 3)
+      0: begin
+        exponent = 8'(1 + rand_below(0, 4));
+        fraction = 23'(rand32(0));
+      end
+      1: begin
+        exponent = 8'(2 + rand_below(0, 252));
+        fraction = 23'(rand32(0)) >> (rand_below(0, 24));
+        if (chance(0, 50))
+          fraction = 23'd0;
+      end
+      default: begin
+        exponent = 8'(3 + (i / 3) * 25 / 8);
+        if ((i / 3) % 4 == 0)
+          exponent = 8'(16 + 16 * ((i / 12) % 15));
+        fraction = 23'(rand32(0)) >> (1 + rand_below(0, 23));
+      end
+    endcase
+    return {rand32(0) % 2 == 1, exponent, fraction};
+  endfunction
+
+  function automatic logic [31:0] fadd_edge_partner(input int i, input logic [31:0] first);
+    logic [7:0]  exponent;
+    logic [23:0] mantissa;
+    logic [24:0] difference;
+    logic [24:0] partner;
+    int          place;
+    exponent = first[30:23];
+    mantissa = {1'b1, first[22:0]};
+    place = rand_below(0, 24);
+    difference = (25'd1 << place) | (25'(rand32(0)) & ((25'd1 << place) - 25'd1));
+    case (i % 3)
+      0: begin
+        // equal exponents, or one apart either way, with deep cancellation
+        case (rand_below(0, 3))
+          0: partner = {1'b0, mantissa} ^ (difference >> 1);
+          1: begin
+            partner = {mantissa, 1'b0} - difference;
+            exponent = exponent - 8'd1;
+          end
+          default: begin
+            partner = ({1'b0, mantissa} + difference) >> 1;
+            exponent = exponent + 8'd1;
+          end
+        endcase
+        if (exponent == 8'd0 || partner[24] || !partner[23])
+          partner = {1'b0, mantissa ^ 24'(difference >> 2)};
+        if (exponent == 8'd0)
+          exponent = 8'd1;
+      end
+      1: begin
+        // the other operand one exponent below: 2 * mantissa - partner = difference
+        partner = {mantissa, 1'b0} - difference;
+        exponent = exponent - 8'd1;
+        if (partner[24] || !partner[23])
+          partner = {1'b0, 1'b1, 23'(rand32(0)) | 23'h7F_8000};
+      end
+      default: begin
+        // two or more exponents below, so the far path subtracts and the sum drops one place
+        exponent = exponent - 8'(2 + rand_below(0, (exponent > 8'd25) ? 24 : int'(exponent) - 2));
+        partner = {2'b01, 23'(rand32(0))};
+      end
+    endcase
+    return {~first[31], exponent, partner[22:0]};
+  endfunction
+
   task automatic test_ops();
     int          count;
     logic [31:0] a;
@@ -1411,6 +1484,24 @@ module tau_tb;
     end
     $display("ops: %0d FADD vectors from tests/cases/fp32_add.memh", count);
     run_vectors(OP_FADD, 2 * count);
+
+    // Each targeted pair runs four times, so that both operand orders reach both adders of a
+    // partition (even vectors sit on local banks 0 and 1, odd ones on 2 and 3).
+    for (int i = 0; i < 240; i++) begin
+      a = fadd_edge_operand(i);
+      b = fadd_edge_partner(i, a);
+      vec_old[4 * i] = a;
+      vec_operand[4 * i] = b;
+      vec_old[4 * i + 1] = a;
+      vec_operand[4 * i + 1] = b;
+      vec_old[4 * i + 2] = b;
+      vec_operand[4 * i + 2] = a;
+      vec_old[4 * i + 3] = b;
+      vec_operand[4 * i + 3] = a;
+      for (int j = 0; j < 4; j++)
+        vec_compare[4 * i + j] = rand32(0);
+    end
+    run_vectors(OP_FADD, 960);
 
     load_vector_file("tests/cases/fp32_minmax.memh", 4, count);
     for (int i = 0; i < count; i++) begin

@@ -61,3 +61,33 @@ was not reached.
      - \-
      - die 260.2 x 216.8 um, 55.1% of rows
      - `tau_top_place.txt`, `top_return_stage.rst`
+   * - top, return stage reworked, no setup repair
+     - tau_top, 8b59ff0
+     - detailed placement
+     - -142.5 ps
+     - -21.0 ns
+     - \-
+     - \-
+     - \-
+     - die 260.2 x 216.8 um, 50.1% of rows
+     - `top_return_stage.rst`
+   * - top, with setup repair
+     - tau_top, this commit's flow
+     - detailed placement
+     - -19.4 ps
+     - -24.3 ps
+     - \-
+     - \-
+     - \-
+     - die 260.2 x 216.8 um, 50.1% of rows
+     - `top_return_stage.rst`, `tau_top_place.txt`
+   * - partition, clock tree and global route
+     - bank_partition, 158043c
+     - clock tree; global route stopped
+     - -41.3 ps
+     - -6,764 ps
+     - +8.2 ps (FF)
+     - 5,580
+     - \-
+     - 5,093 um2, 63%
+     - `partition_cts_route.rst`, `bank_partition_route.txt`

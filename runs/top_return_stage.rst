@@ -50,3 +50,43 @@ Three causes were fixed together:
    * - worst unplaced core_clk slack
      - -22.9 ps
      - +89 ps
+
+The top was then placed again from the new netlist (``make top-place
+PARTITION_STAGE=place``, THREADS=8), once as before and once with
+``repair_timing -setup`` added ahead of legalization in
+``flow/top/place.tcl``, as the partition's flow already had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed top
+     - WNS
+     - TNS
+     - failing endpoints
+     - top cells, rows
+   * - before the fixes
+     - -222.5 ps
+     - -160.7 ns
+     - 1,103
+     - 9,457 um2, 55.1%
+   * - after, without setup repair
+     - -142.5 ps
+     - -21.0 ns
+     - 739
+     - 8,598 um2, 50.1%
+   * - after, with setup repair
+     - -19.4 ps
+     - -24.3 ps
+     - 2
+     - 8,597 um2, 50.1%
+
+The repair resized 476 cells (424 of them to SLVT) and moved 24 buffers::
+
+    [INFO RSZ-0051] Resized 476 instances: 52 up, 0 up match, 0 down, 424 VT
+    ret_data[20]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  838.33  857.75  -19.42 (VIOLATED)
+    u_return_queue.g_macro[0].u_queue.u_macro/wdata_in[10] (fakeregfile_128x64)  832.00  836.92   -4.92 (VIOLATED)
+
+The two misses are on the return stage. The partitions are abstracts of their
+placed database with an ideal clock, so paths into and out of them are not
+yet timed against a built tree, and 120 of the 646 broadcast registers still
+lie in the north and south bands instead of the spine.

@@ -9,6 +9,11 @@ read_constraints func
 # with rows.
 estimate_parasitics -placement
 repair_design -max_wire_length 200
+
+# setup repair before legalization
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement -max_displacement {110 30}
 optimize_mirroring

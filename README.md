@@ -20,27 +20,41 @@ recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the p
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, protocol models and both levels through placement are in
-place; RTL freeze has not been declared. Figures below come from commit `d179b65`'s RTL and flow unless a row names
-another run; each run has a record in `runs/`.
+The design is **not signed off**, and RTL freeze has not been declared. Figures come from the commit that the README
+was last changed in unless a row names another run; each run has a record in `runs/` and a row in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | bench `+test=workload`, sign-off bench |
-| Cycles per extra pass | 1 | 1.00, every opcode | bench `+test=workload` |
-| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | bench `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -27.3 ps, TNS -1.2 ns | `runs/partition_fp_adders.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -222.5 ps, TNS -160.7 ns, on the return stage (open) | `runs/tau_top_place.txt` |
-| Hold at FF, routed timing, fabric clock | met at every corner and mode | not yet measured (no clock tree at the top) | |
+| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload` |
+| Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
+| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
+| Core clock, partition | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -27.3 ps; after the clock tree -41.3 ps | `runs/partition_fp_adders.rst`, `runs/partition_cts_route.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -19.4 ps, TNS -24.3 ps, 2 endpoints | `runs/top_return_stage.rst`, `runs/tau_top_place.txt` |
+| Hold | met at FF | partition after the clock tree: +8.2 ps (3,884 hold buffers); top not measured | `runs/partition_cts_route.rst` |
+| Routing, GDS, IR drop, flat timing | clean, 3% per rail | not reached: the partition's global route overflowed | `runs/partition_cts_route.rst` |
 | Partition utilization | 53% | 53% at the floorplan, 58% placed | `make check-floorplan` |
 | Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine | `runs/tau_top_place.txt` |
-| SLVT share | at most 25% of cells | partition 17.2% placed | `make check-vt-bank_partition` |
-| Static IR drop | 3% per rail (2% top, 1% partition) | not yet measured | |
-| Cells, partition | about 24,000 (locked ceiling 48,000) | 26,610 synthesized | `runs/partition_fp_adders.rst` |
-| Cells, top own | about 20,000 (sign-off allows 1.5 x 40,000 in synthesis) | 53,246 synthesized, 2.7 times the estimate | `runs/top_synthesis_mapping.rst` |
-| Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688, top 13 + 1 chains; shift simulation passes on the partition | `make check-scan-bank_partition` |
+| SLVT share | at most 25% of cells | partition 17.2%, whole block 13.5% placed | `make check-vt-bank_partition`, `make check-vt-tau_top` |
+| Cells, partition | about 24,000 | 26,610 synthesized | `runs/partition_fp_adders.rst` |
+| Cells, top own | about 20,000 | 50,821 synthesized (2.5 times the estimate, within the size check's 60,000) | `runs/top_synthesis_mapping.rst`, `runs/top_return_stage.rst` |
+| Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688; top 13 core chains and 1 fabric chain; shift simulation passes on the partition | `make check-scan-bank_partition` |
 
-What is open stands in `signoff/pending`, each row with its figure.
+Closed: the specification and review table; both protocol models; the full RTL; the bench (twelve runs, signoff
+`bench` and `mutants` pass at both levels); the four-state, scan-shift and Vt checks on the
+partition; `signoff run --early` at both levels; both levels placed on the designed floorplan.
+
+Open, each recorded in `runs/`:
+- The partition's routing: its minimum input delay takes no credit for the top's broadcast register, so hold repair
+  crowds the east edge and global routing overflows.
+- The top's clock tree and routing, both GDS files, the hand-off views, flat timing, IR drop and the full sign-off
+  runs.
+- RTL freeze and coverage in CI.
+- Mutants meet both bars at both levels (partition 28 of 30 and 14 of 20, top 30 of 30 and 19 of 20), but nine
+  survivors have no test that can tell them from the design: in the bank slice, write and read enables stuck on
+  that only rewrite a row with the data it already holds or add idle reads, a kind that the dispatcher never
+  sends, and the reset of `result_valid`, whose only effect is a write that the specification allows after a core
+  reset.
+- CI takes about 20 minutes, mostly the Verilator builds of the two sign-off benches and their mutants.
 
 ## Using it
 

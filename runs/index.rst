@@ -72,7 +72,7 @@ was not reached.
      - die 260.2 x 216.8 um, 50.1% of rows
      - `top_return_stage.rst`
    * - top, with setup repair
-     - tau_top, this commit's flow
+     - tau_top, e67a898
      - detailed placement
      - -19.4 ps
      - -24.3 ps

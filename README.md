@@ -20,8 +20,8 @@ recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the p
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. Figures come from the commit that the README
-was last changed in unless a row names another run; each run has a record in `runs/` and a row in `runs/index.rst`.
+The design is **not signed off**, and RTL freeze has not been declared. Figures come from the RTL and flow of commit
+`e67a898` unless a row names another run; each run has a record in `runs/` and a row in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +66,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 |---|---|
 | `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan, scan-shift and Vt checks, the four-state simulation, and `signoff run --early` at both levels. Ends with a passed/failed count. |
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
-| `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`. |
+| `make partition-place`, `make top-place PARTITION_STAGE=place` | The flow of each level through detailed placement, one database a stage in `build/`; the top reads the partition's placed abstract until the partition is routed. |
+| `make partition-cts` | The partition's clock tree and repair. |
+| `make signoff` | Every level as far as the flow goes, the sign-off command at each level and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |
 

@@ -24,16 +24,19 @@ that review. Rows A and B come from a second review of the fixed plan.
        different banks) ran at 2.67 atomics per cycle instead of 8.
      - high
      - The one-cycle ALU loop includes FADD. The addend is unpacked a stage
-       early, the forwarded value stays unpacked, packing moves to the write
-       stage, and SLVT cells are allowed on the loop (about 700 ps of logic at
-       SS). The two-stage fallback would stand as a listed miss.
+       early, the adder has separate near and far paths with a compound adder
+       for rounding, special cases are chosen in its last gate, and SLVT cells
+       are allowed on the loop (about 700 ps of logic at SS). The two-stage
+       fallback would stand as a listed miss.
      - ``+test=review`` (eight-lane same-word FADD in eight cycles, and
        back to back), ``+test=conflict`` (one cycle per extra pass on
        same-word chains of every opcode), ``+test=workload``
        (``cycles_per_extra_pass`` 1.00, ``fadd_atomics_per_cycle`` 4.04 at
        two adders), model target ``pipeline``. The placed partition misses
        by 27.3 ps on the loop (run record "Partition: four FP32 adders
-       against two"), so the loop is not yet closed.
+       against two") and by 41.3 ps after its clock tree (run record
+       "Partition: clock tree, and a global route stopped"), so the loop is
+       not yet closed.
    * - 2
      - An FADD to word 0x000 (bank 0, row 0) issued one cycle before a resolve
        beat of tile address 0. The hold covered atomics only, so the beat

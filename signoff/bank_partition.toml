@@ -22,15 +22,17 @@ sdc = ["constraints/bank_partition_shift.sdc", "constraints/bank_partition_drive
 
 # Port budgets derived at the top: the broadcast and gather stages keep 55% of
 # the 909 ps period outside the partition (the specification's partition budgets).
+# Inputs take at least the clock-to-output of the top's broadcast register
+# (25 ps at FF with the early derate), which the top's hold check holds it to.
 [[timing.port]]
 name = "cmd_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 
 [[timing.port]]
 name = "rst_core_n"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 
 [[timing.port]]
 name = "rsp_*"
@@ -40,14 +42,14 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 output_ns = [0.0, 0.5]
 
 # Shift mode runs at 10 ns; every port keeps at least its functional budget.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 output_ns = [0.0, 0.5]
 
 # drivers and loads of every port: a buffer of the top's broadcast tree, and

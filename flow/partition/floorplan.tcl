@@ -48,14 +48,20 @@ suppress_message PPL 70
 # the spine, bank 0 next to it. The macro sits at the strip's south (outer)
 # end against its west side, mirrored so that its pin edge faces east into
 # the slice's own logic.
-set strip_width [expr {$core_width / 4}]
+# The macros are packed west at an 18 um pitch, 9.6 um apart, rather than one
+# to each quarter of the core. With quarters, bank 0's macro stood 11 um from
+# the east edge, and the 280 pins beside it (y 10 to 37 um) could only leave
+# north through that gap: no horizontal layer crosses a macro below M5, and
+# global routing overflowed there on 889 cells (x 70 to 80 um, y 0 to 40 um).
+# Packed, the east 25 um of the core are free of macros over their height.
+set macro_pitch 18.0
 set macro_halo 2.0
 foreach inst $macros {
   if {![regexp {u_bank([0-3])} [$inst getName] -> bank]} {
     utl::error FLW 11 "macro [$inst getName] belongs to no bank slice"
   }
   set strip [expr {3 - $bank}]
-  set x [expr {$margin + $strip * $strip_width + ($strip == 0 ? 0 : $macro_halo)}]
+  set x [expr {$margin + $strip * $macro_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation MY
   $inst setPlacementStatus LOCKED
 

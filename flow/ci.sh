@@ -40,17 +40,17 @@ docs() {
 
 # The sign-off command's function checks at both levels run side by side with
 # the partition's flow; each writes to a folder of its own.
-signoff run signoff/bank_partition.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/bank_partition.toml --only lock,design,bench,mutants,coverage -j 4 \
   --out build/signoff/ci-bank_partition > "$log_dir/signoff-bank_partition.log" 2>&1 &
 partition_function=$!
-signoff run signoff/tau_top.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/tau_top.toml --only lock,design,bench,mutants,coverage -j 4 \
   --out build/signoff/ci-tau_top > "$log_dir/signoff-tau_top.log" 2>&1 &
 top_function=$!
 
 check docs docs
 check four-state make check-four-state
 check partition-flow make ci-partition THREADS="$THREADS"
-check partition-scan-shift env SCAN_ODB=build/bank_partition/6_scan_chains.odb make check-scan-bank_partition
+check partition-scan-shift make check-scan-bank_partition SCAN_PART_ODB=build/bank_partition/6_scan_chains.odb
 check partition-vt make check-vt-bank_partition VT_ODB_bank_partition=build/bank_partition/6_scan_chains.odb
 check partition-early signoff run signoff/bank_partition.toml -j "$THREADS" \
   --early build/bank_partition/6_scan_chains.odb --out build/signoff/ci-early-bank_partition

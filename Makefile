@@ -181,22 +181,22 @@ ci:
 
 .PHONY: ci
 
-# Sign-off from a clean checkout: each level as far as the flow goes (the
-# partition to GDS and views, the top through placement until its clock tree
-# and routing stages exist), the sign-off command at each level, and the
-# project's own checks. It takes hours; every failure is listed in
-# signoff/pending and is the next work. The make carries on past a failed
-# level so that every check runs.
-SIGNOFF_CHECKS := check-four-state check-scan-bank_partition check-scan-tau_top \
-  check-vt-bank_partition check-vt-tau_top check-floorplan
+# Sign-off from a clean checkout: the partition to GDS and views, its sign-off run, the top to GDS and its
+# sign-off run, then the project's own checks on the final databases, flat timing from the two runs' exports
+# among them. It takes hours; every failure is listed in signoff/pending and is the next work. The make
+# carries on past a failed level so that every check runs.
+SIGNOFF_CHECKS := check-four-state check-floorplan check-flat-timing \
+  check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
+FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb SCAN_PART_ODB=$(PART)/final.odb SCAN_TOP_ODB=$(BUILD)/tau_top/final.odb \
+  VT_ODB_bank_partition=$(PART)/final.odb VT_ODB_tau_top=$(BUILD)/tau_top/final.odb VT_PART_ODB=$(PART)/final.odb
 
 signoff:
 	status=0; \
 	$(MAKE) partition-final || status=1; \
-	signoff run signoff/bank_partition.toml -j $(THREADS) --out build/signoff/bank_partition || status=1; \
-	$(MAKE) top-place || status=1; \
-	signoff run signoff/tau_top.toml -j $(THREADS) --out build/signoff/tau_top || status=1; \
-	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || status=1; done; \
+	signoff run signoff/bank_partition.toml -j $(THREADS) --out $(BUILD)/signoff/bank_partition || status=1; \
+	$(MAKE) top-final || status=1; \
+	signoff run signoff/tau_top.toml -j $(THREADS) --out $(BUILD)/signoff/tau_top || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(FINAL_CHECK_VARS) || status=1; done; \
 	exit $$status
 
 .PHONY: signoff

@@ -27,16 +27,23 @@ $(CELL_MODELS): tests/scan_shift/cell_models.tcl $(UNPACKED_LIBS)
 	@mkdir -p $(@D)
 	CELL_MODELS=$@ BUILD_DIR=$(BUILD) $(YOSYS) -q -l $(@D)/cell_models.log -c tests/scan_shift/cell_models.tcl
 
-# The top's check simulates the partition that its abstract was made from.
+# By default the placed databases; make signoff gives the final ones. The top's check simulates the partition
+# database that it is given beside the top's.
+SCAN_PART_ODB ?= $(PART)/7_place.odb
+SCAN_TOP_ODB ?= $(BUILD)/tau_top/7_place.odb
+SCAN_ODB_bank_partition = $(SCAN_PART_ODB)
+SCAN_ODB_tau_top = $(SCAN_TOP_ODB)
+
 check-scan-bank_partition check-scan-tau_top: check-scan-%: $(CELL_MODELS)
-	@BUILD_DIR=$(BUILD) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS) PART_ODB=$(ABSTRACT_SOURCE) \
+	@BUILD_DIR=$(BUILD) OPENROAD=$(OPENROAD) CELL_MODELS=$(CELL_MODELS) PART_ODB=$(SCAN_PART_ODB) SCAN_ODB=$(SCAN_ODB_$*) \
 	  tests/scan_shift/scan_shift.sh $*
 
 # SLVT share of the placed cells. The top counts each partition instance with
 # the partition's own cells.
 VT_ODB_bank_partition ?= $(PART)/7_place.odb
 VT_ODB_tau_top ?= $(TOP)/7_place.odb
-VT_BLOCKS_tau_top = bank_partition=$(ABSTRACT_SOURCE)
+VT_PART_ODB ?= $(PART)/7_place.odb
+VT_BLOCKS_tau_top = bank_partition=$(VT_PART_ODB)
 
 check-vt-bank_partition check-vt-tau_top: check-vt-%:
 	@mkdir -p $(CHECKS)
@@ -48,3 +55,37 @@ check-vt-bank_partition check-vt-tau_top: check-vt-%:
 	       || echo "VT SHARE FAIL $*: no result (see $(CHECKS)/vt_share_$*.log)"; exit 1; }
 
 .PHONY: check-four-state check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
+
+# Flat timing across both levels, from the sign-off runs' exported netlists and parasitics: every mode and
+# corner, one sta session each
+FLAT_TOP_OUT ?= $(BUILD)/signoff/tau_top
+FLAT_PART_OUT ?= $(BUILD)/signoff/bank_partition
+FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
+
+check-flat-timing:
+	@mkdir -p $(CHECKS)/flat_timing
+	@status=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  MODE=$$mode CORNER=$$corner TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) BUILD_DIR=$(BUILD) \
+	    timeout 1800 sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing/$$run.log 2>&1; \
+	  code=$$?; result=$$(grep '^FLAT TIMING' $(CHECKS)/flat_timing/$$run.log); \
+	  if [ $$code -ne 0 ] || [ "$${result#FLAT TIMING PASS}" = "$$result" ]; then \
+	    status=1; echo "$${result:-FLAT TIMING FAIL $$mode $$corner: no result (exit $$code)}"; \
+	  else echo "$$result"; fi; \
+	done; exit $$status
+
+.PHONY: check-flat-timing
+
+# The flat timing check on a bad input: it must fail at SS in functional mode.
+check-flat-timing-fails:
+	@mkdir -p $(CHECKS)/flat_timing
+	@MODE=func CORNER=ss TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) BUILD_DIR=$(BUILD) \
+	  EXTRA_SDC=tests/flat_timing/bad_input.sdc timeout 1800 sta -no_init -no_splash -exit \
+	  tests/flat_timing/flat_timing.tcl > $(CHECKS)/flat_timing/bad_input.log 2>&1; \
+	  grep '^FLAT TIMING' $(CHECKS)/flat_timing/bad_input.log; \
+	  grep -q '^FLAT TIMING FAIL func ss: setup' $(CHECKS)/flat_timing/bad_input.log \
+	  && echo "FLAT TIMING CHECK FAILS ON A BAD INPUT, AS IT SHOULD" \
+	  || { echo "FLAT TIMING CHECK DID NOT FAIL ON A BAD INPUT"; exit 1; }
+
+.PHONY: check-flat-timing-fails

@@ -1,17 +1,16 @@
-# tau_top: partition abstract, scan, floorplan, power grid and placement
+# tau_top: partition abstract, scan, floorplan, power grid, placement, clock trees, routing, GDS and views
 
 TOP := $(BUILD)/tau_top
 TOP_SETUP := $(FLOW_SETUP) flow/top/setup.tcl
 TOP_SDC := constraints/tau_top_func.sdc
 
-# The partition enters the top through its hand-off views, written from the routed partition. To start the
-# top before that, PARTITION_STAGE=place takes an abstract and timing models of the placed partition instead.
-PARTITION_STAGE ?= route
+# The top is placed against an abstract and timing models of the placed partition, so that it can start
+# before the partition is routed: the abstract blocks M1 to M5 over the whole partition and has the routed
+# partition's pins, which its floorplan fixes. From the clock tree on, the top reads the routed partition's
+# hand-off views, and the clock tree stage stops if their pins differ from the database's.
 ABSTRACT_CORNERS := ss tt ff
-
-ifeq ($(PARTITION_STAGE),place)
 ABSTRACT := $(TOP)/abstract
-ABSTRACT_SOURCE ?= $(PART)/7_place.odb
+ABSTRACT_SOURCE := $(PART)/7_place.odb
 ABSTRACT_INPUTS := flow/top/abstract.tcl $(FLOW_SETUP) $(PART_SDC) $(ABSTRACT_SOURCE)
 
 run_abstract = LEVEL=bank_partition ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) ABSTRACT_DIR=$(ABSTRACT) \
@@ -26,10 +25,6 @@ $(ABSTRACT)/bank_partition.lef: $(call stamp,$(ABSTRACT_INPUTS))
 $(ABSTRACT)/bank_partition_%.lib: $(call stamp,$(ABSTRACT_INPUTS))
 	@mkdir -p $(@D)
 	ABSTRACT_VIEW=lib CORNERS=$* $(call run_abstract,lib_$*)
-else
-ABSTRACT := $(VIEWS)
-ABSTRACT_SOURCE ?= $(PART)/final.odb
-endif
 
 ABSTRACT_VIEWS := $(ABSTRACT)/bank_partition.lef $(ABSTRACT_CORNERS:%=$(ABSTRACT)/bank_partition_%.lib)
 
@@ -55,10 +50,48 @@ $(TOP)/6_scan_chains.odb: $(call stamp,flow/top/scan_chains.tcl $(TOP_SETUP) $(T
 $(TOP)/7_place.odb: $(call stamp,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/6_scan_chains.odb)
 	$(call run_top,7_place,place)
 
+# clock trees and routing, with the routed partition's views
+run_top_routed = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) $(OPENROAD) -no_init -exit -log $(TOP)/$(1).log \
+  flow/top/$(2).tcl > /dev/null || { tail -20 $(TOP)/$(1).log; exit 1; }
+
+$(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/7_place.odb $(PARTITION_VIEWS))
+	$(call run_top_routed,8_cts,cts)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
+	$(call run_top_routed,9_route,route)
+
+$(TOP)/final.gds: $(call stamp,flow/top/gds.py $(TOP)/final.def $(PART)/final.gds $(VIEWS)/bank_partition.lef)
+	klayout -zz -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
+
+# hand-off views of the routed top, each timing model in a session of its own
+TOP_VIEWS_DIR := $(TOP)/views
+TOP_VIEW_INPUTS := flow/top/views.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/final.odb $(PARTITION_VIEWS)
+run_top_view = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) VIEW=$(1) CORNERS=$(2) $(OPENROAD) -no_init -exit \
+  -log $(TOP_VIEWS_DIR)/$(3).log flow/top/views.tcl > /dev/null || { tail -20 $(TOP_VIEWS_DIR)/$(3).log; exit 1; }
+
+$(TOP_VIEWS_DIR)/tau_top.lef: $(call stamp,$(TOP_VIEW_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_top_view,lef,ss,lef)
+
+$(TOP_VIEWS_DIR)/tau_top_%.lib: $(call stamp,$(TOP_VIEW_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_top_view,lib,$*,lib_$*)
+
+$(TOP_VIEWS_DIR)/tau_top.v $(TOP_VIEWS_DIR)/tau_top.spef $(TOP_VIEWS_DIR)/tau_top.sdc &: $(call stamp,$(TOP_VIEW_INPUTS))
+	@mkdir -p $(@D)
+	$(call run_top_view,netlist,ss,netlist)
+
+TOP_VIEWS := $(TOP_VIEWS_DIR)/tau_top.lef $(VIEW_CORNERS:%=$(TOP_VIEWS_DIR)/tau_top_%.lib) \
+  $(TOP_VIEWS_DIR)/tau_top.v $(TOP_VIEWS_DIR)/tau_top.spef $(TOP_VIEWS_DIR)/tau_top.sdc
+
 # run record of the placed top: a picture drawn offscreen and the placement summary
 runs/tau_top_place.png: $(call stamp,flow/top/image.tcl $(TOP)/7_place.odb)
 	LEVEL=tau_top ABSTRACT_DIR=$(ABSTRACT) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit -log $(TOP)/image.log \
 	  flow/top/image.tcl > /dev/null || { tail -20 $(TOP)/image.log; exit 1; }
+
+runs/tau_top_route.png: $(call stamp,flow/top/image.tcl $(TOP)/final.odb)
+	LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) IMAGE_STAGE=route QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit \
+	  -log $(TOP)/image_route.log flow/top/image.tcl > /dev/null || { tail -20 $(TOP)/image_route.log; exit 1; }
 
 runs/tau_top_place.txt: $(call stamp,$(TOP)/7_place.odb)
 	{ echo "# written by make top-record from $(TOP)/7_place_summary.txt"; cat $(TOP)/7_place_summary.txt; } > $@
@@ -70,6 +103,13 @@ top-pdn: $(TOP)/4_pdn.odb
 top-global_place: $(TOP)/5_global_place.odb
 top-scan_chains: $(TOP)/6_scan_chains.odb
 top-place: $(TOP)/7_place.odb
+top-cts: $(TOP)/8_cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-views: $(TOP_VIEWS)
+top-final: top-cts top-route top-gds top-views
 top-record: runs/tau_top_place.png runs/tau_top_place.txt
+top-route-image: runs/tau_top_route.png
 
-.PHONY: top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-record
+.PHONY: top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-route \
+  top-gds top-views top-final top-record top-route-image

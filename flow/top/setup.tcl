@@ -25,3 +25,18 @@ proc read_top_stage {odb} {
   design_settings
   top_routing_layers
 }
+
+# From the clock tree on, the top is repaired in functional mode with scan enable free, as the partition is, so
+# that hold repair also sees the shift paths into the scan inputs. Its setup from the port is no real path: the
+# functional mode holds it low and shift runs at 10 ns.
+proc read_top_flow_constraints {} {
+  read_constraints func
+  set scan_enable [get_ports scan_en]
+  unset_case_analysis $scan_enable
+  set_input_delay -clock core_clk -max 455 $scan_enable
+  set_input_delay -clock core_clk -min 0 $scan_enable
+  set_false_path -setup -from $scan_enable
+  # Scan enable is held by case analysis in both sign-off modes, so its hold check from an ideal port arrival is
+  # no real path either.
+  set_false_path -hold -from $scan_enable
+}

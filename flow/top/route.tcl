@@ -1,0 +1,91 @@
+# tau_top routing on M2 to M7 (M1 to M5 blocked over the partitions), fill and the final database
+source flow/top/setup.tcl
+read_top_stage $level_dir/8_cts.odb
+set ::clock_tree_built 1
+read_top_flow_constraints
+
+# Global route
+# M2 carries most of the pin access under the cells, so it keeps more spare capacity than the upper layers.
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M7 0.25
+global_route -congestion_iterations 50 -congestion_report_file $level_dir/9_congestion.rpt
+
+estimate_parasitics -global_routing
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+
+# Repair with global-route parasitics. Wires over a partition stay unbuffered, as in placement.
+repair_design -max_wire_length 200
+global_route -start_incremental
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {110 30}
+global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {110 30}
+global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt
+set_placement_padding -global -left 0 -right 0
+
+estimate_parasitics -global_routing
+report_design_area
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+foreach corner $corners {
+  puts "global route, $corner setup"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  puts "global route, $corner hold"
+  report_checks -path_delay min -scenes $corner -format slack_only
+}
+report_wire_length -global_route -summary
+
+# Filler cells
+# Every row is filled before detailed routing, so the router sees the fillers' rails and no cell is added next
+# to a finished wire.
+check_placement -verbose
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+
+# Detailed route
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $level_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+report_wire_length -detailed_route -summary
+
+# ASAP7 has no antenna rules, so the check finds nothing to repair.
+check_antennas -report_file $level_dir/9_antennas.rpt
+
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Extraction drops the router's patches, so the database and DEF are written first.
+write_stage $level_dir/final.odb
+write_def $level_dir/final.def.tmp
+file rename -force $level_dir/final.def.tmp $level_dir/final.def
+
+# Timing with extracted parasitics, each corner reading the SPEF on its own
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $level_dir/final.spef
+}
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 > $level_dir/9_route_worst_path.rpt
+report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 > $level_dir/9_route_worst_hold.rpt
+report_clock_skew -setup
+report_clock_skew -hold
+report_wns -max
+report_tns -max
+report_wns -min
+report_tns -min
+foreach corner $corners {
+  puts "extracted, $corner setup"
+  report_checks -path_delay max -scenes $corner -format slack_only
+  puts "extracted, $corner hold"
+  report_checks -path_delay min -scenes $corner -format slack_only
+}

@@ -92,21 +92,35 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != 4} {
   fail "[llength $macros] bank macros, four expected"
 }
-set previous_x ""
-foreach entry [lsort -integer -index 0 $macros] {
+# two columns against the west edge: banks 0 and 1 in the east column, 2 and 3
+# in the west one, each even bank south of its partner
+set boxes {}
+foreach entry $macros {
   lassign $entry bank inst
-  set box [$inst getBBox]
-  set name [$inst getName]
+  dict set boxes $bank [$inst getBBox]
   if {[$inst getOrient] ne "MY"} {
-    fail "$name is [$inst getOrient], MY faces its pins east"
+    fail "[$inst getName] is [$inst getOrient], MY faces its pins east"
   }
-  if {[microns [expr {[$box yMin] - [$core yMin]}]] > 0.5} {
-    fail "$name is not at the south end of the core"
+}
+if {[dict size $boxes] == 4} {
+  if {[microns [expr {[[dict get $boxes 2] xMin] - [$core xMin]}]] > 0.5} {
+    fail "bank 2's macro is not against the west edge of the core"
   }
-  if {$previous_x ne "" && [$box xMin] >= $previous_x} {
-    fail "$name is not west of bank [expr {$bank - 1}]"
+  foreach {east west} {0 2 1 3} {
+    if {[[dict get $boxes $east] xMin] <= [[dict get $boxes $west] xMax]} {
+      fail "bank $east's macro is not east of bank $west's"
+    }
   }
-  set previous_x [$box xMin]
+  foreach {south north} {0 1 2 3} {
+    if {[[dict get $boxes $south] yMax] >= [[dict get $boxes $north] yMin]} {
+      fail "bank $south's macro is not south of bank $north's"
+    }
+  }
+  foreach bank {0 2} {
+    if {[microns [expr {[[dict get $boxes $bank] yMin] - [$core yMin]}]] > 0.5} {
+      fail "bank $bank's macro is not at the south end of the core"
+    }
+  }
 }
 
 # keep-outs: no row and no cell within the halo of a macro, cells only once

@@ -44,25 +44,32 @@ suppress_message PPL 70
 
 # Bank macros
 # This is the south-west partition, with the spine to the east and the channel
-# between partition rows to the north. Each bank slice is a strip parallel to
-# the spine, bank 0 next to it. The macro sits at the strip's south (outer)
-# end against its west side, mirrored so that its pin edge faces east into
-# the slice's own logic.
-# The macros are packed west at an 18 um pitch, 9.6 um apart, rather than one
-# to each quarter of the core. With quarters, bank 0's macro stood 11 um from
-# the east edge, and the 280 pins beside it (y 10 to 37 um) could only leave
-# north through that gap: no horizontal layer crosses a macro below M5, and
-# global routing overflowed there on 889 cells (x 70 to 80 um, y 0 to 40 um).
-# Packed, the east 25 um of the core are free of macros over their height.
-set macro_pitch 18.0
+# between partition rows to the north. Each macro is mirrored so that its pin
+# edge faces east, into the logic.
+# The macros stand in two columns against the west edge, bank 0 and bank 1
+# (which share a floating-point adder) in the east column, banks 2 and 3 in
+# the west one, each bank's south of its partner. With the macros along the
+# south edge, the east-edge pins beside the easternmost macro could only leave
+# through the gap between it and the edge, since no horizontal layer crosses
+# a macro below M5: global routing overflowed there, on 889 cells with one
+# macro to each quarter of the core and on 482 with the macros packed west.
+# Against the west edge, the east two thirds of the core are free of macros
+# over the whole height of the pin edge.
+set column_gap 10.0
+set row_gap 6.0
 set macro_halo 2.0
 foreach inst $macros {
   if {![regexp {u_bank([0-3])} [$inst getName] -> bank]} {
     utl::error FLW 11 "macro [$inst getName] belongs to no bank slice"
   }
-  set strip [expr {3 - $bank}]
-  set x [expr {$margin + $strip * $macro_pitch}]
-  place_macro -macro_name [$inst getName] -location [list $x $margin] -orientation MY
+  set master [$inst getMaster]
+  set macro_width [expr {[$master getWidth] / double($dbu)}]
+  set macro_height [expr {[$master getHeight] / double($dbu)}]
+  set column [expr {$bank < 2 ? 1 : 0}]
+  set row [expr {$bank % 2}]
+  set x [expr {$margin + $column * ($macro_width + $column_gap)}]
+  set y [expr {$margin + $row * ($macro_height + $row_gap)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   $inst setPlacementStatus LOCKED
 
   # keep-out for the global placer, which does not see the cut rows

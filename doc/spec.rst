@@ -1313,11 +1313,14 @@ spill onto its north edge (M5) only if they do not fit. The others are
 mirrored (MX north-west, MY south-east, R180 north-east), so every
 partition's pins and clock pin are at the same distance from the centre.
 
-Inside a partition the four bank slices are strips parallel to the spine. Each
-has its macro at the outer end, with the macro's pin edge facing the slice's
-own logic. The broadcast enters at the corner nearest the die centre and
-crosses the strips along the channel side, so the farthest strip sets the
-pipeline for every bank.
+Inside a partition the four macros stand in two columns against the west
+(outer) edge, banks 0 and 1, which share a floating-point adder, in the east
+column and banks 2 and 3 in the west one, each with its pin edge facing east
+into the logic. The east two thirds of the core are free of macros, so the
+broadcast and the response leave the pin edge over its whole height: no
+horizontal layer below M5 crosses a macro, and with one macro to each quarter
+of the core along the south edge the pins beside the easternmost macro
+overflowed global routing (``runs/partition_macro_floorplan.rst``).
 
 The spine holds, from north to south:
 

@@ -51,7 +51,7 @@ utl::info FLW 82 "[llength $macro_clock_pins] queue macro and [llength $partitio
 
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 
 # Leaf nets of the ungated part of the tree: those reached from core_clk through clock buffers alone that clock
 # a flop directly.
@@ -251,7 +251,8 @@ proc remove_delay {buffer} {
   odb::dbNet_destroy $net
 }
 
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+# The delay buffers are LVT like the tree's buffers, so that the balance found at SS holds at FF too.
+set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set balance_tolerance 6.0
 estimate_parasitics -placement
 set latest [tcl::mathfunc::max {*}[dict values [gate_arrivals]]]
@@ -261,7 +262,7 @@ for {set round 1} {$round <= 12} {incr round} {
     if {$latest - $mean <= $balance_tolerance} {
       continue
     }
-    # A delay buffer gives about 14 ps here, so a round puts in one for each 20 ps still missing.
+    # A delay buffer gives 10 to 20 ps here, so a round puts in one for each 20 ps still missing.
     set count [expr {max(1, int(($latest - $mean) / 20.0))}]
     for {set index 1} {$index <= $count} {incr index} {
       if {$gate eq "core_clk"} {

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Partition: hold budget and macro placement for routing
-=====================================================
+======================================================
 
 The partition's first global route (``runs/partition_cts_route.rst``) was
 stopped with 5,580 overflowing edges. Four runs followed, each judged at the

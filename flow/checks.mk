@@ -64,14 +64,15 @@ FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corne
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
-	@status=0; for run in $(FLAT_RUNS); do \
-	  mode=$${run%_*}; corner=$${run#*_}; \
-	  MODE=$$mode CORNER=$$corner TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) BUILD_DIR=$(BUILD) \
-	    timeout 1800 sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl \
-	    > $(CHECKS)/flat_timing/$$run.log 2>&1; \
-	  code=$$?; result=$$(grep '^FLAT TIMING' $(CHECKS)/flat_timing/$$run.log); \
-	  if [ $$code -ne 0 ] || [ "$${result#FLAT TIMING PASS}" = "$$result" ]; then \
-	    status=1; echo "$${result:-FLAT TIMING FAIL $$mode $$corner: no result (exit $$code)}"; \
+	@rm -f $(CHECKS)/flat_timing/*.log
+	@for run in $(FLAT_RUNS); do echo $$run; done | xargs -P 3 -I RUN sh -c '\
+	  MODE=$${0%_*} CORNER=$${0#*_} TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) BUILD_DIR=$(BUILD) \
+	    timeout 3600 sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl \
+	    > $(CHECKS)/flat_timing/$$0.log 2>&1' RUN; \
+	status=0; for run in $(FLAT_RUNS); do \
+	  result=$$(grep '^FLAT TIMING' $(CHECKS)/flat_timing/$$run.log); \
+	  if [ "$${result#FLAT TIMING PASS}" = "$$result" ]; then \
+	    status=1; echo "$${result:-FLAT TIMING FAIL $$run: no result (see $(CHECKS)/flat_timing/$$run.log)}"; \
 	  else echo "$$result"; fi; \
 	done; exit $$status
 

@@ -11,6 +11,16 @@ set_false_path -hold -from [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 
+# The tree builder gives the clock's root nets a non-default rule, which the
+# global router drops where it is crowded (GRT-0273); incremental routing after
+# repair then underflowed an edge's usage and stopped (GRT-0228, usage 65535).
+# The rule is taken off every net before routing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global route
 # M2 carries most of the pin access under the cells, so it keeps more spare
 # capacity than the upper layers.

@@ -444,9 +444,12 @@ report_tns -min
 
 # Timing repair
 # Setup first, held to the worst path, then hold at both corners. The hold margin covers the difference to
-# extracted parasitics and the queue macros' own 50 ps of hold on their inputs.
+# extracted parasitics and the queue macros' own 50 ps of hold on their inputs. A trial run with the buffers
+# held to 25% of the instances stopped at that bound (14,422 buffers) with hold at -76.6 ps: nearly every scan
+# input and many input ports miss hold at FF, where the 5% derates on some 250 ps of clock path that launch
+# and capture do not share outweigh the path. The rows have room for 40%.
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 20 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
 
 detailed_placement -max_displacement {110 30}
 optimize_mirroring

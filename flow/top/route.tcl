@@ -4,6 +4,16 @@ read_top_stage $level_dir/8_cts.odb
 set ::clock_tree_built 1
 read_top_flow_constraints
 
+# The tree builder gives the clock's root nets a non-default rule, which the
+# global router drops where it is crowded (GRT-0273); incremental routing after
+# repair then underflowed an edge's usage and stopped (GRT-0228, usage 65535).
+# The rule is taken off every net before routing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Global route
 # M2 carries most of the pin access under the cells, so it keeps more spare capacity than the upper layers.
 set_global_routing_layer_adjustment M2 0.4
@@ -25,7 +35,7 @@ global_route -end_incremental -congestion_report_file $level_dir/9_congestion_re
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
 global_route -start_incremental
 detailed_placement -max_displacement {110 30}
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt

@@ -61,8 +61,7 @@ if {[catch {
 
 set partitions {}
 foreach cell [get_cells *] {
-  if {[get_property [get_lib_cells -quiet -of_objects $cell] name] eq "" &&
-      [get_property $cell ref_name] eq "bank_partition"} {
+  if {[get_property $cell ref_name] eq "bank_partition"} {
     lappend partitions [get_full_name $cell]
   }
 }
@@ -94,10 +93,11 @@ set_propagated_clock [all_clocks]
 # nets that carry load but no parasitics
 set unannotated [report_parasitic_annotation -report_unannotated]
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-set setup_tns [sta::total_negative_slack_cmd max]
-set hold_tns [sta::total_negative_slack_cmd min]
+# slacks in the Liberty files' unit, ps
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1

@@ -23,9 +23,11 @@ foreach net [[ord::get_db_block] getNets] {
 
 # Global route
 # M2 carries most of the pin access under the cells, so it keeps more spare
-# capacity than the upper layers.
+# capacity than the upper layers. With 0.25 on M3 to M5 the router ended on 15
+# cells over by one track, all in the 6 um gaps between the macro rows; 0.15
+# gives them the track.
 set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M3-$max_routing_layer 0.15
 global_route -congestion_iterations 50 -congestion_report_file $level_dir/9_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -39,22 +39,26 @@ The design is **not signed off**, and RTL freeze has not been declared. Figures 
 | Cells, top own | about 20,000 | 50,821 synthesized (2.5 times the estimate, within the size check's 60,000) | `runs/top_synthesis_mapping.rst`, `runs/top_return_stage.rst` |
 | Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688; top 13 core chains and 1 fabric chain; shift simulation passes on the partition | `make check-scan-bank_partition` |
 
-Closed: the specification and review table; both protocol models; the full RTL; the bench (twelve runs, signoff
+Closed: the specification and review table; coverage at both levels (in CI); both protocol models; the full RTL; the bench (twelve runs, signoff
 `bench` and `mutants` pass at both levels); the four-state, scan-shift and Vt checks on the
 partition; `signoff run --early` at both levels; both levels placed on the designed floorplan.
 
 Open, each recorded in `runs/`:
-- The partition's routing: its minimum input delay takes no credit for the top's broadcast register, so hold repair
-  crowds the east edge and global routing overflows.
+- The partition's routing. The minimum input delay now takes the top broadcast register's clock-to-output (25 ps),
+  and the macros stand in two columns against the west edge, which took the global route from 5,580 overflowing
+  edges to 15 cells over by one track (`runs/partition_macro_floorplan.rst`). Setup after the clock tree is
+  -66.1 ps, through the FP32 adder that two banks share.
 - The top's clock tree and routing, both GDS files, the hand-off views, flat timing, IR drop and the full sign-off
-  runs.
-- RTL freeze and coverage in CI.
+  runs. The stages exist (`make top-final`, `make check-flat-timing`); a trial clock tree of the top on a
+  partition model of the clock-tree stage balanced its register groups to within 20 ps at 565 ps, but left hold at
+  -76.6 ps after 14,422 hold buffers and setup at -119 ps.
+- RTL freeze.
 - Mutants meet both bars at both levels (partition 28 of 30 and 14 of 20, top 30 of 30 and 19 of 20), but nine
   survivors have no test that can tell them from the design: in the bank slice, write and read enables stuck on
   that only rewrite a row with the data it already holds or add idle reads, a kind that the dispatcher never
   sends, and the reset of `result_valid`, whose only effect is a write that the specification allows after a core
   reset.
-- CI takes about 20 minutes, mostly the Verilator builds of the two sign-off benches and their mutants.
+- CI takes about 27 minutes, mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
 
 ## Using it
 

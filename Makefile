@@ -89,8 +89,11 @@ $(PART)/7_place.odb: $(call stamp,flow/partition/place.tcl $(FLOW_SETUP) $(PART_
 $(PART)/8_cts.odb: $(call stamp,flow/partition/cts.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/7_place.odb)
 	$(call run_partition,8_cts,cts)
 
+$(PART)/9_global_route.odb: $(call stamp,flow/partition/global_route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/8_cts.odb)
+	$(call run_partition,9_global_route,global_route)
+
 # Detailed routing takes most of the run: THREADS=8 halves it.
-$(PART)/final.odb $(PART)/final.def &: $(call stamp,flow/partition/route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/8_cts.odb)
+$(PART)/final.odb $(PART)/final.def &: $(call stamp,flow/partition/route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/9_global_route.odb)
 	$(call run_partition,9_route,route)
 
 $(PART)/final.gds: $(call stamp,flow/partition/gds.py $(PART)/final.def)
@@ -126,10 +129,11 @@ partition-global_place: $(PART)/5_global_place.odb
 partition-scan_chains: $(PART)/6_scan_chains.odb
 partition-place: $(PART)/7_place.odb
 partition-cts: $(PART)/8_cts.odb
+partition-global_route: $(PART)/9_global_route.odb
 partition-route: $(PART)/final.odb
 partition-gds: $(PART)/final.gds
 partition-views: $(PARTITION_VIEWS)
-partition-final: partition-cts partition-route partition-gds partition-views
+partition-final: partition-cts partition-global_route partition-route partition-gds partition-views
 
 # Pictures for the run records. Qt draws them off screen, with no display.
 runs/bank_partition_place.png: $(call stamp,flow/partition/image.tcl $(PART)/7_place.odb)

@@ -57,7 +57,10 @@ run_top_routed = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) $(OPENROAD) -no_init -exit 
 $(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/7_place.odb $(PARTITION_VIEWS))
 	$(call run_top_routed,8_cts,cts)
 
-$(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
+$(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
+	$(call run_top_routed,9_global_route,global_route)
+
+$(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	$(call run_top_routed,9_route,route)
 
 $(TOP)/final.gds: $(call stamp,flow/top/gds.py $(TOP)/final.def $(PART)/final.gds $(VIEWS)/bank_partition.lef)
@@ -104,12 +107,13 @@ top-global_place: $(TOP)/5_global_place.odb
 top-scan_chains: $(TOP)/6_scan_chains.odb
 top-place: $(TOP)/7_place.odb
 top-cts: $(TOP)/8_cts.odb
+top-global_route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
-top-final: top-cts top-route top-gds top-views
+top-final: top-cts top-global_route top-route top-gds top-views
 top-record: runs/tau_top_place.png runs/tau_top_place.txt
 top-route-image: runs/tau_top_route.png
 
-.PHONY: top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-route \
+.PHONY: top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
   top-gds top-views top-final top-record top-route-image

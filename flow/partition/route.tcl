@@ -1,6 +1,6 @@
 # Partition routing on M1 to M5, fill and the final database
 source flow/setup.tcl
-read_stage $level_dir/8_cts.odb
+read_stage $level_dir/9_global_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -11,64 +11,12 @@ set_false_path -hold -from [get_ports scan_en]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 
-# The tree builder gives the clock's root nets a non-default rule, which the
-# global router drops where it is crowded (GRT-0273); incremental routing after
-# repair then underflowed an edge's usage and stopped (GRT-0228, usage 65535).
-# The rule is taken off every net before routing.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-
-# Global route
-# M2 carries most of the pin access under the cells, so it keeps more spare
-# capacity than the upper layers. With 0.25 on M3 to M5 the router ended on 15
-# cells over by one track, all in the 6 um gaps between the macro rows; 0.15
-# gives them the track.
-set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3-$max_routing_layer 0.15
-global_route -congestion_iterations 50 -congestion_report_file $level_dir/9_congestion.rpt
-
-estimate_parasitics -global_routing
-report_wns -max
-report_tns -max
-report_wns -min
-report_tns -min
-
-# Repair with global-route parasitics
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_design.rpt
-
-# Setup repair is held to the worst path, as after the tree.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt
-
-estimate_parasitics -global_routing
-report_design_area
-report_wns -max
-report_tns -max
-report_wns -min
-report_tns -min
-foreach corner $corners {
-  puts "global route, $corner setup"
-  report_checks -path_delay max -scenes $corner -format slack_only
-  puts "global route, $corner hold"
-  report_checks -path_delay min -scenes $corner -format slack_only
-}
-report_wire_length -global_route -summary
-
 # Filler cells
 # Every row is filled before detailed routing, so the router sees the fillers'
 # rails and no cell is added next to a finished wire.
 check_placement -verbose
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of both flavours: the placer wants fillers of each implant (DPL-0050 for SLVT without them).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 
 # Detailed route

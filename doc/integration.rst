@@ -194,7 +194,11 @@ Hand-off views
 ==============
 
 The Makefile builds every view from a clean checkout of the repository with
-the installed tools:
+the installed tools: ``make partition-final`` writes the partition's GDS and
+views to ``build/bank_partition`` and ``build/bank_partition/views``, and
+``make top-final`` the top's to ``build/tau_top`` and ``build/tau_top/views``.
+Each timing model is written in an OpenROAD session of its own, with one
+corner loaded, from the functional constraints without driving cells.
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 
 # Detailed route
-detailed_route -top_routing_layer $max_routing_layer \
+detailed_route \
   -output_drc $level_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 report_wire_length -detailed_route -summary
 

@@ -13,7 +13,7 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 
 # Detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route \
   -output_drc $level_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 report_wire_length -detailed_route -summary
 

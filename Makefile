@@ -37,7 +37,7 @@ UNPACKED_LIBS := $(foreach corner,$(LIB_CORNERS),\
 
 $(BUILD)/lib/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 	@mkdir -p $(@D)
-	gunzip -c $< > $@.tmp && mv $@.tmp $@
+	gunzip -c $< > $@.$$$$.tmp && mv $@.$$$$.tmp $@
 
 libs: $(UNPACKED_LIBS)
 

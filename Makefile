@@ -154,6 +154,20 @@ check-floorplan: $(CHECK_ODB)
 	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit \
 	  -log $(PART)/check_floorplan.log flow/check_floorplan.tcl
 
+# The floorplan check on a bad input: bank 2's macro moved off the west edge and
+# bank 0's turned, in a copy of the database; the check must fail on both.
+check-floorplan-fails: $(CHECK_ODB)
+	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(PART)/check_bad_floorplan.odb $(OPENROAD) -no_init -exit \
+	  -log $(PART)/bad_floorplan.log tests/floorplan/bad_floorplan.tcl > /dev/null
+	@if LEVEL=bank_partition CHECK_ODB=$(PART)/check_bad_floorplan.odb $(OPENROAD) -no_init -exit \
+	  -log $(PART)/check_bad_floorplan.log flow/check_floorplan.tcl > /dev/null; then \
+	  echo "FLOORPLAN CHECK DID NOT FAIL ON A BAD INPUT"; exit 1; fi
+	@grep "FLW-0050" $(PART)/check_bad_floorplan.log
+	@grep -q "bank 2's macro is not against the west edge" $(PART)/check_bad_floorplan.log \
+	  && grep -q "u_bank0.*is R0" $(PART)/check_bad_floorplan.log \
+	  && echo "FLOORPLAN CHECK FAILS ON A BAD INPUT, AS IT SHOULD" \
+	  || { echo "FLOORPLAN CHECK FAILED, BUT NOT ON THE SPOILED MACROS"; exit 1; }
+
 # CI: the partition through global placement and scan stitching, with its
 # constraints, macros and supplies checked
 ci-partition: $(PART)/6_scan_chains.odb
@@ -177,7 +191,7 @@ model:
 .PHONY: all libs synth-bank_partition synth-tau_top partition-scan partition-floorplan \
   partition-pdn partition-global_place partition-scan_chains partition-place partition-image \
   partition-cts partition-route partition-gds partition-views partition-final partition-route-image \
-  check-floorplan ci-partition model
+  check-floorplan check-floorplan-fails ci-partition model
 
 # continuous integration, as .ci/run calls it
 ci:

@@ -50,6 +50,7 @@ top_function=$!
 check docs docs
 check four-state make check-four-state
 check partition-flow make ci-partition THREADS="$THREADS"
+check partition-floorplan-bad-input make check-floorplan-fails CHECK_ODB=build/bank_partition/6_scan_chains.odb
 check partition-scan-shift make check-scan-bank_partition SCAN_PART_ODB=build/bank_partition/6_scan_chains.odb
 check partition-vt make check-vt-bank_partition VT_ODB_bank_partition=build/bank_partition/6_scan_chains.odb
 check partition-early signoff run signoff/bank_partition.toml -j "$THREADS" \

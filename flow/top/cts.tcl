@@ -448,10 +448,22 @@ report_tns -min
 # held to 25% of the instances stopped at that bound (14,422 buffers) with hold at -76.6 ps: nearly every scan
 # input and many input ports miss hold at FF, where the 5% derates on some 250 ps of clock path that launch
 # and capture do not share outweigh the path. The rows have room for 40%.
+# The kit's LVT delay cells (HB1xp67 to HB4xp67) give 20 to 40 ps a cell at FF against about 12 for BUFx2,
+# so hold repair may use them; the platform's exclusion of fractional drives bars them otherwise, and does
+# again after the repair. A trial run with buffers alone put in 10,456 hold buffers and then failed detailed
+# placement in the spine (DPL-0036).
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 20 -verbose
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
+set_dont_use $hold_cells
 
-detailed_placement -max_displacement {110 30}
+# With a site of padding on each side the spine may not fit the hold cells; legalization then goes on without it.
+if {[catch {detailed_placement -max_displacement {110 30}} message]} {
+  utl::warn FLW 94 "detailed placement with padding failed ($message); legalizing without padding"
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {200 60}
+}
 optimize_mirroring
 check_placement -verbose
 set_placement_padding -global -left 0 -right 0

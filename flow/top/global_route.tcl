@@ -14,6 +14,16 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Legalization with a site of padding on each side, or without it where the spine has no room left for that.
+proc legalize {} {
+  if {[catch {detailed_placement -max_displacement {110 30}} message]} {
+    utl::warn FLW 94 "detailed placement with padding failed ($message); legalizing without padding"
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement -max_displacement {200 60}
+    set_placement_padding -global -left 1 -right 1
+  }
+}
+
 # Global route
 # M2 carries most of the pin access under the cells, so it keeps more spare capacity than the upper layers.
 set_global_routing_layer_adjustment M2 0.4
@@ -30,14 +40,18 @@ report_tns -min
 repair_design -max_wire_length 200
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
-detailed_placement -max_displacement {110 30}
+legalize
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
+# hold repair may use the kit's LVT delay cells, as in the clock-tree stage
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
+set_dont_use $hold_cells
 global_route -start_incremental
-detailed_placement -max_displacement {110 30}
+legalize
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt
 set_placement_padding -global -left 0 -right 0
 

@@ -32,6 +32,21 @@ foreach clock {core_clk fab_clk} {
     dict set clock_of [get_full_name $cell] $clock
   }
 }
+# The clock group of a flop: the clock gate or the port that drives its clock pin before the tree is built.
+# Flops of one group share their clock path down to the gate; flops of two groups share little more than the
+# root, and a scan path between them, with no logic on it, misses hold at FF by the 5% derates on the rest.
+proc clock_group {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    return [[$driver getInst] getName]
+  }
+  return [$net getName]
+}
+
 set domains {core_clk {} fab_clk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -42,7 +57,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 30 "$name is clocked by neither core_clk nor fab_clk"
   }
   lassign [center $inst] x y
-  dict lappend domains [dict get $clock_of $name] [list $inst $x $y]
+  dict lappend domains [dict get $clock_of $name] [list $inst $x $y [clock_group $inst]]
 }
 set fab_chains [expr {max(1, int(ceil([llength [dict get $domains fab_clk]] / double($longest_chain))))}]
 set core_chains [expr {$chain_count - $fab_chains}]
@@ -97,21 +112,30 @@ foreach pending $chains {
     utl::error FLW 32 "scan ports of chain $chain missing"
   }
 
+  # The walk stays in the current flop's clock group while the band has flops of it left, and then goes on
+  # to the nearest flop of any group: the chain changes group about once for each group in the band.
   lassign [center $scan_in] x y
+  set group ""
   set order {}
+  set group_changes 0
   while {[llength $pending]} {
-    set best 0
-    set best_distance inf
+    set best -1
+    set best_key inf
     set index 0
     foreach entry $pending {
       set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-      if {$distance < $best_distance} {
+      set key [expr {([lindex $entry 3] eq $group ? 0 : 1e12) + $distance}]
+      if {$key < $best_key} {
         set best $index
-        set best_distance $distance
+        set best_key $key
       }
       incr index
     }
-    lassign [lindex $pending $best] inst x y
+    lassign [lindex $pending $best] inst x y next_group
+    if {$next_group ne $group} {
+      incr group_changes
+      set group $next_group
+    }
     set pending [lreplace $pending $best $best]
     lappend order $inst
   }
@@ -156,7 +180,8 @@ foreach pending $chains {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 
-  utl::info FLW 33 "chain $chain: [llength $order] flops, scan_out inverted [expr {[llength $order] % 2}]"
+  utl::info FLW 33 "chain $chain: [llength $order] flops in $group_changes clock groups, scan_out inverted\
+    [expr {[llength $order] % 2}]"
   incr chain
 }
 close $report

@@ -7,8 +7,9 @@ with four copies of the hardened ``bank_partition`` inside. It is placed once
 in each of the ten shader cores. Its request and return ports face the shader
 core on the north edge, the tile port and the registers face the tile
 writeback engine and the fabric on the south edge, and the texture unit's
-return bus crosses it from west to east. The block has not been signed off,
-and RTL freeze has not been declared. Every figure that rests on the register
+return bus crosses it from west to east. The block has not been signed off.
+RTL freeze is declared on the RTL of commit 8b59ff0, and the die outline
+(260.2 x 216.8 um) is fixed with it. Every figure that rests on the register
 file macro is an estimate, because the kit gives the macro a typical timing
 view only.
 

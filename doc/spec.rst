@@ -1620,8 +1620,14 @@ that the command does not measure.
 Targets
 =======
 
-RTL freeze has not been declared. The die outline joins the signed-off targets
-at RTL freeze.
+RTL freeze is declared on the RTL of commit 8b59ff0, the last change to
+``rtl/``. From here an RTL change needs a reason from a report, a review
+finding or a failing test, and its commit names that reason. The first routed
+pass left two setup misses that such a change may answer, each listed in
+``signoff/pending`` with its figure: the FP32 adder that two banks of a
+partition share, and the return queue's clock-gate enables behind
+``ret_ready`` at the top. The die outline, 260.2 x 216.8 um, is held as
+sign-off goals of ``tau_top`` (width, height and their ratio).
 
 .. list-table::
    :header-rows: 1

@@ -57,11 +57,15 @@ run_top_routed = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) $(OPENROAD) -no_init -exit 
 $(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/7_place.odb $(PARTITION_VIEWS))
 	$(call run_top_routed,8_cts,cts)
 
+# TOP_GRT_REPAIR = 1 repairs timing at global route (slow while the route has overflow).
+TOP_GRT_REPAIR ?= 0
 $(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
-	$(call run_top_routed,9_global_route,global_route)
+	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)
 
+# TOP_DROUTE_END_ITER bounds the detailed router's iterations (empty: the router's own bound).
+TOP_DROUTE_END_ITER ?= 6
 $(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
-	$(call run_top_routed,9_route,route)
+	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
 
 $(TOP)/final.gds: $(call stamp,flow/top/gds.py $(TOP)/final.def $(PART)/final.gds $(VIEWS)/bank_partition.lef)
 	klayout -zz -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }

@@ -71,3 +71,21 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; functional mode holds scan_en and scan_mode low"
+
+# The die outline, fixed at RTL freeze (the specification's outline target: width to height 1.2:1, and the
+# floorplan that the partitions' views and the integration notes give).
+[[goal]]
+figure = "die_width_um"
+min = 260.1
+max = 260.3
+
+[[goal]]
+figure = "die_height_um"
+min = 216.7
+max = 216.9
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.19
+max = 1.21

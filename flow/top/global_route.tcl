@@ -26,9 +26,13 @@ proc legalize {} {
 
 # Global route
 # M2 carries most of the pin access under the cells, so it keeps more spare capacity than the upper layers.
+# A first run at 0.25 on M3 to M7 and 50 congestion iterations was still in maze routing after an hour; the
+# upper layers now keep 0.15 as in the partition, and routing goes on with whatever overflow is left after 20
+# iterations, which the congestion report and the log then give.
 set_global_routing_layer_adjustment M2 0.4
-set_global_routing_layer_adjustment M3-M7 0.25
-global_route -congestion_iterations 50 -congestion_report_file $level_dir/9_congestion.rpt
+set_global_routing_layer_adjustment M3-M7 0.15
+global_route -congestion_iterations 20 -allow_congestion -verbose \
+  -congestion_report_file $level_dir/9_congestion.rpt
 
 estimate_parasitics -global_routing
 report_wns -max
@@ -36,12 +40,33 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Repair with global-route parasitics. Wires over a partition stay unbuffered, as in placement.
+# Repair with global-route parasitics, where REPAIR is 1 (make's TOP_GRT_REPAIR). With overflow left, every
+# repair re-routes its nets incrementally with congestion iterations: a run was still in repair_design 45
+# minutes after the route, so the first pass goes to detailed routing with the clock-tree stage's repair.
+if {![info exists ::env(REPAIR)] || $::env(REPAIR) ne "1"} {
+  utl::info FLW 95 "no repair at global route"
+  estimate_parasitics -global_routing
+  report_wns -max
+  report_tns -max
+  report_wns -min
+  report_tns -min
+  foreach corner $corners {
+    puts "global route, $corner setup"
+    report_checks -path_delay max -scenes $corner -format slack_only
+    puts "global route, $corner hold"
+    report_checks -path_delay min -scenes $corner -format slack_only
+  }
+  report_wire_length -global_route -summary
+  write_stage $level_dir/9_global_route.odb
+  exit
+}
+
+# Wires over a partition stay unbuffered, as in placement.
 repair_design -max_wire_length 200
 global_route -start_incremental
 set_placement_padding -global -left 1 -right 1
 legalize
-global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/9_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
@@ -52,7 +77,7 @@ repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verb
 set_dont_use $hold_cells
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/9_congestion_repair_timing.rpt
 set_placement_padding -global -left 0 -right 0
 
 estimate_parasitics -global_routing

@@ -13,7 +13,14 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 
 # Detailed route
-detailed_route \
+# The router stops after DROUTE_END_ITER optimization iterations where it is given (make's TOP_DROUTE_END_ITER):
+# the partition's route took 2.5 hours to its last iterations, the later ones on a handful of markers at its pin
+# edge. What a bounded run leaves is in the DRC report and in sign-off's routing check.
+set route_args {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+}
+detailed_route {*}$route_args \
   -output_drc $level_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 report_wire_length -detailed_route -summary
 

@@ -67,7 +67,7 @@ TOP_DROUTE_END_ITER ?= 6
 $(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
 
-$(TOP)/final.gds: $(call stamp,flow/top/gds.py $(TOP)/final.def $(PART)/final.gds $(VIEWS)/bank_partition.lef)
+$(TOP)/final.gds: $(call stamp,flow/top/gds.py $(TOP)/final.def $(PART)/final.gds $(ABSTRACT)/bank_partition.lef)
 	klayout -zz -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
 # hand-off views of the routed top, each timing model in a session of its own

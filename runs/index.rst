@@ -91,3 +91,63 @@ was not reached.
      - \-
      - 5,093 um2, 63%
      - `partition_cts_route.rst`, `bank_partition_route.txt`
+   * - partition, macros in two columns against the west edge
+     - bank_partition, 8ff15f3
+     - clock tree; trial global route
+     - -66.1 ps
+     - -10.5 ns
+     - 0.0 ps (3,240 hold buffers)
+     - 11 cells
+     - \-
+     - 5,062 um2, 62%
+     - `partition_macro_floorplan.rst`
+   * - top, clock tree trials on the partition's tree models
+     - tau_top, 42df79e
+     - clock tree
+     - -119.3 ps
+     - -25.8 ns
+     - -76.6 ps (14,422 hold buffers)
+     - \-
+     - \-
+     - \-
+     - `top_clock_tree.rst`
+   * - partition, first routed pass from a clean build
+     - bank_partition, 44bff22
+     - global route, repaired
+     - -105.8 ps
+     - -25.3 ns
+     - -1.7 ps
+     - 0
+     - \-
+     - 5,094 um2, 63%
+     - `partition_route.rst`
+   * - top, placed from a clean build
+     - tau_top, 5ad9637
+     - detailed placement
+     - +2.3 ps
+     - 0 ps
+     - \-
+     - \-
+     - \-
+     - die 260.2 x 216.8 um, 50.1% of rows
+     - `tau_top_place.txt`
+   * - top, clock tree with group-wise scan and delay cells
+     - tau_top, 5ad9637
+     - clock tree
+     - -118.2 ps
+     - -29.0 ns
+     - -13.7 ps FF, -27.4 ps SS (3,049 hold cells)
+     - \-
+     - \-
+     - \-
+     - `top_route.rst`
+   * - top, global route without repair
+     - tau_top, 5ad9637 and the global-route changes after it
+     - global route
+     - -330.8 ps
+     - -44.6 ns
+     - -123.9 ps
+     - 1,960 tracks
+     - \-
+     - \-
+     - `top_route.rst`

@@ -11,7 +11,9 @@ level = "tau_top"
 partition = "bank_partition"
 level_dir = os.path.join(build_dir, level)
 partition_gds = os.path.join(build_dir, partition, "final.gds")
-partition_lef = os.environ.get("PARTITION_LEF", os.path.join(build_dir, partition, "views", partition + ".lef"))
+# the partition's LEF that the top was placed and routed with (its abstract); the cell is emptied and filled from
+# the partition's GDS, so only its name and size count here
+partition_lef = os.environ.get("PARTITION_LEF", os.path.join(level_dir, "abstract", partition + ".lef"))
 lef_dir = os.path.join(platform_dir, "lef")
 
 # LEF paths in the platform's .lyt count from the DEF's folder, which would drop every via without an error, so

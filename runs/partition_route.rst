@@ -1,0 +1,67 @@
+=================================
+Partition: the first routed pass
+=================================
+
+The partition from a clean build to detailed route, with the macros in two
+columns against the west edge (``runs/partition_macro_floorplan.rst``), on
+commit 44bff22 (``make partition-global_route THREADS=8``, then ``make
+partition-route THREADS=8``). Setup is at SS with 5% OCV, hold at FF
+unless named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS
+     - Hold WNS, TNS
+     - Area, cells
+   * - detailed placement (ideal clock)
+     - -38.4 ps, -1.9 ns
+     - \-
+     - 4,712 um2 (58%), 30,419 cells, 16.9% SLVT
+   * - clock tree, before repair
+     - -71.6 ps, -13.7 ns
+     - -42.2 ps, -9.4 ns
+     - \-
+   * - clock tree, repaired (3,240 hold buffers)
+     - -66.1 ps, -10.5 ns
+     - 0.0 ps (SS +7.4 ps, FF +8.0 ps)
+     - 5,062 um2 (62%)
+   * - global route, before repair
+     - -165.2 ps, -28.4 ns
+     - -13.1 ps, -61 ps
+     - \-
+   * - global route, repaired (31 buffers for slew, 1,227 resized, 249 hold buffers)
+     - -105.8 ps, -25.3 ns
+     - -1.7 ps, -3.4 ps
+     - 5,094 um2 (63%), 34,683 cells, 22.2% SLVT
+   * - detailed route, extracted
+     - see below
+     - see below
+     - see below
+
+Global routing passed with M2 at 0.4 and M3 to M5 at 0.15. Setup lost
+100 ps between the tree and global route: the worst paths are still the
+FP32 adder that two banks share, from a bank's ``fadd_old_word`` register
+through the adder to the other bank's ``result_new``, 44 logic levels in
+the clock-tree stage's report, with the launch register clocked 277 ps and
+the capture register 230 ps after the root, so that the skew alone takes
+47 ps of the period.
+
+Detailed routing
+================
+
+The router's markers by optimization iteration (THREADS=8, about 6 minutes
+an iteration until the 11th, then 10 minutes, then 2.5 minutes on the last
+handful)::
+
+    iteration   0     1     2     3     4     5    6    7    8    9   10   11
+    markers  12,700 4,658 4,111 1,519 1,219 1,000 793  652  575  529  421  299
+    iteration  12   13   14   15   16   17   18   19   20   21 ... 28 ...
+    markers   172  123   74   55   55   55   44   44    8    7       4
+
+Every marker of the fifth iteration's report lies between x = 82 and 88 um,
+within 9 um of the east edge, where the partition's 865 pins stand on M4 at
+0.096 um (every second M4 track over 83 of the edge's 94 um). The cells
+next to that edge reach their pins through what M4 is left, and the router
+spends its later iterations there.

@@ -1,0 +1,101 @@
+=============================================
+Top: clock tree, global and detailed routing
+=============================================
+
+The top's first pass past placement. Placement is commit 5ad9637's flow
+from a clean build (``make top-place THREADS=4``: WNS +2.3 ps, no failing
+endpoint, 50.1% of the rows, ``runs/tau_top_place.txt``). The partition's
+detailed route was still running when the top's tree was due, so the
+stages below ran by hand in a folder of their own (``BUILD_DIR`` set, the
+stage scripts as make calls them) with timing models written from the
+partition's clock-tree database (``flow/top/abstract.tcl`` on
+``8_cts.odb``) in place of its routed views. ``make top-final`` builds the
+same stages on the routed views. Setup is at SS with 5% OCV, hold at FF,
+with placement parasitics unless named.
+
+Clock tree
+==========
+
+``flow/top/cts.tcl`` (THREADS=4). The partition model's clock tree paths at
+SS are 237.0 and 277.0 ps, so each partition pin is to be clocked 257.0 ps
+before the top registers' mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Figures
+   * - after the tree builder
+     - 11,916 core_clk register pins, mean 506.6 ps, 426.8 to 582.5 ps;
+       queue macros 520.7 to 584.7 ps
+   * - register groups balanced
+     - 503 delay buffers in two rounds; group means 574.5 to 592.7 ps
+   * - partitions hung
+     - target 326.4 ps, pins at 315.3 to 317.8 ps; setup -170.6 ps,
+       -40.1 ns; hold -95.1 ps, -111.4 ns on 5,066 endpoints
+   * - setup repair (20 passes)
+     - -122.8 ps (120 cells moved to SLVT)
+   * - hold repair, delay cells allowed
+     - 3,049 cells (+1.4% area), hold met with the 10 ps margin
+   * - legalized (the stage's database)
+     - setup -118.2 ps, -29.0 ns; hold SS -27.4 ps, FF -13.7 ps,
+       -85 ps; register clock pins 546.3 to 710.5 ps
+
+The trial before this one (``runs/top_clock_tree.rst``) stitched scan chains
+by location alone and let hold repair use buffers only: 11,823 hold
+endpoints after the tree, then 10,456 hold buffers, after which detailed
+placement failed in the spine (DPL-0036). Stitching each chain one clock
+group at a time (101 to 124 group changes in the four northern chains, 6 to
+29 elsewhere) halved the failing endpoints, and the kit's LVT delay cells
+cut the repair to 3,049 cells.
+
+The worst setup path runs from the ``ret_ready`` port (410 ps of the
+specification's budget outside) through eleven gates to the enable of the
+return queue's entry clock gate ``u_return_queue.g_info[35].u_info_gate``.
+That gate is clocked at 434.8 ps, 151 ps before the registers' mean at
+585.9 ps, because it stands above its own registers' subtree, and the path
+misses by 118 ps. Clocked at the mean it would pass by about 33 ps.
+
+Global route
+============
+
+``flow/top/global_route.tcl`` with M2 at 0.4 and M3 to M7 at 0.15, 20
+congestion iterations, overflow allowed: 831 global-route cells overflow,
+1,885 tracks in all. By place (x in um from the west edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Overflow (tracks)
+   * - west edge (x < 5), the feedthrough inputs ``ft_in``
+     - 386
+   * - east edge (x > 255), the feedthrough outputs ``ft_out``
+     - 333
+   * - the northern band, request ports and combiner (y > 200)
+     - 790
+   * - the rest of the spine and the channel between partition rows
+     - 376
+
+A run at 0.25 on M3 to M7 and 50 congestion iterations was still in maze
+routing after an hour and was stopped; with overflow left, repair at global
+route re-routes every repaired net with congestion iterations, and a run was
+still in ``repair_design`` 45 minutes after the route and was stopped too.
+This pass goes to detailed routing without repair at global route
+(``TOP_GRT_REPAIR`` = 0). That run's own report (THREADS=8, 19 minutes of
+global routing)::
+
+    Layer   Resource   Demand   Usage   Max H / Max V / Total Overflow
+    M2        416303   238808  57.36%       3 /  1 /   61
+    M3        801915   459923  57.35%       1 /  5 /   86
+    M4        632312   404263  63.93%       9 /  2 /  177
+    M5        615993   323940  52.59%       2 /  6 /  144
+    M6        762563   220015  28.85%      14 /  1 / 1179
+    M7       1189397   182794  15.37%       2 /  5 /  313
+    Total    4418483  1829743  41.41%      31 / 20 / 1960
+
+With global-route parasitics and no repair, setup is -330.8 ps (TNS
+-44.6 ns) at SS, and hold -96.1 ps at SS and -123.9 ps at FF (TNS
+-21.6 ns). The paths behind these figures were not read in this pass; the
+overflow's detours are the first suspect, and a hold miss at SS points at
+clock skew from the routed clock nets as well.

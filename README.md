@@ -20,39 +20,47 @@ recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the p
 
 ## Status
 
-The design is **not signed off**, and RTL freeze has not been declared. Figures come from the RTL and flow of commit
-`e67a898` unless a row names another run; each run has a record in `runs/` and a row in `runs/index.rst`.
+The design is **not signed off**. RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a
+reason from a report, a review finding or a failing test. Both levels have been built from a clean checkout through
+detailed routing in this pass (flow of commit `44bff22` for the partition, `5ad9637` and later for the top); each
+figure names its run, and each run has a record in `runs/` and a row in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload` |
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -27.3 ps; after the clock tree -41.3 ps | `runs/partition_fp_adders.rst`, `runs/partition_cts_route.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | placed, ideal clock: WNS -19.4 ps, TNS -24.3 ps, 2 endpoints | `runs/top_return_stage.rst`, `runs/tau_top_place.txt` |
-| Hold | met at FF | partition after the clock tree: +8.2 ps (3,884 hold buffers); top not measured | `runs/partition_cts_route.rst` |
-| Routing, GDS, IR drop, flat timing | clean, 3% per rail | not reached: the partition's global route overflowed | `runs/partition_cts_route.rst` |
-| Partition utilization | 53% | 53% at the floorplan, 58% placed | `make check-floorplan` |
-| Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine | `runs/tau_top_place.txt` |
-| SLVT share | at most 25% of cells | partition 17.2%, whole block 13.5% placed | `make check-vt-bank_partition`, `make check-vt-tau_top` |
-| Cells, partition | about 24,000 | 26,610 synthesized | `runs/partition_fp_adders.rst` |
+| Core clock, partition | 909 ps at SS with 5% OCV | placed -38.4 ps; after the tree -66.1 ps; global route, repaired, -105.8 ps (TNS -25.3 ns) | `runs/partition_route.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | placed +2.3 ps; after the tree -118.2 ps; global route, unrepaired, -330.8 ps | `runs/tau_top_place.txt`, `runs/top_route.rst` |
+| Hold | met at FF | partition 0 after the tree (3,240 buffers), -1.7 ps at global route; top -13.7 ps after the tree (3,049 cells), -123.9 ps at global route | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Routing | clean | partition: see `runs/partition_route.rst`; top: 1,960 tracks of global-route overflow, detailed route bounded at 6 iterations | `runs/partition_route.rst`, `runs/top_route.rst` |
+| GDS, IR drop, flat timing, sign-off | SIGNOFF PASS; 3% per rail | see the sign-off rows in `runs/index.rst` and `signoff/pending` | `runs/signoff.rst` |
+| Partition utilization | 53% | 53% at the floorplan, 58% placed, 63% at global route | `make check-floorplan`, `runs/partition_route.rst` |
+| Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine; held as sign-off goals | `runs/tau_top_place.txt` |
+| SLVT share | at most 25% of cells | partition 16.9% placed, 22.2% at global route | `make check-vt-bank_partition` |
+| Cells, partition | about 24,000 | 26,610 synthesized, 34,683 at global route | `runs/partition_fp_adders.rst`, `runs/partition_route.rst` |
 | Cells, top own | about 20,000 | 50,821 synthesized (2.5 times the estimate, within the size check's 60,000) | `runs/top_synthesis_mapping.rst`, `runs/top_return_stage.rst` |
-| Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688; top 13 core chains and 1 fabric chain; shift simulation passes on the partition | `make check-scan-bank_partition` |
+| Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688; top 13 core chains of 916 or 917 and 1 fabric chain of 57 | `make check-scan-bank_partition`, `build/tau_top/scan_chains.txt` |
 
-Closed: the specification and review table; coverage at both levels (in CI); both protocol models; the full RTL; the bench (twelve runs, signoff
-`bench` and `mutants` pass at both levels); the four-state, scan-shift and Vt checks on the
-partition; `signoff run --early` at both levels; both levels placed on the designed floorplan.
+Closed: the specification and review table; coverage at both levels (in CI); both protocol models; the full RTL and
+its freeze; the bench (twelve runs, signoff `bench` and `mutants` pass at both levels); the four-state, scan-shift,
+floorplan and Vt checks, each seen to fail on a bad input; `signoff run --early` at both levels; both levels placed on
+the designed floorplan.
 
-Open, each recorded in `runs/`:
-- The partition's routing. The minimum input delay now takes the top broadcast register's clock-to-output (25 ps),
-  and the macros stand in two columns against the west edge, which took the global route from 5,580 overflowing
-  edges to 15 cells over by one track (`runs/partition_macro_floorplan.rst`). Setup after the clock tree is
-  -66.1 ps, through the FP32 adder that two banks share.
-- The top's clock tree and routing, both GDS files, the hand-off views, flat timing, IR drop and the full sign-off
-  runs. The stages exist (`make top-final`, `make check-flat-timing`); a trial clock tree of the top on a
-  partition model of the clock-tree stage balanced its register groups to within 20 ps at 565 ps, but left hold at
-  -76.6 ps after 14,422 hold buffers and setup at -119 ps.
-- RTL freeze.
+Open, each recorded in `runs/` and, where a check fails, in `signoff/pending`:
+- Setup at both levels. The partition misses by about 100 ps at global route through the FP32 adder that two banks
+  share (launch and capture registers 47 ps apart on the tree). The top's worst path runs from `ret_ready` to the
+  return queue's entry clock gates, which the tree clocks 151 ps before the registers' mean.
+- The top's routing: 1,960 tracks of global-route overflow at the feedthrough pins on the west and east edges and in
+  the northern band, and no repair at global route. Its detailed route stops after six iterations
+  (`TOP_DROUTE_END_ITER`), so it is not clean.
+- The top's clock tree is about 580 ps deep at SS, and the launch and capture paths of two register groups share
+  little, so the 5% derates cost about 30 ps of hold at FF on every port and scan path between groups.
+- The partition's 865 pins fill every second M4 track of its east edge; the detailed router spent its last hour
+  on a handful of markers there.
+- The top's figures past placement come from stages run by hand on timing models of the partition's clock-tree
+  stage, while the partition was still routing (`runs/top_route.rst`); `make top-final` runs them on the routed
+  views.
 - Mutants meet both bars at both levels (partition 28 of 30 and 14 of 20, top 30 of 30 and 19 of 20), but nine
   survivors have no test that can tell them from the design: in the bank slice, write and read enables stuck on
   that only rewrite a row with the data it already holds or add idle reads, a kind that the dispatcher never
@@ -68,10 +76,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan, scan-shift and Vt checks, the four-state simulation, and `signoff run --early` at both levels. Ends with a passed/failed count. |
+| `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan (and the floorplan check on a bad input), scan-shift and Vt checks, the four-state simulation, and `signoff run --early` at both levels. Ends with a passed/failed count. |
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
-| `make partition-place`, `make top-place PARTITION_STAGE=place` | The flow of each level through detailed placement, one database a stage in `build/`; the top reads the partition's placed abstract until the partition is routed. |
-| `make partition-cts` | The partition's clock tree and repair. |
+| `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
+| `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route, GDS and hand-off views; the top's tree and routing read the routed partition's views. |
 | `make signoff` | Every level as far as the flow goes, the sign-off command at each level and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |

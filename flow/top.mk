@@ -63,7 +63,7 @@ $(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl $(TOP_SETUP) $
 	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)
 
 # TOP_DROUTE_END_ITER bounds the detailed router's iterations (empty: the router's own bound).
-TOP_DROUTE_END_ITER ?= 6
+TOP_DROUTE_END_ITER ?= 1
 $(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
 

@@ -99,3 +99,13 @@ With global-route parasitics and no repair, setup is -330.8 ps (TNS
 -21.6 ns). The paths behind these figures were not read in this pass; the
 overflow's detours are the first suspect, and a hold miss at SS points at
 clock skew from the routed clock nets as well.
+
+Detailed route
+==============
+
+``flow/top/route.tcl`` on that database. A run bounded at six iterations
+(THREADS=8) used 27 GB and was still in its first iteration after 55
+minutes; the partition's first iteration took 10 minutes for a sixth of
+the top's wire length, and its next ones as long again, so six would have
+taken five hours or more. It was stopped, and the pass routes the first
+iteration only (``TOP_DROUTE_END_ITER`` = 1, THREADS=10).

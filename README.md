@@ -34,7 +34,7 @@ figure names its run, and each run has a record in `runs/` and a row in `runs/in
 | Core clock, top | 909 ps at SS with 5% OCV | placed +2.3 ps; after the tree -118.2 ps; global route, unrepaired, -330.8 ps | `runs/tau_top_place.txt`, `runs/top_route.rst` |
 | Hold | met at FF | partition 0 after the tree (3,240 buffers), -1.7 ps at global route; top -13.7 ps after the tree (3,049 cells), -123.9 ps at global route | `runs/partition_route.rst`, `runs/top_route.rst` |
 | Routing | clean | partition: see `runs/partition_route.rst`; top: 1,960 tracks of global-route overflow, detailed route bounded at its first iteration | `runs/partition_route.rst`, `runs/top_route.rst` |
-| GDS, IR drop, flat timing, sign-off | SIGNOFF PASS; 3% per rail | see the sign-off rows in `runs/index.rst` and `signoff/pending` | `runs/signoff.rst` |
+| GDS, IR drop, flat timing, sign-off | SIGNOFF PASS; 3% per rail | not reached at this commit: the partition's detailed route was in its last iterations and the top's in its first | `runs/partition_route.rst`, `runs/top_route.rst` |
 | Partition utilization | 53% | 53% at the floorplan, 58% placed, 63% at global route | `make check-floorplan`, `runs/partition_route.rst` |
 | Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine; held as sign-off goals | `runs/tau_top_place.txt` |
 | SLVT share | at most 25% of cells | partition 16.9% placed, 22.2% at global route | `make check-vt-bank_partition` |

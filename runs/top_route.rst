@@ -109,3 +109,19 @@ minutes; the partition's first iteration took 10 minutes for a sixth of
 the top's wire length, and its next ones as long again, so six would have
 taken five hours or more. It was stopped, and the pass routes the first
 iteration only (``TOP_DROUTE_END_ITER`` = 1, THREADS=10).
+
+The router's report after its first iteration (47 minutes, 7 h 19 min of
+CPU, 27.5 GB at its peak)::
+
+    Number of violations = 43742.
+    Viol/Layer      M1    M2   V2    M3   V3    M4   V4    M5   V5   M6   V6   M7
+    CutSpcTbl        0     0    0     0  727     0  443     0   80    0  100    0
+    EOL              0  1682    0   735    0   487    0   117    0   57    0   11
+    Metal Spacing  131   788    0  1604    0  1135    0   194    0  265    0   26
+    Recheck         16  5293    0  4066    0  2136    0  1019    0  530    0  193
+    Short            0  2431  179  1910   47  1795   57   623   14  186   17   93
+    eolKeepOut       0  8877    0  2258    0  2652    0   584    0  135    0   49
+
+With ``-droute_end_iter 1`` the router went on into a second iteration, so
+the bound counts iterations from zero. That iteration was still running 45
+minutes later, when this record was written.

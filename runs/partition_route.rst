@@ -57,11 +57,18 @@ handful)::
 
     iteration   0     1     2     3     4     5    6    7    8    9   10   11
     markers  12,700 4,658 4,111 1,519 1,219 1,000 793  652  575  529  421  299
-    iteration  12   13   14   15   16   17   18   19   20   21 ... 28 ...
-    markers   172  123   74   55   55   55   44   44    8    7       4
+    iteration  12   13   14   15   16   17   18   19   20   21 ... 28 ... 41 ... 50
+    markers   172  123   74   55   55   55   44   44    8    7       4      4      3
 
 Every marker of the fifth iteration's report lies between x = 82 and 88 um,
 within 9 um of the east edge, where the partition's 865 pins stand on M4 at
 0.096 um (every second M4 track over 83 of the edge's 94 um). The cells
 next to that edge reach their pins through what M4 is left, and the router
 spends its later iterations there.
+
+From about the 50th iteration the router was left with three markers, all
+M3 metal spacing, at 2.5 minutes an iteration. Its own bound is 64
+iterations; the router was still running when this record was written, six
+and a half hours after it started, so no extracted figures, GDS or hand-off
+views of the routed partition exist from this pass yet, and neither level's
+sign-off run had been reached.

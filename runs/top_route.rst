@@ -123,5 +123,14 @@ CPU, 27.5 GB at its peak)::
     eolKeepOut       0  8877    0  2258    0  2652    0   584    0  135    0   49
 
 With ``-droute_end_iter 1`` the router went on into a second iteration, so
-the bound counts iterations from zero. That iteration was still running 45
-minutes later, when this record was written.
+the bound counts iterations from zero. After it (55 minutes, 30.8 GB at its
+peak; 1 h 42 min of detailed routing in all)::
+
+    Number of violations = 10923.
+    Viol/Layer      M1    M2   V2    M3   V3    M4   V4    M5   V5   M6   V6   M7
+    CutSpcTbl        0     0    0     0  346     0  192     0   22    0   41    0
+    EOL              0   540    0   283    0   275    0    67    0   24    0    0
+    Metal Spacing   82   208    0   826    0   368    0    84    0  126    0    6
+    Recheck          1   339    0   236    0    37    0     5    0    4    0    0
+    Short            0   465   33   663    9   484    8    89    4   49    3   17
+    eolKeepOut       0  2379    0   861    0  1373    0   302    0   69    0    3

@@ -33,7 +33,7 @@ figure names its run, and each run has a record in `runs/` and a row in `runs/in
 | Core clock, partition | 909 ps at SS with 5% OCV | placed -38.4 ps; after the tree -66.1 ps; global route, repaired, -105.8 ps (TNS -25.3 ns) | `runs/partition_route.rst` |
 | Core clock, top | 909 ps at SS with 5% OCV | placed +2.3 ps; after the tree -118.2 ps; global route, unrepaired, -330.8 ps | `runs/tau_top_place.txt`, `runs/top_route.rst` |
 | Hold | met at FF | partition 0 after the tree (3,240 buffers), -1.7 ps at global route; top -13.7 ps after the tree (3,049 cells), -123.9 ps at global route | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Routing | clean | partition: see `runs/partition_route.rst`; top: 1,960 tracks of global-route overflow, detailed route bounded at two iterations, 43,742 markers after the first | `runs/partition_route.rst`, `runs/top_route.rst` |
+| Routing | clean | partition: see `runs/partition_route.rst`; top: 1,960 tracks of global-route overflow, detailed route bounded at two iterations: 10,923 markers | `runs/partition_route.rst`, `runs/top_route.rst` |
 | GDS, IR drop, flat timing, sign-off | SIGNOFF PASS; 3% per rail | not reached at this commit: the partition's detailed route was in its last iterations and the top's in its first | `runs/partition_route.rst`, `runs/top_route.rst` |
 | Partition utilization | 53% | 53% at the floorplan, 58% placed, 63% at global route | `make check-floorplan`, `runs/partition_route.rst` |
 | Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine; held as sign-off goals | `runs/tau_top_place.txt` |
@@ -54,7 +54,7 @@ Open, each recorded in `runs/` and, where a check fails, in `signoff/pending`:
 - The top's routing: 1,960 tracks of global-route overflow at the feedthrough pins on the west and east edges and in
   the northern band, and no repair at global route. Its detailed route stops after two iterations
   (`TOP_DROUTE_END_ITER` = 1, which the router counts from zero; at this size an iteration takes about 50 minutes),
-  and left 43,742 markers after the first, so it is not clean.
+  and left 10,923 markers (43,742 after the first), so it is not clean.
 - The top's clock tree is about 580 ps deep at SS, and the launch and capture paths of two register groups share
   little, so the 5% derates cost about 30 ps of hold at FF on every port and scan path between groups.
 - The partition's 865 pins fill every second M4 track of its east edge; the detailed router spent its last hour

@@ -151,3 +151,13 @@ was not reached.
      - \-
      - \-
      - `top_route.rst`
+   * - top, detailed route bounded at two iterations
+     - tau_top, 2e375ad
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 1,960 tracks
+     - 10,923 markers
+     - \-
+     - `top_route.rst`

@@ -21,8 +21,9 @@ recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the p
 ## Status
 
 The design is **not signed off**. RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a
-reason from a report, a review finding or a failing test. Both levels have been built from a clean checkout through
-detailed routing in this pass (flow of commit `44bff22` for the partition, `5ad9637` and later for the top); each
+reason from a report, a review finding or a failing test. Both levels have been rebuilt from a clean checkout in this pass,
+the top through a bounded detailed route and the partition into the last iterations of its detailed route (flow of
+commit `44bff22` for the partition, `5ad9637` and the later global- and detailed-route changes for the top); each
 figure names its run, and each run has a record in `runs/` and a row in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |

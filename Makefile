@@ -92,9 +92,11 @@ $(PART)/8_cts.odb: $(call stamp,flow/partition/cts.tcl $(FLOW_SETUP) $(PART_SDC)
 $(PART)/9_global_route.odb: $(call stamp,flow/partition/global_route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/8_cts.odb)
 	$(call run_partition,9_global_route,global_route)
 
-# Detailed routing takes most of the run: THREADS=8 halves it.
+# Detailed routing takes most of the run: THREADS=8 halves it. PARTITION_DROUTE_END_ITER bounds the
+# router's iterations, counted from zero (empty: the router's own bound of 64).
+PARTITION_DROUTE_END_ITER ?= 20
 $(PART)/final.odb $(PART)/final.def &: $(call stamp,flow/partition/route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/9_global_route.odb)
-	$(call run_partition,9_route,route)
+	DROUTE_END_ITER=$(PARTITION_DROUTE_END_ITER) $(call run_partition,9_route,route)
 
 $(PART)/final.gds: $(call stamp,flow/partition/gds.py $(PART)/final.def)
 	LEVEL=bank_partition klayout -zz -r flow/partition/gds.py > $(PART)/gds.log 2>&1 \

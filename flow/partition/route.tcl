@@ -20,22 +20,30 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 
 # Detailed route
-detailed_route \
+# The router stops after DROUTE_END_ITER optimization iterations where it is given (make's
+# PARTITION_DROUTE_END_ITER, counted from zero): a clean build's route reached 8 markers by its 20th
+# iteration and 3 by about its 50th, after more than six hours. What a bounded run leaves is in the
+# DRC report and in sign-off's routing check.
+set route_args {}
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+  lappend route_args -droute_end_iter $::env(DROUTE_END_ITER)
+}
+detailed_route {*}$route_args \
   -output_drc $level_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 report_wire_length -detailed_route -summary
 
-# ASAP7 has no antenna rules, so the check finds nothing to repair.
-check_antennas -report_file $level_dir/9_antennas.rpt
-
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 # Extraction drops the router's patches, so the database and DEF are written
-# first.
+# first, ahead of the checks below.
 write_stage $level_dir/final.odb
 write_def $level_dir/final.def.tmp
 file rename -force $level_dir/final.def.tmp $level_dir/final.def
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+# ASAP7 has no antenna rules, so the check finds nothing to repair.
+check_antennas -report_file $level_dir/9_antennas.rpt
 
 # Timing with extracted parasitics, each corner reading the SPEF on its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -24,17 +24,17 @@ detailed_route {*}$route_args \
   -output_drc $level_dir/9_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 report_wire_length -detailed_route -summary
 
-# ASAP7 has no antenna rules, so the check finds nothing to repair.
-check_antennas -report_file $level_dir/9_antennas.rpt
-
 global_connect
-check_power_grid -net VDD
-check_power_grid -net VSS
 
 # Extraction drops the router's patches, so the database and DEF are written first.
 write_stage $level_dir/final.odb
 write_def $level_dir/final.def.tmp
 file rename -force $level_dir/final.def.tmp $level_dir/final.def
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+# ASAP7 has no antenna rules. check_antennas is left out at the top: on the routed top with 10,923
+# markers it ran for more than 40 minutes without a result, and sign-off's own checks read the GDS.
 
 # Timing with extracted parasitics, each corner reading the SPEF on its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -134,3 +134,38 @@ peak; 1 h 42 min of detailed routing in all)::
     Recheck          1   339    0   236    0    37    0     5    0    4    0    0
     Short            0   465   33   663    9   484    8    89    4   49    3   17
     eolKeepOut       0  2379    0   861    0  1373    0   302    0   69    0    3
+
+That run's post-processing went on into ``check_antennas``, which had not
+ended 40 minutes later when the session's runs were stopped, so no routed
+database was written. ASAP7 has no antenna rules: the check is left out at
+the top (commit 9000082), and the database is written before the power
+checks.
+
+Detailed route, second run
+==========================
+
+The same global-route database, ``flow/top/route.tcl`` of commit 9000082,
+THREADS=7 beside the partition's route. The markers were the same after
+each iteration as in the first run at THREADS=10 (43,742, then 10,923);
+detailed routing took 2 h 11 min (14 h 41 min of CPU, 29.6 GB at its peak),
+and the stage wrote ``final.odb``, DEF and SPEF 2 h 16 min after it
+started.
+
+With the extracted parasitics, each corner reading the SPEF on its own
+(the stage's report, flow timing with the partition's clock-tree models)::
+
+    extracted, ss setup   core_clk -411.06   fab_clk 669.33
+    extracted, ss hold    core_clk  -99.90   fab_clk  18.87
+    extracted, ff setup   core_clk   -4.47   fab_clk 898.91
+    extracted, ff hold    core_clk -103.45   fab_clk   8.64
+    wns max -411.06, tns max -66260.27 ; wns min -103.45, tns min -19321.22
+
+The worst setup path runs from a return-queue macro's read address
+(``u_return_queue.g_macro[0].u_queue.rd_addr[3]``) to the queue's
+``fetch_info[16]``. The worst hold path is a scan shift path inside one
+queue entry, ``u_return_queue.g_info[68].stored_entry[17]`` QN to
+``stored_entry[5]`` SI with no cell between them, whose launch clock
+arrives at 329.5 ps and capture clock at 560.8 ps at FF: 231 ps of skew
+between two registers of one entry. The cause of that skew (the entry's
+clock-gate branches, or detours of the unfinished route on the clock
+nets) was not traced in this pass.

@@ -156,8 +156,9 @@ check-floorplan: $(CHECK_ODB)
 	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit \
 	  -log $(PART)/check_floorplan.log flow/check_floorplan.tcl
 
-# The floorplan check on a bad input: bank 2's macro moved off the west edge and
-# bank 0's turned, in a copy of the database; the check must fail on both.
+# The floorplan check on a bad input: bank 2's macro moved off the west edge,
+# bank 0's turned and a net given an M6 wire, in a copy of the database; the
+# check must fail on all three.
 check-floorplan-fails: $(CHECK_ODB)
 	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(PART)/check_bad_floorplan.odb $(OPENROAD) -no_init -exit \
 	  -log $(PART)/bad_floorplan.log tests/floorplan/bad_floorplan.tcl > /dev/null
@@ -167,6 +168,7 @@ check-floorplan-fails: $(CHECK_ODB)
 	@grep "FLW-0050" $(PART)/check_bad_floorplan.log
 	@grep -q "bank 2's macro is not against the west edge" $(PART)/check_bad_floorplan.log \
 	  && grep -q "u_bank0.*is R0" $(PART)/check_bad_floorplan.log \
+	  && grep -q "is routed above M5" $(PART)/check_bad_floorplan.log \
 	  && echo "FLOORPLAN CHECK FAILS ON A BAD INPUT, AS IT SHOULD" \
 	  || { echo "FLOORPLAN CHECK FAILED, BUT NOT ON THE SPOILED MACROS"; exit 1; }
 

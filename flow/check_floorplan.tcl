@@ -33,17 +33,26 @@ if {$max_routing_layer ne $target_top_layer} {
   fail "flow routes up to $max_routing_layer, the partition owns layers up to $target_top_layer"
 }
 set top_level [[$tech findLayer $target_top_layer] getRoutingLevel]
+# signal wires are walked path by path, shape by shape
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} {
-        continue
+    $path_itr begin $wire
+    set above 0
+    while {!$above && [$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set layer [$path_shape cget -layer]
+        if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+          set above 1
+          break
+        }
       }
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        fail "[$net getName] is routed above $target_top_layer"
-        break
-      }
+    }
+    if {$above} {
+      fail "[$net getName] is routed above $target_top_layer"
     }
   }
   foreach swire [$net getSWires] {

@@ -215,9 +215,9 @@ FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb SCAN_PART_ODB=$(PART)/final.odb 
 signoff:
 	status=0; \
 	$(MAKE) partition-final || status=1; \
-	signoff run signoff/bank_partition.toml -j $(THREADS) --out $(BUILD)/signoff/bank_partition || status=1; \
+	signoff run signoff/bank_partition.toml --record -j $(THREADS) --out $(BUILD)/signoff/bank_partition || status=1; \
 	$(MAKE) top-final || status=1; \
-	signoff run signoff/tau_top.toml -j $(THREADS) --out $(BUILD)/signoff/tau_top || status=1; \
+	signoff run signoff/tau_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/tau_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(FINAL_CHECK_VARS) || status=1; done; \
 	exit $$status
 

@@ -68,7 +68,37 @@ spends its later iterations there.
 
 From about the 50th iteration the router was left with three markers, all
 M3 metal spacing, at 2.5 minutes an iteration. Its own bound is 64
-iterations; the router was still running when this record was written, six
-and a half hours after it started, so no extracted figures, GDS or hand-off
-views of the routed partition exist from this pass yet, and neither level's
-sign-off run had been reached.
+iterations; the router was still running six and a half hours after it
+started when the session's runs were stopped, and it had written nothing.
+
+Bounded route
+=============
+
+The route stage is now bounded (``PARTITION_DROUTE_END_ITER`` = 20, commit
+9000082, which also writes the database before the power and antenna
+checks). ``make partition-route THREADS=8`` on the same global-route
+database: the markers were the same as above through the 19th iteration,
+and the 20th, the last, left 44 (the unbounded run's 20th had left 8)::
+
+    Viol/Layer          M2     M3     M4     V4
+    CutSpcTbl            0      0      0      4
+    EOL                  2      2      1      0
+    Metal Spacing        0     13      0      0
+    Short                5      1      0      0
+    eolKeepOut           6      6      4      0
+
+All 44 lie between x = 86.0 and 88.0 um, at the east pin edge. Detailed
+routing took 2 h 18 min (7 h 33 min of CPU, 11.6 GB at its peak); the stage
+took 2 h 22 min. With the extracted parasitics (the stage's report)::
+
+    extracted, ss setup   core_clk -88.99   (TNS -20.0 ns)
+    extracted, ss hold    core_clk  -0.48
+    extracted, ff setup   core_clk 180.80
+    extracted, ff hold    core_clk  -0.45
+
+The worst setup path is still the shared FP32 adder, from
+``gen_pair[0].gen_shared.odd_selected`` to ``u_bank0.other_word[24]``; the
+worst hold path runs from the input port ``cmd_compare[103]`` to its
+input register. GDS and the three timing views followed (``make
+partition-gds partition-views``), and the sign-off run is recorded in
+``runs/signoff.rst``.

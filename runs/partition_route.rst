@@ -102,3 +102,12 @@ worst hold path runs from the input port ``cmd_compare[103]`` to its
 input register. GDS and the three timing views followed (``make
 partition-gds partition-views``), and the sign-off run is recorded in
 ``runs/signoff.rst``.
+
+A repair on the routed database was tried by hand, not as a stage: the
+wires of the 31 signal nets named in the marker report were destroyed, an
+incremental global route gave them guides, and ``detailed_route`` ran
+again (THREADS=3). It started from 572 markers and stood at 127 after its
+seventh iteration (572, 270, 216, 155, 131, 127, 127), worse than the 44
+it started from, and was stopped after 50 minutes. The markers sit where
+the pins leave too few M4 tracks, so rerouting the same nets in the same
+place does not clear them; the pin edge itself is the next work.

@@ -2,7 +2,9 @@
 source flow/top/setup.tcl
 
 read_top_stage $level_dir/6_scan_chains.odb
-read_constraints func
+# Scan enable free, as from the clock tree on. With it held by case analysis here, repair left the port driving
+# every SE pin alone (12,134 pins, and 773 ns of slew in the first sign-off run).
+read_top_flow_constraints
 
 # Wires that cross a partition (the feedthrough, the edge pins over it) are left unbuffered, since no
 # repeater can stand over a partition. Cells are legalized into the spine and the bands, the only places

@@ -49,6 +49,41 @@ for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_TOP_"):
         cell.clear()
 
+# KLayout places the partition's instances by their DEF corner without the shift that a turned or mirrored
+# macro needs (its LEF has a FOREIGN origin), so that three of the four partitions landed 94 um off their
+# places. They are placed again from the DEF: the LEF's SIZE box, turned by the DEF orientation, has its lower
+# left corner at the DEF location.
+def_orientations = {
+    "N": pya.Trans.R0, "S": pya.Trans.R180, "W": pya.Trans.R90, "E": pya.Trans.R270,
+    "FN": pya.Trans.M90, "FS": pya.Trans.M0, "FW": pya.Trans.M45, "FE": pya.Trans.M135,
+}
+with open(partition_lef) as lef:
+    size = re.search(r"MACRO\s+" + partition + r"\b.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", lef.read(), re.S)
+if size is None:
+    print(f"[ERROR] no SIZE for {partition} in {partition_lef}")
+    sys.exit(1)
+with open(os.path.join(level_dir, "final.def")) as def_file:
+    def_text = def_file.read()
+def_units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", def_text).group(1))
+placements = re.findall(r"-\s+(\S+)\s+" + partition + r"\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)",
+                        def_text)
+top_cell = layout.cell(level)
+partition_index = layout.cell(partition).cell_index()
+old_instances = [inst for inst in top_cell.each_inst() if inst.cell_index == partition_index]
+if len(placements) != len(old_instances) or not placements:
+    print(f"[ERROR] {len(placements)} {partition} placements in the DEF, {len(old_instances)} in the layout")
+    sys.exit(1)
+for inst in old_instances:
+    inst.delete()
+size_box = pya.DBox(0, 0, float(size.group(1)), float(size.group(2)))
+for name, x, y, orientation in placements:
+    turn = pya.DTrans(def_orientations[orientation], 0, 0)
+    turned = turn * size_box
+    corner = pya.DPoint(int(x) / def_units, int(y) / def_units)
+    trans = pya.DTrans(def_orientations[orientation], corner.x - turned.left, corner.y - turned.bottom)
+    top_cell.insert(pya.DCellInstArray(partition_index, trans))
+    print(f"[INFO] {name} ({orientation}) at {trans}")
+
 # The routed partition fills its empty cell, and with it the cells that it uses. The platform's cell layouts
 # then replace every standard cell, so that none holds its shapes twice.
 for name in [partition]:

@@ -6,7 +6,8 @@ The first whole ``signoff run`` at each level, on the databases of the
 first routed pass (``runs/partition_route.rst``, ``runs/top_route.rst``),
 flow of commit 9000082. Each run's verdict is its tool's last line; every
 failed item is in ``signoff/pending`` with its figure. The project's own
-checks on the same final databases follow.
+checks on the same final databases follow. ``runs/signoff.csv`` is written
+by ``signoff run --record`` and holds the recorded run's main figures.
 
 bank_partition
 ==============
@@ -43,6 +44,11 @@ mutants (93.3%, control 70%). The failures, from the run's own lines::
     ERROR record       0 of 1 items passed
       error run: runs/signoff.csv has no row for bank_partition: run once with --record, and commit it
 
+A second whole run of the same databases with ``--record`` (43 minutes)
+wrote the partition's row of ``runs/signoff.csv``; its only other failure
+was the pending row for the record itself, which is removed. With it, every
+failed partition item is on the pending list.
+
 Main figures: 34,683 cells, 62.8% of the core, 208,216 um of wire,
 43.3 mW, setup -97.1 ps at SS (TT +117.5 ps, FF +177.9 ps), hold -0.97 ps
 at FF, clock latency 291.5 ps at SS, skew 62.8 ps.
@@ -59,3 +65,102 @@ Diagnosis, from the reports and the database:
   is a BUFx12 with 18 sinks; the other 52 pins' nets were not traced. The
   flow repairs no clock slew after routing.
 - Setup: the shared FP32 adder, as at every stage before.
+
+tau_top
+=======
+
+``signoff run signoff/tau_top.toml -j 8 --out build/signoff/tau_top`` on
+the top's ``final.odb`` (detailed route bounded at two iterations) and
+the GDS that ``flow/top/gds.py`` made from it with the partition's GDS,
+1 h 35 min::
+
+    SIGNOFF FAIL tau_top (not signed off): 19 passed; failed: structure,
+    crossings, routing, ir, drc, lvs, slack, clocks, electrical, levels,
+    record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, size, placement, grid, design, equiv, parasitics, corners,
+macros, bench, power (74.7 mW), coverage (lines 99.9%, branches 99.4%),
+exceptions, constrained, sdc, gatesim, rtl, mutants (100%, control 100%)
+and goals (the die outline, 260.172 x 216.81 um). The failures and what
+was found behind them:
+
+- structure and crossings: the configuration listed no AHB port that the
+  slave ignores or ties, and no crossing. Commit 1eb102b lists them with
+  their reasons; ``signoff run --only structure,crossings`` then passed
+  (structure 7 of 7, crossings 6 of 6).
+- drc and lvs, ``gds/cells``: "6 cells differ between the GDS and the
+  database: u_part1 (bank_partition) is not at its place in the GDS ...".
+  KLayout's DEF reader placed the three mirrored or turned partitions by
+  their DEF corner without the shift by the partition's size, 94 um off,
+  over the spine's cells; most of the 2,035,717 markers beyond the stock
+  blocks' were FEOL rules there. ``flow/top/gds.py`` places them again from
+  the DEF (commit edf8a4c). On that GDS, ``signoff run --only lvs,drc``
+  traced the connections: "fail shorts: 477 shorts: ft_out[233] to
+  u_combiner_prefix.fold_sum[166], VDD to VSS to _00124_ to _00126_, ...",
+  the unfinished route's shorts.
+- routing: 10,297 markers in 34 rule items, and shorts: the route bounded
+  at two iterations (``runs/top_route.rst``).
+- ir: "drop/VDD: 3.383 % (at most 2), 23.7 mV at
+  u_return_queue.g_macro[3].u_queue.u_macro (136.75, 150.624)", VSS
+  3.546%. Not diagnosed in this pass.
+- electrical: "slew/func/SS: 13542 pins over; worst e0_tag[1]$_DFF_P_/SE
+  773.1 ns". The database showed ``scan_en`` driving all 12,134 SE pins
+  from the port: the top's placement repaired with scan enable held by
+  case analysis. Commit 15fb522 repairs it with scan enable free; the
+  placed top then drives scan_en's pins through a buffer tree (26 pins on
+  the port's net). Also 14 pins over the capacitance limit, and
+  "port_buffers: 47 ports meet logic with no buffer or pad between": the
+  top's flow buffers no port.
+- slack: setup -411.1 ps at SS (1,129 endpoints, TNS -73.4 ns), hold
+  -103.4 ps at FF (758 endpoints), pulse width -176.7 ps on 17 clock pins
+  of one return-queue entry, removal -74.7 ps at the core reset
+  synchronizer in shift mode, and two output items at ``scan_out``.
+- clocks: port skew 124.8 ps at SS (at most 45.5 ps) on 256 port
+  registers, and clock slew 581.3 ps at TT on 274 pins.
+- levels: "no run of its own has judged this GDS" at the time; the
+  partition's own run is OPEN, which leaves the top open.
+- record: no ``runs/signoff.csv`` row, the run was made without
+  ``--record``.
+
+Main figures: 62,091 of the top's own cells, 79.6% of its rows, 1,053,842
+um of wire, clock latency 599.5 ps, clock skew 321.4 ps.
+
+Flat timing
+===========
+
+``make check-flat-timing`` (``tests/flat_timing/flat_timing.tcl`` in sta,
+one session a mode and corner) on the two runs' exported netlists and
+parasitics, the partition's read for each of the four copies (7 min 29 s)::
+
+    FLAT TIMING FAIL func ss: setup WNS -411.1 ps TNS -150822.6 ps, hold WNS -99.9 ps TNS -6471.3 ps
+    FLAT TIMING FAIL func tt: setup WNS -141.1 ps TNS -841.3 ps, hold WNS -94.1 ps TNS -11865.5 ps
+    FLAT TIMING FAIL func ff: setup WNS -2.3 ps TNS -2.3 ps, hold WNS -103.4 ps TNS -18933.5 ps
+    FLAT TIMING FAIL shift ss: setup WNS 470.7 ps TNS 0.0 ps, hold WNS -81.6 ps TNS -288.3 ps
+    FLAT TIMING FAIL shift tt: setup WNS 594.3 ps TNS 0.0 ps, hold WNS -63.5 ps TNS -377.2 ps
+    FLAT TIMING FAIL shift ff: setup WNS 662.5 ps TNS 0.0 ps, hold WNS -59.7 ps TNS -457.1 ps
+
+The worst setup and FF hold figures equal the top's own run; the flat TNS
+at SS adds the partitions' own misses (four copies of -21.6 ns).
+``make check-flat-timing-fails`` (600 ps of setup uncertainty) printed
+"FLAT TIMING CHECK FAILS ON A BAD INPUT, AS IT SHOULD", but as the design
+itself fails, that test shows only that the check reports a failure; the
+check has not yet been seen to pass.
+
+The project's own checks on the final databases
+===============================================
+
+- ``make check-four-state``: "FOUR-STATE PASS: 0 unknown control outputs
+  in 811 core and 295 fabric cycles".
+- ``make check-scan-bank_partition`` and ``check-scan-tau_top`` on
+  ``final.odb``: "SCAN SHIFT PASS bank_partition: 4 chains, 2752 flops,
+  longest 688"; "SCAN SHIFT PASS tau_top: 30 chains, 22979 flops, longest
+  917, 6481 bits compared".
+- ``make check-vt-bank_partition`` and ``check-vt-tau_top``: SLVT 22.2% of
+  34,683 partition cells, and 16.7% of 200,823 cells at the top with the
+  four partitions counted in.
+- ``make check-floorplan`` on the partition's ``final.odb``: it stopped on
+  the first routed database it read ("Invalid method" on a wire's shapes),
+  and was mended to walk wires path by path (commit 105c4c4); its bad input now also carries
+  an M6 wire, which it rejects. On the routed partition it fails:
+  "utilization 62.8% is off the target" (53%, at most 60%). Pins, halos,
+  orientation, chains and layers pass ("1 floorplan or scan target misses").

@@ -161,3 +161,43 @@ was not reached.
      - 10,923 markers
      - \-
      - `top_route.rst`
+   * - partition, detailed route bounded at 20 iterations
+     - bank_partition, 9000082
+     - detailed route, extracted
+     - -89.0 ps (flow), -97.1 ps (sign-off)
+     - -20.0 ns (flow), -21.6 ns (sign-off)
+     - -0.97 ps (sign-off, FF)
+     - 0
+     - 44 markers
+     - 3,924 um2 of cells, 62.8%
+     - `partition_route.rst`, `signoff.rst`
+   * - top, detailed route bounded at two iterations, second run
+     - tau_top, 9000082
+     - detailed route, extracted
+     - -411.1 ps
+     - -66.3 ns (flow), -73.4 ns (sign-off)
+     - -103.4 ps (FF)
+     - 1,960 tracks
+     - 10,923 markers (10,297 in sign-off)
+     - 79.6% of rows
+     - `top_route.rst`, `signoff.rst`
+   * - sign-off runs and flat timing
+     - both levels, 9000082 (configuration 1eb102b for the top's structure and crossings)
+     - sign-off
+     - flat -411.1 ps
+     - flat -150.8 ns
+     - flat -103.4 ps (FF)
+     - \-
+     - \-
+     - \-
+     - `signoff.rst`
+   * - top, placed and routed globally with scan enable buffered, tree on the routed partition's views
+     - tau_top, 15fb522
+     - global route, no repair
+     - -488.7 ps (placed +2.9 ps, tree repaired -143.0 ps)
+     - -67.1 ns
+     - -263.2 ps (tree repaired -4.5 ps, 5,357 hold buffers)
+     - 1,837 tracks
+     - \-
+     - \-
+     - `top_route.rst`

@@ -169,3 +169,39 @@ arrives at 329.5 ps and capture clock at 560.8 ps at FF: 231 ps of skew
 between two registers of one entry. The cause of that skew (the entry's
 clock-gate branches, or detours of the unfinished route on the clock
 nets) was not traced in this pass.
+
+Scan enable buffered, tree on the routed views
+==============================================
+
+The first sign-off run found ``scan_en`` driving all 12,134 SE pins from
+the port (``runs/signoff.rst``): the top's placement repaired with scan
+enable held by case analysis. With commit 15fb522 it repairs with scan
+enable free, as the later stages do, and ``make top-global_route
+THREADS=6`` rebuilt the top from placement, now with the tree on the
+routed partition's hand-off views, as ``make`` runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - detailed placement
+     - WNS +2.87 ps, TNS 0; ``repair_design`` inserted 576 buffers in 91
+       nets, and the port's scan_en net now has 26 pins, buffers among
+       them
+   * - clock tree, after the builder
+     - core_clk registers at 562.2 ps mean (510.9 to 606.3), the
+       partitions' clock pins at 353.9 ps mean; setup -195.7 ps (TNS
+       -54.6 ns), hold -71.2 ps
+   * - clock tree, repaired
+     - setup -143.0 ps (TNS -43.6 ns), hold -4.5 ps, 5,357 hold buffers
+   * - global route, no repair
+     - 1,837 tracks of overflow (M6 1,158, M7 243, M4 163, M5 143, M3 76,
+       M2 54); setup -488.7 ps (TNS -67.1 ns), hold -263.2 ps (TNS
+       -104.0 ns)
+
+Against the run on the partition's clock-tree models, the tree stage
+needs 5,357 hold buffers for 3,049 cells there, and global route is worse
+on both setup and hold, with about as much overflow. The hold figure at
+global route was not traced in this pass. This database was not routed
+in detail: the sign-off runs above are of the earlier top.

@@ -21,53 +21,63 @@ recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the p
 ## Status
 
 The design is **not signed off**. RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a
-reason from a report, a review finding or a failing test. Both levels have been rebuilt from a clean checkout in this pass,
-the top through a bounded detailed route and the partition into the last iterations of its detailed route (flow of
-commit `44bff22` for the partition, `5ad9637` and the later global- and detailed-route changes for the top); each
-figure names its run, and each run has a record in `runs/` and a row in `runs/index.rst`.
+reason from a report, a review finding or a failing test. Both levels have reached GDS and a whole `signoff run`:
+the partition's ends `SIGNOFF FAIL` with every failed item on `signoff/pending` (its recorded run fails only on the
+stale pending row for the record, since removed), the top's `SIGNOFF FAIL` with 11 checks failed, all of them now
+listed in `signoff/pending`. Flat timing is measured and fails. The figures below come from the flow of commit
+`9000082` (both levels' routed databases) and the sign-off configuration of commit `1eb102b`, unless a row names
+another; each run has a record in `runs/` and a row in `runs/index.rst`, and the sign-off runs are in
+`runs/signoff.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload` |
+| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, both sign-off runs |
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | placed -38.4 ps; after the tree -66.1 ps; global route, repaired, -105.8 ps (TNS -25.3 ns) | `runs/partition_route.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | placed +2.3 ps; after the tree -118.2 ps; global route, unrepaired, -330.8 ps | `runs/tau_top_place.txt`, `runs/top_route.rst` |
-| Hold | met at FF | partition 0 after the tree (3,240 buffers), -1.7 ps at global route; top -13.7 ps after the tree (3,049 cells), -123.9 ps at global route | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Routing | clean | partition: see `runs/partition_route.rst`; top: 1,960 tracks of global-route overflow, detailed route bounded at two iterations: 10,923 markers | `runs/partition_route.rst`, `runs/top_route.rst` |
-| GDS, IR drop, flat timing, sign-off | SIGNOFF PASS; 3% per rail | not reached at this commit: the partition's detailed route was in its last iterations and the top's in its first | `runs/partition_route.rst`, `runs/top_route.rst` |
-| Partition utilization | 53% | 53% at the floorplan, 58% placed, 63% at global route | `make check-floorplan`, `runs/partition_route.rst` |
-| Outline | 1.2:1, channels at most 12 um | die 260.2 x 216.8 um (1.2:1), 7.8 um channel, 78.6 um spine; held as sign-off goals | `runs/tau_top_place.txt` |
-| SLVT share | at most 25% of cells | partition 16.9% placed, 22.2% at global route | `make check-vt-bank_partition` |
-| Cells, partition | about 24,000 | 26,610 synthesized, 34,683 at global route | `runs/partition_fp_adders.rst`, `runs/partition_route.rst` |
-| Cells, top own | about 20,000 | 50,821 synthesized (2.5 times the estimate, within the size check's 60,000) | `runs/top_synthesis_mapping.rst`, `runs/top_return_stage.rst` |
-| Scan | full scan, chains of about 1,000 flops or fewer | partition 4 x 688; top 13 core chains of 916 or 917 and 1 fabric chain of 57 | `make check-scan-bank_partition`, `build/tau_top/scan_chains.txt` |
+| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -97.1 ps at SS, 376 endpoints (TNS -21.6 ns); TT +117.5 ps, FF +177.9 ps | `runs/signoff.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | routed (unfinished) and extracted: -411.1 ps at SS (TNS -73.4 ns) | `runs/signoff.rst`, `runs/top_route.rst` |
+| Flat timing | met in every mode and corner | fails: func SS setup -411.1 ps, FF hold -103.4 ps, shift SS hold -81.6 ps | `make check-flat-timing`, `runs/signoff.rst` |
+| Hold | met at FF | partition -0.97 ps (4 endpoints); top -103.4 ps (758 endpoints) | `runs/signoff.rst` |
+| Routing, DRC, LVS | clean | partition: 44 router markers at the east pin edge, 5 shorts, DRC deck clean; top: 10,297 markers and 477 shorts from a detailed route bounded at two iterations | `runs/partition_route.rst`, `runs/top_route.rst`, `runs/signoff.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.64%; top 3.38% VDD, 3.55% VSS at the return-queue macros | `runs/signoff.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: 184 pins over (159 scan-enable pins), clock slew 156 ps; top: scan enable unbuffered in the signed-off database (mended in the flow since), port skew 124.8 ps, clock slew 581 ps | `runs/signoff.rst` |
+| Partition utilization | 53% | 53% at the floorplan, 58% placed, 62.8% routed (the check allows 60%) | `make check-floorplan`, `runs/signoff.rst` |
+| Outline | 1.2:1, channels at most 12 um | die 260.172 x 216.81 um, sign-off goals pass | `runs/signoff.rst` |
+| SLVT share | at most 25% of cells | partition 22.2%, all levels 16.7% | `make check-vt-*` on the final databases |
+| Cells, partition | about 24,000 | 26,606 synthesized, 34,683 routed | `runs/signoff.rst` |
+| Cells, top own | about 20,000 | 50,813 synthesized (2.5 times the estimate, within the size check), 62,091 routed | `runs/top_synthesis_mapping.rst`, `runs/signoff.rst` |
+| Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 688; top 30 chains, 22,979 flops, longest 917 | `make check-scan-*`, `runs/signoff.rst` |
 
-Closed: the specification and review table; coverage at both levels (in CI); both protocol models; the full RTL and
-its freeze; the bench (twelve runs, signoff `bench` and `mutants` pass at both levels); the four-state, scan-shift,
-floorplan and Vt checks, each seen to fail on a bad input; `signoff run --early` at both levels; both levels placed on
-the designed floorplan.
+Closed: the specification and review table; coverage at both levels (in CI, and in both sign-off runs); both
+protocol models; the full RTL and its freeze; the bench (signoff `bench`, `gatesim` and `mutants` pass at both
+levels); equivalence, crossings (with the top's entries), constraints, exceptions and SDC checks at both levels; the
+four-state, scan-shift, floorplan and Vt checks, each seen to fail on a bad input; both levels placed on the designed
+floorplan and taken to GDS.
 
-Open, each recorded in `runs/` and, where a check fails, in `signoff/pending`:
-- Setup at both levels. The partition misses by about 100 ps at global route through the FP32 adder that two banks
-  share (launch and capture registers 47 ps apart on the tree). The top's worst path runs from `ret_ready` to the
-  return queue's entry clock gates, which the tree clocks 151 ps before the registers' mean.
+Open, each recorded in `runs/` and listed in `signoff/pending`:
+- Setup at both levels. The partition misses by 97 ps through the FP32 adder that two banks share (launch and
+  capture registers 47 ps apart on the tree). The top misses by 411 ps on the unfinished route's parasitics.
 - The top's routing: 1,960 tracks of global-route overflow at the feedthrough pins on the west and east edges and in
-  the northern band, and no repair at global route. Its detailed route stops after two iterations
-  (`TOP_DROUTE_END_ITER` = 1, which the router counts from zero; at this size an iteration takes about 50 minutes),
-  and left 10,923 markers (43,742 after the first), so it is not clean.
-- The top's clock tree is about 580 ps deep at SS, and the launch and capture paths of two register groups share
-  little, so the 5% derates cost about 30 ps of hold at FF on every port and scan path between groups.
-- The partition's 865 pins fill every second M4 track of its east edge; the detailed router spent its last hour
-  on a handful of markers there.
-- The top's figures past placement come from stages run by hand on timing models of the partition's clock-tree
-  stage, while the partition was still routing (`runs/top_route.rst`); `make top-final` runs them on the routed
-  views.
-- Mutants meet both bars at both levels (partition 28 of 30 and 14 of 20, top 30 of 30 and 19 of 20), but nine
-  survivors have no test that can tell them from the design: in the bank slice, write and read enables stuck on
-  that only rewrite a row with the data it already holds or add idle reads, a kind that the dispatcher never
-  sends, and the reset of `result_valid`, whose only effect is a write that the specification allows after a core
-  reset.
+  the northern band, no repair at global route, and a detailed route bounded at two iterations
+  (`TOP_DROUTE_END_ITER` = 1, counted from zero; at this size an iteration takes about an hour), which leaves
+  about 10,300 markers and 477 shorted net groups, VDD to VSS among them.
+- The partition's 865 pins fill every second M4 track of its east edge; its route, bounded at 20 iterations
+  (`PARTITION_DROUTE_END_ITER`), leaves 44 markers there, and rerouting their nets in place made 127.
+- Electrical limits: scan enable's buffers in the partition drive over 100 SE pins each; the top's signed-off
+  database drove all 12,134 from the port (the flow now buffers it, commit `15fb522`, routed globally only); the top
+  buffers no port (47 ports), and clock slew and port skew at the top are far over their limits, with a tree about
+  600 ps deep.
+- The top's IR drop at the return-queue macros in the spine (3.5% against 2%).
+- Partition utilization 62.8% against at most 60%, from 3,240 hold buffers and repair growth.
+- The top stages past placement in the signed-off database ran on timing models of the partition's clock-tree
+  stage; the rebuilt top (scan enable buffered, tree on the routed views) was taken to global route only, where
+  it is worse: setup -488.7 ps, hold -263.2 ps.
+- `check-flat-timing` has been seen to fail on its bad input, but never yet to pass, since the design fails too.
+- Mutants meet both bars at both levels (partition 28 of 30, and 14 of 20 control mutants; the top killed all in
+  its run), but the partition's survivors have no test that can tell them from the design: in the bank slice,
+  write and read enables stuck on that only rewrite a row with the data it already holds or add idle reads, a kind
+  that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a write that the
+  specification allows after a core reset.
 - CI takes about 27 minutes, mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
 
 ## Using it
@@ -82,7 +92,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route, GDS and hand-off views; the top's tree and routing read the routed partition's views. |
-| `make signoff` | Every level as far as the flow goes, the sign-off command at each level and the project's own checks (hours). |
+| `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`) and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |
 

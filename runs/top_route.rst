@@ -205,3 +205,18 @@ needs 5,357 hold buffers for 3,049 cells there, and global route is worse
 on both setup and hold, with about as much overflow. The hold figure at
 global route was not traced in this pass. This database was not routed
 in detail: the sign-off runs above are of the earlier top.
+
+The rebuilt top's congestion report (``9_congestion.rpt``, 814 congested
+global-route cells) was read for the next floorplan. 475 of the cells with
+horizontal overflow report a horizontal capacity of 3 tracks, where M6
+alone, the only horizontal layer over a partition, has about 8 tracks in a
+0.57 um cell less the 15% adjustment. They cluster in three places: the
+west and east die edges at y = 80 to 140 um (the 288 feedthrough pins, 138
+cells), the strip at x = 60 to 100 um, y = 140 to 200 um (the east edge of
+``u_part1`` and the spine beside it, 221 cells), and x = 160 to 200 um,
+y = 160 to 200 um (the west edge of ``u_part3``, 57 cells). At one such
+cell by the east edge (257.07 to 257.64 um, 101.46 to 102.03 um) the
+database holds no power wire or via below M9, so the power grid's stacks
+are not what takes the tracks there; what does was not found in this pass.
+The feedthrough registers stand in the spine (x = 90 to 170 um), not at
+the edges.

@@ -78,7 +78,7 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   write and read enables stuck on that only rewrite a row with the data it already holds or add idle reads, a kind
   that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a write that the
   specification allows after a core reset.
-- CI takes about 27 minutes, mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
+- CI takes about 25 minutes (24 min 43 s in a fresh clone at this pass), mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
 
 ## Using it
 

@@ -35,3 +35,42 @@ bank_partition,setup_slack_ns,-0.097098
 bank_partition,synth_cells,26606
 bank_partition,timed_endpoints,12202
 bank_partition,wire_length_um,208216
+tau_top,bench_atomics_per_cycle,8
+tau_top,bench_cycles,8069
+tau_top,bench_cycles_per_extra_pass,1
+tau_top,bench_fadd_atomics_per_cycle,4.04
+tau_top,bench_latency_bank0_cycles,10
+tau_top,bench_latency_bank10_cycles,10
+tau_top,bench_latency_bank11_cycles,10
+tau_top,bench_latency_bank12_cycles,10
+tau_top,bench_latency_bank13_cycles,10
+tau_top,bench_latency_bank14_cycles,10
+tau_top,bench_latency_bank15_cycles,10
+tau_top,bench_latency_bank1_cycles,10
+tau_top,bench_latency_bank2_cycles,10
+tau_top,bench_latency_bank3_cycles,10
+tau_top,bench_latency_bank4_cycles,10
+tau_top,bench_latency_bank5_cycles,10
+tau_top,bench_latency_bank6_cycles,10
+tau_top,bench_latency_bank7_cycles,10
+tau_top,bench_latency_bank8_cycles,10
+tau_top,bench_latency_bank9_cycles,10
+tau_top,bench_latency_max_cycles,10
+tau_top,bench_latency_min_cycles,10
+tau_top,bench_workload_end_ns,3980.8
+tau_top,bench_workload_start_ns,1239
+tau_top,cell_area_um2,9697.99
+tau_top,core_area_um2,56407.9
+tau_top,die_area_um2,56407.9
+tau_top,die_aspect_ratio,1.2
+tau_top,excepted_endpoints,926
+tau_top,exceptions,22
+tau_top,hold_slack_ns,-0.103446
+tau_top,latency_spread_cycles,0
+tau_top,max_delays_ns,0.909
+tau_top,period_ns,0.909
+tau_top,power_mw,247.988
+tau_top,setup_slack_ns,-0.41106
+tau_top,synth_cells,50813
+tau_top,timed_endpoints,55445
+tau_top,wire_length_um,1.05384e+06

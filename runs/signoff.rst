@@ -125,6 +125,39 @@ was found behind them:
 Main figures: 62,091 of the top's own cells, 79.6% of its rows, 1,053,842
 um of wire, clock latency 599.5 ps, clock skew 321.4 ps.
 
+Second whole run
+----------------
+
+``signoff run signoff/tau_top.toml --record -j 8`` on the same routed
+database, with the mended GDS and the configuration of commit 1eb102b
+(1 h 7 min)::
+
+    SIGNOFF FAIL tau_top (not signed off): 21 passed; failed: routing, ir,
+    drc, lvs, slack, clocks, electrical, levels; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+structure and crossings pass, and the run wrote the top's 39 figures to
+``runs/signoff.csv``. What changed against the first run:
+
+- drc: "the deck ran on 119 of the die's 594 windows"; 1,866 markers
+  beyond the stock blocks' remain, in 18 metal rules such as "M4.S.2: 404
+  of 'Min. horizontal spacing between M4 : 40nm' at (94.26, 214.91)", in
+  the northern band and the spine: the unfinished route. The FEOL markers
+  are gone with the partitions in their places.
+- lvs: "477 shorts: ft_out[233] to u_combiner_prefix.fold_sum[166], VDD to
+  VSS to _00124_ to _00126_, ...".
+- ir: "drop/VDD: 8.6187 % (at most 2), 60.3 mV at u_part2 (215.4,
+  57.652)", VSS 7.19% at ``u_part1``. With the partitions in their
+  places, each copy draws its own run's 43.3 mW (248 mW in all, against
+  74.7 mW of the top's own), and the drop now peaks inside the partitions'
+  outlines. Not diagnosed in this pass.
+- levels: "build/signoff/bank_partition/report.json says FAIL": the
+  partition's recorded run, whose only own failure was the stale pending
+  row for its record, since removed.
+
+Slack, clocks, electrical and routing are the first run's, as the
+database is the same.
+
 Flat timing
 ===========
 

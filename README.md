@@ -23,8 +23,8 @@ recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the p
 The design is **not signed off**. RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a
 reason from a report, a review finding or a failing test. Both levels have reached GDS and a whole `signoff run`:
 the partition's ends `SIGNOFF FAIL` with every failed item on `signoff/pending` (its recorded run fails only on the
-stale pending row for the record, since removed), the top's `SIGNOFF FAIL` with 11 checks failed, all of them now
-listed in `signoff/pending`. Flat timing is measured and fails. The figures below come from the flow of commit
+stale pending row for the record, since removed), the top's `SIGNOFF FAIL` with 8 checks failed in its recorded run, all of
+them listed in `signoff/pending`. Flat timing is measured and fails. The figures below come from the flow of commit
 `9000082` (both levels' routed databases) and the sign-off configuration of commit `1eb102b`, unless a row names
 another; each run has a record in `runs/` and a row in `runs/index.rst`, and the sign-off runs are in
 `runs/signoff.rst`.
@@ -39,7 +39,7 @@ another; each run has a record in `runs/` and a row in `runs/index.rst`, and the
 | Flat timing | met in every mode and corner | fails: func SS setup -411.1 ps, FF hold -103.4 ps, shift SS hold -81.6 ps | `make check-flat-timing`, `runs/signoff.rst` |
 | Hold | met at FF | partition -0.97 ps (4 endpoints); top -103.4 ps (758 endpoints) | `runs/signoff.rst` |
 | Routing, DRC, LVS | clean | partition: 44 router markers at the east pin edge, 5 shorts, DRC deck clean; top: 10,297 markers and 477 shorts from a detailed route bounded at two iterations | `runs/partition_route.rst`, `runs/top_route.rst`, `runs/signoff.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.64%; top 3.38% VDD, 3.55% VSS at the return-queue macros | `runs/signoff.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.64%; top 8.62% VDD, 7.19% VSS inside the partitions' outlines, with the partitions' 43.3 mW each | `runs/signoff.rst` |
 | Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: 184 pins over (159 scan-enable pins), clock slew 156 ps; top: scan enable unbuffered in the signed-off database (mended in the flow since), port skew 124.8 ps, clock slew 581 ps | `runs/signoff.rst` |
 | Partition utilization | 53% | 53% at the floorplan, 58% placed, 62.8% routed (the check allows 60%) | `make check-floorplan`, `runs/signoff.rst` |
 | Outline | 1.2:1, channels at most 12 um | die 260.172 x 216.81 um, sign-off goals pass | `runs/signoff.rst` |
@@ -67,7 +67,7 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   database drove all 12,134 from the port (the flow now buffers it, commit `15fb522`, routed globally only); the top
   buffers no port (47 ports), and clock slew and port skew at the top are far over their limits, with a tree about
   600 ps deep.
-- The top's IR drop at the return-queue macros in the spine (3.5% against 2%).
+- The top's IR drop: 8.6% on VDD against 2%, peaking inside the partitions' outlines once each copy draws its own power.
 - Partition utilization 62.8% against at most 60%, from 3,240 hold buffers and repair growth.
 - The top stages past placement in the signed-off database ran on timing models of the partition's clock-tree
   stage; the rebuilt top (scan enable buffered, tree on the routed views) was taken to global route only, where

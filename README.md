@@ -25,8 +25,8 @@ reason from a report, a review finding or a failing test. Both levels have reach
 the partition's ends `SIGNOFF FAIL` with every failed item on `signoff/pending` (its recorded run fails only on the
 stale pending row for the record, since removed), the top's `SIGNOFF FAIL` with 8 checks failed in its recorded run, all of
 them listed in `signoff/pending`. Flat timing is measured and fails. The figures below come from the flow of commit
-`9000082` (both levels' routed databases) and the sign-off configuration of commit `1eb102b`, unless a row names
-another; each run has a record in `runs/` and a row in `runs/index.rst`, and the sign-off runs are in
+`9000082` (both levels' routed databases), the sign-off configuration of commit `1eb102b` and the top GDS of commit
+`edf8a4c`, unless a row names another; each run has a record in `runs/` and a row in `runs/index.rst`, and the sign-off runs are in
 `runs/signoff.rst`.
 
 | Target | Specification | Measured | Run |

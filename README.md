@@ -15,7 +15,8 @@ return-queue macros.
 ![Placed tau_top](runs/tau_top_place.png)
 
 The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green), from the run
-recorded in `runs/tau_top_place.txt`. The specification is `doc/spec.rst`, the port and register behaviour
+recorded in `runs/tau_top_place.txt`. The routed layouts of the signed-off pass are `runs/tau_top_route.png` and
+`runs/bank_partition_route.png` (`runs/top_route.rst`, `runs/partition_route.rst`). The specification is `doc/spec.rst`, the port and register behaviour
 `doc/interface.rst`, and the integration notes `doc/integration.rst`.
 
 ## Status

@@ -206,7 +206,9 @@ ci:
 # Sign-off from a clean checkout: the partition to GDS and views, its sign-off run, the top to GDS and its
 # sign-off run, then the project's own checks on the final databases, flat timing from the two runs' exports
 # among them. It takes hours; every failure is listed in signoff/pending and is the next work. The make
-# carries on past a failed level so that every check runs.
+# carries on past a failed level so that every check runs. Two jobs run side by side, each with THREADS
+# threads: the top is placed against the placed partition's abstract while the partition routes, and the
+# partition's sign-off run goes with the top's clock tree and routing. THREADS=7 keeps them within 15 cores.
 SIGNOFF_CHECKS := check-four-state check-floorplan check-flat-timing \
   check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
 FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb SCAN_PART_ODB=$(PART)/final.odb SCAN_TOP_ODB=$(BUILD)/tau_top/final.odb \
@@ -214,10 +216,13 @@ FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb SCAN_PART_ODB=$(PART)/final.odb 
 
 signoff:
 	status=0; \
-	$(MAKE) partition-final || status=1; \
-	signoff run signoff/bank_partition.toml --record -j $(THREADS) --out $(BUILD)/signoff/bank_partition || status=1; \
+	$(MAKE) -j 2 partition-final top-place || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	signoff run signoff/bank_partition.toml --record -j $(THREADS) --out $(BUILD)/signoff/bank_partition \
+	  > $(BUILD)/signoff/bank_partition.log 2>&1 & partition_run=$$!; \
 	$(MAKE) top-final || status=1; \
-	signoff run signoff/tau_top.toml --record -j $(THREADS) --out $(BUILD)/signoff/tau_top || status=1; \
+	wait $$partition_run || status=1; tail -5 $(BUILD)/signoff/bank_partition.log; \
+	signoff run signoff/tau_top.toml --record -j $$(( 2 * $(THREADS) )) --out $(BUILD)/signoff/tau_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(FINAL_CHECK_VARS) || status=1; done; \
 	exit $$status
 

@@ -208,12 +208,14 @@ ci:
 # among them. It takes hours; every failure is listed in signoff/pending and is the next work. The make
 # carries on past a failed level so that every check runs. Two jobs run side by side, each with THREADS
 # threads: the top is placed against the placed partition's abstract while the partition routes, and the
-# partition's sign-off run goes with the top's clock tree and routing. THREADS=7 keeps them within 15 cores.
+# partition's sign-off run goes with the top's clock tree and routing. The top's own sign-off run, alone, takes
+# SIGNOFF_JOBS jobs.
 SIGNOFF_CHECKS := check-four-state check-floorplan check-flat-timing \
   check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
 FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb SCAN_PART_ODB=$(PART)/final.odb SCAN_TOP_ODB=$(BUILD)/tau_top/final.odb \
   VT_ODB_bank_partition=$(PART)/final.odb VT_ODB_tau_top=$(BUILD)/tau_top/final.odb VT_PART_ODB=$(PART)/final.odb
 
+SIGNOFF_JOBS ?= 14
 signoff:
 	status=0; \
 	$(MAKE) -j 2 partition-final top-place || status=1; \
@@ -222,7 +224,7 @@ signoff:
 	  > $(BUILD)/signoff/bank_partition.log 2>&1 & partition_run=$$!; \
 	$(MAKE) top-final || status=1; \
 	wait $$partition_run || status=1; tail -5 $(BUILD)/signoff/bank_partition.log; \
-	signoff run signoff/tau_top.toml --record -j $$(( 2 * $(THREADS) )) --out $(BUILD)/signoff/tau_top || status=1; \
+	signoff run signoff/tau_top.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tau_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(FINAL_CHECK_VARS) || status=1; done; \
 	exit $$status
 

@@ -6,6 +6,59 @@ read_top_stage $level_dir/6_scan_chains.odb
 # every SE pin alone (12,134 pins, and 773 ns of slew in the first sign-off run).
 read_top_flow_constraints
 
+# Port buffers
+# Sign-off wants a buffer (or an inverter or register) at each switching port. Most ports meet a register or
+# an inverter already; the AHB slave's address decode, the handshakes, the tile read and write addresses and
+# the resets and scan mode met gates (43 ports in the placement of 15fb522). Each of those gets a BUFx2: all of
+# the port net's other pins move to a net of their own, and the buffer joins the two. buffer_ports would also
+# put a buffer ahead of every port register and feedthrough inverter, and it skips inputs under case analysis.
+proc plain_port_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  return [expr {[$master isBlock] || [$master isSequential] || [regexp {^(INV|BUF|ICG)} [$master getName]]}]
+}
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![plain_port_pin $iterm]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set inner [odb::dbNet_create $block port_net_$name]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  # at the port, inside the core; legalization below finds it a row
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+utl::info FLW 96 "$buffered ports buffered"
+global_connect
+
 # Wires that cross a partition (the feedthrough, the edge pins over it) are left unbuffered, since no
 # repeater can stand over a partition. Cells are legalized into the spine and the bands, the only places
 # with rows.

@@ -111,3 +111,57 @@ seventh iteration (572, 270, 216, 155, 131, 127, 127), worse than the 44
 it started from, and was stopped after 50 minutes. The markers sit where
 the pins leave too few M4 tracks, so rerouting the same nets in the same
 place does not clear them; the pin edge itself is the next work.
+
+Density at the pin edge
+=======================
+
+On the global-route database of commit 5a7b66a (``make signoff
+THREADS=8`` from a clean checkout), the rows' fill by 2 um strip of x
+rises from 56 to 60% over most of the core to 78.6% at x = 84 to 86 um and
+88.0% at 86 to 88 um, where the markers lie. In the 84 to 88 um strip stand
+700 hold buffers, 518 port buffers, 322 scan flops and 799 AO21 cells: the
+ports' input registers, their logic and the buffers that placement and
+the tree's hold repair add beside them.
+
+Two variants kept the global placer off the strip with a partial
+placement blockage, removed again before detailed placement (which reads
+any blockage as a hard one), in a scratch folder from the same floorplan
+(THREADS=6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Fill at x = 82 to 90 um, global route
+     - Setup WNS: placed, tree, global route (repaired)
+   * - clean build, no blockage
+     - 65.7, 78.6, 88.0, 56.4%
+     - -38.4, -66.1, -105.4 ps
+   * - last 8 um at a density limit of 50
+     - 32.0, 31.2, 60.7, 60.8%
+     - -66.5, -79.9, -202.3 ps
+   * - last 6 um at a density limit of 25
+     - 46.8, 13.1, 21.6, 58.4%
+     - -65.8, -87.8, -212.7 ps
+
+Both spread the strip, but both lost about 100 ps of setup at global route
+on the shared FP32 adder path (``odd_selected`` to ``result_new``), so
+neither went on to detailed routing. Whether that loss comes from the
+blockage or from the placer's spread between runs was not separated.
+
+Bounded route of the clean build
+================================
+
+The clean build of commit 5a7b66a (``make signoff THREADS=8``; the same
+as a THREADS=10 run of that commit before it) routed its own global-route
+database. The markers by optimization iteration::
+
+    iteration   0     1     2     3     4     5    6    7    8    9   10
+    markers  12,926 4,913 4,524 1,982 1,529 1,073 898  714  611  441  280
+    iteration  11   12   13   14   15   16    17   18   19   20
+    markers   196  164  141  141  131  131  1,526  566  322  223
+
+The fewest, 131, came after the 15th and 16th iterations; the 17th raised them to
+1,526, and the bound at 20 stopped it on 223 (216 of them at x = 84.0 to
+88.6 um). The earlier pass's global-route database, of an earlier commit,
+had come down to 44 by the 18th iteration.

@@ -23,18 +23,18 @@ bank_partition,bench_latency_max_cycles,10
 bank_partition,bench_latency_min_cycles,10
 bank_partition,bench_workload_end_ns,3980.8
 bank_partition,bench_workload_start_ns,1239
-bank_partition,cell_area_um2,3924.1
+bank_partition,cell_area_um2,3929.34
 bank_partition,core_area_um2,8110.84
 bank_partition,die_area_um2,8504.62
 bank_partition,excepted_endpoints,0
 bank_partition,exceptions,2
-bank_partition,hold_slack_ns,-0.000966
+bank_partition,hold_slack_ns,-0.000718
 bank_partition,period_ns,0.909
-bank_partition,power_mw,43.3269
-bank_partition,setup_slack_ns,-0.097098
+bank_partition,power_mw,43.3472
+bank_partition,setup_slack_ns,-0.097279
 bank_partition,synth_cells,26606
 bank_partition,timed_endpoints,12202
-bank_partition,wire_length_um,208216
+bank_partition,wire_length_um,208923
 tau_top,bench_atomics_per_cycle,8
 tau_top,bench_cycles,8069
 tau_top,bench_cycles_per_extra_pass,1

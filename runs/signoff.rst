@@ -197,3 +197,54 @@ The project's own checks on the final databases
   an M6 wire, which it rejects. On the routed partition it fails:
   "utilization 62.8% is off the target" (53%, at most 60%). Pins, halos,
   orientation, chains and layers pass ("1 floorplan or scan target misses").
+
+Sign-off from a clean checkout
+==============================
+
+``make signoff THREADS=8`` in a fresh clone of commit 5a7b66a with an empty
+``build/``: both levels from the RTL to GDS and views, each level's
+``signoff run --record``, then the project's own checks. The partition's
+synthesis and stages to global route took 17 minutes; its detailed route
+(20 iterations) took 1 h 42 min (4 h 44 min of CPU, 11.3 GB at its peak)
+and ended on 223 markers.
+
+bank_partition
+--------------
+
+``signoff run signoff/bank_partition.toml --record -j 8``, beside the
+top's clock tree and routing (the clone has no specification lock beside
+it, so ``lock`` had nothing to compare)::
+
+    SIGNOFF FAIL bank_partition (not signed off): 20 passed; failed: drc;
+    open: routing, lvs, slack, clocks, electrical; not applicable: lock,
+    frozen, antenna, rebuilt, levels, goals, faults, record
+
+The one check that fails outright is new: "rule/M4.S.2: 4 of 'Min.
+horizontal spacing between M4 : 40nm' at (85.81, 75.37) in
+bank_partition, ... (88.44, 65.15)", at the east pin edge like the router's
+markers; it is now on the pending list. The open items, each with its
+figure on the pending list:
+
+- routing: 223 router markers, 216 of them at x = 84.0 to 88.6 um, the
+  east pin edge (``runs/partition_route.rst``); 29 of them shorts.
+- lvs: "20 shorts: VDD to _02271_ to _08331_ to _15718_, cmd_compare[95]
+  to net8004, ...".
+- slack: setup "-0.097279 ns, gen_pair[0].gen_shared.odd_selected ... to
+  u_bank0.other_word[24]; 377 of 5841 endpoints miss, by 19.83 ns in
+  all"; hold "-0.000718 ns, u_bank2.result_other[24]$_DFF_P_/QN to
+  u_bank2.hold_data[63]$_DFF_P_/SI; 1 of 5841 endpoints miss", in both
+  modes.
+- clocks: "slew/func/TT: 150.19 ps (at most 60),
+  u_bank2.select_row[1]$_DFF_P_/CLK; 47 of 2752 pins over".
+- electrical: "slew/func/SS: 138 pins over; worst
+  u_bank2.result_other[30]$_DFF_P_/SE 0.6404 ns (at most 0.32)"; 122 of
+  the 138 are scan-enable pins (``timing/func/SS/max_slew.rpt``).
+
+Main figures: 34,758 cells, 62.9% of the core, 208,923 um of wire, 43.3 mW,
+IR drop 0.77%, setup -97.3 ps at SS (TT +112.1 ps, FF +172.7 ps), hold
+-0.72 ps at FF, clock latency 296.3 ps at SS, skew 62.9 ps.
+
+The same commit's flow was run once before in a clean clone (THREADS=10):
+its partition's route also ended on 223 markers, and its sign-off run gave
+the same figures. The 44 markers of the earlier pass came from an earlier
+commit's global-route database, not from the thread count.

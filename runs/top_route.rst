@@ -220,3 +220,48 @@ database holds no power wire or via below M9, so the power grid's stacks
 are not what takes the tracks there; what does was not found in this pass.
 The feedthrough registers stand in the spine (x = 90 to 170 um), not at
 the edges.
+
+Global-route capacity over the partitions
+=========================================
+
+The placed top of commit 5a7b66a (``make top-place THREADS=8`` from a clean
+build) was routed globally in a scratch folder, without the clock tree,
+with the flow's adjustments (M2 0.4, M3 to M7 0.15) and five congestion
+iterations: 667 tracks of overflow on 483 global-route cells. By place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Cells
+     - Overflow (tracks)
+   * - west die edge (x < 1.2 um), the 288 ``ft_in`` pins on M6
+     - 113
+     - 156
+   * - east die edge (x > 258.5 um), the 288 ``ft_out`` pins on M6
+     - 48
+     - 68
+   * - the partitions' pin edges and the spine beside them (x = 78 to
+       92 um and 168 to 181 um)
+     - 129
+     - 170
+   * - the spine's northern band (y > 200 um)
+     - 62
+     - 97
+   * - elsewhere
+     - 131
+     - 176
+
+The router's cell grid (``dbGCellGrid``, 0.57 um cells) was read over
+``u_part0`` away from any pin or net (x = 30 to 50 um, y = 11 to 35 um):
+M6, the only horizontal layer over a partition, has 9 tracks a cell, of
+which 6 are taken before any net outside the M8 strap bands, and all 9 under
+them (the M5-to-M8 via stacks); M7 has 9, of which 2 are taken outside
+the bands. With the M6 and M7 adjustment set to 0, 5 of M6's 9 tracks are
+still taken and none of M7's; with every power wire and via removed from
+the database as well, 5 of M6's 9 remain taken. So the global router sees
+about 3 free horizontal tracks a cell over a partition, against 9 drawn,
+and it is not the power grid that takes them. What does was not found in
+this pass (the router's source is not on the machine). The overflow at the
+die edges and the pin edges is where that shortage and the pins meet; the
+feedthrough pins take every second M6 track over 37 um of each die edge.

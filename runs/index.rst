@@ -201,3 +201,43 @@ was not reached.
      - \-
      - \-
      - `top_route.rst`
+   * - partition from a clean checkout (make signoff), detailed route bounded at 20 iterations
+     - bank_partition, 5a7b66a
+     - sign-off
+     - -97.3 ps
+     - -19.8 ns
+     - -0.72 ps (FF)
+     - 0
+     - 223 markers, 4 DRC markers (M4.S.2)
+     - 3,929 um2 of cells, 62.9%
+     - `signoff.rst`, `partition_route.rst`
+   * - partition, partial placement blockage at the east pin edge (two variants)
+     - bank_partition, 5a7b66a and a scratch change
+     - global route, repaired
+     - -202.3 and -212.7 ps (clean build -105.4 ps)
+     - -42.2 and -40.9 ns
+     - 0.0 ps
+     - 0
+     - \-
+     - 62%
+     - `partition_route.rst`
+   * - top, placed, routed globally without the tree to read the router's capacity
+     - tau_top, 5a7b66a
+     - global route (five congestion iterations)
+     - \-
+     - \-
+     - \-
+     - 667 tracks
+     - \-
+     - \-
+     - `top_route.rst`
+   * - partition, repair on the routed block (scratch)
+     - bank_partition, d56b2da's ``flow/partition/eco.tcl`` on 5a7b66a's routed database
+     - detailed route, stopped after five iterations
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,795 after five iterations (9,514 after the first)
+     - \-
+     - `partition_eco.rst`

@@ -48,5 +48,12 @@ was stopped. Extraction drops the router's patches (the route stage writes
 its database before extracting for that reason), which would explain
 markers everywhere. The script now reads the route stage's SPEF instead.
 
-The third run, reading the SPEF: the router's first iteration ended on
-9,514 markers, against the 223 that the routed database had.
+The third run, reading the SPEF: the router's iterations ended on 9,514,
+4,244, 3,521, 2,987 and 2,795 markers, against the 223 that the routed
+database had, and slower than the partition's own route from scratch
+(1,529 after its fifth iteration). The router reworks the whole core, not
+only the 252 nets. The run was stopped there, about 40 minutes into routing, to
+leave the cores to the top's sign-off run. Which wires the router finds at
+fault all over the core was not traced; the trap list's hint (destroying
+the wires of nets that the router stops on) does not apply, since it did
+not stop.

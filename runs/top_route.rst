@@ -265,3 +265,44 @@ and it is not the power grid that takes them. What does was not found in
 this pass (the router's source is not on the machine). The overflow at the
 die edges and the pin edges is where that shortage and the pins meet; the
 feedthrough pins take every second M6 track over 37 um of each die edge.
+
+Clean build of commit 5a7b66a
+=============================
+
+``make signoff THREADS=8`` in a fresh clone: the top placed against the
+placed partition's abstract while the partition routed, then its tree,
+global route and detailed route on the routed partition's views, with the
+43 port buffers of commit 5a7b66a and scan enable buffered. The stages'
+own figures (SS setup, FF hold; placement parasitics until global
+route):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - clock tree, repaired
+     - setup -152.4 ps (TNS -45.8 ns), hold -4.9 ps; 5,359 hold buffers
+   * - global route, no repair
+     - 1,854 tracks of overflow (M6 1,195, M7 256, M4 178, M5 125, M3 62,
+       M2 38); setup -483.2 ps (TNS -44.4 ns), hold -213.7 ps (TNS
+       -101.5 ns); 1,228,133 um of global wire
+   * - detailed route, two iterations (49 min, 29.4 GB at its peak)
+     - 10,348 markers; 1,056,209 um of wire
+   * - extracted, each corner reading the SPEF on its own
+     - SS setup -693.3 ps, SS hold -195.8 ps, FF setup -174.6 ps, FF hold
+       -191.0 ps; TNS -67.3 ns (setup), -89.7 ns (hold)
+
+The worst setup path runs from a return-queue macro's read address
+register (``u_return_queue.g_macro[0].u_queue.rd_addr[0]``, clocked
+610.2 ps after the root at SS) to ``u_return_queue.fetch_info[5]``; the
+worst hold path from the input port ``req_operand[24]`` to its register,
+whose clock arrives 553.0 ps after the root at FF against 320.8 ps at the
+launch side. Both are clock-tree depth and skew: the tree is about 600 ps
+deep, and global route's detours lengthen the clock nets (read on the same commit's global-route database in an
+earlier clean build with the same figures: the leaf net
+``clkbuf_leaf_0_core_clk`` went from 3.8 fF on placement estimates to
+42.8 fF at global route, and the capture clock of the port register
+``e0_compare[125]`` at FF from 208 to 624 ps). The routed top is worse than the pass of commit
+9000082 (-411.1 ps), which had its tree built on the partition's
+clock-tree timing models and scan enable unbuffered.

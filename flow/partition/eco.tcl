@@ -1,7 +1,8 @@
 # Partition ECO on the routed database: slew, capacitance, clock-slew and hold repair with extracted
 # parasitics, then detailed routing with the wires of the nets whose pins changed or moved taken off. The
 # cells that the repair leaves alone stay where they are. Not yet a stage of make's flow: on the routed
-# partition the router's first iteration met 9,514 markers (runs/partition_eco.rst).
+# partition the router reworked the whole core: 9,514 markers after its first iteration, 2,795 after its
+# fifth, against the 223 it started from (runs/partition_eco.rst).
 # Reads ECO_SOURCE (the routed database) and ECO_SPEF (its parasitics, extracted in another session: extraction
 # drops the router's patches, and a first run that extracted here before routing met 721,479 markers at 60% of
 # the router's first iteration, all over the core), writes ECO_OUTPUT and its DEF.

@@ -1,6 +1,6 @@
-====================================
+=====================================
 Partition: repair on the routed block
-====================================
+=====================================
 
 ``flow/partition/eco.tcl`` repairs the routed partition with the
 parasitics of its own route stage and routes again only what changed: the

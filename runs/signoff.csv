@@ -59,18 +59,18 @@ tau_top,bench_latency_max_cycles,10
 tau_top,bench_latency_min_cycles,10
 tau_top,bench_workload_end_ns,3980.8
 tau_top,bench_workload_start_ns,1239
-tau_top,cell_area_um2,9697.99
+tau_top,cell_area_um2,9827.46
 tau_top,core_area_um2,56407.9
 tau_top,die_area_um2,56407.9
 tau_top,die_aspect_ratio,1.2
 tau_top,excepted_endpoints,926
 tau_top,exceptions,22
-tau_top,hold_slack_ns,-0.103446
+tau_top,hold_slack_ns,-0.175506
 tau_top,latency_spread_cycles,0
 tau_top,max_delays_ns,0.909
 tau_top,period_ns,0.909
-tau_top,power_mw,247.988
-tau_top,setup_slack_ns,-0.41106
+tau_top,power_mw,247.769
+tau_top,setup_slack_ns,-0.693277
 tau_top,synth_cells,50813
 tau_top,timed_endpoints,55445
-tau_top,wire_length_um,1.05384e+06
+tau_top,wire_length_um,1.05621e+06

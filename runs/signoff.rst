@@ -248,3 +248,79 @@ The same commit's flow was run once before in a clean clone (THREADS=10):
 its partition's route also ended on 223 markers, and its sign-off run gave
 the same figures. The 44 markers of the earlier pass came from an earlier
 commit's global-route database, not from the thread count.
+
+tau_top
+-------
+
+``signoff run signoff/tau_top.toml --record -j 14`` on the clean build's
+routed top (``runs/top_route.rst``, detailed route bounded at two
+iterations), 19 minutes::
+
+    SIGNOFF FAIL tau_top (not signed off): 20 passed; failed: slack; open:
+    routing, ir, drc, lvs, clocks, electrical, levels; not applicable:
+    lock, frozen, antenna, rebuilt, faults, record
+
+slack fails only on its stale row: "pending/output_hold/*/FF: nothing
+fails under the pending row tau_top:slack:output_hold/*/FF: remove the
+row"; the row is removed. Every other failed item is on the pending list
+with this run's figure:
+
+- routing: 9,873 router markers in 36 rule items, 1,511 of them shorts;
+  lvs "505 shorts: VDD to VSS to _00004_ to _00101_, ...".
+- drc: 1,766 markers beyond the stock blocks' in 18 rules, such as
+  "M6.W.2: 434 of 'Max. vertical width of M6 : 640nm' at (98.70, 197.10)"
+  and "M4.S.2: 338 of ... at (102.04, 206.36)", most in the northern band.
+- ir: "drop/VDD: 8.6221 % (at most 2), 60.4 mV at u_part2 (215.4,
+  57.652)", VSS 7.1956% at ``u_part1``, as in the earlier pass.
+- slack: setup "-0.69328 ns, u_return_queue.g_macro[0].u_queue.rd_addr[0]
+  ... to u_return_queue.fetch_info[5]; 1030 of 26835 endpoints miss, by
+  72.49 ns in all"; hold -175.5 ps at SS (829 endpoints) and -171.6 ps at
+  FF (1,357); pulse width -63.0 ps on 14 clock pins; removal -40.1 ps in
+  shift mode; output setup -130.7 ps to ``scan_out[0]``.
+- clocks: port skew "0.19143 ns (at most 0.04545), e0_compare[67]$_DFF_P_/CLK
+  at 0.7865, mean 0.595; 1687 of 2635 port registers over"; clock slew
+  468.6 ps on 230 pins.
+- electrical: 1,552 pins over the slew limit at SS (440 of them cell
+  outputs, 425 in the return queue; worst the reset synchronizer's SETN at
+  2.802 ns), 11 over the capacitance limit, and "port_buffers: 9 ports
+  meet logic with no buffer or pad between: scan_in[3], scan_out[14], ..."
+  (47 before commit 5a7b66a buffered the ports).
+- levels: the partition's own run says FAIL.
+
+Main figures: 61,986 of the top's own cells (201,018 with the partitions),
+79.9% of its rows, 1,056,209 um of wire, 247.8 mW, clock latency 595.0 ps,
+clock skew 370.8 ps.
+
+The project's own checks
+------------------------
+
+``make signoff`` went on to the checks on the final databases (the whole
+command took 3 h 48 min and ended with make's error status, as levels
+fail):
+
+- ``check-four-state``: "FOUR-STATE PASS: 0 unknown control outputs in 811
+  core and 295 fabric cycles".
+- ``check-floorplan`` on the partition: "utilization 62.9% is off the
+  target", "1 floorplan or scan target misses".
+- ``check-flat-timing``::
+
+    FLAT TIMING FAIL func ss: setup WNS -693.3 ps TNS -151150.2 ps, hold WNS -170.3 ps TNS -34115.1 ps
+    FLAT TIMING FAIL func tt: setup WNS -362.2 ps TNS -6225.4 ps, hold WNS -172.0 ps TNS -54132.7 ps
+    FLAT TIMING FAIL func ff: setup WNS -174.6 ps TNS -1350.7 ps, hold WNS -171.5 ps TNS -71880.5 ps
+    FLAT TIMING FAIL shift ss: setup WNS 465.7 ps TNS 0.0 ps, hold WNS -52.8 ps TNS -258.4 ps
+    FLAT TIMING FAIL shift tt: setup WNS 590.8 ps TNS 0.0 ps, hold WNS -68.9 ps TNS -590.3 ps
+    FLAT TIMING FAIL shift ff: setup WNS 659.2 ps TNS 0.0 ps, hold WNS -79.4 ps TNS -1281.5 ps
+
+- ``check-scan-bank_partition`` and ``check-scan-tau_top``: "SCAN SHIFT PASS
+  bank_partition: 4 chains, 2752 flops, longest 688, 260 bits compared";
+  "SCAN SHIFT PASS tau_top: 30 chains, 22979 flops, longest 917, 6481 bits
+  compared".
+- ``check-vt-*``: "SLVT 22.3% of 34758 cells" in the partition, "SLVT
+  16.8% of 201018 cells" at the top with the partitions counted in.
+
+With the pending list of this pass (the stale top row removed, the
+partition's M4.S.2 item added, figures updated), the same databases were
+judged again in part: ``signoff run signoff/bank_partition.toml --only
+drc`` leaves drc open, and ``signoff run signoff/tau_top.toml --only
+slack,clocks,electrical`` leaves those three open ("SIGNOFF PARTIAL" both,
+as ``--only`` leaves checks out). No whole run was made with this list.

@@ -14,72 +14,78 @@ return-queue macros.
 
 ![Placed tau_top](runs/tau_top_place.png)
 
-The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green), from the run
-recorded in `runs/tau_top_place.txt`. The routed layouts of the signed-off pass are `runs/tau_top_route.png` and
-`runs/bank_partition_route.png` (`runs/top_route.rst`, `runs/partition_route.rst`). The specification is `doc/spec.rst`, the port and register behaviour
+The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green) of the clean
+build of commit `5a7b66a`, whose placement summary is `runs/tau_top_place.txt`. The routed layouts of that build are
+`runs/tau_top_route.png` and `runs/bank_partition_route.png` (`runs/top_route.rst`, `runs/partition_route.rst`); the
+top's shows the vertical M7 wires that leave the crowded spine to detour over the northern partitions. The specification is `doc/spec.rst`, the port and register behaviour
 `doc/interface.rst`, and the integration notes `doc/integration.rst`.
 
 ## Status
 
 The design is **not signed off**. RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a
-reason from a report, a review finding or a failing test. Both levels have reached GDS and a whole `signoff run`:
-the partition's ends `SIGNOFF FAIL` with every failed item on `signoff/pending` (its recorded run fails only on the
-stale pending row for the record, since removed), the top's `SIGNOFF FAIL` with 8 checks failed in its recorded run, all of
-them listed in `signoff/pending`. Flat timing is measured and fails. The figures below come from the flow of commit
-`9000082` (both levels' routed databases), the sign-off configuration of commit `1eb102b` and the top GDS of commit
-`edf8a4c`, unless a row names another; each run has a record in `runs/` and a row in `runs/index.rst`, and the sign-off runs are in
-`runs/signoff.rst`.
+reason from a report, a review finding or a failing test. `make signoff THREADS=8` rebuilt both levels from a clean
+checkout of commit `5a7b66a` to GDS and views in 3 h 48 min, ran the sign-off command at each level and the
+project's own checks. The partition's run ends `SIGNOFF FAIL` on one check, drc (4 M4 spacing markers at its east pin
+edge, now on `signoff/pending`), with routing, lvs, slack, clocks and electrical open; the top's ends `SIGNOFF FAIL` on
+a stale pending row only (since removed), with routing, ir, drc, lvs, clocks, electrical and levels open. Every
+other miss is on `signoff/pending` with its figure. Flat timing is measured and fails. The figures below come from
+that run of commit `5a7b66a` unless a row names another; each run has a record in `runs/` and a row in
+`runs/index.rst`, and the sign-off runs are in `runs/signoff.rst` (section "Sign-off from a clean checkout").
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, both sign-off runs |
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -97.1 ps at SS, 376 endpoints (TNS -21.6 ns); TT +117.5 ps, FF +177.9 ps | `runs/signoff.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | routed (unfinished) and extracted: -411.1 ps at SS (TNS -73.4 ns) | `runs/signoff.rst`, `runs/top_route.rst` |
-| Flat timing | met in every mode and corner | fails: func SS setup -411.1 ps, FF hold -103.4 ps, shift SS hold -81.6 ps | `make check-flat-timing`, `runs/signoff.rst` |
-| Hold | met at FF | partition -0.97 ps (4 endpoints); top -103.4 ps (758 endpoints) | `runs/signoff.rst` |
-| Routing, DRC, LVS | clean | partition: 44 router markers at the east pin edge, 5 shorts, DRC deck clean; top: 10,297 markers and 477 shorts from a detailed route bounded at two iterations | `runs/partition_route.rst`, `runs/top_route.rst`, `runs/signoff.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.64%; top 8.62% VDD, 7.19% VSS inside the partitions' outlines, with the partitions' 43.3 mW each | `runs/signoff.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: 184 pins over (159 scan-enable pins), clock slew 156 ps; top: scan enable unbuffered in the signed-off database (mended in the flow since), port skew 124.8 ps, clock slew 581 ps | `runs/signoff.rst` |
-| Partition utilization | 53% | 53% at the floorplan, 58% placed, 62.8% routed (the check allows 60%) | `make check-floorplan`, `runs/signoff.rst` |
+| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -97.3 ps at SS, 377 endpoints (TNS -19.8 ns); TT +112.1 ps, FF +172.7 ps | `runs/signoff.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | routed (unfinished) and extracted: -693.3 ps at SS (TNS -72.5 ns) | `runs/signoff.rst`, `runs/top_route.rst` |
+| Flat timing | met in every mode and corner | fails: func SS setup -693.3 ps, FF hold -171.5 ps, shift FF hold -79.4 ps | `make check-flat-timing`, `runs/signoff.rst` |
+| Hold | met at FF | partition -0.72 ps (1 endpoint); top -171.6 ps at FF (1,357 endpoints), -175.5 ps at SS | `runs/signoff.rst` |
+| Routing, DRC, LVS | clean | partition: 223 router markers (216 at the east pin edge), 20 LVS shorts, 4 DRC markers; top: 9,873 markers, 505 LVS shorts and 1,766 DRC markers from a detailed route bounded at two iterations | `runs/partition_route.rst`, `runs/top_route.rst`, `runs/signoff.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.77%; top 8.62% VDD, 7.20% VSS inside the partitions' outlines, with the partitions' 43.3 mW each | `runs/signoff.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: 138 pins over (122 scan-enable pins), clock slew 150.2 ps; top: 1,552 pins over, port skew 191.4 ps, clock slew 468.6 ps, 9 ports unbuffered | `runs/signoff.rst` |
+| Partition utilization | 53% | 53% at the floorplan, 62.9% routed (the check allows 60%) | `make check-floorplan`, `runs/signoff.rst` |
 | Outline | 1.2:1, channels at most 12 um | die 260.172 x 216.81 um, sign-off goals pass | `runs/signoff.rst` |
-| SLVT share | at most 25% of cells | partition 22.2%, all levels 16.7% | `make check-vt-*` on the final databases |
-| Cells, partition | about 24,000 | 26,606 synthesized, 34,683 routed | `runs/signoff.rst` |
-| Cells, top own | about 20,000 | 50,813 synthesized (2.5 times the estimate, within the size check), 62,091 routed | `runs/top_synthesis_mapping.rst`, `runs/signoff.rst` |
+| SLVT share | at most 25% of cells | partition 22.3%, all levels 16.8% | `make check-vt-*` on the final databases |
+| Cells, partition | about 24,000 | 26,606 synthesized, 34,758 routed | `runs/signoff.rst` |
+| Cells, top own | about 20,000 | 50,813 synthesized (2.5 times the estimate, within the size check), 61,986 routed | `runs/top_synthesis_mapping.rst`, `runs/signoff.rst` |
 | Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 688; top 30 chains, 22,979 flops, longest 917 | `make check-scan-*`, `runs/signoff.rst` |
 
 Closed: the specification and review table; coverage at both levels (in CI, and in both sign-off runs); both
 protocol models; the full RTL and its freeze; the bench (signoff `bench`, `gatesim` and `mutants` pass at both
 levels); equivalence, crossings (with the top's entries), constraints, exceptions and SDC checks at both levels; the
 four-state, scan-shift, floorplan and Vt checks, each seen to fail on a bad input; both levels placed on the designed
-floorplan and taken to GDS.
+floorplan and taken to GDS; `make signoff` from a clean checkout, through both levels' sign-off runs and the own checks.
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
-- Setup at both levels. The partition misses by 97 ps through the FP32 adder that two banks share (launch and
-  capture registers 47 ps apart on the tree). The top misses by 411 ps on the unfinished route's parasitics.
-- The top's routing: 1,960 tracks of global-route overflow at the feedthrough pins on the west and east edges and in
-  the northern band, no repair at global route, and a detailed route bounded at two iterations
-  (`TOP_DROUTE_END_ITER` = 1, counted from zero; at this size an iteration takes about an hour), which leaves
-  about 10,300 markers and 477 shorted net groups, VDD to VSS among them.
-- The partition's 865 pins fill every second M4 track of its east edge; its route, bounded at 20 iterations
-  (`PARTITION_DROUTE_END_ITER`), leaves 44 markers there, and rerouting their nets in place made 127.
-- Electrical limits: scan enable's buffers in the partition drive over 100 SE pins each; the top's signed-off
-  database drove all 12,134 from the port (the flow now buffers it, commit `15fb522`, routed globally only); the top
-  buffers no port (47 ports), and clock slew and port skew at the top are far over their limits, with a tree about
-  600 ps deep.
-- The top's IR drop: 8.6% on VDD against 2%, peaking inside the partitions' outlines once each copy draws its own power.
-- Partition utilization 62.8% against at most 60%, from 3,240 hold buffers and repair growth.
-- The top stages past placement in the signed-off database ran on timing models of the partition's clock-tree
-  stage; the rebuilt top (scan enable buffered, tree on the routed views) was taken to global route only, where
-  it is worse: setup -488.7 ps, hold -263.2 ps.
+- Setup at both levels. The partition misses by 97 ps through the FP32 adder that two banks share. The top misses
+  by 693 ps on the unfinished route's parasitics: its clock tree is about 600 ps deep, and global route's detours
+  lengthen the clock nets (a leaf net from 3.8 to 42.8 fF), which also gives the top's hold misses.
+- The top's routing: 1,854 tracks of global-route overflow at the feedthrough pins on the west and east die edges,
+  at the partitions' pin edges and in the northern band; no repair at global route, and a detailed route bounded at
+  two iterations (`TOP_DROUTE_END_ITER` = 1, counted from zero). Over a partition the global router sees about 3
+  free M6 tracks a 0.57 um cell of the 9 drawn, and not because of the power grid; the cause was not found
+  (`runs/top_route.rst`).
+- The partition's 865 pins fill every second M4 track of its east edge, and the rows beside them are filled to 79
+  and 88%; its route, bounded at 20 iterations (`PARTITION_DROUTE_END_ITER`), leaves 223 markers there (131 after
+  its 16th iteration). Keeping the global placer off that strip cost about 100 ps of setup at global route and was
+  not taken (`runs/partition_route.rst`).
+- A repair stage on the routed partition (`flow/partition/eco.tcl`, not yet in make's flow) repairs slew, clock
+  slew and hold, but its detailed route reworked the whole core (2,795 markers after five iterations) and was
+  stopped (`runs/partition_eco.rst`). So the partition's scan-enable slew, its clock slew and its 0.72 ps hold
+  miss stand.
+- Electrical limits at the top: 1,552 pins over the slew limit on the unfinished route, 11 over the capacitance
+  limit, and 9 ports unbuffered (`scan_in[3]`, `scan_out[14]` to `[17]` and 4 more, not traced); clock slew and port skew at the top are far over their limits.
+- The top's IR drop: 8.6% on VDD against 2%, peaking inside the partitions' outlines once each copy draws its own
+  power; with the partitions' power left out it was still 3.4% on an earlier database.
+- Partition utilization 62.9% against at most 60%, from 3,240 hold buffers and repair growth.
 - `check-flat-timing` has been seen to fail on its bad input, but never yet to pass, since the design fails too.
 - Mutants meet both bars at both levels (partition 28 of 30, and 14 of 20 control mutants; the top killed all in
   its run), but the partition's survivors have no test that can tell them from the design: in the bank slice,
   write and read enables stuck on that only rewrite a row with the data it already holds or add idle reads, a kind
   that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a write that the
   specification allows after a core reset.
-- CI takes about 25 minutes (24 min 43 s in a fresh clone at this pass), mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
+- CI takes about 12 minutes (12 min 15 s in a fresh clone of commit `41b8277`, beside other runs), mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
 
 ## Using it
 

@@ -5,9 +5,9 @@ TOP_SETUP := $(FLOW_SETUP) flow/top/setup.tcl
 TOP_SDC := constraints/tau_top_func.sdc
 
 # The top is placed against an abstract and timing models of the placed partition, so that it can start
-# before the partition is routed: the abstract blocks M1 to M5 over the whole partition and has the routed
-# partition's pins, which its floorplan fixes. From the clock tree on, the top reads the routed partition's
-# hand-off views, and the clock tree stage stops if their pins differ from the database's.
+# before the partition is routed: the abstract blocks M1 to M4 over the whole partition (the top blocks M5
+# itself) and has the routed partition's pins, which its floorplan fixes. From the clock tree on, the top reads
+# the routed partition's hand-off views, and the clock tree stage stops if their pins differ from the database's.
 ABSTRACT_CORNERS := ss tt ff
 ABSTRACT := $(TOP)/abstract
 ABSTRACT_SOURCE := $(PART)/7_place.odb

@@ -14,9 +14,10 @@ model = ["model/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "bank_partition"
-# The top is placed and routed with the partition's abstract, which blocks M1 to M5 over the whole partition,
-# a superset of the routed partition's own obstructions; its pins are the routed view's (the clock-tree stage
-# stops if they differ). It is the LEF that the layout was made with.
+# The top is placed and routed with the partition's abstract, which blocks M1 to M4 over the whole partition
+# (the top's own routing obstruction blocks M5 there), a superset of the routed partition's own obstructions;
+# its pins are the routed view's (the clock-tree stage stops if they differ). It is the LEF that the layout was
+# made with.
 lef = "build/tau_top/abstract/bank_partition.lef"
 gds = "build/bank_partition/final.gds"
 lib = { slow = "build/bank_partition/views/bank_partition_ss.lib", fast = "build/bank_partition/views/bank_partition_ff.lib", typical = "build/bank_partition/views/bank_partition_tt.lib" }

@@ -19,6 +19,24 @@ if {$view eq "lef"} {
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
   write_abstract_lef -bloat_occupied_layers $abstract_dir/$level.lef
+
+  # Over a block whose topmost obstruction lies on a layer, the global router takes about half the tracks of
+  # the layer above: 5 of M6's 9 a cell over an M5 obstruction, 6 of M5's 12 over an M4 one, while a routing
+  # obstruction of the top's own takes nothing above it (one instance in a small die, global_route's cell
+  # capacities). So the abstract keeps no M5 obstruction, and the top's power grid stage blocks M5 over each
+  # partition instead.
+  set file [open $abstract_dir/$level.lef]
+  set text [read $file]
+  close $file
+  set obstructions [string first "\n  OBS\n" $text]
+  set tail [string range $text $obstructions end]
+  set count [regsub -all {\n    LAYER M5 ;\n     RECT[^;\n]*;} $tail {} tail]
+  if {$obstructions < 0 || $count != 1} {
+    utl::error FLW 42 "expected one M5 obstruction in the abstract, found $count"
+  }
+  set file [open $abstract_dir/$level.lef w]
+  puts -nonewline $file "[string range $text 0 [expr {$obstructions - 1}]]$tail"
+  close $file
 } else {
   # One corner a session: with several loaded, every model gets the slow corner's clock-to-output.
   if {[llength $corners] != 1} {

@@ -45,4 +45,14 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+# M5 over the partitions, which their abstract leaves out of its obstructions (flow/top/abstract.tcl)
+set block [ord::get_db_block]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 write_stage $level_dir/4_pdn.odb

@@ -188,6 +188,9 @@ include flow/top.mk
 # the project's own checks: four-state simulation, scan shift, Vt share
 include flow/checks.mk
 
+# hand-off views and pin order
+include flow/handoff.mk
+
 # protocol models, outside CI (about five minutes)
 model:
 	$(MAKE) -C proto model

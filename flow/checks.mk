@@ -57,23 +57,31 @@ check-vt-bank_partition check-vt-tau_top: check-vt-%:
 .PHONY: check-four-state check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
 
 # Flat timing across both levels, from the sign-off runs' exported netlists and parasitics: every mode and
-# corner, one sta session each
+# corner, one sta session each, FLAT_JOBS at a time. In func mode each session also compares the partition's
+# timing model (its hand-off views) with the flat timing at the partition's pins.
 FLAT_TOP_OUT ?= $(BUILD)/signoff/tau_top
 FLAT_PART_OUT ?= $(BUILD)/signoff/bank_partition
+FLAT_PART_VIEWS ?= $(VIEWS)
+FLAT_JOBS ?= 3
 FLAT_RUNS := $(foreach mode,func shift,$(foreach corner,ss tt ff,$(mode)_$(corner)))
 
 check-flat-timing:
 	@mkdir -p $(CHECKS)/flat_timing
-	@rm -f $(CHECKS)/flat_timing/*.log
-	@for run in $(FLAT_RUNS); do echo $$run; done | xargs -P 3 -I RUN sh -c '\
-	  MODE=$${0%_*} CORNER=$${0#*_} TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) BUILD_DIR=$(BUILD) \
-	    timeout 3600 sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl \
+	@rm -f $(CHECKS)/flat_timing/*.log $(CHECKS)/flat_timing/*.txt
+	@for run in $(FLAT_RUNS); do echo $$run; done | xargs -P $(FLAT_JOBS) -I RUN sh -c '\
+	  MODE=$${0%_*} CORNER=$${0#*_} TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) PART_VIEWS=$(FLAT_PART_VIEWS) \
+	    BUILD_DIR=$(BUILD) timeout 3600 sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl \
 	    > $(CHECKS)/flat_timing/$$0.log 2>&1' RUN; \
 	status=0; for run in $(FLAT_RUNS); do \
 	  result=$$(grep '^FLAT TIMING' $(CHECKS)/flat_timing/$$run.log); \
 	  if [ "$${result#FLAT TIMING PASS}" = "$$result" ]; then \
 	    status=1; echo "$${result:-FLAT TIMING FAIL $$run: no result (see $(CHECKS)/flat_timing/$$run.log)}"; \
 	  else echo "$$result"; fi; \
+	done; \
+	for run in $(filter func_%,$(FLAT_RUNS)); do \
+	  result=$$(grep '^MODEL VS FLAT' $(CHECKS)/flat_timing/$$run.log); \
+	  echo "$${result:-MODEL VS FLAT FAIL $$run: no result (see $(CHECKS)/flat_timing/$$run.log)}"; \
+	  case "$$result" in "" | "MODEL VS FLAT FAIL"*) status=1 ;; esac; \
 	done; exit $$status
 
 .PHONY: check-flat-timing
@@ -81,7 +89,7 @@ check-flat-timing:
 # The flat timing check on a bad input: it must fail at SS in functional mode.
 check-flat-timing-fails:
 	@mkdir -p $(CHECKS)/flat_timing
-	@MODE=func CORNER=ss TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) BUILD_DIR=$(BUILD) \
+	@MODE=func CORNER=ss TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) PART_VIEWS=$(FLAT_PART_VIEWS) BUILD_DIR=$(BUILD) \
 	  EXTRA_SDC=tests/flat_timing/bad_input.sdc timeout 1800 sta -no_init -no_splash -exit \
 	  tests/flat_timing/flat_timing.tcl > $(CHECKS)/flat_timing/bad_input.log 2>&1; \
 	  grep '^FLAT TIMING' $(CHECKS)/flat_timing/bad_input.log; \
@@ -90,3 +98,18 @@ check-flat-timing-fails:
 	  || { echo "FLAT TIMING CHECK DID NOT FAIL ON A BAD INPUT"; exit 1; }
 
 .PHONY: check-flat-timing-fails
+
+# The model comparison on a bad input: a timing model cut off halfway, which its session can't read, so the
+# comparison must fail at SS in functional mode.
+check-model-vs-flat-fails:
+	@mkdir -p $(CHECKS)/flat_timing/bad_views
+	@head -c 300000 $(FLAT_PART_VIEWS)/bank_partition_ss.lib > $(CHECKS)/flat_timing/bad_views/bank_partition_ss.lib
+	@MODE=func CORNER=ss TOP_OUT=$(FLAT_TOP_OUT) PART_OUT=$(FLAT_PART_OUT) PART_VIEWS=$(CHECKS)/flat_timing/bad_views \
+	  CHECK_DIR=$(CHECKS)/flat_timing/bad_views BUILD_DIR=$(BUILD) timeout 1800 sta -no_init -no_splash -exit tests/flat_timing/flat_timing.tcl \
+	  > $(CHECKS)/flat_timing/bad_model.log 2>&1; \
+	  status=$$?; grep '^MODEL VS FLAT\|^FLAT TIMING' $(CHECKS)/flat_timing/bad_model.log; \
+	  [ $$status -ne 0 ] && grep -q '^MODEL VS FLAT FAIL func ss' $(CHECKS)/flat_timing/bad_model.log \
+	  && echo "MODEL COMPARISON FAILS ON A BAD INPUT, AS IT SHOULD" \
+	  || { echo "MODEL COMPARISON DID NOT FAIL ON A BAD INPUT"; exit 1; }
+
+.PHONY: check-model-vs-flat-fails

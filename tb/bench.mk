@@ -2,7 +2,9 @@
 #   make -f tb/bench.mk bench          every run in Verilator, timed
 #   make -f tb/bench.mk run TEST=ops   one run in Verilator
 #   make -f tb/bench.mk icarus TEST=ops
+#   make -f tb/bench.mk latency       each bank's request-to-return latency
 BENCH_DIR ?= build/bench
+JOBS ?= 4
 PKG := rtl/tau_pkg.sv $(filter-out rtl/tau_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
 RTL := $(PKG) $(filter-out $(PKG),$(sort $(wildcard rtl/*.sv))) model/fakeregfile_128x64.v model/ICGx1_ASAP7_75t_L.v
 TB := tb/tau_ref_pkg.sv tb/tau_tb.sv
@@ -12,11 +14,11 @@ PERIOD ?= 0.909
 
 export TMPDIR ?= /tmp
 
-.PHONY: build bench run icarus
+.PHONY: build bench run icarus latency
 
 $(BENCH_DIR)/obj/Vtau_tb: $(RTL) $(TB)
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	verilator --binary --timing -j $(JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module tau_tb --Mdir $(BENCH_DIR)/obj -o Vtau_tb $(RTL) $(TB) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/verilator.log; exit 1)
 
@@ -42,3 +44,12 @@ icarus: $(RTL) $(TB)
 	mkdir -p $(BENCH_DIR)
 	iverilog -g2012 -s tau_tb -o $(BENCH_DIR)/tau_tb.vvp $(RTL) $(TB)
 	vvp -n $(BENCH_DIR)/tau_tb.vvp +test=$(TEST) +period_ns=$(PERIOD)
+
+# The workload run measures each bank alone, one lane at a time, and checks every return against the edge that
+# the pipeline's fixed latency predicts.
+latency: build
+	@$(BENCH_DIR)/obj/Vtau_tb +test=workload +period_ns=$(PERIOD) > $(BENCH_DIR)/latency.log 2>&1; \
+	  grep '^FIGURE latency_' $(BENCH_DIR)/latency.log; \
+	  [ $$(grep -c '^FIGURE latency_bank[0-9]*_cycles [0-9]*$$' $(BENCH_DIR)/latency.log) -eq 16 ] \
+	  && grep -v '^- ' $(BENCH_DIR)/latency.log | tail -1 | grep -q '^BENCH PASS' \
+	  || { echo "LATENCY FAIL: the workload run did not pass or printed no figure for some bank"; exit 1; }

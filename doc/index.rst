@@ -14,3 +14,7 @@ partitions around a central spine, at 1.1 GHz in ASAP7.
   budgets, scan, power and the hand-off views.
 * `Design review <design_review.html>`_ keeps the faults found in the plan
   and what covers them.
+* `Pin order <pin_order.html>`_ lists every pin of both levels with its side,
+  layer and position. It is generated from the final DEFs.
+* `Release 1.0 <release.html>`_ is the draft of the first release, which is
+  not signed off.

@@ -7,224 +7,625 @@ with four copies of the hardened ``bank_partition`` inside. It is placed once
 in each of the ten shader cores. Its request and return ports face the shader
 core on the north edge, the tile port and the registers face the tile
 writeback engine and the fabric on the south edge, and the texture unit's
-return bus crosses it from west to east. The block has not been signed off.
-RTL freeze is declared on the RTL of commit 8b59ff0, and the die outline
-(260.2 x 216.8 um) is fixed with it. Every figure that rests on the register
-file macro is an estimate, because the kit gives the macro a typical timing
-view only.
+return bus crosses it from west to east. The die is 260.172 x 216.810 um, and
+its outline is fixed with the RTL freeze (commit 8b59ff0).
+
+The block is not signed off. Unless a table says otherwise, every figure here
+comes from the clean build of commit 5a7b66a: ``make signoff`` in a fresh
+clone, the sign-off command's run at each level, and the project's own checks,
+as recorded in the run record "Sign-off: the first runs", section "Sign-off
+from a clean checkout". Figures marked "this hand-off" were measured on that
+build's databases and exports with the scripts of this commit. The release
+notes list every known miss.
 
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 18 16 34
+   :widths: 14 18 14 18 36
 
    * - Clock
      - Functional
      - Shift
      - Uncertainty
-     - Pin and tree
+     - Pin
    * - ``core_clk``
      - 909 ps (1.1 GHz)
      - 10 ns
      - 27 ps setup, 8 ps hold
-     - north edge at the spine, balanced trunk to the die centre
+     - north edge, M7, x = 130.064 um (the die centre is at 130.086 um)
    * - ``fab_clk``
      - 2.5 ns (400 MHz)
      - 10 ns
      - 75 ps setup, 8 ps hold
-     - south edge at the spine, small tree at the south end
+     - south edge, M7, x = 130.064 um
 
 The two clocks are asynchronous to each other, and the block synchronizes
-everything that crosses between them. Timing sign-off is at SS (0.63 V,
-100 C) with 5% OCV, and hold is also checked at FF. Every port is timed to the clock it
-belongs to, which the chip supplies directly, and the block divides no
-clock.
+everything that crosses between them. The chip supplies both clocks directly,
+the block divides neither, and every port is timed to the clock it belongs
+to. Timing sign-off is at SS (0.63 V, 100 C) with 5% OCV, and hold is also
+checked at FF.
 
-The register handshake between the two clocks assumes that three core_clk
-periods plus a synchronizer's clock-to-output and setup are shorter than two
-fab_clk periods. This holds for a core_clk period below about 1.6 ns and
-leaves about 2 ns of margin at 909 ps.
+Each partition builds its own tree from its clock pin, and the top's tree
+drives each partition's clock pin through a buffer of its own
+(``clkbuf_partition_u_part0`` and so on) from a leaf of the spine's tree.
+``fab_clk`` drives the fabric half of the register block through a tree of
+nine buffers. The placer put them in the south band at x = 204 to 251 um,
+below the south-east partition and 70 to 120 um east of the AHB pins. The
+register handshake between the domains assumes that three core_clk periods
+plus a synchronizer's clock-to-output and setup are shorter than two fab_clk
+periods, which holds for a core_clk period below about 1.6 ns.
+
+.. list-table:: Clock trees of the routed build (sign-off clocks check)
+   :header-rows: 1
+   :widths: 26 26 14 14 20
+
+   * - Level and clock
+     - Mean arrival from the clock pin at SS, TT, FF
+     - Skew
+     - Port skew at SS
+     - Limit missed
+   * - ``bank_partition``, ``core_clk``
+     - 296.3, 221.1, 178.3 ps
+     - 62.9 ps
+     - 21.3 ps
+     - clock slew 150.2 ps at TT (at most 60 ps)
+   * - ``tau_top``, ``core_clk``
+     - 595.0, 450.9, 368.8 ps
+     - 370.8 ps
+     - 191.4 ps
+     - port skew (at most 45.5 ps), clock slew 468.6 ps at TT
+   * - ``tau_top``, ``fab_clk``
+     - 107.7, 79.3, 63.5 ps
+     -
+     - 2.3 ps
+     -
+
+The top's tree is about 600 ps deep, so its port registers are clocked late
+against the port budgets. An integrator who budgets the block's ports should
+take the port skew above into account until it is mended.
 
 Resets
 ======
 
-``rst_core_n`` is active low and can be asserted at any time without regard
-to ``core_clk``. The block synchronizes its release (two core_clk edges), so
-it carries no timing budget. ``core_clk`` must run while the reset is
+Both resets are active low, and each can be asserted without the other.
+
+``rst_core_n`` can be asserted at any time without regard to ``core_clk``.
+The block releases it through a two-flop synchronizer, so it carries no
+timing budget in the functional mode. ``core_clk`` must run while the reset is
 asserted, because the core registers reset synchronously at its edges.
-A request or tile beat offered at the first core_clk edge after
-``rst_core_n`` falls is taken and dropped by the reset.
-
 ``rst_fab_n`` is the fabric's bus reset. The fabric must release it
-synchronously to ``fab_clk``, and it is timed like an AHB input (1.25 ns). It
-must be asserted for at least one fab_clk cycle while ``fab_clk`` runs. The
-block uses it directly, so an AHB transfer in the first cycle after it is
-taken.
+synchronously to ``fab_clk``, it is timed like an AHB input (1.25 ns), and it
+must be held low for at least one fab_clk edge.
 
-Either reset can be asserted alone. A core reset drops the core traffic in
-flight and clears the counters, and a fabric reset only resets the register
-block's fabric side. The interface document states what each reset loses and
-what the ports do during and after it.
+.. list-table:: What each reset alone does at the ports
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Ports
+     - Core reset alone
+     - Fabric reset alone
+   * - ``req_ready``, ``tile_wr_ready``, ``tile_rd_ready``
+     - low from the first core_clk edge in reset. A transfer offered at that
+       edge still sees ready high and is taken and dropped. Ready rises at the
+       third core_clk edge after ``rst_core_n`` rises (the fourth if the rise
+       is close to an edge), and a transfer in that first cycle is taken.
+     - unaffected, core traffic carries on
+   * - ``ret_valid``, ``tile_rsp_valid``
+     - low from the first core_clk edge in reset, without a transfer. Every
+       accepted and unreturned half-wave, unfinished tile access, and return
+       or tile response held in the block is dropped. A return taken at that
+       edge is delivered.
+     - unaffected
+   * - AHB slave
+     - keeps running. STATUS.CORE_RESET rises two to three fab_clk cycles
+       later, core-domain reads then return 0 and writes are dropped, and an
+       access already waiting completes within 10.6 ns of ``rst_core_n``
+       falling.
+     - ``ahb_hreadyout`` high and ``ahb_hrdata`` 0 from the first fab_clk
+       edge in reset, and no transfer is taken. CTRL returns to 0x00000001.
+       ``ahb_hreadyout`` is high in the first cycle after the release, and a
+       transfer there is taken.
+   * - ``ft_out``
+     - ``ft_in`` two core_clk cycles later, as always (no reset)
+     - same
+   * - bank contents
+     - kept, except that a word under an operation or tile write in flight
+       holds either its old or its new value
+     - kept
+
+The interface document (sections "Registers in reset" and "Conflicts and
+order") gives the register values and the counters' behaviour. The bench's
+``reset_core`` and ``reset_fab`` runs apply each reset alone in mid-traffic
+and offer a transfer in the first cycle after it, and both pass in the sign-off
+runs on RTL and on the final netlists.
 
 Ports, pins and budgets
 =======================
 
-Budgets are external delays in the functional mode, on both inputs and outputs.
-On the north and south edges the pins use M5 along the spine (78.6 um wide in
-the placed top) and M7 over the partitions, and on the west and east edges
-they use M6.
+Budgets are external delays in the functional mode, on both inputs and
+outputs. The pin order page gives every pin with its side, layer and
+position (`Pin order <pin_order.html>`_, generated by ``make pin-order`` from
+the final DEFs). The north and south pins lie within the spine's stretch of
+the edge (x = 90.774 to 169.398 um), alternating between M5 and M7. The
+feedthrough pins are on M6 at mid-height of the west and east edges, across
+the channel between the partition rows (y = 104.49 to 112.35 um).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 10 9 10 12 37
+   :widths: 18 8 7 10 9 14 34
 
    * - Interface
      - Edge
      - Pins
+     - Layers
      - Clock
      - Budget
-     - Note
+     - Extent along the edge (um)
    * - request
      - north
      - 632
+     - M5, M7
      - core_clk
      - 410 ps
-     - ready from a register
+     - x 95.376 to 129.948
+   * - ``rst_core_n``, ``core_clk``
+     - north
+     - 2
+     - M5, M7
+     -
+     -
+     - x 130.044, 130.064
    * - return
      - north
      - 276
+     - M5, M7
      - core_clk
      - 410 ps
-     - valid and data from registers
-   * - ``core_clk``, ``rst_core_n``
-     - north
-     - 2
-     -
-     -
-     - reset asynchronous
+     - x 130.140 to 145.212
+   * - tile response
+     - south
+     - 258
+     - M5, M7
+     - core_clk
+     - 365 ps
+     - x 100.668 to 114.780
+   * - tile read
+     - south
+     - 11
+     - M5, M7
+     - core_clk
+     - 365 ps
+     - x 114.832 to 115.356
    * - tile write
      - south
      - 267
+     - M5, M7
      - core_clk
      - 365 ps
-     -
-   * - tile read
-     - south
-     - 269
-     - core_clk
-     - 365 ps
-     -
-   * - AHB
-     - south
-     - 86
-     - fab_clk
-     - 1.25 ns
-     - 4 KB window, ``ahb_hsel`` from the fabric decoder
+     - x 115.452 to 130.044
    * - ``fab_clk``, ``rst_fab_n``
      - south
      - 2
+     - M7, M5
      - fab_clk
      - 1.25 ns (reset)
-     -
+     - x 130.064, 130.140
+   * - AHB
+     - south
+     - 86
+     - M5, M7
+     - fab_clk
+     - 1.25 ns
+     - x 130.192 to 134.844
    * - scan
      - south
      - 62
+     - M5, M7
      - both
      - shift mode
-     - 30 chains
-   * - feedthrough in
+     - x 134.928 to 138.256
+   * - ``ft_in``
      - west
      - 288
+     - M6
      - core_clk
      - 455 ps
-     - at mid-height
-   * - feedthrough out
+     - y 90.000 to 126.736
+   * - ``ft_out``
      - east
      - 288
+     - M6
      - core_clk
      - 455 ps
-     - at mid-height
+     - y 90.000 to 126.736
 
-The north edge has 910 pins. At two tracks per pin, 819 fit on M5 along the
-78.6 um spine and the other 91 take about 12 um of M7 over the partitions, so
-the request and return pins span about 90 um centred on the spine. The south
-edge has 686 pins and spans about 66 um, within the spine. The feedthrough pins take about 37 um of
-M6 at the middle of the west and east edges. The pin order is part of the
-hand-off.
+The north edge has 910 pins in 49.8 um and the south edge 686 pins in 37.6
+um. The supply pins of ``tau_top`` are its M8 and M9 mesh (see Power).
+
+Each partition has its 865 signal pins on M4 along its own east edge
+(y = 9.660 to 92.604 um in the partition's frame) and its supply pins on M5.
+The copies are mirrored so that their pin edges face the spine.
+
+.. list-table:: Partition copies
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - Copy
+     - Banks
+     - Place
+     - Orientation
+     - Origin (um)
+   * - ``u_part0``
+     - 0 to 3
+     - south-west
+     - N
+     - 0, 10.8
+   * - ``u_part1``
+     - 4 to 7
+     - north-west
+     - FS
+     - 0, 112.35
+   * - ``u_part2``
+     - 8 to 11
+     - south-east
+     - FN
+     - 169.398, 10.8
+   * - ``u_part3``
+     - 12 to 15
+     - north-east
+     - S
+     - 169.398, 112.35
 
 Feedthrough
 ===========
 
-The 288-bit return bus of the texture unit enters on ``ft_in`` and leaves on
-``ft_out`` two core_clk cycles later. The bus owner fixes both flop stages,
-and they live in the block's spine at mid-height, with no reset. Each side has 455 ps outside the block for its far
-neighbour, and the wires inside cross half the die on M6 and M7 over the
-partitions.
+The texture unit's 288-bit return bus enters on ``ft_in`` and leaves on
+``ft_out`` exactly two core_clk cycles later. The bus owner fixes both flop
+stages, and both live in the top's spine without reset: the first stage is
+``u_feedthrough.stage1`` and the second is the ``ft_out`` output register.
+Each side has 455 ps outside the block for its far neighbour. The wires run
+from the west edge across the western partitions on M6 and M7 to the spine,
+and from the spine across the eastern partitions to the east edge.
+
+.. list-table:: Worst slack of the feedthrough paths (top sign-off, functional mode)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - SS
+     - TT
+     - FF
+   * - ``ft_in`` to the first stage, setup
+     - +43.6 ps
+     - +91.5 ps
+     - +121.2 ps
+   * - first stage to ``ft_out`` register, setup
+     - +647.7 ps
+     - +723.8 ps
+     - +763.5 ps
+   * - ``ft_out`` register to ``ft_out``, setup
+     - -23.5 ps
+     - +124.0 ps
+     - +203.4 ps
+   * - both stages, hold (scan inputs included)
+     - +4.0 ps
+     - +14.7 ps
+     - +7.6 ps
+   * - ``ft_out`` register to ``ft_out``, hold
+     - +137.9 ps
+     - +87.9 ps
+     - +61.1 ps
+
+The output miss at SS (``ft_out[232]``) comes from the top's deep clock tree,
+which launches the ``ft_out`` register late, and is one of the top's open
+output items. The figures are from the endpoint tables of the top's sign-off
+run, and flat timing gives the same paths, since both stages are in the top.
 
 Power
 =====
 
-The block has one supply pair and no power domains. The top's grid is an M8
-and M9 mesh over the whole die, fed from a bump array at 50 um pitch per net on
-the M9 straps. The partitions have M1 and M2 rails and M5 straps, with their
-supply pins on M5. The static IR drop is at most 3% per rail, of which the top
-takes 2% from the bumps to the partitions' pins and each partition 1% inside
-itself. The analysis counts 2.5 mW for each of the 20 macros and takes the
-logic's power from the testbench's workload run.
+The block has one supply pair and no power domains. The partitions have M1
+and M2 rails and M5 straps, with their supply pins on M5. The top adds an M8
+and M9 mesh over the whole die, with VDD straps at x = 8.1 + 10.8k um and VSS
+straps at x = 2.7 + 10.8k um. The supply comes from bumps at 50 um pitch for
+each net. The 20 VDD bumps stand at x = 25, 75 ... 225 um and y = 33.4, 83.4
+... 183.4 um, and the 25 VSS bumps at x = 50, 100 ... 250 um and y = 8.4,
+58.4 ... 208.4 um. Each bump is a 16 um pad on the M9 mesh that feeds every
+strap of its net within 8 um of its centre, at the centre and 6 um above and
+below it, which gives the analysis 84 VDD and 120 VSS source points.
+
+The static IR drop is at most 3% per rail, of which the top takes 2% from the
+bumps to the partitions' pins and each partition 1% inside itself. The
+analysis runs at TT (0.7 V) with the power of the testbench's workload run,
+and the register file's power is what its Liberty file and the 2.5 mW per
+macro of the limits give. Both are estimates.
+
+.. list-table:: Static IR drop (sign-off ir check)
+   :header-rows: 1
+   :widths: 18 10 18 14 40
+
+   * - Level
+     - Net
+     - Worst drop
+     - Limit
+     - Power analysed, worst place
+   * - ``bank_partition``
+     - VDD
+     - 0.77% (5.39 mV)
+     - 1%
+     - 43.35 mW (34.2 mW of it in the four macros), fed at its 17 M5 pin
+       shapes, at ``clkbuf_macro_u_bank1``
+   * - ``bank_partition``
+     - VSS
+     - 0.73% (5.11 mV)
+     - 1%
+     - same
+   * - ``tau_top``
+     - VDD
+     - 8.62% (60.4 mV)
+     - 2%
+     - 247.8 mW with each partition at its own 43.35 mW, inside ``u_part2``
+   * - ``tau_top``
+     - VSS
+     - 7.20% (50.4 mV)
+     - 2%
+     - same, inside ``u_part1``
+
+The top misses its share by a factor of four. Each partition's current enters
+the top's grid near the partition's centre, and an earlier top database with
+the partitions' power left out still read 3.4%, so the top's mesh and bumps
+alone miss too. The cause was not traced further.
 
 Scan
 ====
 
 The block has full scan with 30 chains on ``scan_in[29:0]`` and
-``scan_out[29:0]``. Chains 0 to 12 hold the top's core_clk flops and chain 13
-its fab_clk flops. Chain 14 + 4p + j is chain j of partition p, with 687 or
-688 flops. Each chain holds fewer than 1,000 flops and stays within one clock
-domain. The scan cells have an inverted output only, so the ``scan_out`` of a
-chain of odd length is inverted. The flow writes each chain's order and
-inversion to ``scan_chains.txt``, which is part of the hand-off.
+``scan_out[29:0]``. The test mode sets ``scan_mode`` to 1 for shift and
+capture, which bypasses the core reset synchronizer so that ``rst_core_n``
+acts directly, and ``scan_en`` is 1 during shift and opens every clock gate.
+Both clocks shift at 100 MHz. In the functional mode ``scan_mode`` and
+``scan_en`` must be 0. The 20 macros are not scanned, and the block has no
+memory self-test.
 
-The test mode sets ``scan_mode`` to 1 for shift and capture, which bypasses
-the core reset synchronizer, so ``rst_core_n`` acts directly. ``scan_en`` is 1
-during shift and opens every clock gate. Both clocks shift at 100 MHz. In the
-functional mode ``scan_mode`` and ``scan_en`` must be 0. The 20 macros are not
-scanned, and the block has no memory self-test.
+The scan cells have an inverted output only, so the ``scan_out`` of a chain
+of odd length is the inverse of its last flop. Each level's flow writes the
+order and the inversion of every flop to ``scan_chains.txt``, which is part of
+the hand-off.
+
+.. list-table:: Chains of the routed build
+   :header-rows: 1
+   :widths: 22 26 20 32
+
+   * - Chains
+     - Flops
+     - Clock
+     - ``scan_out``
+   * - 0, 1, 3, 5, 7, 9, 11
+     - 916 each, top
+     - core_clk
+     - as shifted in
+   * - 2, 4, 6, 8, 10, 12
+     - 917 each, top
+     - core_clk
+     - inverted
+   * - 13
+     - 57, top (registers)
+     - fab_clk
+     - inverted
+   * - 14 + 4p + j
+     - 688 each, chain j of ``u_partp``
+     - core_clk
+     - as shifted in
+
+That is 22,979 flops in all, 11,971 in the top and 2,752 in each partition.
+``make check-scan-tau_top`` shifted a pattern through every chain of the final
+netlists of both levels and passed ("30 chains, 22979 flops, longest 917,
+6481 bits compared").
+
+Timing model and flat timing
+============================
+
+The top's sign-off times each partition with its timing model
+(``bank_partition_{ss,tt,ff}.lib``). ``make check-flat-timing`` links both
+levels' final netlists with their extracted parasitics into one design and
+times every mode and corner. In the functional mode it also times the top
+with the partition's model in place of its netlist, and compares the worst
+setup and hold slack through each signal pin of the four copies, except the
+clock. Of those 3,456 pins, 3,452 are timed in both and ``scan_en`` in
+neither.
+A difference is the model's slack less the flat slack, so a positive one is
+slack that the model promises and the design lacks.
+
+.. list-table:: Timing model against flat timing (this hand-off)
+   :header-rows: 1
+   :widths: 8 26 12 26 16 12
+
+   * - Corner
+     - Setup, largest difference
+     - Setup misses hidden
+     - Hold, largest difference
+     - Hold, model optimistic by at most
+     - Hold misses hidden
+   * - SS
+     - +309.1 ps at ``u_part0/rsp_data[14]``
+     - 3
+     - -223.7 ps at ``u_part1/rsp_data[39]``
+     - 112.8 ps
+     - 21
+   * - TT
+     - +217.0 ps at ``u_part0/rsp_data[14]``
+     - 0
+     - -173.4 ps at ``u_part3/rsp_data[20]``
+     - 93.4 ps
+     - 30
+   * - FF
+     - +175.7 ps at ``u_part1/rsp_data[14]``
+     - 0
+     - -153.8 ps at ``u_part3/rsp_data[20]``
+     - 79.1 ps
+     - 115
+
+A hidden miss is a pin whose flat slack is negative while the model's is not.
+The largest difference is at the outputs. At SS the flat path from the
+partition's clock pin to ``rsp_data[14]`` takes 552 ps, 290 ps of it in the
+partition's clock tree, while the model's clock-to-output arc gives 293 ps,
+about one insertion delay less. The model's own clock-tree arcs (226 and 261
+ps at SS) are not added by sta when it times the top. So the model is
+optimistic for setup and pessimistic for hold on every ``rsp_data`` pin, and
+three outputs of ``u_part1`` miss setup at SS in flat timing (worst -33.8 ps
+at ``rsp_data[119]``) where the model gives them +159 ps. At the inputs the
+setup arcs agree within 19 ps on average, but the hold arcs are optimistic by
+up to 112.8 ps, and at FF 115 input pins miss hold in flat timing (worst
+-47.3 ps at ``u_part2/cmd_bank_lane[4]``) where the model passes. The top's
+sign-off slack at the partition boundary is therefore not to be trusted on
+either side, and flat timing is the reference. The per-pin table of each
+corner is written to ``build/checks/flat_timing/model_vs_flat_func_*.txt``.
+
+Flat timing fails in every mode and corner: func SS setup -693.3 ps, func FF
+hold -171.5 ps, shift FF hold -79.4 ps. The worst setup and hold paths are
+the top's own (return queue, port registers), as in its sign-off run.
+
+Latency per bank
+================
+
+The requirement is a request-to-return latency of at most 13 core_clk cycles
+without contention, the same for every bank. The testbench's workload run
+measures it one bank at a time, with one active lane and the return port
+ready, as the cycles from the edge that takes the request to the first edge
+with ``ret_valid`` high. It prints one line per bank (``FIGURE
+latency_bankN_cycles``), and every return in the run is also checked against
+the edge that the fixed pipeline predicts.
+
+.. list-table:: Measured latency in core_clk cycles
+   :header-rows: 1
+   :widths: 8 14 14 20 22 22
+
+   * - Bank
+     - Copy
+     - RTL
+     - Sign-off bench, RTL
+     - Top's final netlist
+     - Partition's final netlist
+   * - 0 to 3
+     - ``u_part0``
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+   * - 4 to 7
+     - ``u_part1``
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+   * - 8 to 11
+     - ``u_part2``
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+   * - 12 to 15
+     - ``u_part3``
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+     - 10, 10, 10, 10
+
+Every bank returns in 10 cycles, within the 13 allowed, and all 16 are equal.
+The columns come from these runs:
+
+* RTL: ``make -f tb/bench.mk latency`` (Verilator) on the RTL of this commit,
+  which is the RTL of commit 5a7b66a, this hand-off.
+* Sign-off bench: the bench check of both levels' sign-off runs, on the RTL.
+* Top's final netlist: the top's gatesim check, which runs the bench on the
+  top's routed netlist with the four partitions as RTL, from three random
+  starts and from all ones. All four runs print 10 for every bank and pass.
+* Partition's final netlist: the partition's gatesim check, which runs the
+  same bench on the top's RTL with all four copies as the partition's routed
+  netlist, again from four starts.
+
+No run simulates both routed netlists together, and the gate-level runs use
+the cells' logic without delays. The cycle figure therefore rests on the
+netlists' logic, and the timing at 909 ps rests on static timing, which fails
+(see above).
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository with
-the installed tools: ``make partition-final`` writes the partition's GDS and
-views to ``build/bank_partition`` and ``build/bank_partition/views``, and
-``make top-final`` the top's to ``build/tau_top`` and ``build/tau_top/views``.
-Each timing model is written in an OpenROAD session of its own, with one
-corner loaded, from the functional constraints without driving cells.
+``make views`` builds every view of both levels from their final databases
+(targets ``partition-gds``, ``partition-views``, ``top-gds`` and
+``top-views``) into ``build/bank_partition`` and ``build/tau_top``. Each
+timing model is written in an OpenROAD session of its own, with one corner
+loaded, from the functional constraints without driving cells. Run on the
+clean build's databases, it rebuilt every view in 6 minutes with THREADS=2,
+and the Liberty, LEF and netlist files came out identical to that build's.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 24 76
 
    * - View
      - Content
    * - GDS
-     - the routed top with the partitions in place. The macros are cell
-       references without layout, because the kit has none for them.
+     - ``tau_top/final.gds``, the routed top with the partitions' GDS in
+       place, and ``bank_partition/final.gds``. The register file macro
+       ``fakeregfile_128x64`` has no GDS in the kit, so it stays an empty cell
+       reference at both levels, and the chip's merge must supply it. In the
+       clean build's GDS it is a cell without shapes, placed four times in
+       the spine and four times in the partition.
    * - LEF
-     - abstract of ``tau_top``, pins and obstructions on M1 to M7, supply on
-       M8 and M9
+     - ``tau_top.lef`` (signal pins on M5 to M7, supply pins on M8 and M9
+       and the M1 and M2 rails, obstructions on M1 to M9) and
+       ``bank_partition.lef`` (M1 to M5 blocked over the whole partition)
    * - Liberty
-     - timing model of ``tau_top`` at the signed-off corners
+     - ``tau_top_{ss,tt,ff}.lib`` and ``bank_partition_{ss,tt,ff}.lib``
    * - netlist
-     - the final Verilog netlist of both levels
+     - ``tau_top.v`` and ``bank_partition.v``
    * - SPEF
-     - extracted parasitics of both levels
+     - ``tau_top.spef`` and ``bank_partition.spef``
    * - SDC
-     - constraints of ``tau_top`` for the ``func`` and ``shift`` modes
+     - ``tau_top.sdc`` and ``bank_partition.sdc`` (functional mode). The
+       modes' source constraints are ``constraints/*_func.sdc`` and
+       ``constraints/*_shift.sdc``.
+   * - DEF
+     - ``tau_top/final.def`` and ``bank_partition/final.def``
+   * - pin order
+     - the pin order page, from ``make pin-order``
+   * - scan
+     - ``scan_chains.txt`` of each level
 
-For the partition level the hand-off adds its abstract and timing model, and
-for the top its DEF. The pin order, and the latency of each of the 16 banks
-measured by the testbench (10 cycles on every bank, 13 at most), complete it. The
-block meets its targets when the assembled design passes flat timing with
-extracted parasitics across both levels and every bank returns within 13
-cycles.
+The macro's own views (LEF, Liberty) come from the ASAP7 platform and are not
+copied into the hand-off. Note that rebuilding ``partition-views`` writes new
+dates into the SPEF and SDC, and the top's clock tree stage depends on them,
+so after it make would rebuild the top's clock tree and routing.
+
+What was run and what was not
+=============================
+
+Run on the clean build of commit 5a7b66a: both levels from RTL to GDS and
+views, the sign-off command at each level (partition ``SIGNOFF FAIL`` on
+drc, top ``SIGNOFF FAIL`` on a stale pending row), the four-state, scan
+shift, floorplan and Vt checks, and flat timing. Run for this hand-off on
+the same build: ``make views``, ``make pin-order``, ``make check-flat-timing``
+with the model comparison, and the latency measurement on RTL.
+
+Not run or not judged:
+
+* no simulation with both levels' routed netlists together, and none with
+  cell or wire delays
+* no timing of the block in the chip's context, and no check that the chip's
+  budgets match these
+* no memory self-test, and no scan pattern beyond the shift check
+* no signal integrity or crosstalk analysis, and no dynamic IR drop
+* no LVS or DRC of the merged GDS with the register file's layout, which the
+  kit does not have
+
+Every figure that rests on the register file macro is an estimate, because
+the kit gives ``fakeregfile_128x64`` a typical timing view only. The flow uses
+it at every corner with a 10% derate. That covers all setup and hold figures
+at both levels and in flat timing where a path starts or ends at one of the 20
+macros (the top's worst setup path, from the return queue's read address, is
+one of them), the partition's timing models, the power figures and the IR
+drop, which take the macros' power from the same model.

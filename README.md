@@ -87,6 +87,14 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   specification allows after a core reset.
 - CI takes about 12 minutes (12 min 15 s in a fresh clone of commit `41b8277`, beside other runs), mostly the Verilator builds of the two sign-off benches, their mutants and coverage.
 
+## Hand-off
+
+The hand-off to chip integration is described in `doc/integration.rst` (clocks, resets, pins, feedthrough, power,
+scan, the partition's timing model against flat timing, and the latency of each bank), and the draft of release 1.0,
+which is not signed off, in `doc/release.rst`. `make views` builds every view of both levels (GDS, LEF, Liberty, netlist,
+SPEF, SDC) from their final databases, and `make pin-order` writes the pin order page `doc/pin_order.rst` from the final
+DEFs. The register file macro has no GDS in the kit and stays an empty cell reference in the block's GDS.
+
 ## Using it
 
 The tools the project needs are on the machine: the `signoff` command (the project's sign-off; only its SIGNOFF PASS

@@ -537,7 +537,9 @@ Every bank returns in 10 cycles, within the 13 allowed, and all 16 are equal.
 The columns come from these runs:
 
 * RTL: ``make -f tb/bench.mk latency`` (Verilator) on the RTL of this commit,
-  which is the RTL of commit 5a7b66a, this hand-off.
+  which is the RTL of commit 5a7b66a, this hand-off. It prints "LATENCY PASS:
+  every bank 10 cycles, at most 13", and it fails when a bank is over the
+  limit or the banks differ (seen to fail with the limit set to 9).
 * Sign-off bench: the bench check of both levels' sign-off runs, on the RTL.
 * Top's final netlist: the top's gatesim check, which runs the bench on the
   top's routed netlist with the four partitions as RTL, from three random

@@ -46,10 +46,17 @@ icarus: $(RTL) $(TB)
 	vvp -n $(BENCH_DIR)/tau_tb.vvp +test=$(TEST) +period_ns=$(PERIOD)
 
 # The workload run measures each bank alone, one lane at a time, and checks every return against the edge that
-# the pipeline's fixed latency predicts.
+# the pipeline's fixed latency predicts. Every bank must return within LATENCY_MAX cycles (the specification's
+# 13), all in the same number.
+LATENCY_MAX ?= 13
+
 latency: build
 	@$(BENCH_DIR)/obj/Vtau_tb +test=workload +period_ns=$(PERIOD) > $(BENCH_DIR)/latency.log 2>&1; \
 	  grep '^FIGURE latency_' $(BENCH_DIR)/latency.log; \
-	  [ $$(grep -c '^FIGURE latency_bank[0-9]*_cycles [0-9]*$$' $(BENCH_DIR)/latency.log) -eq 16 ] \
-	  && grep -v '^- ' $(BENCH_DIR)/latency.log | tail -1 | grep -q '^BENCH PASS' \
-	  || { echo "LATENCY FAIL: the workload run did not pass or printed no figure for some bank"; exit 1; }
+	  grep -v '^- ' $(BENCH_DIR)/latency.log | tail -1 | grep -q '^BENCH PASS' \
+	  || { echo "LATENCY FAIL: the workload run did not pass"; exit 1; }; \
+	  grep '^FIGURE latency_bank[0-9]*_cycles [0-9]*$$' $(BENCH_DIR)/latency.log | awk -v limit=$(LATENCY_MAX) ' \
+	    { count++; if (count == 1 || $$3 < low) low = $$3; if (count == 1 || $$3 > high) high = $$3 } \
+	    END { if (count != 16) { print "LATENCY FAIL: " count " of 16 banks measured"; exit 1 } \
+	          if (high > limit || low != high) { print "LATENCY FAIL: " low " to " high " cycles, at most " limit " and equal"; exit 1 } \
+	          print "LATENCY PASS: every bank " high " cycles, at most " limit }'

@@ -283,11 +283,11 @@ Feedthrough
 
 The texture unit's 288-bit return bus enters on ``ft_in`` and leaves on
 ``ft_out`` exactly two core_clk cycles later. The bus owner fixes both flop
-stages, and both live in the top's spine without reset: the first stage is
+stages, and both live in the top without reset: the first stage is
 ``u_feedthrough.stage1`` and the second is the ``ft_out`` output register.
 Each side has 455 ps outside the block for its far neighbour. The wires run
-from the west edge across the western partitions on M6 and M7 to the spine,
-and from the spine across the eastern partitions to the east edge.
+from the west edge over the western partitions to the spine, and from the
+spine over the eastern partitions to the east edge, on M6 and M7.
 
 .. list-table:: Worst slack of the feedthrough paths (top sign-off, functional mode)
    :header-rows: 1
@@ -318,10 +318,14 @@ and from the spine across the eastern partitions to the east edge.
      - +87.9 ps
      - +61.1 ps
 
-The output miss at SS (``ft_out[232]``) comes from the top's deep clock tree,
-which launches the ``ft_out`` register late, and is one of the top's open
-output items. The figures are from the endpoint tables of the top's sign-off
-run, and flat timing gives the same paths, since both stages are in the top.
+Both stages are placed in the spine at mid-height (x = 94 to 166 um, y = 90
+to 127 um). The output miss at SS is in the output path of ``ft_out[232]``:
+from the register, a BUFx3 and then an INVx1 drive the wire to the east edge,
+and that inverter (184 ps) and the wire (113 ps) take most of the 455 ps left
+inside. It is one of the top's open output items. The figures are from the
+endpoint tables of the top's sign-off run (the path itself from an sta
+session on that run's export, this hand-off), and flat timing gives the same
+paths, since both stages are in the top.
 
 Power
 =====
@@ -430,12 +434,11 @@ Timing model and flat timing
 The top's sign-off times each partition with its timing model
 (``bank_partition_{ss,tt,ff}.lib``). ``make check-flat-timing`` links both
 levels' final netlists with their extracted parasitics into one design and
-times every mode and corner. In the functional mode it also times the top
-with the partition's model in place of its netlist, and compares the worst
-setup and hold slack through each signal pin of the four copies, except the
-clock. Of those 3,456 pins, 3,452 are timed in both and ``scan_en`` in
-neither.
-A difference is the model's slack less the flat slack, so a positive one is
+times every mode and corner. In the functional mode it also times the top with
+the partition's model in place of its netlist, and compares the worst setup
+and hold slack through each signal pin of the four copies, except the clock.
+Of those 3,456 pins, 3,452 are timed in both and ``scan_en`` in neither. A
+difference is the model's slack less the flat slack, so a positive one is
 slack that the model promises and the design lacks.
 
 .. list-table:: Timing model against flat timing (this hand-off)
@@ -484,8 +487,10 @@ either side, and flat timing is the reference. The per-pin table of each
 corner is written to ``build/checks/flat_timing/model_vs_flat_func_*.txt``.
 
 Flat timing fails in every mode and corner: func SS setup -693.3 ps, func FF
-hold -171.5 ps, shift FF hold -79.4 ps. The worst setup and hold paths are
-the top's own (return queue, port registers), as in its sign-off run.
+hold -171.5 ps, shift FF hold -79.4 ps. The worst setup path (from the return queue's
+read address register to ``u_return_queue.fetch_info``) and the worst FF hold
+path (between two return-queue entries) are in the top's own logic, as in its
+sign-off run.
 
 Latency per bank
 ================
@@ -626,8 +631,8 @@ Not run or not judged:
 
 Every figure that rests on the register file macro is an estimate, because
 the kit gives ``fakeregfile_128x64`` a typical timing view only. The flow uses
-it at every corner with a 10% derate. That covers all setup and hold figures
-at both levels and in flat timing where a path starts or ends at one of the 20
-macros (the top's worst setup path, from the return queue's read address, is
-one of them), the partition's timing models, the power figures and the IR
-drop, which take the macros' power from the same model.
+it at every corner with a 10% derate. That covers every setup and hold figure,
+at either level and in flat timing, of a path that starts or ends at one of
+the 20 macros, the partition's timing models, which include such paths, and
+the power and IR drop figures, which take the macros' power from the same
+model. The worst setup and hold paths above do not pass through a macro.

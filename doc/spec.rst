@@ -1344,14 +1344,30 @@ Power grid
 
 The partition grid has M1 and M2 rails and M5 straps over the cells and the
 macros, whose supply pins are M4 rails. Its supply pins are on M5. The top adds
-an M8 and M9 mesh over the whole die, with via stacks down to the partitions'
-M5 straps and to the rails and straps in the spine.
+an M8 and M9 mesh over the whole die. On each layer a VSS and a VDD strap,
+1.6 um wide and 1.1 um apart, repeat every 5.4 um. The mesh drops onto every
+M5 supply strap of a partition through a full stack of cuts wherever an M8
+strap of its net crosses it. In the spine the stacks keep four rows of cuts,
+and over the queue macros six, because a stack as tall as the M8 strap cuts
+every M6 track under it. The queue macros also get M5 straps at twice the
+spine's density.
 
 The static IR drop is at most 3% per rail. The drops of the two levels add, so
 the top may lose 2% from the bumps to the partitions' M5 pins and the partition
 1% from its pins to its cells. The analysis feeds the top from a bump array at
 50 um pitch per net on the M9 straps, and counts 2.5 mW for each of the 20
 macros with the logic's power from the workload run.
+
+The budget sets the mesh. At the workload's 248 mW the block draws 354 mA per
+rail, about 18 mA for each of the 20 VDD bumps, so the top's 14 mV allow about
+0.8 ohm from a bump to the far side of its 50 x 50 um cell. A layer of straps
+of width w at a pitch p per net spreads current like a sheet of
+R x p / w: 1.35 ohm a square for M8 and M9 (0.401 ohm a square) at 5.4 um and
+1.6 um, against 2.7 at the 10.8 um pitch of the first layout, which lost 3.0%
+at the spine's cells. The stacks cost little: a partition's 62 mA per rail
+enters through 17 M5 straps and about 17 stacks on each, so 0.2 mA a stack of
+about 1.4 ohm, and a four-row stack in the spine carries about 0.15 mA at about
+7 ohm. A 128x64 macro draws about 12 mA, which is why its stacks are larger.
 
 Timing budgets
 ==============

@@ -50,6 +50,12 @@ $(TOP)/6_scan_chains.odb: $(call stamp,flow/top/scan_chains.tcl $(TOP_SETUP) $(T
 $(TOP)/7_place.odb: $(call stamp,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/6_scan_chains.odb)
 	$(call run_top,7_place,place)
 
+# Sign-off's supply feed points follow the grid's M9 straps. The file is committed, since every sign-off
+# configuration must read without a build; this rule rewrites it when the grid moves.
+signoff/tau_top.bumps.toml: $(call stamp,flow/top/bumps.tcl $(TOP_SETUP) $(TOP)/4_pdn.odb)
+	LEVEL=tau_top ABSTRACT_DIR=$(ABSTRACT) BUMPS_FILE=$@ $(OPENROAD) -no_init -exit -log $(TOP)/bumps.log \
+	  flow/top/bumps.tcl > /dev/null || { tail -20 $(TOP)/bumps.log; exit 1; }
+
 # clock trees and routing, with the routed partition's views
 run_top_routed = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) $(OPENROAD) -no_init -exit -log $(TOP)/$(1).log \
   flow/top/$(2).tcl > /dev/null || { tail -20 $(TOP)/$(1).log; exit 1; }
@@ -115,9 +121,10 @@ top-global_route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
-top-final: top-cts top-global_route top-route top-gds top-views
+top-bumps: signoff/tau_top.bumps.toml
+top-final: top-bumps top-cts top-global_route top-route top-gds top-views
 top-record: runs/tau_top_place.png runs/tau_top_place.txt
 top-route-image: runs/tau_top_route.png
 
-.PHONY: top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
+.PHONY: top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
   top-gds top-views top-final top-record top-route-image

@@ -241,3 +241,13 @@ was not reached.
      - 2,795 after five iterations (9,514 after the first)
      - \-
      - `partition_eco.rst`
+   * - top, abstract without its M5 obstruction, M5 blocked by the top
+     - tau_top, 73b2af3
+     - global route, no repair
+     - -206.3 ps
+     - -61.1 ns
+     - -150.5 ps (FF)
+     - 152 tracks (clean build 1,854)
+     - \-
+     - \-
+     - `top_route_capacity.rst`

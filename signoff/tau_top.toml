@@ -1,5 +1,5 @@
 # Sign-off of the top level, with the four bank partitions as hardened blocks
-include = "signoff/tau_top.limits.toml"
+include = ["signoff/tau_top.limits.toml", "signoff/tau_top.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -22,14 +22,7 @@ lef = "build/tau_top/abstract/bank_partition.lef"
 gds = "build/bank_partition/final.gds"
 lib = { slow = "build/bank_partition/views/bank_partition_ss.lib", fast = "build/bank_partition/views/bank_partition_ff.lib", typical = "build/bank_partition/views/bank_partition_tt.lib" }
 
-# Supply bumps: a 50 um array for each net, VSS offset from VDD by 25 um in x and y, so that each net's bumps
-# stand 50 um apart. A bump is a 16 um pad on the M9 mesh: it feeds every strap of its net whose centre lies
-# within 8 um of the bump's centre, at the bump's centre and 6 um above and below it. VDD straps are centred at
-# x = 8.1 + 10.8 k um, VSS straps at 2.7 + 10.8 k um (flow/top/pdn.tcl); VDD bumps at x = 25, 75 ... 225 and
-# y = 33.4, 83.4 ... 183.4 um, VSS bumps at x = 50, 100 ... 250 and y = 8.4, 58.4 ... 208.4 um.
-[power]
-sources.VDD = [["M9", 18.9, 27.4], ["M9", 18.9, 33.4], ["M9", 18.9, 39.4], ["M9", 29.7, 27.4], ["M9", 29.7, 33.4], ["M9", 29.7, 39.4], ["M9", 18.9, 77.4], ["M9", 18.9, 83.4], ["M9", 18.9, 89.4], ["M9", 29.7, 77.4], ["M9", 29.7, 83.4], ["M9", 29.7, 89.4], ["M9", 18.9, 127.4], ["M9", 18.9, 133.4], ["M9", 18.9, 139.4], ["M9", 29.7, 127.4], ["M9", 29.7, 133.4], ["M9", 29.7, 139.4], ["M9", 18.9, 177.4], ["M9", 18.9, 183.4], ["M9", 18.9, 189.4], ["M9", 29.7, 177.4], ["M9", 29.7, 183.4], ["M9", 29.7, 189.4], ["M9", 72.9, 27.4], ["M9", 72.9, 33.4], ["M9", 72.9, 39.4], ["M9", 72.9, 77.4], ["M9", 72.9, 83.4], ["M9", 72.9, 89.4], ["M9", 72.9, 127.4], ["M9", 72.9, 133.4], ["M9", 72.9, 139.4], ["M9", 72.9, 177.4], ["M9", 72.9, 183.4], ["M9", 72.9, 189.4], ["M9", 126.9, 27.4], ["M9", 126.9, 33.4], ["M9", 126.9, 39.4], ["M9", 126.9, 77.4], ["M9", 126.9, 83.4], ["M9", 126.9, 89.4], ["M9", 126.9, 127.4], ["M9", 126.9, 133.4], ["M9", 126.9, 139.4], ["M9", 126.9, 177.4], ["M9", 126.9, 183.4], ["M9", 126.9, 189.4], ["M9", 170.1, 27.4], ["M9", 170.1, 33.4], ["M9", 170.1, 39.4], ["M9", 180.9, 27.4], ["M9", 180.9, 33.4], ["M9", 180.9, 39.4], ["M9", 170.1, 77.4], ["M9", 170.1, 83.4], ["M9", 170.1, 89.4], ["M9", 180.9, 77.4], ["M9", 180.9, 83.4], ["M9", 180.9, 89.4], ["M9", 170.1, 127.4], ["M9", 170.1, 133.4], ["M9", 170.1, 139.4], ["M9", 180.9, 127.4], ["M9", 180.9, 133.4], ["M9", 180.9, 139.4], ["M9", 170.1, 177.4], ["M9", 170.1, 183.4], ["M9", 170.1, 189.4], ["M9", 180.9, 177.4], ["M9", 180.9, 183.4], ["M9", 180.9, 189.4], ["M9", 224.1, 27.4], ["M9", 224.1, 33.4], ["M9", 224.1, 39.4], ["M9", 224.1, 77.4], ["M9", 224.1, 83.4], ["M9", 224.1, 89.4], ["M9", 224.1, 127.4], ["M9", 224.1, 133.4], ["M9", 224.1, 139.4], ["M9", 224.1, 177.4], ["M9", 224.1, 183.4], ["M9", 224.1, 189.4]]
-sources.VSS = [["M9", 45.9, 2.4], ["M9", 45.9, 8.4], ["M9", 45.9, 14.4], ["M9", 56.7, 2.4], ["M9", 56.7, 8.4], ["M9", 56.7, 14.4], ["M9", 45.9, 52.4], ["M9", 45.9, 58.4], ["M9", 45.9, 64.4], ["M9", 56.7, 52.4], ["M9", 56.7, 58.4], ["M9", 56.7, 64.4], ["M9", 45.9, 102.4], ["M9", 45.9, 108.4], ["M9", 45.9, 114.4], ["M9", 56.7, 102.4], ["M9", 56.7, 108.4], ["M9", 56.7, 114.4], ["M9", 45.9, 152.4], ["M9", 45.9, 158.4], ["M9", 45.9, 164.4], ["M9", 56.7, 152.4], ["M9", 56.7, 158.4], ["M9", 56.7, 164.4], ["M9", 45.9, 202.4], ["M9", 45.9, 208.4], ["M9", 45.9, 214.4], ["M9", 56.7, 202.4], ["M9", 56.7, 208.4], ["M9", 56.7, 214.4], ["M9", 99.9, 2.4], ["M9", 99.9, 8.4], ["M9", 99.9, 14.4], ["M9", 99.9, 52.4], ["M9", 99.9, 58.4], ["M9", 99.9, 64.4], ["M9", 99.9, 102.4], ["M9", 99.9, 108.4], ["M9", 99.9, 114.4], ["M9", 99.9, 152.4], ["M9", 99.9, 158.4], ["M9", 99.9, 164.4], ["M9", 99.9, 202.4], ["M9", 99.9, 208.4], ["M9", 99.9, 214.4], ["M9", 143.1, 2.4], ["M9", 143.1, 8.4], ["M9", 143.1, 14.4], ["M9", 153.9, 2.4], ["M9", 153.9, 8.4], ["M9", 153.9, 14.4], ["M9", 143.1, 52.4], ["M9", 143.1, 58.4], ["M9", 143.1, 64.4], ["M9", 153.9, 52.4], ["M9", 153.9, 58.4], ["M9", 153.9, 64.4], ["M9", 143.1, 102.4], ["M9", 143.1, 108.4], ["M9", 143.1, 114.4], ["M9", 153.9, 102.4], ["M9", 153.9, 108.4], ["M9", 153.9, 114.4], ["M9", 143.1, 152.4], ["M9", 143.1, 158.4], ["M9", 143.1, 164.4], ["M9", 153.9, 152.4], ["M9", 153.9, 158.4], ["M9", 153.9, 164.4], ["M9", 143.1, 202.4], ["M9", 143.1, 208.4], ["M9", 143.1, 214.4], ["M9", 153.9, 202.4], ["M9", 153.9, 208.4], ["M9", 153.9, 214.4], ["M9", 197.1, 2.4], ["M9", 197.1, 8.4], ["M9", 197.1, 14.4], ["M9", 207.9, 2.4], ["M9", 207.9, 8.4], ["M9", 207.9, 14.4], ["M9", 197.1, 52.4], ["M9", 197.1, 58.4], ["M9", 197.1, 64.4], ["M9", 207.9, 52.4], ["M9", 207.9, 58.4], ["M9", 207.9, 64.4], ["M9", 197.1, 102.4], ["M9", 197.1, 108.4], ["M9", 197.1, 114.4], ["M9", 207.9, 102.4], ["M9", 207.9, 108.4], ["M9", 207.9, 114.4], ["M9", 197.1, 152.4], ["M9", 197.1, 158.4], ["M9", 197.1, 164.4], ["M9", 207.9, 152.4], ["M9", 207.9, 158.4], ["M9", 207.9, 164.4], ["M9", 197.1, 202.4], ["M9", 197.1, 208.4], ["M9", 197.1, 214.4], ["M9", 207.9, 202.4], ["M9", 207.9, 208.4], ["M9", 207.9, 214.4], ["M9", 251.1, 2.4], ["M9", 251.1, 8.4], ["M9", 251.1, 14.4], ["M9", 251.1, 52.4], ["M9", 251.1, 58.4], ["M9", 251.1, 64.4], ["M9", 251.1, 102.4], ["M9", 251.1, 108.4], ["M9", 251.1, 114.4], ["M9", 251.1, 152.4], ["M9", 251.1, 158.4], ["M9", 251.1, 164.4], ["M9", 251.1, 202.4], ["M9", 251.1, 208.4], ["M9", 251.1, 214.4]]
+# Supply bumps (power.sources) stand in signoff/tau_top.bumps.toml, written by flow/top/bumps.tcl from the grid.
 
 [[mode]]
 name = "func"

@@ -112,8 +112,8 @@ foreach inst $queue_macros pair {0 0 1 1} side {west east west east} {
 }
 
 # Rows. Cells go in the spine and the bands only, so every row beside a partition is cut back to the spine
-# less a 2 um halo. The rows on the north and south edges go too, since their outer rails would lose their
-# vias at the die edge. The halo around the queue macros leaves no row in their pin-access channel.
+# less a 2 um halo. The two rows on the north and south edges go too: the outer rail of the second one lost its
+# vias to M5 beside the edge pins. The halo around the queue macros leaves no row in their pin-access channel.
 set halo 2.0
 set site_step [expr {int(round($site_width * $dbu))}]
 set spine_row_left [expr {int(round([snap [expr {$spine_left + $halo}] $site_width] * $dbu))}]
@@ -127,7 +127,7 @@ foreach row [$block getRows] {
   set bottom [um $y]
   set top [um [[$row getBBox] yMax]]
   odb::dbRow_destroy $row
-  if {$bottom == 0 || $top > $die_height - $row_height} {
+  if {$bottom < 2 * $row_height - 0.001 || $top > $die_height - 2 * $row_height + 0.001} {
     continue
   }
   if {$top > $south_y - $halo && $bottom < $die_height - $band + $halo} {
@@ -139,9 +139,7 @@ foreach row [$block getRows] {
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo -halo_width_y 1 -row_min_width 3
 
-# Pins. Over a partition a pin may only use M7 (north and south) or M6 (west and east); over the top's own
-# stretch of edge (the spine's, or all of it with bands) it may also use M5. Slots are every second track,
-# nearest the centre first.
+# Pins, on every second track. North and south pins stand over the spine on M5 and M7, west and east pins on M6.
 proc edge_slots {from to layer offset pitch} {
   set slots {}
   set first [expr {int(ceil(($from - $offset) / $pitch))}]
@@ -163,22 +161,13 @@ proc bus_ports {patterns} {
   return $names
 }
 
+# North and south: each edge's two interfaces share the spine's width at one pin density, the western one
+# from the split point westwards and the eastern one from it eastwards. Packed from the die centre instead,
+# 910 north pins took 50 um of the 78.6 um spine, and the global route overflowed in the band behind them.
 set margin 1.0
-set own_left [expr {$band > 0 ? $margin : $spine_left + $margin}]
-set own_right [expr {$band > 0 ? $die_width - $margin : $spine_right - $margin}]
-set spine_slots [concat [edge_slots $own_left $own_right M5 0.012 0.048] \
-  [edge_slots $margin [expr {$die_width - $margin}] M7 0.016 0.064]]
-set west_slots {}
-set east_slots {}
-foreach slot $spine_slots {
-  if {[lindex $slot 0] < $centre_x} {
-    lappend west_slots $slot
-  } else {
-    lappend east_slots $slot
-  }
-}
-set west_slots [lsort -real -decreasing -index 0 $west_slots]
-set east_slots [lsort -real -increasing -index 0 $east_slots]
+set spine_slots [lsort -real -index 0 [concat \
+  [edge_slots [expr {$spine_left + $margin}] [expr {$spine_right - $margin}] M5 0.012 0.048] \
+  [edge_slots [expr {$spine_left + $margin}] [expr {$spine_right - $margin}] M7 0.016 0.064]]]
 
 proc place_edge {ports slots edge die_width die_height} {
   if {[llength $ports] > [llength $slots]} {
@@ -200,20 +189,54 @@ proc place_edge {ports slots edge die_width die_height} {
   }
 }
 
-# North: core_clk at the centre, the request to its west and the return to its east.
-place_edge [concat core_clk [bus_ports {rst_core_n req_valid req_ready req_opcode* req_mask* req_tag* \
-  req_addr* req_operand* req_compare*}]] $west_slots north $die_width $die_height
-place_edge [bus_ports {ret_valid ret_ready ret_mask* ret_tag* ret_data*}] $east_slots north $die_width $die_height
+proc place_split_edge {west_ports east_ports slots edge die_width die_height} {
+  set count [expr {[llength $west_ports] + [llength $east_ports]}]
+  set step [expr {[llength $slots] / $count}]
+  if {$step < 1} {
+    utl::error FLW 6 "$count pins do not fit the $edge edge's [llength $slots] spine slots"
+  }
+  set first [expr {([llength $slots] - ($count - 1) * $step - 1) / 2}]
+  set picked {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend picked [lindex $slots [expr {$first + $index * $step}]]
+  }
+  set split [llength $west_ports]
+  place_edge $west_ports [lreverse [lrange $picked 0 [expr {$split - 1}]]] $edge $die_width $die_height
+  place_edge $east_ports [lrange $picked $split end] $edge $die_width $die_height
+}
 
-# South: fab_clk at the centre, the tile port to its west, the registers and scan to its east.
-place_edge [concat fab_clk [bus_ports {tile_wr_* tile_rd_* tile_rsp_*}]] $west_slots south $die_width $die_height
-place_edge [bus_ports {rst_fab_n ahb_* scan_*}] $east_slots south $die_width $die_height
+# North: the request west of core_clk, the return east of it.
+place_split_edge [concat core_clk [bus_ports {rst_core_n req_valid req_ready req_opcode* req_mask* req_tag* \
+  req_addr* req_operand* req_compare*}]] [bus_ports {ret_valid ret_ready ret_mask* ret_tag* ret_data*}] \
+  $spine_slots north $die_width $die_height
 
-# West and east: the feedthrough at mid-height, bit for bit straight across.
+# South: the tile port west of fab_clk, the registers and scan east of it.
+place_split_edge [concat fab_clk [bus_ports {tile_wr_* tile_rd_* tile_rsp_*}]] [bus_ports {rst_fab_n ahb_* scan_*}] \
+  $spine_slots south $die_width $die_height
+
+# West and east: the feedthrough at mid-height, bit for bit straight across, on the M6 tracks that pass
+# between the M8 straps of the supply mesh with 0.1 um to spare, every such track in turn. Over a partition the
+# stacks into its M5 straps cut every M6 track under an M8 strap, and with the pins on every second track
+# regardless, the global route overflowed at the die edges.
 set middle [expr {$die_height / 2}]
 set ft_count [llength [get_ports ft_in*]]
-set ft_slots [edge_slots [expr {$middle - $ft_count * 0.064}] [expr {$middle + $ft_count * 0.064 + 0.128}] \
-  M6 0.016 0.064]
+set strap_base [expr {$mesh_offset - $mesh_width / 2}]
+set free_tracks {}
+for {set track 0} {0.016 + $track * 0.064 < $die_height - 1.0} {incr track} {
+  set y [expr {0.016 + $track * 0.064}]
+  set phase [expr {fmod($y - $strap_base + 10 * $mesh_pitch, $mesh_pitch)}]
+  set vdd_bottom [expr {$mesh_width + $mesh_spacing}]
+  if {($phase > $mesh_width + 0.1 && $phase < $vdd_bottom - 0.1) || $phase > $vdd_bottom + $mesh_width + 0.1 \
+      && $phase < $mesh_pitch - 0.1} {
+    lappend free_tracks [list [expr {abs($y - $middle)}] $y]
+  }
+}
+set ft_slots {}
+foreach track [lrange [lsort -real -index 0 $free_tracks] 0 [expr {$ft_count - 1}]] {
+  lappend ft_slots [list [lindex $track 1] M6]
+}
+set ft_slots [lsort -real -index 0 $ft_slots]
+utl::info FLW 7 [format "feedthrough pins from %.3f to %.3f um" [lindex $ft_slots 0 0] [lindex $ft_slots end 0]]
 place_edge [bus_ports ft_in*] $ft_slots west $die_width $die_height
 place_edge [bus_ports ft_out*] $ft_slots east $die_width $die_height
 

@@ -18,19 +18,28 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Mesh over the whole die. M8 runs east to west across the partitions and the spine, M9 north to south.
-# The first M8 strap keeps clear of the pins on the north and south edges.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7 -extend_to_boundary
+# Mesh over the whole die. M8 runs east to west across the partitions and the spine, M9 north to south. A
+# VDD and a VSS strap every 5.4 um on each layer, at the wide-metal spacing of 1 um; at twice that pitch the
+# static drop at the sign-off powers was 8.6% (VDD) and 7.2% (VSS), most of it along the partitions' M5
+# straps between the stacks.
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $mesh_offset \
+  -extend_to_boundary
 
 # The kit's default via arrays break the V6 and V8 spacing rules, so the cut pitch is set on every
-# connection that stacks through M6 and M7 or joins M8 to M9.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# connection that stacks through M6 and M7 or joins M8 to M9. In the spine the stacks keep four rows of cuts:
+# a stack as tall as the M8 strap cuts every M6 track under it, and with a strap every 2.7 um the global route
+# overflowed by 663 tracks in the spine and 286 in the north band. The spine's cells draw about 0.15 mA a stack.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Queue macros: their M4 rails meet the spine's M5 straps.
+# Queue macros: their M4 rails meet M5 straps at twice the spine's density, with six rows of cuts up to M8.
+# Each macro draws about 12 mA; through the spine's straps and stacks alone it lost 3.2% (VDD) and 3.4% (VSS).
 define_pdn_grid -name queue -macro -cells $macro_name -voltage_domains CORE -halo {2.0 1.0 2.0 1.0}
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # Partitions: the mesh drops onto their M5 supply pins through stacked vias.
 define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE -grid_over_boundary

@@ -6,6 +6,13 @@ set partition bank_partition
 set abstract_dir [expr {[info exists ::env(ABSTRACT_DIR)] ? $::env(ABSTRACT_DIR) : "$build_dir/$partition/views"}]
 set partition_lef $abstract_dir/$partition.lef
 
+# The M8/M9 supply mesh: a VSS and a VDD strap in every pitch, the first VSS strap centred at the offset. The
+# floorplan keeps the feedthrough pins off the M8 straps, since the stacks under them cut M6.
+set mesh_width 1.6
+set mesh_spacing 1.1
+set mesh_pitch 5.4
+set mesh_offset 1.35
+
 proc read_partition_models {} {
   global corners abstract_dir partition
   foreach corner $corners {

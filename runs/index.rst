@@ -251,3 +251,23 @@ was not reached.
      - \-
      - \-
      - `top_route_capacity.rst`
+   * - top, supply mesh variants (scratch static drop on the clean build's routed top)
+     - tau_top, 5a7b66a's layout with each grid
+     - static IR drop
+     - \-
+     - \-
+     - \-
+     - 106 to 1,148 tracks by variant
+     - \-
+     - \-
+     - `top_power_grid.rst`
+   * - top, mesh at 5.4 um (spine stacks of two rows), spread pins, feedthrough between M8 straps
+     - tau_top, 9c5b3e8 (two-row variant)
+     - global route, no repair
+     - -516.2 ps
+     - -59.2 ns
+     - -232.8 ps (FF)
+     - 210 tracks
+     - \-
+     - \-
+     - `top_route_capacity.rst`

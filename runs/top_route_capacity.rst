@@ -126,3 +126,50 @@ Of the 152 tracks left, 60 lie in the north band behind the request pins
 (x 87 to 99 um), 10 at the die edges beside the feedthrough pins and 3 at the
 partitions' pin edges. The setup TNS rose while the worst path improved;
 this was not traced in this run.
+
+Mesh, pins and feedthrough
+==========================
+
+The next run (``make top-global_route THREADS=6``) added the 5.4 um supply
+mesh with spine stacks of two cut rows, spread the north and south pins over
+the spine at one density and put the feedthrough pins on the M6 tracks
+between the M8 straps (81.0 to 135.4 um). A first try with full spine stacks
+overflowed by 1,250 tracks, 663 of them in the spine and 286 in the north
+band (``top_power_grid.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 73b2af3
+     - mesh, pins, feedthrough
+   * - Overflow
+     - 152 tracks (M6 92, M4 37)
+     - 210 tracks (M6 109, M4 55, M5 31)
+   * - of it at the die edges
+     - 10
+     - 17
+   * - of it in the north band
+     - 60
+     - 80
+   * - Setup, SS
+     - -206.3 ps (TNS -61.1 ns)
+     - -516.2 ps (TNS -59.2 ns)
+   * - Hold, FF
+     - -150.5 ps (TNS -1.4 ns)
+     - -232.8 ps (TNS -118.2 ns)
+   * - Global wire
+     - 1,173,298 um
+     - 1,260,400 um
+
+The clock tree stage ended at setup -168.0 ps with 2,050 hold buffers. The
+worst hold path at global route ends at
+``u_return_queue.g_info[5].stored_entry[6]``, whose clock arrives 271.6 ps
+after its last buffer at FF: the gated leaf net
+``clknet_1_1__leaf_u_return_queue.g_info[5].info_clk`` has 11 sinks spread
+over 48 x 50 um of the spine's north half, and its guides run 644 um. The
+worst setup path starts at a register clocked 904.6 ps after the root at SS.
+Both come from clock-gate groups whose registers are scattered over the
+spine, which the clock-tree structure is to fix; they were not pursued here.
+This run's database also carried the two-row spine stacks, since replaced by
+four rows (``top_power_grid.rst``).

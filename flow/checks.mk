@@ -113,3 +113,32 @@ check-model-vs-flat-fails:
 	  || { echo "MODEL COMPARISON DID NOT FAIL ON A BAD INPUT"; exit 1; }
 
 .PHONY: check-model-vs-flat-fails
+
+# The partition's timing model against the partition's own timing at every pin: its final netlist with its
+# sign-off parasitics, and one instance of the model in sta with the top's derates, one session a corner.
+# The SS and TT models take their clock-to-output arcs from the latest arrivals, the FF model from the
+# earliest (see the partition's view script).
+MODEL_CHECK_VIEWS ?= $(VIEWS)
+MODEL_CHECK_PART_OUT ?= $(BUILD)/signoff/bank_partition
+MODEL_CHECK_CORNERS ?= ss tt ff
+MODEL_CHECK_JOBS ?= 3
+MODEL_SIDE_ss := max
+MODEL_SIDE_tt := max
+MODEL_SIDE_ff := min
+
+check-timing-model:
+	@mkdir -p $(CHECKS)/timing_model
+	@rm -f $(CHECKS)/timing_model/*.log
+	@for corner in $(MODEL_CHECK_CORNERS); do echo $$corner; done | xargs -P $(MODEL_CHECK_JOBS) -I NAME sh -c '\
+	  side=$(MODEL_SIDE_ss); [ $$0 = tt ] && side=$(MODEL_SIDE_tt); [ $$0 = ff ] && side=$(MODEL_SIDE_ff); \
+	  CORNER=$$0 MODEL_SIDE=$$side PART_OUT=$(MODEL_CHECK_PART_OUT) MODEL_LIB=$(MODEL_CHECK_VIEWS)/bank_partition_$$0.lib \
+	    TOP_SDC=$(TOP_SDC) CHECK_DIR=$(CHECKS)/timing_model BUILD_DIR=$(BUILD) timeout 1800 \
+	    sta -no_init -no_splash -exit tests/timing_model/timing_model.tcl > $(CHECKS)/timing_model/$$0.log 2>&1' NAME; \
+	status=0; for corner in $(MODEL_CHECK_CORNERS); do \
+	  grep '^timed on one side only' $(CHECKS)/timing_model/$$corner.log; \
+	  result=$$(grep '^TIMING MODEL' $(CHECKS)/timing_model/$$corner.log); \
+	  echo "$${result:-TIMING MODEL FAIL $$corner: no result (see $(CHECKS)/timing_model/$$corner.log)}"; \
+	  case "$$result" in "TIMING MODEL PASS"*) ;; *) status=1 ;; esac; \
+	done; exit $$status
+
+.PHONY: check-timing-model

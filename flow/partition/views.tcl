@@ -42,8 +42,155 @@ if {$view eq "lib"} {
     utl::error FLW 71 "$sdc sets a driving cell, which the timing model would count twice"
   }
 
-  write_view $views_dir/${level}_$corners.lib \
-    [list write_timing_model -library_name ${level}_$corners -cell_name $level]
+  # extract_parasitics annotates no delay: without its SPEF read back, the model is timed with no wires.
+  set model $views_dir/${level}_$corners.lib
+  write_spef $model.spef
+  read_spef $model.spef
+  file delete $model.spef
+
+  # Arcs from the partition's own timing
+  # The written model leaves the clock insertion out of its arcs, in clock tree path groups that OpenSTA at
+  # the top ignores, and its arcs carry the partition's derates, to which the top adds its own. So every
+  # arc is set again from the partition's timing at its pin, counted from the clock port. The clock tree
+  # path groups stay for the top's clock tree. Check arcs take the partition's setup and hold time with its
+  # derates, since the top derates no checks. Clock-to-output arcs take the partition's arrival over the
+  # top's cell derate, which the top applies again. OpenSTA keeps one arc between two pins, so at SS and TT
+  # that is the latest arrival over 1.05, for setup, and at FF the earliest over 0.95, for hold.
+  set output_side [dict get {ss max tt max ff min} $corners]
+  set top_derate [dict get {min 0.95 max 1.05} $output_side]
+
+  # one clock, and no uncertainty, which the top adds
+  set clock [all_clocks]
+  if {[llength $clock] != 1} {
+    utl::error FLW 72 "the timing model takes one clock, not [llength $clock]"
+  }
+  set period [get_property $clock period]
+  set_clock_uncertainty -setup 0 $clock
+  set_clock_uncertainty -hold 0 $clock
+  # A pin's arrival is not brought up to date by its own query.
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+
+  # Port times are taken ahead of write_timing_model, which leaves the outputs without their loads.
+  set port_times {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    set pin [[sta::top_instance] find_pin $name]
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                      slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+      dict set port_times $name $property [get_property $pin $property]
+    }
+    dict set port_times $name load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+  }
+
+  write_timing_model -library_name ${level}_$corners -cell_name $level $model.written
+
+  proc port_time {name property} {
+    global port_times
+    set value [dict get $port_times $name $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      utl::error FLW 73 "$name has no $property in the partition's timing"
+    }
+    return $value
+  }
+
+  proc number_list {line} {
+    regexp {\("([^"]*)"\)} $line -> text
+    return [split [string map {" " ""} $text] ,]
+  }
+
+  # a table's value at the load, extended past its ends as STA does
+  proc table_value {loads values load} {
+    set index 0
+    while {$index < [llength $loads] - 2 && $load > [lindex $loads [expr {$index + 1}]]} {
+      incr index
+    }
+    lassign [lrange $loads $index [expr {$index + 1}]] x0 x1
+    lassign [lrange $values $index [expr {$index + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+  }
+
+  # A clock-to-output table is shifted whole, so that it gives the partition's arrival at the SDC's load.
+  # Its index is the driver's whole load, so that load adds to the pin's capacitance, which is the wire
+  # inside the partition.
+  proc set_arc_values {lines pin pin_capacitance type} {
+    global period output_side top_derate
+    set result {}
+    set loads {}
+    foreach line $lines {
+      if {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
+        set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+      } elseif {[regexp {^\s*index_1\(} $line]} {
+        set loads [number_list $line]
+      } elseif {[regexp {^(\s*)values\(} $line -> indent]} {
+        switch -glob $type,$table {
+          setup_rising,*_constraint {
+            set value [expr {$period - [port_time $pin slack_max_$edge] - [port_time $pin arrival_max_$edge]}]
+            set line [format {%svalues("%.5f");} $indent $value]
+          }
+          hold_rising,*_constraint {
+            set value [expr {[port_time $pin arrival_min_$edge] - [port_time $pin slack_min_$edge]}]
+            set line [format {%svalues("%.5f");} $indent $value]
+          }
+          rising_edge,cell_* {
+            set load [expr {$pin_capacitance + [port_time $pin load]}]
+            set values [number_list $line]
+            set arrival [expr {[port_time $pin arrival_${output_side}_$edge] / $top_derate}]
+            set shift [expr {$arrival - [table_value $loads $values $load]}]
+            set shifted {}
+            foreach value $values {
+              lappend shifted [format %.5f [expr {$value + $shift}]]
+            }
+            set line [format {%svalues("%s");} $indent [join $shifted ,]]
+          }
+        }
+      }
+      lappend result $line
+    }
+    return $result
+  }
+
+  set file [open $model.written]
+  set lines [split [read $file] "\n"]
+  close $file
+  set corrected {}
+  set pin ""
+  set pin_capacitance 0
+  set group {}
+  set depth 0
+  foreach line $lines {
+    if {$depth == 0} {
+      regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin
+      regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
+      if {![regexp {^\s*timing\(\) \{} $line]} {
+        lappend corrected $line
+        continue
+      }
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all \{ $line] - [regexp -all \} $line]}]
+    if {$depth > 0} {
+      continue
+    }
+    regexp {timing_type : (\w+);} [join $group "\n"] -> type
+    switch $type {
+      min_clock_tree_path - max_clock_tree_path {
+        lappend corrected {*}$group
+      }
+      setup_rising - hold_rising - rising_edge {
+        lappend corrected {*}[set_arc_values $group $pin $pin_capacitance $type]
+      }
+      default {
+        utl::error FLW 74 "unexpected $type arc at $pin in the written timing model"
+      }
+    }
+    set group {}
+  }
+  set file [open $model.tmp w]
+  puts -nonewline $file [join $corrected "\n"]
+  close $file
+  file rename -force $model.tmp $model
+  file delete $model.written
   exit
 }
 

@@ -69,8 +69,12 @@ if {$view eq "lef"} {
     }
   }
   if {$routed} {
+    # extract_parasitics annotates no delay: without its SPEF read back, the model is timed with no wires.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $abstract_dir/${level}_$corners.spef
+    read_spef $abstract_dir/${level}_$corners.spef
+    file delete $abstract_dir/${level}_$corners.spef
   } else {
     estimate_parasitics -placement
   }

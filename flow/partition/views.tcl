@@ -67,31 +67,68 @@ if {$view eq "lib"} {
   set period [get_property $clock period]
   set_clock_uncertainty -setup 0 $clock
   set_clock_uncertainty -hold 0 $clock
-  # A pin's arrival is not brought up to date by its own query.
-  sta::worst_slack_cmd max
-  sta::worst_slack_cmd min
 
   # Port times are taken ahead of write_timing_model, which leaves the outputs without their loads.
-  set port_times {}
-  foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    set pin [[sta::top_instance] find_pin $name]
-    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
-                      slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
-      dict set port_times $name $property [get_property $pin $property]
+  # A pin's arrival is not brought up to date by its own query, hence the worst slacks first.
+  proc port_times {ports} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set times {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      set pin [[sta::top_instance] find_pin $name]
+      foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall
+                        slack_max_rise slack_max_fall slack_min_rise slack_min_fall
+                        slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
+        dict set times $name $property [get_property $pin $property]
+      }
     }
-    dict set port_times $name load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+    return $times
+  }
+  set output_times [port_times [all_outputs]]
+  foreach port [all_outputs] {
+    dict set output_times [get_full_name $port] load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+  }
+
+  # Check arcs are tables over the data pin's transition, since the top's broadcast wires arrive far
+  # slower than the SDC's 20 ps. Each input is timed at every transition of the table.
+  set transitions {10 20 40 80 160 320 640}
+  set inputs [all_inputs -no_clocks]
+  set sdc_times [port_times $inputs]
+  foreach transition $transitions {
+    set_input_transition $transition $inputs
+    dict set input_times $transition [port_times $inputs]
+  }
+  foreach port $inputs {
+    set name [get_full_name $port]
+    foreach min_max {min max} {
+      foreach edge {rise fall} {
+        set_input_transition -$min_max -$edge [dict get $sdc_times $name slew_${min_max}_$edge] $port
+      }
+    }
   }
 
   write_timing_model -library_name ${level}_$corners -cell_name $level $model.written
 
-  proc port_time {name property} {
-    global port_times
-    set value [dict get $port_times $name $property]
+  proc checked {name property value} {
     if {![string is double -strict $value] || abs($value) > 1e6} {
       utl::error FLW 73 "$name has no $property in the partition's timing"
     }
     return $value
+  }
+
+  # setup or hold time at one input transition
+  proc check_time {pin type edge transition} {
+    global input_times period
+    set times [dict get $input_times $transition $pin]
+    if {$type eq "setup_rising"} {
+      set slack [checked $pin slack_max_$edge [dict get $times slack_max_$edge]]
+      set arrival [checked $pin arrival_max_$edge [dict get $times arrival_max_$edge]]
+      return [expr {$period - $slack - $arrival}]
+    }
+    set slack [checked $pin slack_min_$edge [dict get $times slack_min_$edge]]
+    set arrival [checked $pin arrival_min_$edge [dict get $times arrival_min_$edge]]
+    return [expr {$arrival - $slack}]
   }
 
   proc number_list {line} {
@@ -114,35 +151,36 @@ if {$view eq "lib"} {
   # Its index is the driver's whole load, so that load adds to the pin's capacitance, which is the wire
   # inside the partition.
   proc set_arc_values {lines pin pin_capacitance type} {
-    global period output_side top_derate
+    global output_times output_side top_derate transitions
     set result {}
     set loads {}
     foreach line $lines {
-      if {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
+      if {[regexp {^(\s*)(\w+)\((\w+)\) \{} $line -> indent table template]} {
         set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
+        if {[string match *_constraint $table]} {
+          set line "$indent$table\(data_transition) \{"
+        }
       } elseif {[regexp {^\s*index_1\(} $line]} {
         set loads [number_list $line]
       } elseif {[regexp {^(\s*)values\(} $line -> indent]} {
-        switch -glob $type,$table {
-          setup_rising,*_constraint {
-            set value [expr {$period - [port_time $pin slack_max_$edge] - [port_time $pin arrival_max_$edge]}]
-            set line [format {%svalues("%.5f");} $indent $value]
+        if {[string match *_constraint $table]} {
+          set values {}
+          foreach transition $transitions {
+            lappend values [format %.5f [check_time $pin $type $edge $transition]]
           }
-          hold_rising,*_constraint {
-            set value [expr {[port_time $pin arrival_min_$edge] - [port_time $pin slack_min_$edge]}]
-            set line [format {%svalues("%.5f");} $indent $value]
+          lappend result [format {%sindex_1("%s");} $indent [join $transitions ", "]]
+          set line [format {%svalues("%s");} $indent [join $values ,]]
+        } else {
+          set load [expr {$pin_capacitance + [dict get $output_times $pin load]}]
+          set property arrival_${output_side}_$edge
+          set arrival [checked $pin $property [dict get $output_times $pin $property]]
+          set values [number_list $line]
+          set shift [expr {$arrival / $top_derate - [table_value $loads $values $load]}]
+          set shifted {}
+          foreach value $values {
+            lappend shifted [format %.5f [expr {$value + $shift}]]
           }
-          rising_edge,cell_* {
-            set load [expr {$pin_capacitance + [port_time $pin load]}]
-            set values [number_list $line]
-            set arrival [expr {[port_time $pin arrival_${output_side}_$edge] / $top_derate}]
-            set shift [expr {$arrival - [table_value $loads $values $load]}]
-            set shifted {}
-            foreach value $values {
-              lappend shifted [format %.5f [expr {$value + $shift}]]
-            }
-            set line [format {%svalues("%s");} $indent [join $shifted ,]]
-          }
+          set line [format {%svalues("%s");} $indent [join $shifted ,]]
         }
       }
       lappend result $line
@@ -160,6 +198,11 @@ if {$view eq "lib"} {
   set depth 0
   foreach line $lines {
     if {$depth == 0} {
+      if {[regexp {^\s*cell \(} $line]} {
+        lappend corrected "  lu_table_template(data_transition) \{" \
+          "    variable_1 : constrained_pin_transition;" \
+          "    index_1(\"[join $transitions {, }]\");" "  \}" ""
+      }
       regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin
       regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
       if {![regexp {^\s*timing\(\) \{} $line]} {

@@ -1,7 +1,9 @@
 # The partition's timing model against the partition's own timing, one corner a session: the partition's
 # final netlist with its sign-off parasitics, and a wrapper that holds one instance of the model with the
 # same clock and the same arrival and required times at every pin, and the top's cell derates. Setup and
-# hold slack must agree at every pin within TOLERANCE ps. The model has one clock-to-output arc for both,
+# hold slack must agree at every pin within TOLERANCE ps, with the SDC's input transitions and again with
+# every input at SLOW_TRANSITION ps, which the model's check tables interpolate. The model has one
+# clock-to-output arc for both,
 # taken from the latest arrivals (MODEL_SIDE max) or the earliest (min), so the other check at an output
 # must differ by exactly what the top's derates make of the difference between those arrivals.
 #   CORNER      ss, tt or ff
@@ -10,6 +12,7 @@
 #   MODEL_LIB   the timing model
 #   TOP_SDC     the top's constraints, whose cell derates the top applies to the model
 #   CHECK_DIR   folder for the pin tables and the wrapper
+#   SLOW_TRANSITION  optional, default 250
 # SIDE=model (set by the script for its second session) runs only the wrapper's side.
 source flow/setup.tcl
 
@@ -33,6 +36,8 @@ set pin_table $check_dir/partition_$corner.txt
 set wrapper $check_dir/wrapper_$corner.v
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 2.0}]
 set checks {max_rise max_fall min_rise min_fall}
+set slow [expr {[info exists ::env(SLOW_TRANSITION)] ? $::env(SLOW_TRANSITION) : 250}]
+set conditions [list sdc $slow]
 
 proc port_pin {name} {
   return [[sta::top_instance] find_pin $name]
@@ -76,35 +81,48 @@ if {$side eq "partition"} {
   sta::worst_slack_cmd min
 
   set clock_port [get_full_name [lindex [get_property [lindex [all_clocks] 0] sources] 0]]
-  set lines {}
   set buses {}
   foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
-    set direction [get_property $port direction]
     if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus index]} {
       dict lappend buses $bus $index
-      dict set directions $bus $direction
+      dict set directions $bus [get_property $port direction]
     } else {
       dict set buses $name {}
-      dict set directions $name $direction
+      dict set directions $name [get_property $port direction]
     }
-    if {$name eq $clock_port} {
-      continue
+  }
+
+  set lines {}
+  foreach condition $conditions {
+    if {$condition ne "sdc"} {
+      set_input_transition $condition [all_inputs -no_clocks]
     }
-    set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
-    set line [list $name $direction $load]
-    foreach check $checks {
-      set arrival [time_value [get_property [port_pin $name] arrival_$check]]
-      set slack [time_value [get_property [port_pin $name] slack_$check]]
-      if {$arrival eq "INF" || [sta::pin_sim_logic_value [port_pin $name]] in {0 1}} {
-        set slack INF
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+      set name [get_full_name $port]
+      set direction [get_property $port direction]
+      set pin [port_pin $name]
+      set load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+      set line [list $condition $name $direction $load]
+      foreach check $checks {
+        lappend line [time_value [get_property $pin slew_$check]]
       }
-      lappend line $arrival $slack
+      foreach check $checks {
+        set arrival [time_value [get_property $pin arrival_$check]]
+        set slack [time_value [get_property $pin slack_$check]]
+        if {$arrival eq "INF" || [sta::pin_sim_logic_value $pin] in {0 1}} {
+          set slack INF
+        }
+        lappend line $arrival $slack
+      }
+      lappend lines $line
     }
-    lappend lines $line
   }
   set file [open $pin_table w]
-  puts $file "# pin direction load, then arrival and slack for setup rise, setup fall, hold rise, hold fall (ps, fF)"
+  puts $file "# input transitions, pin, direction, load, four slews, then arrival and slack for setup rise, setup fall,\
+    hold rise, hold fall (ps, fF)"
   puts $file [join $lines "\n"]
   close $file
 
@@ -152,13 +170,15 @@ if {$side eq "model"} {
   set lines [lrange [split [string trim [read $file]] "\n"] 1 end]
   close $file
   foreach line $lines {
-    set name [lindex $line 0]
-    set direction [lindex $line 1]
+    lassign $line condition name direction load
+    if {$condition ne "sdc"} {
+      continue
+    }
     set port [get_ports $name]
     if {$direction eq "output"} {
-      set_load [lindex $line 2] $port
+      set_load $load $port
     }
-    foreach check $checks {arrival slack} [lrange $line 3 end] {
+    foreach check $checks {arrival slack} [lrange $line 8 end] {
       if {$slack eq "INF"} {
         continue
       }
@@ -174,13 +194,31 @@ if {$side eq "model"} {
   }
 
   set file [open $check_dir/model_$::env(CORNER).txt w]
-  foreach line $lines {
-    set name [lindex $line 0]
-    set slacks {}
-    foreach check $checks {
-      lappend slacks [time_value [get_property [port_pin $name] slack_$check]]
+  foreach condition $conditions {
+    foreach line $lines {
+      lassign $line line_condition name direction
+      if {$line_condition ne $condition} {
+        continue
+      }
+      set port [get_ports $name]
+      if {$direction eq "input"} {
+        foreach check $checks slew [lrange $line 4 7] {
+          lassign [split $check _] min_max edge
+          set_input_transition -$min_max -$edge $slew $port
+        }
+      }
     }
-    puts $file "$name $slacks"
+    foreach line $lines {
+      lassign $line line_condition name
+      if {$line_condition ne $condition} {
+        continue
+      }
+      set slacks {}
+      foreach check $checks {
+        lappend slacks [time_value [get_property [port_pin $name] slack_$check]]
+      }
+      puts $file "$condition $name $slacks"
+    }
   }
   close $file
   exit
@@ -215,29 +253,29 @@ set scale [expr {$side eq "max" ? $derate(early) / $derate(late) : $derate(late)
 set file [open $check_dir/model_$corner.txt]
 set model_slacks {}
 foreach line [split [string trim [read $file]] "\n"] {
-  dict set model_slacks [lindex $line 0] [lrange $line 1 end]
+  dict set model_slacks [lindex $line 0] [lindex $line 1] [lrange $line 2 end]
 }
 close $file
 
 set table [open $check_dir/difference_$corner.txt w]
 puts $table "# slack (ps) of the partition and of its model, model minus partition and as expected, $corner"
-puts $table [format "%-20s %-6s %-8s %9s %9s %7s %8s" pin dir check partition model diff expected]
+puts $table [format "%-10s %-20s %-6s %-8s %9s %9s %7s %8s" transition pin dir check partition model diff expected]
 set worst {}
 set other {}
 set missed 0
 set compared 0
 set one_sided {}
 foreach line $lines {
-  lassign $line name direction
-  lassign [lrange $line 3 end] latest(rise) - latest(fall) - earliest(rise) - earliest(fall) -
-  foreach check $checks model [dict get $model_slacks $name] {arrival partition} [lrange $line 3 end] {
+  lassign $line condition name direction
+  lassign [lrange $line 8 end] latest(rise) - latest(fall) - earliest(rise) - earliest(fall) -
+  foreach check $checks model [dict get $model_slacks $condition $name] {arrival partition} [lrange $line 8 end] {
     lassign [split $check _] min_max edge
     set kind [expr {$min_max eq "max" ? "setup" : "hold"}]
     if {$partition eq "INF" && $model eq "INF"} {
       continue
     }
     if {$partition eq "INF" || $model eq "INF"} {
-      lappend one_sided "$name $check (partition $partition, model $model)"
+      lappend one_sided "$name $check at $condition transitions (partition $partition, model $model)"
       continue
     }
     incr compared
@@ -254,10 +292,10 @@ foreach line $lines {
       }
     }
     set deviation [expr {$difference - $expected}]
-    puts $table [format "%-20s %-6s %-8s %9.1f %9.1f %7.1f %8.1f" $name $direction $check $partition $model \
-      $difference $expected]
+    puts $table [format "%-10s %-20s %-6s %-8s %9.1f %9.1f %7.1f %8.1f" $condition $name $direction $check \
+      $partition $model $difference $expected]
     if {![dict exists $worst $kind] || abs($deviation) > abs([lindex [dict get $worst $kind] 0])} {
-      dict set worst $kind [list $deviation $name $check $partition $model]
+      dict set worst $kind [list $deviation $name $check $condition $partition $model]
     }
     if {abs($deviation) > $tolerance} {
       incr missed
@@ -274,9 +312,9 @@ foreach kind {setup hold} {
   if {![dict exists $worst $kind]} {
     fail "no $kind check timed on both sides"
   }
-  lassign [dict get $worst $kind] deviation name check partition model
-  lappend parts [format "%s largest deviation %+.1f ps at %s %s (partition %.1f, model %.1f)" \
-    $kind $deviation $name $check $partition $model]
+  lassign [dict get $worst $kind] deviation name check condition partition model
+  lappend parts [format "%s largest deviation %+.1f ps at %s %s, %s transitions (partition %.1f, model %.1f)" \
+    $kind $deviation $name $check $condition $partition $model]
 }
 dict for {kind entry} $other {
   lassign $entry difference name check

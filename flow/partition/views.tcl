@@ -46,7 +46,6 @@ if {$view eq "lib"} {
   set model $views_dir/${level}_$corners.lib
   write_spef $model.spef
   read_spef $model.spef
-  file delete $model.spef
 
   # Arcs from the partition's own timing
   # The written model leaves the clock insertion out of its arcs, in clock tree path groups that OpenSTA at
@@ -85,10 +84,27 @@ if {$view eq "lib"} {
     }
     return $times
   }
-  set output_times [port_times [all_outputs]]
-  foreach port [all_outputs] {
-    dict set output_times [get_full_name $port] load [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
+
+  # Clock-to-output arcs are tables over the load outside the partition, and each output is timed at every
+  # load of the table. The written tables have their transitions wrong by hundreds of ps once the session
+  # has parasitics, and they count the wire inside the partition as the pin's capacitance.
+  set loads {1 2 4 8 16 32 64 128}
+  set outputs [all_outputs]
+  set sdc_loads {}
+  foreach port $outputs {
+    dict set sdc_loads [get_full_name $port] [sta::capacitance_sta_ui [sta::port_ext_pin_cap $port max]]
   }
+  # A load set after the parasitics is timed without the net's wire until they are read again.
+  foreach load $loads {
+    set_load $load $outputs
+    read_spef $model.spef
+    dict set output_times $load [port_times $outputs]
+  }
+  dict for {name load} $sdc_loads {
+    set_load $load [get_ports $name]
+  }
+  read_spef $model.spef
+  file delete $model.spef
 
   # Check arcs are tables over the data pin's transition, since the top's broadcast wires arrive far
   # slower than the SDC's 20 ps. Each input is timed at every transition of the table.
@@ -136,52 +152,38 @@ if {$view eq "lib"} {
     return [split [string map {" " ""} $text] ,]
   }
 
-  # a table's value at the load, extended past its ends as STA does
-  proc table_value {loads values load} {
-    set index 0
-    while {$index < [llength $loads] - 2 && $load > [lindex $loads [expr {$index + 1}]]} {
-      incr index
-    }
-    lassign [lrange $loads $index [expr {$index + 1}]] x0 x1
-    lassign [lrange $values $index [expr {$index + 1}]] y0 y1
-    return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
-  }
-
-  # A clock-to-output table is shifted whole, so that it gives the partition's arrival at the SDC's load.
-  # Its index is the driver's whole load, so that load adds to the pin's capacitance, which is the wire
-  # inside the partition.
-  proc set_arc_values {lines pin pin_capacitance type} {
-    global output_times output_side top_derate transitions
+  # setup or hold time, or clock-to-output delay or transition, at each index of the table
+  proc set_arc_values {lines pin type} {
+    global output_times output_side top_derate transitions loads
     set result {}
-    set loads {}
     foreach line $lines {
       if {[regexp {^(\s*)(\w+)\((\w+)\) \{} $line -> indent table template]} {
         set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
         if {[string match *_constraint $table]} {
           set line "$indent$table\(data_transition) \{"
         }
-      } elseif {[regexp {^\s*index_1\(} $line]} {
-        set loads [number_list $line]
+      } elseif {[regexp {^(\s*)index_1\(} $line -> indent]} {
+        set index [expr {[string match *_constraint $table] ? $transitions : $loads}]
+        set line [format {%sindex_1("%s");} $indent [join $index ", "]]
       } elseif {[regexp {^(\s*)values\(} $line -> indent]} {
+        set values {}
         if {[string match *_constraint $table]} {
-          set values {}
           foreach transition $transitions {
             lappend values [format %.5f [check_time $pin $type $edge $transition]]
           }
           lappend result [format {%sindex_1("%s");} $indent [join $transitions ", "]]
-          set line [format {%svalues("%s");} $indent [join $values ,]]
         } else {
-          set load [expr {$pin_capacitance + [dict get $output_times $pin load]}]
-          set property arrival_${output_side}_$edge
-          set arrival [checked $pin $property [dict get $output_times $pin $property]]
-          set values [number_list $line]
-          set shift [expr {$arrival / $top_derate - [table_value $loads $values $load]}]
-          set shifted {}
-          foreach value $values {
-            lappend shifted [format %.5f [expr {$value + $shift}]]
+          set quantity [expr {[string match cell_* $table] ? "arrival" : "slew"}]
+          set property ${quantity}_${output_side}_$edge
+          foreach load $loads {
+            set value [checked $pin $property [dict get $output_times $load $pin $property]]
+            if {$quantity eq "arrival"} {
+              set value [expr {$value / $top_derate}]
+            }
+            lappend values [format %.5f $value]
           }
-          set line [format {%svalues("%s");} $indent [join $shifted ,]]
         }
+        set line [format {%svalues("%s");} $indent [join $values ,]]
       }
       lappend result $line
     }
@@ -193,7 +195,7 @@ if {$view eq "lib"} {
   close $file
   set corrected {}
   set pin ""
-  set pin_capacitance 0
+  set direction ""
   set group {}
   set depth 0
   foreach line $lines {
@@ -204,7 +206,11 @@ if {$view eq "lib"} {
           "    index_1(\"[join $transitions {, }]\");" "  \}" ""
       }
       regexp {^\s*pin\("([^"]+)"\) \{} $line -> pin
-      regexp {^\s*capacitance : ([0-9.]+);} $line -> pin_capacitance
+      regexp {^\s*direction : (\w+);} $line -> direction
+      # The wire inside is in the output's tables now.
+      if {$direction eq "output"} {
+        regsub {^(\s*capacitance : )[0-9.]+;} $line {\10.0000;} line
+      }
       if {![regexp {^\s*timing\(\) \{} $line]} {
         lappend corrected $line
         continue
@@ -221,7 +227,7 @@ if {$view eq "lib"} {
         lappend corrected {*}$group
       }
       setup_rising - hold_rising - rising_edge {
-        lappend corrected {*}[set_arc_values $group $pin $pin_capacitance $type]
+        lappend corrected {*}[set_arc_values $group $pin $type]
       }
       default {
         utl::error FLW 74 "unexpected $type arc at $pin in the written timing model"

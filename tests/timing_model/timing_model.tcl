@@ -1,8 +1,9 @@
 # The partition's timing model against the partition's own timing, one corner a session: the partition's
 # final netlist with its sign-off parasitics, and a wrapper that holds one instance of the model with the
 # same clock and the same arrival and required times at every pin, and the top's cell derates. Setup and
-# hold slack must agree at every pin within TOLERANCE ps, with the SDC's input transitions and again with
-# every input at SLOW_TRANSITION ps, which the model's check tables interpolate. The model has one
+# hold slack must agree at every pin within TOLERANCE ps, with the SDC's input transitions and loads, and
+# again with every input at SLOW_TRANSITION ps and every output loaded with SLOW_LOAD fF, which the
+# model's tables interpolate. The model has one
 # clock-to-output arc for both,
 # taken from the latest arrivals (MODEL_SIDE max) or the earliest (min), so the other check at an output
 # must differ by exactly what the top's derates make of the difference between those arrivals.
@@ -12,7 +13,7 @@
 #   MODEL_LIB   the timing model
 #   TOP_SDC     the top's constraints, whose cell derates the top applies to the model
 #   CHECK_DIR   folder for the pin tables and the wrapper
-#   SLOW_TRANSITION  optional, default 250
+#   SLOW_TRANSITION, SLOW_LOAD  optional, default 250 ps and 30 fF
 # SIDE=model (set by the script for its second session) runs only the wrapper's side.
 source flow/setup.tcl
 
@@ -37,6 +38,7 @@ set wrapper $check_dir/wrapper_$corner.v
 set tolerance [expr {[info exists ::env(TOLERANCE)] ? $::env(TOLERANCE) : 2.0}]
 set checks {max_rise max_fall min_rise min_fall}
 set slow [expr {[info exists ::env(SLOW_TRANSITION)] ? $::env(SLOW_TRANSITION) : 250}]
+set slow_load [expr {[info exists ::env(SLOW_LOAD)] ? $::env(SLOW_LOAD) : 30}]
 set conditions [list sdc $slow]
 
 proc port_pin {name} {
@@ -53,7 +55,7 @@ proc time_value {value} {
 
 # Partition side
 # Uncertainty is left out on both sides, since the model carries none. Each line of the pin table holds the
-# pin, its direction, its load and, for each check, the port's arrival and slack.
+# condition, the pin, its direction, its load, its slews and, for each check, the port's arrival and slack.
 if {$side eq "partition"} {
   set spef [glob -nocomplain $::env(PART_OUT)/parasitics/[string toupper $corner].spef]
   foreach file [list $::env(PART_OUT)/layout/final.v $spef $model_lib] {
@@ -97,6 +99,9 @@ if {$side eq "partition"} {
   foreach condition $conditions {
     if {$condition ne "sdc"} {
       set_input_transition $condition [all_inputs -no_clocks]
+      set_load $slow_load [all_outputs]
+      # a load set after the parasitics is timed without the net's wire until they are read again
+      read_spef $spef
     }
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
@@ -196,12 +201,14 @@ if {$side eq "model"} {
   set file [open $check_dir/model_$::env(CORNER).txt w]
   foreach condition $conditions {
     foreach line $lines {
-      lassign $line line_condition name direction
+      lassign $line line_condition name direction load
       if {$line_condition ne $condition} {
         continue
       }
       set port [get_ports $name]
-      if {$direction eq "input"} {
+      if {$direction eq "output"} {
+        set_load $load $port
+      } else {
         foreach check $checks slew [lrange $line 4 7] {
           lassign [split $check _] min_max edge
           set_input_transition -$min_max -$edge $slew $port
@@ -275,7 +282,7 @@ foreach line $lines {
       continue
     }
     if {$partition eq "INF" || $model eq "INF"} {
-      lappend one_sided "$name $check at $condition transitions (partition $partition, model $model)"
+      lappend one_sided "$name $check at $condition condition (partition $partition, model $model)"
       continue
     }
     incr compared
@@ -313,7 +320,7 @@ foreach kind {setup hold} {
     fail "no $kind check timed on both sides"
   }
   lassign [dict get $worst $kind] deviation name check condition partition model
-  lappend parts [format "%s largest deviation %+.1f ps at %s %s, %s transitions (partition %.1f, model %.1f)" \
+  lappend parts [format "%s largest deviation %+.1f ps at %s %s, %s condition (partition %.1f, model %.1f)" \
     $kind $deviation $name $check $condition $partition $model]
 }
 dict for {kind entry} $other {

@@ -428,6 +428,135 @@ That is 22,979 flops in all, 11,971 in the top and 2,752 in each partition.
 netlists of both levels and passed ("30 chains, 22979 flops, longest 917,
 6481 bits compared").
 
+Partition timing model
+======================
+
+The top times each copy of the partition with its Liberty model,
+``bank_partition_{ss,tt,ff}.lib``, written by ``make partition-views`` from
+the routed partition in one OpenROAD session a corner. OpenSTA's
+``write_timing_model`` gives the pins, the input capacitances and the clock
+tree path groups. We set every timing arc again from the partition's own
+timing at the pin (routed netlist, extracted parasitics, functional
+constraints, propagated clock), counted from the ``core_clk`` pin, because the
+written arcs fall short of it in three ways:
+
+* they start at the registers' clock pins and leave the insertion delay to
+  ``min_clock_tree_path`` and ``max_clock_tree_path``, which sta does not add
+  when it times the top,
+* ``extract_parasitics`` alone annotates no delay, so the model was timed with
+  no wires (35,619 drivers unannotated). Its SS insertion read 172 to 226 ps
+  instead of 245 to 317 ps,
+* once the wires are read, the written output transitions are hundreds of ps
+  too slow (458 ps at ``scan_out[1]`` into 1.4 fF, where the partition gives
+  about 20 ps).
+
+.. list-table:: What the timing model holds
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Group
+     - Content
+   * - ``setup_rising``, ``hold_rising``
+     - The setup and hold time that the partition's worst path from the input
+       needs, with its clock insertion and its 5% derates and without
+       uncertainty. Each is a table over the input's transition (10 to 640
+       ps), since the top's broadcast wires arrive slowly (550 ps at
+       ``u_part3/cmd_compare[152]`` at SS, against the 20 ps of the
+       partition's constraints).
+   * - ``rising_edge``
+     - The output's arrival after the clock edge at the pin, divided by the
+       top's derate, with its transition, in tables over the load outside the
+       partition (1 to 128 fF). The wire inside the partition is in these
+       tables, so the output pins have no capacitance of their own.
+   * - ``min_clock_tree_path``, ``max_clock_tree_path``
+     - The earliest and latest insertion delay, as written. They are for the
+       top's clock tree stage, which places each partition's clock pin one
+       mean insertion ahead of the top's registers.
+
+The top derates every cell delay by 5%, the model's arcs included, but no
+setup or hold time, so the check arcs carry the partition's derates and a
+clock-to-output arc is an arrival divided by 1.05 or 0.95. OpenSTA keeps only
+the first of two arcs between the same pins, so one arc must serve both
+checks. The SS and TT models take the latest arrival, which makes setup at
+their outputs exact and hold up to 21.9 ps optimistic (``scan_out[1]`` at SS).
+The FF model takes the earliest, which makes hold exact and setup up to 12.6
+ps optimistic.
+
+Note that the new models put the insertion at 281.5 ps (SS mean) where the
+earlier ones gave 199.2 ps. The top's clock tree reads it, so its next build
+clocks each partition pin about 82 ps earlier, and the top's tree and routing
+must be rebuilt from the clock tree stage on.
+
+``make check-timing-model`` compares each model with the partition. It times
+the partition's final netlist with its sign-off parasitics in sta, then one
+instance of the model in a wrapper with the same clock, the same arrival and
+required times at every pin and the top's derates. It compares setup and hold
+slack at all 863 signal pins, rise and fall, once as constrained and once with
+every input at 250 ps and every output loaded with 30 fF, and fails on any
+difference beyond 2 ps other than the stated one at the outputs.
+
+.. list-table:: Timing model against the partition (this hand-off)
+   :header-rows: 1
+   :widths: 10 30 30 30
+
+   * - Corner
+     - Largest setup difference
+     - Largest hold difference
+     - Model as first written
+   * - SS
+     - -0.6 ps (``rsp_data[37]``, 30 fF)
+     - +0.6 ps (``rsp_data[37]``, 30 fF)
+     - fails, +251.6 ps setup and -227.6 ps hold at ``rsp_data[14]``
+   * - TT
+     - -0.4 ps
+     - +0.4 ps
+     - fails, +182.3 ps and -164.9 ps
+   * - FF
+     - -0.3 ps
+     - +0.3 ps
+     - fails, +135.9 ps and -122.9 ps
+
+``make check-flat-timing`` compares the model at the top with flat timing of
+both levels (next section). With the models of this commit it gave the
+figures below; those of the next section's table are from the models as
+first written. A difference is model slack less flat slack.
+
+.. list-table:: Timing model against flat timing, corrected models (this hand-off)
+   :header-rows: 1
+   :widths: 8 30 12 30 12
+
+   * - Corner
+     - Setup, largest difference and largest optimism
+     - Setup misses hidden
+     - Hold, largest difference and largest optimism
+     - Hold misses hidden
+   * - SS
+     - -31.1 ps at ``u_part2/rsp_data[104]``, optimistic by at most 23.8 ps
+     - 0
+     - +38.4 ps at ``u_part0/scan_out[0]``
+     - 1
+   * - TT
+     - -24.1 ps at ``u_part2/rsp_data[72]``, at most 16.3 ps
+     - 0
+     - +26.0 ps at ``u_part0/scan_out[1]``
+     - 0
+   * - FF
+     - +21.1 ps at ``u_part2/rsp_data[210]``
+     - 0
+     - +7.8 ps at ``u_part2/scan_out[2]``
+     - 5
+
+At the inputs the model now agrees with flat timing within 6 ps at every
+corner, except at the 16 scan inputs, which differ by up to 16.2 ps for setup
+and 14.0 ps for hold at SS. That difference has not been traced. At the
+outputs the rest comes from the one
+arc per pin and from the top's wires, which sta sees as a lumped load on the
+model and as a distributed one in flat timing. The hidden misses are all within
+2.6 ps of zero on both sides (``u_part3/cmd_bank_lane[1]`` at SS, model
++0.8 ps, flat -1.9 ps). Flat timing remains the reference at the partition
+boundary. The top's own timing model is written the same way as the
+partition's was, with the same faults, and has not been corrected.
+
 Timing model and flat timing
 ============================
 

@@ -67,8 +67,8 @@ if {$view eq "lib"} {
   set_clock_uncertainty -setup 0 $clock
   set_clock_uncertainty -hold 0 $clock
 
-  # Port times are taken ahead of write_timing_model, which leaves the outputs without their loads.
-  # A pin's arrival is not brought up to date by its own query, hence the worst slacks first.
+  # Port times are taken ahead of write_timing_model, after which the outputs are timed without their
+  # wires. A pin's arrival is not brought up to date by its own query, hence the worst slacks first.
   proc port_times {ports} {
     sta::worst_slack_cmd max
     sta::worst_slack_cmd min
@@ -147,17 +147,12 @@ if {$view eq "lib"} {
     return [expr {$arrival - $slack}]
   }
 
-  proc number_list {line} {
-    regexp {\("([^"]*)"\)} $line -> text
-    return [split [string map {" " ""} $text] ,]
-  }
-
   # setup or hold time, or clock-to-output delay or transition, at each index of the table
   proc set_arc_values {lines pin type} {
     global output_times output_side top_derate transitions loads
     set result {}
     foreach line $lines {
-      if {[regexp {^(\s*)(\w+)\((\w+)\) \{} $line -> indent table template]} {
+      if {[regexp {^(\s*)(\w+)\(\w+\) \{} $line -> indent table]} {
         set edge [expr {[string match *rise* $table] ? "rise" : "fall"}]
         if {[string match *_constraint $table]} {
           set line "$indent$table\(data_transition) \{"

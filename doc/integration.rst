@@ -506,15 +506,15 @@ difference beyond 2 ps other than the stated one at the outputs.
    * - SS
      - -0.6 ps (``rsp_data[37]``, 30 fF)
      - +0.6 ps (``rsp_data[37]``, 30 fF)
-     - fails, +251.6 ps setup and -227.6 ps hold at ``rsp_data[14]``
+     - fails, +259.4 ps setup and -234.7 ps hold at ``rsp_data[14]``
    * - TT
      - -0.4 ps
      - +0.4 ps
-     - fails, +182.3 ps and -164.9 ps
+     - fails, +208.5 ps and -188.6 ps
    * - FF
      - -0.3 ps
      - +0.3 ps
-     - fails, +135.9 ps and -122.9 ps
+     - fails, +175.9 ps and -159.2 ps
 
 ``make check-flat-timing`` compares the model at the top with flat timing of
 both levels (next section). With the models of this commit it gave the

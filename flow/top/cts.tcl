@@ -1,9 +1,10 @@
-# tau_top clock trees, balanced against the partitions' insertion delay, and post-tree repair at SS and FF
+# tau_top clock tree: trunk, branches, clock gates by region, subtrees, balance against the partitions, repair
 source flow/top/setup.tcl
 read_top_stage $level_dir/7_place.odb
 read_top_flow_constraints
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet core_clk]
 
 # The partitions' pins in the database must be the hand-off view's: the top was placed with the abstract of
@@ -23,124 +24,328 @@ if {[file exists $view_lef]} {
   utl::error FLW 81 "no partition abstract at $view_lef"
 }
 
-# The tree builder would give the queue macros and the partitions a macro tree of their own, clocked apart
-# from the flops (a trial run put the partitions' pins 400 to 670 ps after the root, and their registers up to
-# 280 ps away from the top's). Their clock pins come off the net here. The queue macros go back onto the
-# register tree at the depth of the flops, and each partition is hung on the trunk so that its registers, one
-# insertion delay after its pin, are clocked with the top's.
-set macro_clock_pins {}
-set partition_clock_pins {}
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Floorplan by query: the spine between the partition columns, and the bands north and south of the partitions
+set lefts {}
+set rights {}
+set bottoms {}
+set tops {}
 foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {$master_name ne $macro_name && $master_name ne $partition} {
+  if {[[$inst getMaster] getName] eq $partition} {
+    set box [$inst getBBox]
+    lappend lefts [um [$box xMin]]
+    lappend rights [um [$box xMax]]
+    lappend bottoms [um [$box yMin]]
+    lappend tops [um [$box yMax]]
+  }
+}
+set spine_left [tcl::mathfunc::min {*}$rights]
+set spine_right [tcl::mathfunc::max {*}$lefts]
+set south_band_top [tcl::mathfunc::min {*}$bottoms]
+set north_band_bottom [tcl::mathfunc::max {*}$tops]
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+set centre_x [expr {$die_width / 2}]
+set centre_y [expr {$die_height / 2}]
+
+# Regions
+# Each band is cut into four along its length and the spine into two columns of four, so that no region is
+# more than about 65 um across. Region names give the place: nb0 to nb3 and sb0 to sb3 from west to east,
+# and w0 to w3 and e0 to e3 in the spine's two columns from south to north.
+proc region_of {x y} {
+  global spine_left spine_right south_band_top north_band_bottom die_width centre_x
+  if {$y >= $north_band_bottom || $y <= $south_band_top} {
+    set band [expr {$y >= $north_band_bottom ? "nb" : "sb"}]
+    return $band[expr {min(3, int(4 * $x / $die_width))}]
+  }
+  set column [expr {$x < $centre_x ? "w" : "e"}]
+  set row [expr {min(3, int(4 * ($y - $south_band_top) / ($north_band_bottom - $south_band_top)))}]
+  return $column$row
+}
+
+# the spine column or band side that a region is fed from
+proc quadrant_of {region} {
+  switch -glob $region {
+    nb0 - nb1 - w2 - w3 {return nw}
+    nb2 - nb3 - e2 - e3 {return ne}
+    sb0 - sb1 - w0 - w1 {return sw}
+    default {return se}
+  }
+}
+
+# Sinks
+# Every load is taken off core_clk: the partitions' clock pins, the queue macros' clock pins, the clock
+# gates, and the registers that no gate drives.
+set partition_pins {}
+set macro_pins {}
+set gate_insts {}
+set free_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      if {$master_name eq $partition} {
-        lappend partition_clock_pins $iterm
-      } else {
-        lappend macro_clock_pins $iterm
-      }
+  set inst [$iterm getInst]
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq $partition} {
+    lappend partition_pins $iterm
+  } elseif {$master_name eq $macro_name} {
+    lappend macro_pins $iterm
+  } elseif {[string match ICG* $master_name]} {
+    lappend gate_insts $inst
+  } else {
+    lappend free_pins $iterm
+  }
+  $iterm disconnect
+}
+utl::info FLW 82 "core_clk sinks: [llength $partition_pins] partition pins, [llength $macro_pins] queue macro pins,\
+  [llength $gate_insts] clock gates, [llength $free_pins] ungated register pins"
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [um $x] [um $y]]
+}
+
+proc centroid {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc place_cell {inst x y} {
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {master_name name input_net output_net x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  if {$input_net ne ""} {
+    [$buffer findITerm A] connect $input_net
+  }
+  [$buffer findITerm Y] connect $output_net
+  place_cell $buffer $x $y
+  return $buffer
+}
+
+# Halves a set of pins along the longer side of its bounding box until no part has more than limit pins or
+# spans more than span um.
+proc split_by_location {iterms limit {span 1e9}} {
+  set points [lmap iterm $iterms {list $iterm {*}[pin_location $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $limit && max($width, $height) <= $span} {
+    return [list $iterms]
+  }
+  set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  set first [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}]
+  set second [lmap point [lrange $points $half end] {lindex $point 0}]
+  return [concat [split_by_location $first $limit $span] [split_by_location $second $limit $span]]
+}
+
+# Register groups
+# A group is a root cell and at most 20 registers within 24 um, which it clocks directly. A clock gate
+# whose registers lie in more than one region is copied, one copy a region, and a copy with more than 20
+# registers is split again by place; each copy shares the gate's enable and test enable and clocks only its
+# own registers, so no gated net crosses the spine. The original gate keeps the largest part. The ungated
+# registers of a region get root buffers in the same way, and each queue macro's two clock pins (25 fF each)
+# a strong one of their own.
+set group_limit 20
+set group_span 24.0
+set groups {}
+foreach gate $gate_insts {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set by_region {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend by_region [region_of {*}[pin_location $iterm]] $iterm
       $iterm disconnect
     }
   }
-}
-utl::info FLW 82 "[llength $macro_clock_pins] queue macro and [llength $partition_clock_pins] partition clock pins\
-  taken off core_clk"
-
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
-
-# Leaf nets of the ungated part of the tree: those reached from core_clk through clock buffers alone that clock
-# a flop directly.
-proc ungated_leaves {net} {
-  set leaves {}
-  set clocks_flop 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
-      set clocks_flop 1
-    } elseif {[string match BUF* $master_name]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend leaves {*}[ungated_leaves [$output getNet]]
-      }
+  set parts {}
+  dict for {region iterms} $by_region {
+    foreach part [split_by_location $iterms $group_limit $group_span] {
+      lappend parts [list $region $part]
     }
   }
-  if {$clocks_flop} {
-    lappend leaves $net
+  set parts [lsort -decreasing -command {apply {{a b} {
+    expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}
+  }}} $parts]
+  set enable [[$gate findITerm ENA] getNet]
+  set test_enable [[$gate findITerm SE] getNet]
+  set copies {}
+  foreach part $parts {
+    lassign $part region iterms
+    if {![llength $copies]} {
+      set copy $gate
+      set net $gated_net
+    } else {
+      set suffix ${region}_[expr {[dict exists $copies $region] ? [dict get $copies $region] : 0}]
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$suffix]
+      set net [new_net [$gated_net getName]_$suffix]
+      [$copy findITerm ENA] connect $enable
+      [$copy findITerm SE] connect $test_enable
+      [$copy findITerm GCLK] connect $net
+    }
+    dict incr copies $region
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    # a gate drives its registers at the strength of their number: ICGx2 up to five, one step for every five more
+    set strength [expr {min(5, 1 + ([llength $iterms] + 4) / 5)}]
+    $copy swapMaster [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_L]
+    place_cell $copy {*}[centroid $iterms]
+    lappend groups [list $region [$copy findITerm CLK] $iterms]
   }
-  return $leaves
 }
 
-# Each queue macro gets a clock buffer of its own beside its clock pins, driven from the parent of the nearest
-# ungated leaf, so it is clocked at the depth of the flops.
-set leaves [ungated_leaves $clock_net]
-if {![llength $leaves]} {
-  utl::error FLW 83 "no ungated leaf net on the core_clk tree"
+set free_by_region {}
+foreach iterm $free_pins {
+  dict lappend free_by_region [region_of {*}[pin_location $iterm]] $iterm
 }
-set macro_pins_by_inst {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins_by_inst [$iterm getInst] $iterm
+dict for {region iterms} $free_by_region {
+  set index 0
+  foreach part [split_by_location $iterms $group_limit $group_span] {
+    set net [new_net clknet_free_${region}_$index]
+    foreach iterm $part {
+      $iterm connect $net
+    }
+    set root [new_buffer BUFx8_ASAP7_75t_L clkbuf_free_${region}_$index "" $net {*}[centroid $part]]
+    lappend groups [list $region [$root findITerm A] $part]
+    incr index
+  }
 }
-set buffer_offset [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+
+set macro_by_inst {}
+foreach iterm $macro_pins {
+  dict lappend macro_by_inst [$iterm getInst] $iterm
+}
 set index 0
-dict for {inst iterms} $macro_pins_by_inst {
-  set pin_x 0
-  set pin_y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    incr pin_x $x
-    incr pin_y $y
-  }
-  set pin_x [expr {$pin_x / [llength $iterms]}]
-  set pin_y [expr {$pin_y / [llength $iterms]}]
-
-  set leaf_buffer ""
-  set best_distance inf
-  foreach net $leaves {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set leaf_buffer [$driver getInst]
-      set best_distance $distance
-    }
-  }
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_queue_$index]
-  set net [odb::dbNet_create $block clknet_queue_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
+dict for {inst iterms} $macro_by_inst {
+  lassign [centroid $iterms] x y
+  set net [new_net clknet_queue_$index]
   foreach iterm $iterms {
     $iterm connect $net
   }
-  # macro pins face the spine's access channel; the buffer stands in the channel beside them
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 84 "[$inst getName] clocked by [$buffer getName] from [$parent getName]"
+  set root [new_buffer BUFx16f_ASAP7_75t_L clkbuf_queue_$index "" $net $x $y]
+  lappend groups [list [region_of $x $y] [$root findITerm A] $iterms]
   incr index
 }
-detailed_placement
+set roots_by_region {}
+foreach group $groups {
+  dict lappend roots_by_region [lindex $group 0] [lindex $group 1]
+}
+utl::info FLW 83 [format "%d clock gates as %d gate copies, %d register groups" [llength $gate_insts] \
+  [llength [lsearch -all -glob [lmap group $groups {[[lindex $group 1] getMTerm] getName}] CLK]] [llength $groups]]
 
-# Port budgets now count from the tree's mean arrival, so the constraints are read again with the tree in place.
+# Region taps
+# Each region's roots are fed by branch buffers of at most 16 roots each, and those by the region's tap, so
+# every region has the same two levels whatever its number of groups.
+set branch_nets {}
+set tap_pins {}
+dict for {region pins} $roots_by_region {
+  set net [new_net clknet_region_$region]
+  set index 0
+  set branches {}
+  foreach part [split_by_location $pins 16] {
+    set branch_net [new_net clknet_region_${region}_$index]
+    foreach iterm $part {
+      $iterm connect $branch_net
+    }
+    set branch [new_buffer BUFx12_ASAP7_75t_L clkbuf_region_${region}_$index $net $branch_net {*}[centroid $part]]
+    lappend branches [$branch findITerm A]
+    incr index
+  }
+  set tap [new_buffer BUFx16f_ASAP7_75t_L clkbuf_region_$region "" $net {*}[centroid $branches]]
+  dict set tap_pins $region [$tap findITerm A]
+  lappend branch_nets $net
+}
+
+# Trunk and branches
+# The port's buffer stands inside the north edge at the port, and the trunk runs from it straight south to
+# the die centre. There one buffer feeds a buffer beside each partition's clock pin, and another the four
+# quadrant buffers of the spine, each halfway between the centre and its region taps.
+set port [$block findBTerm core_clk]
+set port_box [$port getBBox]
+set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set trunk_net [new_net clknet_trunk]
+new_buffer BUFx16f_ASAP7_75t_L clkbuf_trunk $clock_net $trunk_net $port_x [expr {$die_height - 4.0}]
+
+set partition_net [new_net clknet_partitions]
+new_buffer BUFx16f_ASAP7_75t_L clkbuf_centre_partitions $trunk_net $partition_net $centre_x $centre_y
+set partition_buffers {}
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set net [new_net clknet_partition_$name]
+  $iterm connect $net
+  lassign [pin_location $iterm] x y
+  set x [expr {$x < $centre_x ? $spine_left + 2.5 : $spine_right - 3.5}]
+  dict set partition_buffers $iterm [new_buffer BUFx12_ASAP7_75t_L clkbuf_partition_$name $partition_net $net $x $y]
+  lappend branch_nets $net
+}
+
+set spine_net [new_net clknet_spine]
+set spine_buffer [new_buffer BUFx24_ASAP7_75t_L clkbuf_centre_spine $trunk_net $spine_net $centre_x $centre_y]
+foreach quadrant {nw ne sw se} {
+  set net [new_net clknet_quadrant_$quadrant]
+  set taps {}
+  dict for {region pin} $tap_pins {
+    if {[quadrant_of $region] eq $quadrant} {
+      $pin connect $net
+      lappend taps $pin
+    }
+  }
+  lassign [centroid $taps] x y
+  set x [expr {min(max(($x + $centre_x) / 2, $spine_left + 4.0), $spine_right - 6.0)}]
+  set y [expr {($y + $centre_y) / 2}]
+  new_buffer BUFx16f_ASAP7_75t_L clkbuf_quadrant_$quadrant $spine_net $net $x $y
+  lappend branch_nets $net
+}
+lappend branch_nets $trunk_net $partition_net $spine_net
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {110 30}
+
+# Trunk and branch rule: double width and spacing on the clock layers
+set doubled {}
+foreach name {M4 M5 M6 M7} {
+  lappend doubled $name [um [expr {2 * [[[[ord::get_db] getTech] findLayer $name] getWidth]}]]
+}
+create_ndr -name clock_trunk -width $doubled -spacing $doubled
+foreach net $branch_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# fab_clk's small tree at the south end is left to the tree builder.
+clock_tree_synthesis -clk_nets fab_clk -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable
+detailed_placement -max_displacement {110 30}
+
 set ::clock_tree_built 1
 read_top_flow_constraints
-
 estimate_parasitics -placement
-report_cts
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Arrivals at the slow corner: the top's registers by clock, the queue macros, and each partition's clock pin
-# with the insertion delay of its model on top.
 proc mean {values} {
   return [expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0}]
 }
@@ -167,127 +372,63 @@ proc report_arrivals {label} {
 }
 report_arrivals "after the tree"
 
-# Clock gate balancing
-# The tree builder balances the gated subtrees only coarsely: a trial run clocked the top's register groups
-# (the ungated tree and each clock gate's registers) at SS means from 452 to 563 ps, and the hold misses
-# between them, on scan shift paths most of all, reached 67 ps. Small delay buffers ahead of each early clock
-# gate, and ahead of the root of the ungated register tree, bring every group to within a few ps of the
-# latest, which stays as it is.
-proc clock_gate_of {inst} {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    return ""
+# Balance
+# Every register group, region and partition pin is brought to the latest by small delay buffers: first at
+# the region taps, which the groups of a region share, then at the group roots, then at the partitions'
+# branches, where each pin is to lead the top's registers by the insertion delay of the partition's model.
+# If the partitions are the later ones, the delay goes ahead of the spine's centre buffer instead.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_index 0
+proc insert_delay {iterm count} {
+  global block delay_master delay_index
+  for {set index 0} {$index < $count} {incr index} {
+    set upstream [$iterm getNet]
+    set net [new_net clknet_delay_$delay_index]
+    set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$delay_index]
+    $iterm disconnect
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    place_cell $buffer {*}[pin_location $iterm]
+    incr delay_index
   }
-  set net [$clock_pin getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL"} {
-    set driver_inst [$driver getInst]
-    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
-      return $driver_inst
-    }
-    set input [$driver_inst findITerm A]
-    if {$input eq "NULL"} {
-      break
-    }
-    set net [$input getNet]
-  }
-  return ""
 }
 
-# Mean SS arrival of each clock gate's core_clk registers, and of the ungated ones under the name core_clk
-proc gate_arrivals {} {
-  set arrivals {}
+# SS arrivals of the registers by group and region, and of the partitions' registers
+set group_of {}
+set index 0
+foreach group $groups {
+  foreach iterm [lindex $group 2] {
+    dict set group_of [$iterm getInst] $index
+  }
+  incr index
+}
+proc arrivals {} {
+  global group_of groups partition insertion
+  estimate_parasitics -placement
+  set values {}
+  set partition_values {}
   foreach pin [all_registers -clock core_clk -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set gate [clock_gate_of $inst]
-    if {$gate eq ""} {
-      set gate core_clk
-    }
-    dict lappend arrivals $gate [get_property $pin arrival_max_rise]
-  }
-  set means {}
-  dict for {gate values} $arrivals {
-    dict set means $gate [mean $values]
-  }
-  return $means
-}
-
-# The ungated registers hang from the register tree's root net, which the tree builder names core_clk_regs.
-set register_root [$block findNet core_clk_regs]
-if {$register_root eq "NULL" || [$register_root getFirstOutput] eq "NULL"} {
-  utl::error FLW 90 "no driven core_clk_regs net: the tree builder's register tree is missing"
-}
-set register_root_buffer [[$register_root getFirstOutput] getInst]
-
-proc insert_delay {inst input_pin name} {
-  global block delay_buffer
-  set buffer [odb::dbInst_create $block $delay_buffer clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  set pin [$inst findITerm $input_pin]
-  set upstream [$pin getNet]
-  $pin disconnect
-  [$buffer findITerm A] connect $upstream
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  lassign [$inst getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-# takes out a buffer that insert_delay put in
-proc remove_delay {buffer} {
-  set upstream [[$buffer findITerm A] getNet]
-  set net [[$buffer findITerm Y] getNet]
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $upstream
-  }
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
-# The delay buffers are LVT like the tree's buffers, so that the balance found at SS holds at FF too.
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set balance_tolerance 6.0
-estimate_parasitics -placement
-set latest [tcl::mathfunc::max {*}[dict values [gate_arrivals]]]
-for {set round 1} {$round <= 12} {incr round} {
-  set inserted 0
-  dict for {gate mean} [gate_arrivals] {
-    if {$latest - $mean <= $balance_tolerance} {
-      continue
-    }
-    # A delay buffer gives 10 to 20 ps here, so a round puts in one for each 20 ps still missing.
-    set count [expr {max(1, int(($latest - $mean) / 20.0))}]
-    for {set index 1} {$index <= $count} {incr index} {
-      if {$gate eq "core_clk"} {
-        insert_delay $register_root_buffer A register_root_delay${round}_$index
-      } else {
-        insert_delay $gate CLK [string map {. _ \\ {} [ _ ] _} [$gate getName]]_delay${round}_$index
-      }
-      incr inserted
+    if {[[$inst getMaster] getName] eq $partition} {
+      lappend partition_values [expr {[get_property $pin arrival_max_rise] + $insertion}]
+    } elseif {[dict exists $group_of $inst]} {
+      dict lappend values [dict get $group_of $inst] [get_property $pin arrival_max_rise]
     }
   }
-  estimate_parasitics -placement
-  utl::info FLW 91 [format "balancing round %d: latest group %.1f ps, %d delay buffers" $round $latest $inserted]
-  if {!$inserted} {
-    break
+  set group_means {}
+  set region_values {}
+  dict for {index group_values} $values {
+    dict set group_means $index [mean $group_values]
+    dict lappend region_values [lindex $groups $index 0] {*}$group_values
   }
+  set region_means {}
+  dict for {region region_value} $region_values {
+    dict set region_means $region [mean $region_value]
+  }
+  return [list $group_means $region_means [mean $partition_values]]
 }
-set means [gate_arrivals]
-utl::info FLW 92 [format "register groups at %.1f to %.1f ps" [tcl::mathfunc::min {*}[dict values $means]] \
-  [tcl::mathfunc::max {*}[dict values $means]]]
 
-# Partitions
-# The partition's registers are clocked one insertion delay after its clock pin: the mean of its timing
-# model's earliest and latest clock tree paths at SS. Each pin is to be clocked that much before the top's
-# registers' mean arrival. It is hung from the ungated tree buffer that arrives closest below that target,
-# through a buffer of its own beside the pin, and delay buffers make up the rest.
 proc model_insertion {} {
   global abstract_dir partition
   set file [open $abstract_dir/${partition}_ss.lib]
@@ -306,135 +447,90 @@ proc model_insertion {} {
   # A model of an unrouted partition gives no earliest path; the latest then stands for the mean.
   return [expr {$earliest > 0 ? ($earliest + $latest) / 2.0 : $latest}]
 }
-
-proc top_register_mean {} {
-  global partition macro_name
-  set values {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
-    if {$master ne $partition && $master ne $macro_name} {
-      lappend values [get_property $pin arrival_max_rise]
-    }
-  }
-  return [mean $values]
-}
-
-# buffers of the ungated core_clk tree with the arrival at their outputs
-proc ungated_buffers {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]] && ![string match clkbuf_partition* [$inst getName]]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend found $inst {*}[ungated_buffers [$output getNet]]
-      }
-    }
-  }
-  return $found
-}
-
-proc hang {iterm driver_net name} {
-  global block
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  set buffer [odb::dbInst_create $block $master clkbuf_$name]
-  set net [odb::dbNet_create $block clknet_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  lassign [$iterm getAvgXY] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $buffer
-}
-
-proc unhang {iterm buffer} {
-  set net [[$buffer findITerm Y] getNet]
-  $iterm disconnect
-  odb::dbInst_destroy $buffer
-  odb::dbNet_destroy $net
-}
-
-proc pin_arrival {iterm} {
-  estimate_parasitics -placement
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  return [get_property $pin arrival_max_rise]
-}
-
 set insertion [model_insertion]
-set tolerance 6.0
+
+# The target is the latest of the regions and the partitions' registers as built. A delay buffer gives 15 to
+# 25 ps here, so a round puts in one for each 20 ps still missing, and the last rounds one where more than
+# 10 ps is missing, so that nothing passes the target by much.
+set tolerance 10.0
+proc delays_for {target value round} {
+  global tolerance
+  if {$target - $value <= $tolerance} {
+    return 0
+  }
+  return [expr {$round <= 2 ? max(1, int(($target - $value) / 20.0)) : 1}]
+}
+set spine_input [$spine_buffer findITerm A]
+lassign [arrivals] group_means region_means partition_mean
+set top_latest [tcl::mathfunc::max {*}[dict values $region_means]]
+utl::info FLW 87 [format "as built: regions at %.1f to %.1f ps, groups at %.1f to %.1f ps, partitions' registers\
+  at %.1f ps" [tcl::mathfunc::min {*}[dict values $region_means]] $top_latest \
+  [tcl::mathfunc::min {*}[dict values $group_means]] [tcl::mathfunc::max {*}[dict values $group_means]] $partition_mean]
+for {set round 1} {$round <= 4 && $partition_mean - $top_latest > $tolerance} {incr round} {
+  insert_delay $spine_input [delays_for $partition_mean $top_latest $round]
+  lassign [arrivals] group_means region_means partition_mean
+  set top_latest [tcl::mathfunc::max {*}[dict values $region_means]]
+}
+set target [expr {max($top_latest, $partition_mean)}]
+
+for {set round 1} {$round <= 4} {incr round} {
+  set inserted 0
+  dict for {region value} $region_means {
+    set count [delays_for $target $value $round]
+    insert_delay [dict get $tap_pins $region] $count
+    incr inserted $count
+  }
+  set count [delays_for $target $partition_mean $round]
+  dict for {iterm buffer} $partition_buffers {
+    insert_delay [$buffer findITerm A] $count
+    incr inserted $count
+  }
+  lassign [arrivals] group_means region_means partition_mean
+  utl::info FLW 88 [format "region round %d: regions at %.1f to %.1f ps, partitions' registers at %.1f ps, target\
+    %.1f ps, %d delay buffers" $round [tcl::mathfunc::min {*}[dict values $region_means]] \
+    [tcl::mathfunc::max {*}[dict values $region_means]] $partition_mean $target $inserted]
+  if {!$inserted} {
+    break
+  }
+}
+
+# then each group to the target
+for {set round 1} {$round <= 4} {incr round} {
+  set inserted 0
+  dict for {index value} $group_means {
+    set count [delays_for $target $value $round]
+    insert_delay [lindex $groups $index 1] $count
+    incr inserted $count
+  }
+  lassign [arrivals] group_means region_means partition_mean
+  utl::info FLW 89 [format "group round %d: groups at %.1f to %.1f ps, %d delay buffers" $round \
+    [tcl::mathfunc::min {*}[dict values $group_means]] [tcl::mathfunc::max {*}[dict values $group_means]] $inserted]
+  if {!$inserted} {
+    break
+  }
+}
+
+# The gate copies share their gate's enable and test enable, whose nets now reach across the die.
 estimate_parasitics -placement
-set top_mean [top_register_mean]
-set target [expr {$top_mean - $insertion}]
-utl::info FLW 87 [format "top registers' mean arrival %.1f ps, partition insertion %.1f ps: pins at %.1f ps" \
-  $top_mean $insertion $target]
-
-set candidates {}
-foreach inst [ungated_buffers $clock_net] {
-  dict set candidates $inst [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-}
-
-foreach iterm $partition_clock_pins {
-  set name partition_[[$iterm getInst] getName]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set expected 35.0
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    # the latest buffer that leaves room for the new one, preferring those within 60 um of the pin
-    set best ""
-    set best_key inf
-    dict for {inst arrival} $candidates {
-      if {$arrival > $target - $expected} {
-        continue
-      }
-      lassign [[$inst findITerm Y] getAvgXY] found x y
-      set far [expr {abs($x - $pin_x) + abs($y - $pin_y) > 60 * [$block getDbUnitsPerMicron]}]
-      set key [expr {1e6 * $far - $arrival}]
-      if {$key < $best_key} {
-        set best $inst
-        set best_key $key
-      }
-    }
-    if {$best eq ""} {
-      utl::error FLW 88 [format "no tree buffer arrives %.1f ps before %.1f ps" $expected $target]
-    }
-    set buffer [hang $iterm [[$best findITerm Y] getNet] $name]
-    set arrival [pin_arrival $iterm]
-    if {$arrival <= $target + $tolerance} {
-      break
-    }
-    unhang $iterm $buffer
-    set expected [expr {$expected + $arrival - $target + 3.0}]
-  }
-  if {[$iterm getNet] eq "NULL"} {
-    utl::error FLW 93 [format "%s: no tree buffer clocks the pin within %.1f ps of %.1f ps" \
-      [[$iterm getInst] getName] $tolerance $target]
-  }
-  # Delay buffers ahead of the pin's buffer, which keeps driving the pin. One that overshoots is taken out.
-  set count 0
-  while {$target - $arrival > $tolerance && $count < 30} {
-    incr count
-    set delay [insert_delay $buffer A ${name}_delay$count]
-    set before $arrival
-    set arrival [pin_arrival $iterm]
-    if {$arrival > $target + $tolerance} {
-      remove_delay $delay
-      set arrival [pin_arrival $iterm]
-      incr count -1
-      break
-    }
-  }
-  utl::info FLW 89 [format "%s: clock pin at %.1f ps from %s (%.1f ps) with %d delay buffers" \
-    [[$iterm getInst] getName] $arrival [$best getName] [dict get $candidates $best] $count]
-}
-
-set_placement_padding -global -left 1 -right 1
+repair_design -max_wire_length 200
 detailed_placement -max_displacement {110 30}
 estimate_parasitics -placement
-report_arrivals "partitions hung"
+report_arrivals "balanced"
+set counts {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[string match ICG* $master_name]} {
+    dict incr counts "clock gates"
+  } elseif {[string match clkbuf_delay_* [$inst getName]]} {
+    dict incr counts "delay buffers"
+  } elseif {[string match clkbuf_* [$inst getName]]} {
+    dict incr counts "tree buffers"
+  }
+}
+utl::info FLW 90 "core_clk tree: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }]"
+foreach corner $corners {
+  report_clock_latency -clocks core_clk -scenes $corner
+}
 report_clock_skew -setup
 report_clock_skew -hold
 report_wns -max

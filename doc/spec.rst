@@ -1058,16 +1058,91 @@ The command fields and the read data are the only multi-bit paths between the
 domains. They are qualified by the handshake, so they carry a written timing
 exception and no synchronizer.
 
-``core_clk`` enters on the north edge at the spine and runs as a balanced trunk
-to the die centre. From there four equal branches reach the partitions' clock
-pins and the spine's own tree. Each partition builds its own tree, and the top
-balances its registers against the insertion delay that the partition's timing
-view gives. The macros' clock pins hang on the register tree, not on a tree of
-their own. ``fab_clk`` enters on the south edge and has a small tree at the
-south end of the spine. Each bank slice gates the clocks of its pipeline
-stages with ``clock_gate`` instances, whose test enable is ``scan_en``. A
-register behind a gate must either need no reset or have its gate enabled
-during reset, because a synchronous reset acts only at a clock edge.
+``fab_clk`` enters on the south edge and has a small tree at the south end of
+the spine. Each bank slice gates the clocks of its pipeline stages with
+``clock_gate`` instances, whose test enable is ``scan_en``. A register behind a
+gate must either need no reset or have its gate enabled during reset, because a
+synchronous reset acts only at a clock edge.
+
+Core clock tree
+---------------
+
+``core_clk`` enters on the north edge at the spine's centre line. A buffer at
+the port drives a trunk straight south to the die centre, on the clock layers
+with a rule of double width and spacing. At the centre one buffer feeds a
+branch buffer beside each partition's clock pin, and a second one feeds four
+quadrant buffers in the spine. Each quadrant feeds the taps of its four
+regions: the north and south bands are cut into four regions each along their
+length, and the spine into two columns of four. Every path from the port to a
+top register passes the same six stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Stage
+     - Cell
+     - Placed at and driving
+   * - port buffer
+     - BUFx16f
+     - the port; the trunk, 104 um to the centre
+   * - centre buffers
+     - BUFx24, BUFx16f
+     - the die centre; the four quadrant buffers (about 60 um each), and the
+       four partition branch buffers (40 um each), which drive the pins
+   * - quadrant buffer
+     - BUFx16f
+     - halfway between the centre and its taps; four region taps, up to
+       140 um away
+   * - region tap
+     - BUFx16f
+     - among its region's branch buffers; at most 16 of them
+   * - region branch
+     - BUFx12
+     - among its roots; at most 16 group roots
+   * - group root
+     - ICGx2 to ICGx5, or BUFx8
+     - among its registers; at most 20 registers within 24 um, or a small
+       gate's registers in one region
+
+A clock gate sits at the root of its own group. A gate whose registers lie in
+more than one region is copied, one copy a region, and a gate of more than 24
+registers is split further so that each copy clocks at most 20 registers
+within 24 um. A small gate is not split within a region, because its copies
+would each hold a few registers while every copy lengthens the enable's net.
+The copies share the gate's enable and test enable, and each is sized by its
+load: ICGx2 up to five registers, one drive step for every five more, and one
+more where they span more than 24 um, up to ICGx5. The registers that no gate
+drives get root buffers in the same way, and each queue macro a BUFx16f for
+its two clock pins (25 fF each). Every group thus has the same depth, and two
+registers of one region share the path down to their region tap, or to their
+branch where they are close.
+
+We derive the target from the die and the kit's buffer delays. A stage of
+this tree takes 30 to 40 ps at SS on the 20 to 60 fF it drives, and the clock
+wire as estimated (about 19 ohm and 0.17 fF per um) adds up to 15 ps for each
+100 um of a branch on top of the load it puts on its driver. The longest path
+runs 104 um down the trunk and about 190 um from the centre to an end of the
+north band, so six stages and about 300 um of wire give 260 to 300 ps at SS
+to the top's registers. A partition pin is three stages and 145 um from the
+port, about 130 ps, and the partition's registers follow one insertion delay
+of its timing view later (the mean of the view's earliest and latest clock
+tree paths, 199 ps at SS for the routed views). The top's target insertion
+delay is the later of the two, 330 ps at SS. The earlier side is delayed to
+it by small buffers: ahead of the spine's centre buffer or of the partition
+branch buffers, then ahead of the region taps, then ahead of group roots more
+than 10 ps early. As the partition's tree gets shallower, only the delay ahead
+of its branch buffers grows.
+
+The skew target is 40 ps across every ``core_clk`` register clock pin at SS
+(20 ps either side of the mean): the balance leaves each group within 10 ps of
+the target, and a root's own spread over at most 24 um and its size add about
+10 ps more. Port registers then stay well inside the 45.5 ps (5% of the
+period) that sign-off allows them from the mean. Below a region tap a pair of
+registers has about 100 to 130 ps of clock path of its own, so the 5% derates
+cost such a path about 10 to 13 ps, against 50 ps on the earlier tree, whose
+groups shared nothing but the port. The clock slew at a register clock pin is
+at most 60 ps at TT.
 
 Resets
 ======

@@ -171,6 +171,7 @@ proc split_by_location {iterms limit {span 1e9}} {
 # a strong one of their own.
 set group_limit 20
 set group_span 24.0
+set small_gate 24
 set groups {}
 foreach gate $gate_insts {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -181,9 +182,12 @@ foreach gate $gate_insts {
       $iterm disconnect
     }
   }
+  # A small gate is copied by region only: its copies would otherwise hold a few registers each, and every
+  # copy lengthens the enable's net.
+  set small [expr {[llength [concat {*}[dict values $by_region]]] <= $small_gate}]
   set parts {}
   dict for {region iterms} $by_region {
-    foreach part [split_by_location $iterms $group_limit $group_span] {
+    foreach part [expr {$small ? [list $iterms] : [split_by_location $iterms $group_limit $group_span]}] {
       lappend parts [list $region $part]
     }
   }
@@ -210,8 +214,13 @@ foreach gate $gate_insts {
     foreach iterm $iterms {
       $iterm connect $net
     }
-    # a gate drives its registers at the strength of their number: ICGx2 up to five, one step for every five more
-    set strength [expr {min(5, 1 + ([llength $iterms] + 4) / 5)}]
+    # A gate drives its registers at the strength of their number and spread: ICGx2 up to five, one step for
+    # every five more, and one more where they span more than group_span.
+    set strength [expr {1 + ([llength $iterms] + 4) / 5}]
+    if {[llength [split_by_location $iterms [llength $iterms] $group_span]] > 1} {
+      incr strength
+    }
+    set strength [expr {min(5, $strength)}]
     $copy swapMaster [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_L]
     place_cell $copy {*}[centroid $iterms]
     lappend groups [list $region [$copy findITerm CLK] $iterms]
@@ -528,6 +537,13 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 90 "core_clk tree: [join [lmap {kind count} $counts {format "%d %s" $count $kind}] {, }]"
+
+# The tree's cells stay where the balance found them: repair's legalization moves only the data cells.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 foreach corner $corners {
   report_clock_latency -clocks core_clk -scenes $corner
 }
@@ -539,17 +555,18 @@ report_wns -min
 report_tns -min
 
 # Timing repair
-# Setup first, held to the worst path, then hold at both corners. The hold margin covers the difference to
-# extracted parasitics and the queue macros' own 50 ps of hold on their inputs. A trial run with the buffers
-# held to 25% of the instances stopped at that bound (14,422 buffers) with hold at -76.6 ps: nearly every scan
-# input and many input ports miss hold at FF, where the 5% derates on some 250 ps of clock path that launch
-# and capture do not share outweigh the path. The rows have room for 40%.
+# Setup first, over every failing endpoint, then hold at both corners. The gate copies' enables are most of
+# the setup misses after the tree: on this tree, repair held to the worst path alone left -122.2 ps (TNS
+# -65.2 ns), and a second repair over every endpoint took that database to -52.7 ps (TNS -21.7 ns) in under
+# three minutes. The hold margin covers
+# the difference to extracted parasitics and the queue macros' own 50 ps of hold on their inputs, and the
+# buffers may take up to 40% of the instances.
 # The kit's LVT delay cells (HB1xp67 to HB4xp67) give 20 to 40 ps a cell at FF against about 12 for BUFx2,
 # so hold repair may use them; the platform's exclusion of fractional drives bars them otherwise, and does
 # again after the repair. A trial run with buffers alone put in 10,456 hold buffers and then failed detailed
 # placement in the spine (DPL-0036).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 20 -verbose
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_gate_cloning -repair_tns 100 -max_passes 20 -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
 set_dont_use $hold_cells

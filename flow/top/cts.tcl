@@ -163,12 +163,12 @@ proc split_by_location {iterms limit {span 1e9}} {
 }
 
 # Register groups
-# A group is a root cell and at most 20 registers within 24 um, which it clocks directly. A clock gate
-# whose registers lie in more than one region is copied, one copy a region, and a copy with more than 20
-# registers is split again by place; each copy shares the gate's enable and test enable and clocks only its
-# own registers, so no gated net crosses the spine. The original gate keeps the largest part. The ungated
-# registers of a region get root buffers in the same way, and each queue macro's two clock pins (25 fF each)
-# a strong one of their own.
+# A group is a root cell and the registers that it clocks directly, at most 20 within 24 um. A clock gate
+# whose registers lie in more than one region is copied, one copy a region, and a gate of more than 24
+# registers is split again by place within a region. Each copy shares the gate's enable and test enable and
+# clocks only its own registers, so no gated net crosses the spine; the original gate keeps the largest part.
+# The ungated registers of a region get root buffers in the same way, and each queue macro's two clock pins
+# (25 fF each) a strong one of their own.
 set group_limit 20
 set group_span 24.0
 set small_gate 24
@@ -382,10 +382,10 @@ proc report_arrivals {label} {
 report_arrivals "after the tree"
 
 # Balance
-# Every register group, region and partition pin is brought to the latest by small delay buffers: first at
-# the region taps, which the groups of a region share, then at the group roots, then at the partitions'
-# branches, where each pin is to lead the top's registers by the insertion delay of the partition's model.
-# If the partitions are the later ones, the delay goes ahead of the spine's centre buffer instead.
+# The partitions' registers are clocked one insertion delay of the partition's model after their pins. The
+# target is the later of those and the top's latest region, and the rest are brought to it by small delay
+# buffers: ahead of the spine's centre buffer while the partitions are the later, then ahead of the region
+# taps and the partitions' branch buffers, then ahead of each group root that is still early.
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set delay_index 0
 proc insert_delay {iterm count} {
@@ -556,17 +556,16 @@ report_tns -min
 
 # Timing repair
 # Setup first, over every failing endpoint, then hold at both corners. The gate copies' enables are most of
-# the setup misses after the tree: on this tree, repair held to the worst path alone left -122.2 ps (TNS
-# -65.2 ns), and a second repair over every endpoint took that database to -52.7 ps (TNS -21.7 ns) in under
-# three minutes. The hold margin covers
-# the difference to extracted parasitics and the queue macros' own 50 ps of hold on their inputs, and the
-# buffers may take up to 40% of the instances.
+# the setup misses after the tree: repair held to the worst path alone left -122.2 ps (TNS -65.2 ns) on the
+# first tree of this kind, and a second repair over every endpoint took that database to -52.7 ps (TNS
+# -21.7 ns) in under three minutes. The hold margin covers the difference to extracted parasitics and the
+# queue macros' own 50 ps of hold on their inputs, and the buffers may take up to 40% of the instances.
 # The kit's LVT delay cells (HB1xp67 to HB4xp67) give 20 to 40 ps a cell at FF against about 12 for BUFx2,
 # so hold repair may use them; the platform's exclusion of fractional drives bars them otherwise, and does
 # again after the repair. A trial run with buffers alone put in 10,456 hold buffers and then failed detailed
 # placement in the spine (DPL-0036).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_gate_cloning -repair_tns 100 -max_passes 20 -verbose
+repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes 20 -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
 set_dont_use $hold_cells

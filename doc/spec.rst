@@ -1102,19 +1102,16 @@ top register passes the same six stages:
      - among its roots; at most 16 group roots
    * - group root
      - ICGx2 to ICGx5, or BUFx8
-     - among its registers; at most 20 registers within 24 um, or a small
-       gate's registers in one region
+     - among its registers; at most 20 registers within 24 um
 
 A clock gate sits at the root of its own group. A gate whose registers lie in
-more than one region is copied, one copy a region, and a gate of more than 24
-registers is split further so that each copy clocks at most 20 registers
-within 24 um. A small gate is not split within a region, because its copies
-would each hold a few registers while every copy lengthens the enable's net.
-The copies share the gate's enable and test enable, and each is sized by its
-load: ICGx2 up to five registers, one drive step for every five more, and one
-more where they span more than 24 um, up to ICGx5. The registers that no gate
-drives get root buffers in the same way, and each queue macro a BUFx16f for
-its two clock pins (25 fF each). Every group thus has the same depth, and two
+more than one region is copied, one copy a region, and split further within a
+region so that each copy clocks at most 20 registers within 24 um. The copies
+share the gate's enable and test enable, and each is sized by its load: ICGx2
+up to five registers and one drive step for every five more, up to ICGx5. The
+price is a wider enable net, which the repair after the tree buffers. The
+registers that no gate drives get root buffers in the same way, and each
+queue macro a BUFx16f for its two clock pins (25 fF each). Every group thus has the same depth, and two
 registers of one region share the path down to their region tap, or to their
 branch where they are close.
 

@@ -164,14 +164,15 @@ proc split_by_location {iterms limit {span 1e9}} {
 
 # Register groups
 # A group is a root cell and the registers that it clocks directly, at most 20 within 24 um. A clock gate
-# whose registers lie in more than one region is copied, one copy a region, and a gate of more than 24
-# registers is split again by place within a region. Each copy shares the gate's enable and test enable and
-# clocks only its own registers, so no gated net crosses the spine; the original gate keeps the largest part.
+# whose registers lie in more than one region is copied, one copy a region, and split again by place within
+# a region. Each copy shares the gate's enable and test enable and clocks only its own registers, so no gated
+# net crosses the spine; the original gate keeps the largest part. Copying a small gate by region alone left
+# a copy's seven registers spread over 60 um, whose net global routing took to 50 fF (357 ps of slew and a
+# 143 ps hold miss at FF).
 # The ungated registers of a region get root buffers in the same way, and each queue macro's two clock pins
 # (25 fF each) a strong one of their own.
 set group_limit 20
 set group_span 24.0
-set small_gate 24
 set groups {}
 foreach gate $gate_insts {
   set gated_net [[$gate findITerm GCLK] getNet]
@@ -182,12 +183,9 @@ foreach gate $gate_insts {
       $iterm disconnect
     }
   }
-  # A small gate is copied by region only: its copies would otherwise hold a few registers each, and every
-  # copy lengthens the enable's net.
-  set small [expr {[llength [concat {*}[dict values $by_region]]] <= $small_gate}]
   set parts {}
   dict for {region iterms} $by_region {
-    foreach part [expr {$small ? [list $iterms] : [split_by_location $iterms $group_limit $group_span]}] {
+    foreach part [split_by_location $iterms $group_limit $group_span] {
       lappend parts [list $region $part]
     }
   }
@@ -214,13 +212,8 @@ foreach gate $gate_insts {
     foreach iterm $iterms {
       $iterm connect $net
     }
-    # A gate drives its registers at the strength of their number and spread: ICGx2 up to five, one step for
-    # every five more, and one more where they span more than group_span.
-    set strength [expr {1 + ([llength $iterms] + 4) / 5}]
-    if {[llength [split_by_location $iterms [llength $iterms] $group_span]] > 1} {
-      incr strength
-    }
-    set strength [expr {min(5, $strength)}]
+    # a gate drives its registers at the strength of their number: ICGx2 up to five, one step for every five more
+    set strength [expr {min(5, 1 + ([llength $iterms] + 4) / 5)}]
     $copy swapMaster [[ord::get_db] findMaster ICGx${strength}_ASAP7_75t_L]
     place_cell $copy {*}[centroid $iterms]
     lappend groups [list $region [$copy findITerm CLK] $iterms]

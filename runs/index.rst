@@ -271,3 +271,23 @@ was not reached.
      - \-
      - \-
      - `top_route_capacity.rst`
+   * - top, clock tree as a structure (trunk, regions, gate copies at group roots)
+     - tau_top, 95ec291 on 73b2af3's floorplan
+     - global route, no repair
+     - -166.4 ps
+     - -25.0 ns
+     - -31.5 ps (FF)
+     - 0
+     - \-
+     - \-
+     - `top_clock_structure.rst`
+   * - partition, timing model from its own timing at each pin
+     - bank_partition, f54dbe2 on 5a7b66a's routed partition
+     - hand-off views
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `partition_timing_model.rst`

@@ -142,3 +142,37 @@ check-timing-model:
 	done; exit $$status
 
 .PHONY: check-timing-model
+
+# Static drop of the top with each partition's current drawn along its supply straps, at sign-off's powers and
+# bumps: the stand-in for sign-off's ir item at the top, which feeds a partition at its straps' midpoints.
+# IR_SEGMENT_UM=1000 keeps the straps whole, as sign-off does, and check-top-ir-fails must then fail.
+IR_SEGMENT_UM ?= 5.4
+IR_BUMPS ?= signoff/tau_top.bumps.toml
+IR_LIMIT_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/tau_top.limits.toml)
+IR_MACRO_MW := $(shell sed -n 's/^macro_mw.fakeregfile_128x64 *= *//p' signoff/tau_top.limits.toml)
+IR_DIR = $(CHECKS)/top_ir_$(IR_SEGMENT_UM)
+
+check-top-ir:
+	@mkdir -p $(IR_DIR)
+	@test -n "$(IR_LIMIT_PCT)" -a -n "$(IR_MACRO_MW)" || { echo "TOP IR FAIL: no limit or macro power in the limits"; exit 1; }
+	@partition_mw=$$(python3 -c "import json; print(json.load(open('$(BUILD)/signoff/bank_partition/report.json'))['figures']['power_mw'])") \
+	  || { echo "TOP IR FAIL: no partition power from its sign-off run"; exit 1; }; \
+	export LEVEL=tau_top IR_DIR=$(IR_DIR) SEGMENT_UM=$(IR_SEGMENT_UM) TOP_ODB=$(TOP)/final.odb \
+	  PARTITION_LEF=$(ABSTRACT)/bank_partition.lef POWER_TSV=$(BUILD)/signoff/tau_top/power/instances.tsv \
+	  BUMPS_TOML=$(IR_BUMPS) MACRO_MW=$(IR_MACRO_MW) PARTITION_MW=$$partition_mw; \
+	PHASE=export $(OPENROAD) -no_init -exit -threads 4 tests/partition_ir/partition_ir.tcl > $(IR_DIR)/export.log 2>&1 \
+	  || { tail -5 $(IR_DIR)/export.log; echo "TOP IR FAIL: export"; exit 1; }; \
+	PHASE=analyse $(OPENROAD) -no_init -exit -threads 4 tests/partition_ir/partition_ir.tcl > $(IR_DIR)/analyse.log 2>&1 \
+	  || { tail -5 $(IR_DIR)/analyse.log; echo "TOP IR FAIL: analysis"; exit 1; }
+	@drops=$$(sed -n 's/^Percentage drop *: *\([0-9.]*\) %.*/\1/p' $(IR_DIR)/analyse.log); \
+	  [ $$(echo "$$drops" | wc -w) -eq 2 ] || { echo "TOP IR FAIL: $$(echo $$drops | wc -w) drop figures, not 2"; exit 1; }; \
+	  set -- $$drops; echo "top static drop, partition current along its straps ($(IR_SEGMENT_UM) um): VDD $$1%, VSS $$2%"; \
+	  awk -v a=$$1 -v b=$$2 -v limit=$(IR_LIMIT_PCT) 'BEGIN { exit !(a <= limit && b <= limit) }' \
+	  && echo "TOP IR PASS: within $(IR_LIMIT_PCT)%" || { echo "TOP IR FAIL: over $(IR_LIMIT_PCT)%"; exit 1; }
+
+check-top-ir-fails:
+	@if $(MAKE) --no-print-directory check-top-ir IR_SEGMENT_UM=1000; then \
+	  echo "TOP IR CHECK DID NOT FAIL WITH THE STRAPS WHOLE"; exit 1; \
+	else echo "TOP IR CHECK FAILS WITH THE STRAPS WHOLE, AS SIGN-OFF SEES THEM"; fi
+
+.PHONY: check-top-ir check-top-ir-fails

@@ -25,7 +25,7 @@ set utilization_below 0.05
 set utilization_above 0.07
 set target_halo 2.0
 set target_top_layer M5
-set target_pin_pitch 0.096
+set target_pin_pitch 0.144
 set target_chains 4
 
 # routing layers, in the flow settings and in the database
@@ -171,7 +171,7 @@ foreach entry $macros {
   }
 }
 
-# pins: east edge on M4, or the north edge on M5, at two tracks or wider
+# pins: east edge on M4, or the north edge on M5, at three tracks or wider
 set die [$block getDieArea]
 set east {}
 set north {}

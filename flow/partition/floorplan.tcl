@@ -84,10 +84,13 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# Every signal pin is on the east edge, on M4 at two tracks' spacing, from the
+# Signal pins stand on the east edge, on M4 at three tracks' spacing, from the
 # north-east corner (nearest the die centre) down: clock, reset and scan
-# enable, the bank controls, the broadcast lane by lane, the response, and the
-# scan chain ends last.
+# enable, the bank controls, the broadcast lane by lane, then the response. At
+# two tracks the router had no M4 track to spare beside any pin, and the rows
+# behind them filled up (runs/partition_route.rst). What the east edge can't
+# hold goes onto the north edge on M5, from the same corner westward, where the
+# top reaches it from the channel between the partition rows.
 set pins {core_clk rst_core_n scan_en}
 foreach bus {cmd_bank_valid cmd_kind cmd_opcode cmd_bank_lane} {
   set width [llength [get_ports $bus\[*\]]]
@@ -118,29 +121,49 @@ if {[llength $pins] != [llength [$block getBTerms]]} {
 # M4 and M5 tracks both start 12 nm from the die origin, at 48 nm pitch.
 set track_offset 0.012
 set track_pitch 0.048
-set pin_pitch [expr {2 * $track_pitch}]
+set pin_tracks 3
+set pin_pitch [expr {$pin_tracks * $track_pitch}]
 set first_track [expr {ceil(($margin - $track_offset) / $track_pitch)}]
 set last_track [expr {floor(($die_height - $margin - $track_offset) / $track_pitch)}]
-set east_slots [expr {int(($last_track - $first_track) / 2) + 1}]
+set east_slots [expr {int(($last_track - $first_track) / $pin_tracks) + 1}]
 
-# east edge from the north-east corner down, then the north edge westward
+# east edge from the north-east corner down
 set y [expr {$track_offset + $last_track * $track_pitch}]
 foreach pin [lrange $pins 0 [expr {$east_slots - 1}]] {
   place_pin -pin_name $pin -layer M4 -location [list $die_width $y] \
     -pin_size {0.096 0.024} -force_to_die_boundary
   set y [expr {$y - $pin_pitch}]
 }
+
+# North edge from the north-east corner westward, at four tracks, since the
+# response registers and their port buffers crowd the rows below these pins.
+# The M5 supply straps (pdn.tcl:
+# pairs 0.312 um wide, 0.3 um into the core and every 5.4 um) run up to the
+# core's top row, so a pin's track must keep clear of them.
+set strap_start [expr {$margin + 0.24}]
+set strap_width 0.312
+set strap_pitch 5.4
+set strap_clearance 0.072
+set north_pin_tracks 4
 set north [lrange $pins $east_slots end]
 if {[llength $north]} {
-  utl::warn FLW 13 "[llength $north] pins spill onto the north edge"
-  set x [expr {$track_offset + floor(($die_width - $margin - $track_offset) / $track_pitch) * $track_pitch}]
+  utl::info FLW 13 "[llength $north] pins on the north edge"
+  set track [expr {floor(($die_width - $margin - $track_offset) / $track_pitch)}]
   foreach pin $north {
-    if {$x < $margin} {
-      utl::error FLW 14 "pins do not fit on the east and north edges"
+    while 1 {
+      set x [expr {$track_offset + $track * $track_pitch}]
+      if {$x < $margin} {
+        utl::error FLW 14 "pins do not fit on the east and north edges"
+      }
+      set strap_x [expr {fmod($x - $strap_start + $strap_pitch, $strap_pitch)}]
+      if {$strap_x > $strap_width + $strap_clearance && $strap_x < $strap_pitch - $strap_clearance} {
+        break
+      }
+      set track [expr {$track - 1}]
     }
     place_pin -pin_name $pin -layer M5 -location [list $x $die_height] \
       -pin_size {0.024 0.096} -force_to_die_boundary
-    set x [expr {$x - $pin_pitch}]
+    set track [expr {$track - $north_pin_tracks}]
   }
 }
 

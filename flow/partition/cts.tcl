@@ -5,108 +5,150 @@ read_flow_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $clock_min_routing_layer-$max_routing_layer
 
+set db [ord::get_db]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set clock_net [$block findNet core_clk]
+set branch_master [$db findMaster BUFx12_ASAP7_75t_L]
+set group_master [$db findMaster BUFx4_ASAP7_75t_L]
 
-# The tree builder would give the register files a macro tree of their own,
-# clocked well before the flops. Their clock pins come off the net here and
-# go back onto the register tree once it is built.
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $clock_net} {
-      lappend macro_clock_pins $iterm
-      $iterm disconnect
-    }
-  }
-}
-utl::info FLW 60 "[llength $macro_clock_pins] macro clock pins taken off core_clk"
-
-# Clock tree
-# The clock enters at the north end of the east edge. Wires are estimated on
-# M5 (setup.tcl), which the tree's trunks use.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
-
-# Leaf nets of the ungated part of the tree: those reached from core_clk
-# through clock buffers alone that clock a flop directly.
-proc ungated_leaves {net} {
-  set leaves {}
-  set clocks_flop 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match SDFH* $master_name] || [string match DFF* $master_name]} {
-      set clocks_flop 1
-    } elseif {[string match BUF* $master_name]} {
-      set output [$inst findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        lappend leaves {*}[ungated_leaves [$output getNet]]
-      }
-    }
-  }
-  if {$clocks_flop} {
-    lappend leaves $net
-  }
-  return $leaves
-}
-
-# Each register file gets a clock buffer of its own beside its clock pins,
-# driven from the parent of the nearest ungated leaf. It is then clocked at
-# the depth of the flops, without a long leaf wire across the strips.
-set leaves [ungated_leaves $clock_net]
-if {![llength $leaves]} {
-  utl::error FLW 61 "no ungated leaf net on the core_clk tree"
-}
-set macro_pins_by_inst {}
-foreach iterm $macro_clock_pins {
-  dict lappend macro_pins_by_inst [$iterm getInst] $iterm
-}
-set buffer_offset [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
-dict for {inst iterms} $macro_pins_by_inst {
-  set pin_x 0
-  set pin_y 0
+proc centre {iterms} {
+  set sum_x 0
+  set sum_y 0
   foreach iterm $iterms {
     lassign [$iterm getAvgXY] found x y
-    incr pin_x $x
-    incr pin_y $y
+    incr sum_x $x
+    incr sum_y $y
   }
-  set pin_x [expr {$pin_x / [llength $iterms]}]
-  set pin_y [expr {$pin_y / [llength $iterms]}]
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
 
-  set leaf_buffer ""
-  set best_distance inf
-  foreach net $leaves {
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set leaf_buffer [$driver getInst]
-      set best_distance $distance
+proc clock_buffer {name master input location} {
+  global block
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc sink_pins {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
     }
   }
-  set parent [[$leaf_buffer findITerm A] getNet]
-
-  regexp {u_bank[0-3]} [$inst getName] bank
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$bank]
-  set net [odb::dbNet_create $block clknet_macro_$bank]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation [expr {$pin_x + $buffer_offset}] $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 62 "[$inst getName] clocked by [$buffer getName] from [$parent getName]"
+  return $sinks
 }
+
+# Sinks of core_clk by group: each bank's clock gates and ungated registers
+# (the odd bank of a pair also holds the pair's adder select), and the
+# partition's own input register gate and valid bits
+set gates {}
+set registers {}
+set macro_pins {}
+foreach iterm [sink_pins $clock_net] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock]} {
+    regexp {u_bank([0-3])} $name -> bank
+    dict lappend macro_pins $bank $iterm
+    continue
+  }
+  if {[regexp {^u_bank([0-3])\.} $name -> bank]} {
+    set group bank$bank
+  } elseif {[regexp {^gen_pair\[([01])\]} $name -> pair]} {
+    set group bank[expr {2 * $pair + 1}]
+  } else {
+    set group input
+  }
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict lappend gates $group $inst
+  } else {
+    dict lappend registers $group $iterm
+  }
+}
+
+# Trunk and branches
+# The root buffer stands beside the clock pin. Its trunk feeds one branch
+# buffer for each bank pair and one for the input register. A pair's
+# branch carries both banks' clock gates and ungated registers, so that paths
+# between the two banks through their shared adder see a common clock path
+# down to the gates. Each gate stands at the centre of its own registers, as
+# the root of their leaf tree.
+set clock_pin [lindex [$clock_net getBTerms] 0]
+lassign [$clock_pin getFirstPinLocation] found pin_x pin_y
+set core [$block getCoreArea]
+set root_x [expr {[$core xMax] - 2 * $dbu}]
+set root_y [expr {min($pin_y, [$core yMax] - 2 * $dbu)}]
+set root_net [clock_buffer root $branch_master $clock_net [list $root_x $root_y]]
+
+set branches {pair0 {bank0 bank1} pair1 {bank2 bank3} input {input}}
+set leaf_nets {}
+dict for {branch groups} $branches {
+  set branch_sinks {}
+  foreach group $groups {
+    foreach gate [expr {[dict exists $gates $group] ? [dict get $gates $group] : {}}] {
+      set gated_net [[$gate findITerm GCLK] getNet]
+      set gated_sinks [sink_pins $gated_net]
+      lappend branch_sinks {*}$gated_sinks
+      lassign [centre $gated_sinks] x y
+      $gate setLocation $x $y
+      lappend leaf_nets [$gated_net getName]
+    }
+    if {[dict exists $registers $group]} {
+      lappend branch_sinks {*}[dict get $registers $group]
+    }
+  }
+  set branch_net [clock_buffer $branch $branch_master $root_net [centre $branch_sinks]]
+
+  foreach group $groups {
+    foreach gate [expr {[dict exists $gates $group] ? [dict get $gates $group] : {}}] {
+      set clock_input [$gate findITerm CLK]
+      $clock_input disconnect
+      $clock_input connect $branch_net
+    }
+    if {[dict exists $registers $group]} {
+      set group_sinks [dict get $registers $group]
+      set group_net [clock_buffer ungated_$group $group_master $branch_net [centre $group_sinks]]
+      foreach iterm $group_sinks {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      lappend leaf_nets [$group_net getName]
+    }
+  }
+  utl::info FLW 63 "branch $branch: [llength $branch_sinks] sinks in [llength $groups] banks or groups"
+}
+
+# Register files
+# Each macro is clocked from its pair's branch by a buffer of its own beside
+# its clock pins, a gate and a leaf level ahead of the registers that write
+# it. Its inputs need 50 ps of hold, which the early clock gives them; its
+# write data and read address have the setup to spare.
+dict for {bank iterms} $macro_pins {
+  set branch_net [$block findNet clknet_pair[expr {$bank / 2}]]
+  lassign [centre $iterms] x y
+  set macro_net [clock_buffer macro_u_bank$bank $branch_master $branch_net \
+    [list [expr {$x + round(2.5 * $dbu)}] $y]]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $macro_net
+  }
+  utl::info FLW 62 "u_bank$bank macro clocked from [$branch_net getName]"
+}
+
+# Leaf trees below each gate and ungated group. Clock wires are estimated on
+# M5 (setup.tcl); small clusters keep the leaf wires short for the clock slew
+# limit.
+clock_tree_synthesis -clk_nets $leaf_nets -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -repair_clock_nets
 
 # Port budgets now count from the tree's mean arrival, so the constraints are
 # read again with the tree in place.
@@ -122,20 +164,30 @@ report_cts
 report_clock_skew -setup
 report_clock_skew -hold
 
-# Clock gate balancing
-# The tree builder balances the gated subtrees only coarsely: at SS their
-# registers' mean arrivals spread over about 45 ps. Small SLVT buffers ahead
-# of each early clock gate bring it to within a few ps of the latest group,
-# which stays as it is.
-proc clock_gate_of {inst} {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    return ""
+# Leaf group balancing
+# The leaf trees differ in depth (5 to 598 registers). Small SLVT buffers
+# ahead of a group root (a gate, or an ungated group's buffer) bring each
+# group's mean SS arrival to within a few ps of the latest group of its pair,
+# and buffers ahead of a pair's branch buffer bring the pair to the target, so
+# that the pair's common path takes the delay. The input register is clocked
+# input_lead before the banks: the top launches the broadcast well before the
+# partition's mean arrival (its constraints' minimum input delay), and the
+# early input clock meets that hold check without buffers in front of the pins.
+set input_lead 30.0
+set group_roots {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] || [string match clkbuf_ungated_* [$inst getName]]} {
+    dict set group_roots [$inst getName] $inst
   }
-  set net [$clock_pin getNet]
+}
+
+proc group_root_of {inst} {
+  global group_roots
+  set net [[$inst findITerm CLK] getNet]
   while {[set driver [$net getFirstOutput]] ne "NULL"} {
     set driver_inst [$driver getInst]
-    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+    if {[dict exists $group_roots [$driver_inst getName]]} {
       return $driver_inst
     }
     set input [$driver_inst findITerm A]
@@ -147,66 +199,98 @@ proc clock_gate_of {inst} {
   return ""
 }
 
-# Mean SS arrival of each clock gate's registers, and of the ungated ones
-# under the name core_clk
-proc gate_arrivals {} {
+# Mean SS arrival of each group's registers
+proc group_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
       continue
     }
-    set gate [clock_gate_of $inst]
-    if {$gate eq ""} {
-      set gate core_clk
+    set root [group_root_of $inst]
+    if {$root eq ""} {
+      utl::error FLW 61 "[$inst getName] is in no clock group"
     }
-    dict lappend arrivals $gate [get_property $pin arrival_max_rise]
+    dict lappend arrivals $root [get_property $pin arrival_max_rise]
   }
   set means {}
-  dict for {gate values} $arrivals {
-    dict set means $gate [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict for {root values} $arrivals {
+    dict set means $root [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   return $means
 }
 
-set delay_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
-set balance_tolerance 6.0
-set latest [tcl::mathfunc::max {*}[dict values [gate_arrivals]]]
+# pair0, pair1 or input
+proc branch_of {root} {
+  if {[regexp {bank([0-3])} [$root getName] -> bank]} {
+    return pair[expr {$bank / 2}]
+  }
+  return input
+}
+
+set delay_buffer [$db findMaster BUFx2_ASAP7_75t_SL]
+proc delay_ahead {inst pin round} {
+  global delay_buffer
+  set clock_input [$inst findITerm $pin]
+  set upstream [$clock_input getNet]
+  $clock_input disconnect
+  lassign [$inst getLocation] x y
+  set name [string map {. _} [$inst getName]]_delay$round
+  $clock_input connect [clock_buffer $name $delay_buffer $upstream [list $x $y]]
+}
+
+# Each pair is measured by its latest group, which takes no buffer of its own.
+# A delay buffer adds 15 to 20 ps at SS, so a group takes one only when it is
+# more than half that early.
+set balance_tolerance 10.0
+set target 0.0
+set reference {}
+dict for {root mean} [group_arrivals] {
+  utl::info FLW 68 [format "%s %.1f ps before balancing" [$root getName] $mean]
+  set branch [branch_of $root]
+  set lead [expr {$branch eq "input" ? $input_lead : 0.0}]
+  set target [expr {max($target, $mean + $lead)}]
+  if {![dict exists $reference $branch] || $mean > [lindex [dict get $reference $branch] 1]} {
+    dict set reference $branch [list $root $mean]
+  }
+}
+utl::info FLW 67 [format "bank groups' target %.1f ps, input register's %.1f ps" $target \
+  [expr {$target - $input_lead}]]
 for {set round 1} {$round <= 10} {incr round} {
-  set means [gate_arrivals]
+  set means [group_arrivals]
   set inserted 0
-  dict for {gate mean} $means {
-    if {$gate eq "core_clk" || $latest - $mean <= $balance_tolerance} {
-      continue
+  dict for {root mean} $means {
+    set branch [branch_of $root]
+    if {$branch eq "input"} {
+      set goal [expr {$target - $input_lead}]
+    } else {
+      set goal [dict get $means [lindex [dict get $reference $branch] 0]]
     }
-    set name [string map {. _} [$gate getName]]_delay$round
-    set buffer [odb::dbInst_create $block $delay_buffer clkbuf_$name]
-    set net [odb::dbNet_create $block clknet_$name]
-    $net setSigType CLOCK
-    set clock_pin [$gate findITerm CLK]
-    set upstream [$clock_pin getNet]
-    $clock_pin disconnect
-    [$buffer findITerm A] connect $upstream
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    lassign [$gate getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr inserted
+    if {$goal - $mean > $balance_tolerance} {
+      delay_ahead $root [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}] $round
+      incr inserted
+    }
+  }
+  foreach branch {pair0 pair1} {
+    set latest [dict get $means [lindex [dict get $reference $branch] 0]]
+    if {$target - $latest > $balance_tolerance} {
+      delay_ahead [$block findInst clkbuf_$branch] A $round
+      incr inserted
+    }
   }
   estimate_parasitics -placement
-  utl::info FLW 64 [format "balancing round %d: latest group %.1f ps, %d delay buffers" \
-    $round $latest $inserted]
+  utl::info FLW 64 "balancing round $round: $inserted delay buffers"
   if {!$inserted} {
     break
   }
 }
-dict for {gate mean} [gate_arrivals] {
-  if {$gate ne "core_clk"} {
-    set gate [$gate getName]
-  }
-  utl::info FLW 65 [format "%s %.1f ps" $gate $mean]
+set means [group_arrivals]
+dict for {root mean} $means {
+  utl::info FLW 65 [format "%s %.1f ps" [$root getName] $mean]
 }
+set values [dict values $means]
+utl::info FLW 66 [format "registers' mean SS arrival by group: %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 detailed_placement
 estimate_parasitics -placement
@@ -223,7 +307,25 @@ report_tns -min
 # hold on their inputs. Each setup pass retimes the whole propagated tree and
 # takes seconds here, so setup repair is held to the worst path.
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 20 -verbose
+# The kit's hold buffers (HB1xp67 to HB4xp67) give more delay for their area
+# than a BUFx2. The platform bars fractional drives, so they are freed for
+# hold repair alone.
+set hold_buffers [get_lib_cells */HB?xp67_ASAP7_75t_L]
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
+# Hold repair can leave a scan input unrepaired (RSZ-0064) where the flop in
+# front of it also drives the FADD path. Each such input gets a hold buffer of
+# its own.
+set patched 0
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "SI" || [get_property $pin slack_min] >= 0} {
+    continue
+  }
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin
+  incr patched
+}
+utl::info FLW 69 "$patched scan inputs given a hold buffer of their own"
+set_dont_use $hold_buffers
 
 detailed_placement
 optimize_mirroring

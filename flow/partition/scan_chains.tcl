@@ -25,15 +25,22 @@ proc output_net {block inst} {
   return $net
 }
 
-# flops by x, east first, cut into chains of equal length
+# flops by x, east first, the input register's ahead of the rest, cut into
+# chains of equal length
+set input_flops {}
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [center $inst] x y
-    lappend flops [list $inst $x $y]
+    if {[string match in_* [$inst getName]]} {
+      lappend input_flops [list $inst $x $y]
+    } else {
+      lappend flops [list $inst $x $y]
+    }
   }
 }
-set flops [lsort -integer -decreasing -index 1 $flops]
+set flops [concat [lsort -integer -decreasing -index 1 $input_flops] \
+  [lsort -integer -decreasing -index 1 $flops]]
 set total [llength $flops]
 if {$total < $chain_count} {
   utl::error FLW 20 "only $total scan flops"
@@ -52,25 +59,35 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     utl::error FLW 21 "scan ports of chain $chain missing"
   }
 
-  # Greedy nearest neighbour from the scan input pin.
+  # Greedy nearest neighbour from the scan input pin, through the input
+  # register's flops first. The tree clocks them well before the banks'
+  # flops, so every shift from one of them into a bank flop needs hold
+  # buffers: a chain crosses from the one group into the other once.
+  set groups [list {} {}]
+  foreach entry $pending {
+    set group [expr {[string match in_* [[lindex $entry 0] getName]] ? 0 : 1}]
+    lset groups $group [concat [lindex $groups $group] [list $entry]]
+  }
   lassign [center $scan_in] x y
   set order {}
-  while {[llength $pending]} {
-    set best 0
-    set best_distance inf
-    set index 0
-    foreach entry $pending {
-      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-      if {$distance < $best_distance} {
-        set best $index
-        set best_distance $distance
+  foreach pending $groups {
+    while {[llength $pending]} {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach entry $pending {
+        set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
       }
-      incr index
+      set entry [lindex $pending $best]
+      set pending [lreplace $pending $best $best]
+      lassign $entry inst x y
+      lappend order $inst
     }
-    set entry [lindex $pending $best]
-    set pending [lreplace $pending $best $best]
-    lassign $entry inst x y
-    lappend order $inst
   }
   if {[string match $synchronizer_first_stage [[lindex $order end] getName]]} {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]

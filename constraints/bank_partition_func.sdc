@@ -27,22 +27,27 @@ set outside [at_mean_arrival core_clk]
 
 # The top's broadcast and gather stages keep 55% of the period, so 500 ps of
 # it lies outside the partition on each side.
-# The minimum is the clock-to-output of the top's broadcast register, an
-# SDFHx1 clocked at the partition's mean arrival by the top's balanced tree:
-# 26.8 ps at FF into the smallest load of its table, 25 ps with the 5% early
-# derate, before any wire or buffer of the broadcast net. The top's own hold
-# check at these pins, and flat timing across both levels, hold the top to it.
+# The minima follow the routed top, whose broadcast registers are clocked
+# well before this partition's registers: each is the earliest input of its
+# group that the top gave at FF, against their mean arrival, rounded down to
+# 5 ps and at most 25 ps (specification, Timing budgets). The tree clocks
+# the input registers early to meet them.
 set broadcast [get_ports {cmd_* rst_core_n}]
 set_input_delay {*}$outside -max 500 $broadcast
-set_input_delay {*}$outside -min 25 $broadcast
+set_input_delay {*}$outside -min -40 [get_ports {cmd_bank_lane[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {cmd_bank_valid[*]}]
+set_input_delay {*}$outside -min -30 [get_ports {cmd_chan[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {cmd_compare[*]}]
+set_input_delay {*}$outside -min -5 [get_ports {cmd_kind[*]}]
+set_input_delay {*}$outside -min -20 [get_ports {cmd_opcode[*] cmd_operand[*] cmd_row[*]}]
+set_input_delay {*}$outside -min 25 [get_ports rst_core_n]
 set_input_transition 20 $broadcast
 set_output_delay {*}$outside -max 500 [get_ports {rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_data[*]}]
 
-# scan chain ends, with the broadcast's budget. Each scan_in comes from a top
-# scan_in port, and the top's hold repair meets this minimum on that path.
+# scan chain ends, with the broadcast's budget
 set_input_delay {*}$outside -max 500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 25 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 15 [get_ports {scan_in[*]}]
 set_input_transition 20 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -26,11 +26,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # The top keeps 55% of the shift period on each side, as in functional mode.
-# The minimum is the functional one: the clock-to-output of the top's
-# broadcast register at FF with the early derate (25 ps).
+# The minimum is the functional mode's lowest.
 set inputs [get_ports {cmd_* rst_core_n scan_in[*]}]
 set_input_delay {*}$outside -max 5500 $inputs
-set_input_delay {*}$outside -min 25 $inputs
+set_input_delay {*}$outside -min -40 $inputs
 set_input_transition 20 $inputs
 set outputs [get_ports {rsp_data[*] scan_out[*]}]
 set_output_delay {*}$outside -max 5500 $outputs

@@ -90,3 +90,42 @@ check-flat-timing-fails:
 	  || { echo "FLAT TIMING CHECK DID NOT FAIL ON A BAD INPUT"; exit 1; }
 
 .PHONY: check-flat-timing-fails
+
+# Port budgets against the routed top. Flat timing of both levels' final netlists gives each partition port's
+# external delay as the top delivers it (SS for the maximum, FF for the minimum), and no budget in the
+# partition's SDC may be looser.
+BUDGET_TOP_OUT ?= $(BUILD)/signoff/tau_top
+BUDGET_PART_OUT ?= $(BUILD)/signoff/bank_partition
+BUDGET_SDC ?= $(PART_SDC)
+BUDGETS := $(CHECKS)/budgets
+BUDGET_REPORTS := $(BUDGETS)/top_ss.txt $(BUDGETS)/top_ff.txt
+BUDGET_INPUTS := tests/budgets/top_budgets.tcl constraints/tau_top_func.sdc \
+  $(foreach out,$(BUDGET_TOP_OUT) $(BUDGET_PART_OUT),$(out)/layout/final.v $(out)/parasitics/SS.spef $(out)/parasitics/FF.spef)
+check_budgets = BUDGET_SDC=$(1) NETLIST=$(BUDGET_PART_OUT)/layout/final.v REPORTS="$(BUDGET_REPORTS)" \
+  WRITTEN_SDC=$(BUDGETS)/$(2)_written.sdc timeout 600 sta -no_init -no_splash -exit tests/budgets/check_budgets.tcl \
+  > $(BUDGETS)/$(2).log 2>&1
+
+$(BUDGETS)/top_%.txt: $(BUDGET_INPUTS)
+	@mkdir -p $(@D)
+	@CORNER=$* TOP_OUT=$(BUDGET_TOP_OUT) PART_OUT=$(BUDGET_PART_OUT) REPORT=$@.tmp timeout 1800 \
+	  sta -no_init -no_splash -exit tests/budgets/top_budgets.tcl > $(BUDGETS)/top_$*.log 2>&1 \
+	  && grep -q '^BUDGETS MEASURED' $(BUDGETS)/top_$*.log \
+	  || { grep '^BUDGETS' $(BUDGETS)/top_$*.log || echo "BUDGETS FAIL: no $* figures (see $(BUDGETS)/top_$*.log)"; exit 1; }
+	@mv $@.tmp $@
+
+check-budgets: $(BUDGET_REPORTS)
+	@$(call check_budgets,$(BUDGET_SDC),check); status=$$?; grep '^BUDGET' $(BUDGETS)/check.log; \
+	  [ $$status -eq 0 ] && grep -q '^BUDGETS PASS' $(BUDGETS)/check.log \
+	  || { grep -q '^BUDGETS FAIL' $(BUDGETS)/check.log || echo "BUDGETS FAIL: no result (see $(BUDGETS)/check.log)"; exit 1; }
+
+# The budget check on a bad input: a copy of the SDC with its minimum input delay loosened to 200 ps must fail on
+# that minimum.
+check-budgets-fails: $(BUDGET_REPORTS)
+	@sed 's/-min -40 /-min 200 /' $(BUDGET_SDC) > $(BUDGETS)/loose_budgets.sdc
+	@grep -q -- '-min 200 ' $(BUDGETS)/loose_budgets.sdc || { echo "BUDGET CHECK TEST: the SDC copy is not loosened"; exit 1; }
+	@$(call check_budgets,$(BUDGETS)/loose_budgets.sdc,check_loose); status=$$?; grep '^BUDGET' $(BUDGETS)/check_loose.log; \
+	  [ $$status -ne 0 ] && grep -q '^BUDGET LOOSER input min' $(BUDGETS)/check_loose.log \
+	  && echo "BUDGET CHECK FAILS ON A BAD INPUT, AS IT SHOULD" \
+	  || { echo "BUDGET CHECK DID NOT FAIL ON THE LOOSENED MINIMUM"; exit 1; }
+
+.PHONY: check-budgets check-budgets-fails

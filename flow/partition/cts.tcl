@@ -45,9 +45,9 @@ proc sink_pins {net} {
   return $sinks
 }
 
-# Sinks of core_clk by group: each bank's clock gates and ungated registers
-# (the odd bank of a pair also holds the pair's adder select), and the
-# partition's own input register gate and valid bits
+# Sinks of core_clk by group: each bank's clock gates and ungated registers,
+# each pair's adder select, and the partition's own input register gate and
+# valid bits
 set gates {}
 set registers {}
 set macro_pins {}
@@ -61,8 +61,8 @@ foreach iterm [sink_pins $clock_net] {
   }
   if {[regexp {^u_bank([0-3])\.} $name -> bank]} {
     set group bank$bank
-  } elseif {[regexp {^gen_pair\[([01])\]} $name -> pair]} {
-    set group bank[expr {2 * $pair + 1}]
+  } elseif {[regexp {^gen_pair\\?\[([01])\\?\]} $name -> pair]} {
+    set group select$pair
   } else {
     set group input
   }
@@ -87,7 +87,7 @@ set root_x [expr {[$core xMax] - 2 * $dbu}]
 set root_y [expr {min($pin_y, [$core yMax] - 2 * $dbu)}]
 set root_net [clock_buffer root $branch_master $clock_net [list $root_x $root_y]]
 
-set branches {pair0 {bank0 bank1} pair1 {bank2 bank3} input {input}}
+set branches {pair0 {bank0 bank1 select0} pair1 {bank2 bank3 select1} input {input}}
 set leaf_nets {}
 dict for {branch groups} $branches {
   set branch_sinks {}
@@ -167,13 +167,15 @@ report_clock_skew -hold
 # Leaf group balancing
 # The leaf trees differ in depth (5 to 598 registers). Small SLVT buffers
 # ahead of a group root (a gate, or an ungated group's buffer) bring each
-# group's mean SS arrival to within a few ps of the latest group of its pair,
-# and buffers ahead of a pair's branch buffer bring the pair to the target, so
-# that the pair's common path takes the delay. The input register is clocked
-# input_lead before the banks: the top launches the broadcast well before the
-# partition's mean arrival (its constraints' minimum input delay), and the
-# early input clock meets that hold check without buffers in front of the pins.
+# group's mean SS arrival to within about 10 ps of the latest group of its
+# pair, and buffers ahead of a pair's branch buffer bring the pair to the
+# target, so that the pair's common path takes the delay. The input register
+# is clocked input_lead before the banks: the top launches the broadcast well
+# before the partition's mean arrival (its constraints' minimum input delay),
+# and the early input clock takes part of that hold check off the buffers in
+# front of the pins.
 set input_lead 30.0
+set select_lead 30.0
 set group_roots {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -225,7 +227,23 @@ proc branch_of {root} {
   if {[regexp {bank([0-3])} [$root getName] -> bank]} {
     return pair[expr {$bank / 2}]
   }
+  if {[regexp {select([01])} [$root getName] -> pair]} {
+    return pair$pair
+  }
   return input
+}
+
+# A pair's adder select starts the FADD path through the shared adder and
+# ends a short one, so it is clocked select_lead before its pair.
+proc lead_of {root} {
+  global input_lead select_lead
+  if {[string match clkbuf_ungated_select* [$root getName]]} {
+    return $select_lead
+  }
+  if {[branch_of $root] eq "input"} {
+    return $input_lead
+  }
+  return 0.0
 }
 
 set delay_buffer [$db findMaster BUFx2_ASAP7_75t_SL]
@@ -248,9 +266,9 @@ set reference {}
 dict for {root mean} [group_arrivals] {
   utl::info FLW 68 [format "%s %.1f ps before balancing" [$root getName] $mean]
   set branch [branch_of $root]
-  set lead [expr {$branch eq "input" ? $input_lead : 0.0}]
+  set lead [lead_of $root]
   set target [expr {max($target, $mean + $lead)}]
-  if {![dict exists $reference $branch] || $mean > [lindex [dict get $reference $branch] 1]} {
+  if {$lead == 0 && (![dict exists $reference $branch] || $mean > [lindex [dict get $reference $branch] 1])} {
     dict set reference $branch [list $root $mean]
   }
 }
@@ -264,7 +282,7 @@ for {set round 1} {$round <= 10} {incr round} {
     if {$branch eq "input"} {
       set goal [expr {$target - $input_lead}]
     } else {
-      set goal [dict get $means [lindex [dict get $reference $branch] 0]]
+      set goal [expr {[dict get $means [lindex [dict get $reference $branch] 0]] - [lead_of $root]}]
     }
     if {$goal - $mean > $balance_tolerance} {
       delay_ahead $root [expr {[$root findITerm CLK] ne "NULL" ? "CLK" : "A"}] $round
@@ -316,15 +334,25 @@ repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verb
 # Hold repair can leave a scan input unrepaired (RSZ-0064) where the flop in
 # front of it also drives the FADD path. Each such input gets a hold buffer of
 # its own.
-set patched 0
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set misses {}
 foreach pin [all_registers -data_pins] {
-  if {[get_property $pin lib_pin_name] ne "SI" || [get_property $pin slack_min] >= 0} {
-    continue
+  if {[get_property $pin lib_pin_name] eq "SI" && [get_property $pin slack_min] < 0} {
+    lappend misses [[sta::sta_to_db_inst [$pin instance]] findITerm SI]
   }
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_L -load_pins $pin
-  incr patched
 }
-utl::info FLW 69 "$patched scan inputs given a hold buffer of their own"
+foreach iterm $misses {
+  set name [string map {. _ [ _ ] _ $ _ \\ {}} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create [ord::get_db_block] $hold_master scan_hold_$name]
+  set net [odb::dbNet_create [ord::get_db_block] scan_hold_net_$name]
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 69 "[llength $misses] scan inputs given a hold buffer of their own"
 set_dont_use $hold_buffers
 
 detailed_placement

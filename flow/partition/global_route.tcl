@@ -45,7 +45,31 @@ global_route -end_incremental -congestion_report_file $level_dir/9_congestion_re
 # Setup repair is held to the worst path, as after the tree.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
+# the kit's hold buffers, for hold repair alone (cts.tcl)
+set hold_buffers [get_lib_cells */HB?xp67_ASAP7_75t_L]
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 25 -verbose
+# scan inputs that hold repair leaves (cts.tcl)
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set misses {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "SI" && [get_property $pin slack_min] < 0} {
+    lappend misses [[sta::sta_to_db_inst [$pin instance]] findITerm SI]
+  }
+}
+foreach iterm $misses {
+  set name [string map {. _ [ _ ] _ $ _ \\ {}} [[$iterm getInst] getName]]
+  set buffer [odb::dbInst_create [ord::get_db_block] $hold_master scan_hold_$name]
+  set net [odb::dbNet_create [ord::get_db_block] scan_hold_net_$name]
+  [$buffer findITerm A] connect [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[lrange [$iterm getAvgXY] 1 2]
+  $buffer setPlacementStatus PLACED
+}
+utl::info FLW 69 "[llength $misses] scan inputs given a hold buffer of their own"
+set_dont_use $hold_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_timing.rpt

@@ -8,6 +8,54 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# The broadcast's data ports meet only the input register, whose hold check
+# against the top's early launch needs delay (constraints, minimum input
+# delay). Their port buffer is the kit's longest hold buffer (HB4xp67, 31 ps
+# at FF against 13 ps for a BUFx2), which the input paths' setup slack
+# affords. The platform bars fractional drives, hence the swap by hand.
+set hold_buffer [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+set swapped 0
+foreach port [get_ports {cmd_row[*] cmd_chan[*] cmd_operand[*] cmd_compare[*] cmd_opcode[*] cmd_kind[*] cmd_bank_lane[*]}] {
+  set net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $hold_buffer
+      incr swapped
+    }
+  }
+}
+utl::info FLW 41 "$swapped input port buffers are HB4xp67"
+
+# Port buffers stand 4 to 8 um in from their pins, in turns, rather than in
+# the row beside the pins, which the input and response registers fill.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] found x y
+    set inward [expr {round((4 + 2 * ($moved % 3)) * $dbu)}]
+    if {[$die xMax] - $x < $dbu} {
+      set x [expr {$x - $inward}]
+    } else {
+      set y [expr {$y - $inward}]
+    }
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 42 "$moved port buffers set in from their pins"
+
 # setup repair before legalization
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp

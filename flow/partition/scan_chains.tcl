@@ -61,8 +61,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Greedy nearest neighbour from the scan input pin, through the input
   # register's flops first. The tree clocks them well before the banks'
-  # flops, so every shift from one of them into a bank flop needs hold
-  # buffers: a chain crosses from the one group into the other once.
+  # flops and every shift from one of them into a bank flop needs hold
+  # buffers, so a chain crosses from the one group into the other only once.
   set groups [list {} {}]
   foreach entry $pending {
     set group [expr {[string match in_* [[lindex $entry 0] getName]] ? 0 : 1}]

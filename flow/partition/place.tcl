@@ -27,7 +27,7 @@ foreach port [get_ports {cmd_row[*] cmd_chan[*] cmd_operand[*] cmd_compare[*] cm
 }
 utl::info FLW 41 "$swapped input port buffers are HB4xp67"
 
-# Port buffers stand 4 to 8 um in from their pins, in turns, rather than in
+# Port buffers stand 10 to 14 um in from their pins, in turns, rather than in
 # the row beside the pins, which the input and response registers fill.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -44,7 +44,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     lassign [$bterm getFirstPinLocation] found x y
-    set inward [expr {round((4 + 2 * ($moved % 3)) * $dbu)}]
+    set inward [expr {round((10 + 2 * ($moved % 3)) * $dbu)}]
     if {[$die xMax] - $x < $dbu} {
       set x [expr {$x - $inward}]
     } else {

@@ -1308,10 +1308,19 @@ Placement
 ---------
 
 The master partition is the south-west one, placed R0, with its ports on its
-east edge close to the die centre, on M4 at two-track spacing or wider. Pins
-spill onto its north edge (M5) only if they do not fit. The others are
-mirrored (MX north-west, MY south-east, R180 north-east), so every
-partition's pins and clock pin are at the same distance from the centre.
+east edge close to the die centre, on M4 at three-track spacing (0.144 um)
+from the north-east corner down. The east edge holds 636 pins at that
+spacing, so the last 229 (most of the response and the scan chain ends)
+continue on the north edge on M5 at four-track spacing (0.192 um), from the
+same corner westward to x = 42 um, clear of the M5 supply straps. The wider
+spacing there leaves room for the response registers and their port buffers
+in the rows below. That stretch faces the channel
+between the partition rows beside the spine, where the top reaches the pins
+from the channel or from M6 above. At two-track spacing every second M4 track
+of the east edge carried a pin, the rows behind the pins filled to 88%, and
+the detailed router left its markers there. The others are mirrored (MX
+north-west, MY south-east, R180 north-east), so every partition's pins and
+clock pin are at the same distance from the centre.
 
 Inside a partition the four macros stand in two columns against the west
 (outer) edge, banks 0 and 1, which share a floating-point adder, in the east
@@ -1321,6 +1330,65 @@ broadcast and the response leave the pin edge over its whole height: no
 horizontal layer below M5 crosses a macro, and with one macro to each quarter
 of the core along the south edge the pins beside the easternmost macro
 overflowed global routing (``runs/partition_macro_floorplan.rst``).
+
+Partition clock tree
+--------------------
+
+The partition's tree follows its data flow. A root buffer stands beside the
+clock pin at the north end of the east edge and drives three branch buffers:
+one for each pair of banks that shares an FP32 adder (banks 0 and 1, banks 2
+and 3), at the centre of the pair's registers, and one for the input register.
+A pair's branch carries the clock gates and the few ungated registers (stage
+valid bits) of both its banks and the pair's adder select. A path from one
+bank through the shared adder into the other therefore shares its clock path
+down to the branch buffer, and only the gate and its leaf tree take the 5%
+derates. Each gate stands at the centre of its own registers as the root of
+their leaf tree, which the tree builder makes from BUFx4 to BUFx12 in clusters
+of at most 16 sinks within 20 um. Every register file is clocked from its
+pair's branch by a buffer beside its clock pins, a gate and a leaf level ahead
+of the registers that write it. Its inputs need 50 ps of hold, which the early
+clock gives them, and its read address and write data have the setup to spare.
+
+The insertion delay follows from the die and the buffers. At SS a BUFx12 takes
+37 ps into 23 fF and 48 ps into 46 fF (Liberty, 20 ps input slew). M5 has 19.3
+ohm and 0.17 fF per um, so the trunk of up to 100 um from the corner to a
+pair's centre adds about 16 ps of wire delay and 17 fF of load. A bank
+register lies behind five cells (root, branch, gate and two leaf levels),
+about 210 ps. The input register's 598 flops stand along the whole east edge,
+and their leaf tree needs a third level, which brings it to about 220 ps. The
+bank registers are set 30 ps after the input register (below), so their mean
+arrival lands between 240 and 270 ps. The targets at SS, with placement
+parasitics, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Target
+   * - bank registers' mean arrival
+     - 270 ps or less
+   * - input register's mean arrival
+     - 30 ps before the bank registers'
+   * - a pair's adder select
+     - 30 ps before its pair's banks
+   * - groups of one pair (a gate or the ungated registers), the adder
+       select aside
+     - within 15 ps of each other
+   * - clock slew
+     - 60 ps at TT (sign-off limit)
+
+Small delay buffers ahead of the early gates balance the groups of a pair, and
+buffers ahead of a pair's branch buffer set the pair against the input
+register, so the delay that balancing adds lies on the pair's common path. A
+pair's adder select, the register that picks the bank whose operands the
+shared adder takes, starts the longest path through the adder and ends a short
+one, so it leads its pair as a useful skew. The input register leads because
+the top launches the broadcast early (see Timing budgets). The lead is held to
+30 ps because the input and response registers are port registers, which
+sign-off holds to within 5% of the period (45.5 ps) of the mean arrival, and
+the groups' own spread and the response registers' place above the mean take
+the rest.
 
 The spine holds, from north to south:
 
@@ -1399,10 +1467,73 @@ The partition's budgets are derived at the top. The broadcast register (E3)
 drives the partition input register (E4), and the partition output register
 (E7) drives the gather register (E8). The top keeps 55% of the period on each
 of these two paths for its clock-to-output and the wire across the spine, so
-the partition's ``cmd_`` inputs have an external delay of 500 ps and the
-``rsp_`` outputs an external delay of 500 ps. Each side thus has 45% of 909 ps
-(409 ps) inside the partition. The flat timing run across both levels with
-extracted parasitics checks that the two shares add up.
+the partition's ``cmd_`` inputs have a maximum external delay of 500 ps and
+the ``rsp_`` outputs a maximum external delay of 500 ps. Each side thus has
+45% of 909 ps (409 ps) inside the partition.
+
+The minimum external delays come from the top's measured clocks. Like every
+port budget they count from the mean clock arrival at the partition's
+registers. Flat timing of the routed top and partition of commit 5a7b66a,
+with extracted parasitics, shows the top clocking its broadcast registers
+well before the partition's registers. At FF the broadcast register of
+``cmd_bank_lane[9]`` of ``u_part2`` is clocked 313 ps after the root, the mean
+of that copy's registers 390 ps after it, and its input register, behind the
+input register's clock gate, 422 ps after it. Each input group's minimum is
+the earliest arrival of the group at any of the four copies, against that
+copy's mean, rounded down to 5 ps, and at most the 25 ps that the
+partition's sign-off configuration allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Ports
+     - Earliest at the top (FF)
+     - Minimum external delay
+   * - ``cmd_bank_lane``
+     - -35.4 ps
+     - -40 ps
+   * - ``cmd_chan``
+     - -28.3 ps
+     - -30 ps
+   * - ``cmd_compare``
+     - -22.7 ps
+     - -25 ps
+   * - ``cmd_operand``, ``cmd_row``, ``cmd_opcode``
+     - -17.0 ps
+     - -20 ps
+   * - ``cmd_bank_valid``
+     - -5.0 ps
+     - -10 ps
+   * - ``cmd_kind``
+     - -0.2 ps
+     - -5 ps
+   * - ``rst_core_n``
+     - 64.7 ps
+     - 25 ps
+   * - ``scan_in``
+     - 20.6 ps
+     - 15 ps
+   * - ``rsp_data``, ``scan_out`` (outputs)
+     - 51.3 ps
+     - 0 ps
+
+A negative minimum means that the data may change before the partition's mean
+clock edge. The partition meets it by clocking its input register 30 ps (SS)
+ahead of its bank registers (Partition clock tree) and by giving each data
+input a hold buffer (HB4xp67, 31 ps at FF) as its port buffer. What is left
+goes to hold repair, because the port-skew limit bars a larger lead. The top
+should clock its broadcast registers at the partition's mean arrival, which
+would raise every minimum here by about 75 ps.
+
+The same flat timing shows the top breaking the maxima: inputs arrive up to
+843 ps after the mean (``cmd_compare[150]`` of ``u_part3``) and outputs are
+needed up to 710 ps before the next edge (``rsp_data[119]`` of ``u_part1``),
+against 500 ps. These are the top's own misses, on its unfinished route and
+its 600 ps deep tree, and the maxima stay. ``make check-budgets`` recomputes
+every port's figures from the sign-off exports of both levels and fails
+while any budget in the partition's SDC is looser than what the top gives.
+The flat timing run across both levels checks that the two shares add up.
 
 Sizing parameter
 ================

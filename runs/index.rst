@@ -241,3 +241,13 @@ was not reached.
      - 2,795 after five iterations (9,514 after the first)
      - \-
      - `partition_eco.rst`
+   * - partition, pin edge, pair clock tree, budgets from the top (runs 3, 4, 5, 8 and 10)
+     - bank_partition, 2282a76 to d4f4a7b (run 8 is 3250bc3, run 10 d4f4a7b)
+     - global route, repaired
+     - -82.1, -82.6, -89.1, -83.3, -88.2 ps
+     - -19.3, -18.1, -17.4, -17.1, -17.2 ns
+     - -9.2, 0.0, 0.0, 0.0, 0.0 ps (1,625, 1,205, 1,291, 1,294, 1,259 hold buffers)
+     - 0
+     - \-
+     - 61%, 60%, 60%, 60%, 60%
+     - `partition_closure.rst`

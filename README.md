@@ -69,7 +69,13 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
 - The partition's 865 pins fill every second M4 track of its east edge, and the rows beside them are filled to 79
   and 88%; its route, bounded at 20 iterations (`PARTITION_DROUTE_END_ITER`), leaves 223 markers there (131 after
   its 16th iteration). Keeping the global placer off that strip cost about 100 ps of setup at global route and was
-  not taken (`runs/partition_route.rst`).
+  not taken (`runs/partition_route.rst`). The partition's flow has since moved its pins to three tracks (the last
+  229 on the north edge), rebuilt its clock tree around the bank pairs and taken its minimum input delays from the
+  routed top: at global route it has no overflow, 60% utilization, 1,259 hold buffers in place of 3,489, hold met
+  and setup -88.2 ps (-105.8 ps before); every 2 um strip beside the east pins is under 70%, the rows under the
+  north pins are at 70.8%. It has not been routed or signed off since (`runs/partition_closure.rst`).
+- Port budgets: `make check-budgets` on both levels' sign-off exports fails where the top breaks the partition's
+  500 ps maxima (inputs up to 843 ps, outputs up to 710 ps); the minima hold.
 - A repair stage on the routed partition (`flow/partition/eco.tcl`, not yet in make's flow) repairs slew, clock
   slew and hold, but its detailed route reworked the whole core (2,795 markers after five iterations) and was
   stopped (`runs/partition_eco.rst`). So the partition's scan-enable slew, its clock slew and its 0.72 ps hold

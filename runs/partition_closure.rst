@@ -297,6 +297,26 @@ worst paths at global route end on ``result_new``, ``other_word`` and
 adder; a region or fence for the adders, or the RTL change that moves the
 pair's select a stage earlier, is left open (the RTL is frozen).
 
+Checks on the committed flow
+============================
+
+``make partition-global_route THREADS=4`` on commit d4f4a7b, from global
+placement in the build folder, reproduced run 10 to the picosecond (global
+route -88.16 ps, hold met, 146 hold buffers at global route, 60%). On its
+databases::
+
+    FLW-0058 floorplan and scan targets met in build/bank_partition/7_place.odb
+    VT SHARE PASS bank_partition: SLVT 23.0% of 31834 cells (7328 SLVT, 24506 LVT, 0 RVT) ... limit 25%
+    SCAN SHIFT PASS bank_partition: 4 chains, 2752 flops, longest 688, 260 bits compared
+    SIGNOFF PARTIAL bank_partition (not signed off): 4 passed (signoff run --early on 6_scan_chains.odb:
+      placement, constrained, exceptions, sdc)
+
+The last two ran on the global-route database and on the scan-stitched one.
+The worst path at global route runs from the adder select of pair 1 to
+``u_bank3.result_new[7]``: the select's clock, 211 ps at the tree stage,
+reads 228.4 ps on global-route parasitics against 217.8 ps at the capture,
+so the select's lead is lost by then (CRPR 12.6 ps).
+
 Not run
 =======
 

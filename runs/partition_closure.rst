@@ -291,11 +291,20 @@ registers) sit in the placed database of run 1 at a median of (48.5, 26.2)
 um for pair 0, between its registers, and (43.5, 82.1) um for pair 1, 20 to
 35 um north of its operand registers (44.2, 58.5 and 48.2, 67.8 um) and
 result registers (27.8, 46.5 and 25.2, 61.8 um). Moving the adders failed
-twice (run 2, above), so the select path still crosses that distance. The
+twice (run 2, above). A third try (run 11) held pair 1's adder (4,651 cells
+before repair) to an inclusive region of x 28 to 58 um and y 40 to 70 um
+ahead of global placement; global placement stopped with an error at a
+density of 0.65 and again at 0.72::
+
+    [WARNING GPL-0302] Target density 0.6500 is too low for the available free area.
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, ...
+
+The committed flow (run 10) places pair 1's adder as run 1 did, at a median
+of (42.4, 82.6) um, so the select path still crosses that distance. The
 worst paths at global route end on ``result_new``, ``other_word`` and
 ``fadd_old_word`` (128 endpoints each), the FADD loop through the shared
-adder; a region or fence for the adders, or the RTL change that moves the
-pair's select a stage earlier, is left open (the RTL is frozen).
+adder. A region or fence that the placer accepts, or the RTL change that
+moves the pair's select a stage earlier, is left open (the RTL is frozen).
 
 Checks on the committed flow
 ============================

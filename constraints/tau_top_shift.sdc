@@ -139,3 +139,12 @@ set read_data [registers_named core_clk {\.hs_rdata(\[\d+\])?(\$\w+)?$}]
 set_max_delay -ignore_clock_latency $crossing_bound -from $read_data -to [get_clocks fab_clk]
 # The read data is stable while the fabric samples it, so hold needs no check.
 set_false_path -hold -from $read_data -to [get_clocks fab_clk]
+
+# core reset synchronizer
+# rst_core_n clears the synchronizer's two flops asynchronously, and in functional mode their release is
+# retimed there, so removal is not checked. In shift, scan_mode selects rst_core_n itself at the
+# synchronizer's output and the two flops are on no chain, so their state reaches no register while scan_mode
+# is 1, and their removal check from the pin guards nothing. Recovery keeps its bound, and every other
+# register behind the pin keeps its hold check.
+set reset_synchronizer [registers_named core_clk {^u_core_reset_sync\.}]
+set_false_path -hold -from [get_ports rst_core_n] -to $reset_synchronizer

@@ -1153,20 +1153,49 @@ stay within one clock domain and hold fewer than 1,000 flops.
 
 * The top has 14 chains of its own (``SCAN_TOP_CHAINS``). Chains 0 to 12 hold
   its core_clk flops and chain 13 its fab_clk flops.
-* Each partition has 4 chains of 687 or 688 flops. Partition p's chain j is
-  top chain 14 + 4p + j, and its ``scan_in`` and ``scan_out`` are wired
-  straight to the top ports.
+* Each partition has 4 chains of 689 flops. Partition p's chain j is top
+  chain 14 + 4p + j. Its ``scan_in`` is wired straight to the top port, and
+  its ``scan_out`` passes through the top's end register for that port.
+* Every chain ends on an end register, an SDFHx1 beside its ``scan_out`` port
+  that is clocked by the root net of the chain's clock. The port's output
+  path then starts next to the port, wherever the chain's last flop was
+  placed. The end register's D is tied low, so it serves scan alone and the
+  port is quiet in functional mode. A chain through a partition has two of
+  them, the partition's and the top's.
 * The top has ``SCAN_CHAINS`` = 30 scan inputs and outputs.
 * The SDFH cell has only an inverted output, so a chain's ``scan_out`` is the
   inverse of its last bit when the chain's length is odd. The flow writes each
-  chain's order and inversion to ``scan_chains.txt``.
+  chain's order and inversion to ``scan_chains.txt``. The top's list gives a
+  partition chain's port as a chain of one flop (its end register), and the
+  shift simulation adds the partition's chain in front of it.
 * In ``scan_mode`` the reset synchronizer is bypassed, so ``rst_core_sync_n``
-  follows the ``rst_core_n`` pin during shift and capture.
+  follows the ``rst_core_n`` pin during shift and capture. The
+  synchronizer's two flops are on no chain, and their state reaches no
+  register while ``scan_mode`` is 1, so shift mode does not check their
+  removal from the pin. Every other register behind the pin keeps its hold
+  check.
 * Every clock gate has ``scan_en`` on its test enable, so the gated clocks run
   during shift.
 
 Shift runs both clocks at 100 MHz with ``scan_mode`` and ``scan_en`` at 1. The
 macros are not scanned.
+
+``scan_en`` reaches its SE pins through a buffer tree that the flow builds
+from the globally placed pins, at both levels. The pins are halved across
+the longer side of their spread until a cluster holds at most 24 of them, and
+a BUFx8 at each cluster's centroid drives it. Those buffers are clustered by
+eight in the same way, and so on up to a root beside the ``scan_en`` port. At
+the top the last eight buffers lie across the die, so they are paired up to
+a single one. The clock tree builder later moves each clock gate to the
+centroid of the registers that it gates, so a clock gate's SE pin gets a
+BUFx8 of its own at that centroid, which takes the pin's place in the
+clusters. Later repair may not resize or remove the tree's buffers. Each SE
+pin then sees a short net with at most 24 loads, where repair alone had
+strung BUFx24 buffers across the partition with up to 166 SE pins each.
+
+At the top, every scan port has a BUFx2 beside it: ahead of the first flop
+or the partition's pin on ``scan_in``, and behind the end register on
+``scan_out``.
 
 Floorplan
 =========

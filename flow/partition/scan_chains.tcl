@@ -5,7 +5,10 @@ read_stage $level_dir/5_global_place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set chain_count 4
-set buffer_master [$db findMaster [lindex $min_buffer 0]]
+set end_register_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set tie_master [$db findMaster [lindex $tie_lo 0]]
+set clock [$block findNet core_clk]
+set scan_enable [$block findNet scan_en]
 
 # A chain must not end on the first stage of a synchronizer.
 set synchronizer_first_stage {*.meta*}
@@ -13,6 +16,17 @@ set synchronizer_first_stage {*.meta*}
 proc center {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a cell's place inside the core beside a port, one cell in from the edge
+proc beside_port {block bterm master} {
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [center $bterm] x y
+  set x [expr {min(max($x, [$core xMin] + $width), [$core xMax] - 2 * $width)}]
+  set y [expr {min(max($y, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
+  return [list $x $y]
 }
 
 proc output_net {block inst} {
@@ -90,9 +104,23 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position
   }
 
-  # last QN through a buffer to scan_out, in place of the RTL's tie
-  # Buffer removal can leave all four ports on the tie's one net, so each
-  # port gets a net of its own.
+  # End register
+  # A flop beside the scan_out port ends the chain, so that the port's output path starts next to it
+  # whichever flop the walk reached last. It serves scan alone: its D is tied low and its clock is the
+  # partition's ungated core_clk.
+  set end_register [odb::dbInst_create $block $end_register_master scan_end_register_$chain]
+  [$end_register findITerm SI] connect $net
+  [$end_register findITerm SE] connect $scan_enable
+  [$end_register findITerm CLK] connect $clock
+  set tie [odb::dbInst_create $block $tie_master scan_end_tie_$chain]
+  set tie_net [odb::dbNet_create $block scan_end_low_$chain]
+  [$tie findITerm [lindex $tie_lo 1]] connect $tie_net
+  [$end_register findITerm D] connect $tie_net
+  puts $report "$chain $position [$end_register getName] [expr {$position % 2}]"
+  lappend order $end_register
+
+  # The RTL ties scan_out low. The port gets a net of its own from the end register, since buffer
+  # removal can leave all four ports on the tie's one net.
   set port_net [$scan_out getNet]
   if {$port_net ne "NULL"} {
     $scan_out disconnect
@@ -102,12 +130,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set port_net [odb::dbNet_create $block [$scan_out getName]]
   $scan_out connect $port_net
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm [lindex $min_buffer 1]] connect $net
-  [$buffer findITerm [lindex $min_buffer 2]] connect $port_net
-  lassign [center [lindex $order end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  [$end_register findITerm QN] connect $port_net
+  lassign [beside_port $block $scan_out $end_register_master] x y
+  $end_register setLocation $x $y
+  $end_register setPlacementStatus PLACED
+  $tie setLocation $x [expr {$y + [$end_register_master getHeight]}]
+  $tie setPlacementStatus PLACED
 
   set inverted [expr {[llength $order] % 2}]
   utl::info FLW 22 "chain $chain: [llength $order] flops, scan_out inverted $inverted"
@@ -141,5 +169,141 @@ while {$removed} {
     }
   }
 }
+
+# Scan enable tree
+# Left to repair_design, scan_en became a string of BUFx24 buffers across the partition with up to 128 SE
+# pins each, and 640 ps of slew once routed. The tree is built here from the placed pins instead: they are
+# halved across the longer side until each cluster holds at most 24, a buffer at each cluster's centroid
+# drives it, and those buffers are clustered by eight in the same way up to a root beside the port.
+set leaf_size 24
+set branch_size 8
+set level_masters {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set root_master BUFx16f_ASAP7_75t_L
+
+# every load of scan_en, with any buffer on the way taken out
+proc scan_enable_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_enable_loads $output]
+        odb::dbNet_destroy $output
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [center [$iterm getInst]] x y
+  }
+  return [list $iterm $x $y]
+}
+
+# items {iterm x y}, halved at the median across the longer side
+proc clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+}
+
+# a buffer that drives the items' pins, at the given place
+proc drive {block master items name x y} {
+  set buffer [odb::dbInst_create $block $master scan_enable_buffer_$name]
+  set net [odb::dbNet_create $block scan_enable_$name]
+  [$buffer findITerm Y] connect $net
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Clock gates
+# The tree builder moves each clock gate to the centroid of the registers that it gates, up to 130 um from
+# its placed spot, and may clone it beside a far group of them. Each gate's SE pin gets a buffer of its own
+# at that centroid, which joins the leaf clusters in the pin's place, so that only the gate's own short net
+# follows the gate.
+set gate_master [$db findMaster BUFx8_ASAP7_75t_L]
+set items {}
+set gates 0
+foreach iterm [scan_enable_loads $scan_enable] {
+  $iterm disconnect
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend items [pin_item $iterm]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  set gated_clock [[$inst findITerm GCLK] getNet]
+  foreach sink [expr {$gated_clock eq "NULL" ? {} : [$gated_clock getITerms]}] {
+    if {[$sink isInputSignal]} {
+      lassign [center [$sink getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    lappend items [pin_item $iterm]
+    continue
+  }
+  set x [expr {$sum_x / $registers}]
+  set y [expr {$sum_y / $registers}]
+  set buffer [drive $block $gate_master [list [list $iterm]] gate_$gates $x $y]
+  lappend items [list [$buffer findITerm A] $x $y]
+  incr gates
+}
+utl::info FLW 26 "scan enable: $gates clock gates with a buffer of their own"
+set load_count [llength $items]
+set level 0
+set size $leaf_size
+while {[llength $items] > $branch_size || $level == 0} {
+  set master [$db findMaster [lindex $level_masters [expr {min($level, [llength $level_masters] - 1)}]]]
+  set next {}
+  set index 0
+  foreach cluster [clusters $items $size] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
+    set buffer [drive $block $master $cluster ${level}_$index $x $y]
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  utl::info FLW 24 "scan enable level $level: [llength $next] [$master getName] buffers for [llength $items] loads"
+  set items $next
+  set size $branch_size
+  incr level
+}
+lassign [beside_port $block [$block findBTerm scan_en] [$db findMaster $root_master]] x y
+set root [drive $block [$db findMaster $root_master] $items root $x $y]
+[$root findITerm A] connect $scan_enable
+# The buffers are kept from resizing and removal. Their nets stay open, since the clock tree builder clones
+# clock gates onto them (ODB-0373 on a net kept from change).
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 25 "scan enable tree: $load_count loads in $level levels below the root"
 
 write_stage $level_dir/6_scan_chains.odb

@@ -16,11 +16,25 @@ foreach bterm [$block getBTerms] {
 }
 set chain_count [expr {$chain_count - $partition_chains}]
 set longest_chain 1000
-set buffer_master [$db findMaster [lindex $min_buffer 0]]
+set end_register_master [$db findMaster SDFHx1_ASAP7_75t_L]
+set tie_master [$db findMaster [lindex $tie_lo 0]]
+set scan_enable [$block findNet scan_en]
+set port_buffer_master [$db findMaster [lindex $min_buffer 0]]
 
 proc center {object} {
   set box [$object getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a cell's place inside the core beside a port, one cell in from the edge
+proc beside_port {block bterm master} {
+  set core [$block getCoreArea]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [center $bterm] x y
+  set x [expr {min(max($x, [$core xMin] + $width), [$core xMax] - 2 * $width)}]
+  set y [expr {min(max($y, [$core yMin] + $height), [$core yMax] - 2 * $height)}]
+  return [list $x $y]
 }
 
 # Scan flops by clock, from the constraints, since some registers sit behind clock gates. A chain stays in
@@ -67,11 +81,13 @@ utl::info FLW 31 "[llength [dict get $domains core_clk]] core flops in $core_cha
 # Each domain's flops are cut north to south into bands of equal length, one chain a band, and each band
 # is walked from its scan input pin to the nearest flop next.
 set chains {}
+set chain_clocks {}
 foreach clock {core_clk fab_clk} count [list $core_chains $fab_chains] {
   set flops [lsort -integer -decreasing -index 2 [dict get $domains $clock]]
   set total [llength $flops]
   for {set band 0} {$band < $count} {incr band} {
     lappend chains [lrange $flops [expr {$band * $total / $count}] [expr {($band + 1) * $total / $count - 1}]]
+    lappend chain_clocks $clock
   }
 }
 
@@ -100,6 +116,73 @@ proc remove_unloaded_ties {block} {
       set removed 1
     }
   }
+}
+
+# End registers
+# Every scan_out port is driven by a flop of its own beside it, clocked by the root net of the chain's clock
+# (core_clk for the partitions' chains), so that the port's output path starts next to the port however far
+# the chain's last flop lies. The register serves scan alone: its D is tied low. A buffer between it and
+# the port stands for the port buffer that sign-off wants.
+proc end_register {block scan_out input clock} {
+  global end_register_master tie_master tie_lo scan_enable port_buffer_master min_buffer
+  set index [regsub -all {\D} [$scan_out getName] ""]
+  set register [odb::dbInst_create $block $end_register_master scan_end_register_$index]
+  [$register findITerm SI] connect $input
+  [$register findITerm SE] connect $scan_enable
+  [$register findITerm CLK] connect [$block findNet $clock]
+  set tie [odb::dbInst_create $block $tie_master scan_end_tie_$index]
+  set tie_net [odb::dbNet_create $block scan_end_low_$index]
+  [$tie findITerm [lindex $tie_lo 1]] connect $tie_net
+  [$register findITerm D] connect $tie_net
+
+  # The port leaves its old driver (the RTL's tie, or the partition's pin) for a net of its own.
+  set port_net [$scan_out getNet]
+  if {$port_net ne "NULL"} {
+    $scan_out disconnect
+    if {[$port_net getName] eq [$scan_out getName]} {
+      $port_net rename "[$scan_out getName]_old"
+    }
+  }
+  set port_net [odb::dbNet_create $block [$scan_out getName]]
+  $scan_out connect $port_net
+  set output [odb::dbNet_create $block scan_end_q_$index]
+  [$register findITerm QN] connect $output
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_out_$index]
+  [$buffer findITerm [lindex $min_buffer 1]] connect $output
+  [$buffer findITerm [lindex $min_buffer 2]] connect $port_net
+
+  lassign [beside_port $block $scan_out $end_register_master] x y
+  $register setLocation $x $y
+  $register setPlacementStatus PLACED
+  $tie setLocation $x [expr {$y + [$end_register_master getHeight]}]
+  $tie setPlacementStatus PLACED
+  $buffer setLocation [expr {$x + [$end_register_master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $register
+}
+
+# A buffer beside a scan input port, ahead of the chain's first flop or the partition's pin: sign-off wants a
+# buffer at each switching port, and takes neither an SI pin nor a partition pin for one.
+proc buffer_input_port {block scan_in} {
+  global port_buffer_master min_buffer
+  set index [regsub -all {\D} [$scan_in getName] ""]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $net
+  }
+  set inner [odb::dbNet_create $block scan_in_buffered_$index]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_port_buffer_in_$index]
+  [$buffer findITerm [lindex $min_buffer 1]] connect $net
+  [$buffer findITerm [lindex $min_buffer 2]] connect $inner
+  lassign [beside_port $block $scan_in $port_buffer_master] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $inner
 }
 
 set report [open $level_dir/scan_chains.txt w]
@@ -146,11 +229,7 @@ foreach pending $chains {
     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
   }
 
-  set net [$scan_in getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$scan_in getName]]
-    $scan_in connect $net
-  }
+  set net [buffer_input_port $block $scan_in]
   set position 0
   foreach inst $order {
     [$inst findITerm SI] connect $net
@@ -164,27 +243,201 @@ foreach pending $chains {
     incr position
   }
 
-  # the last QN through a buffer to scan_out
-  set port_net [$scan_out getNet]
-  if {$port_net eq "NULL"} {
-    set port_net [odb::dbNet_create $block [$scan_out getName]]
-    $scan_out connect $port_net
-  }
-  foreach iterm [$port_net getITerms] {
-    $iterm disconnect
-  }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm [lindex $min_buffer 1]] connect $net
-  [$buffer findITerm [lindex $min_buffer 2]] connect $port_net
-  lassign [center [lindex $order end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  set end_register [end_register $block $scan_out $net [lindex $chain_clocks $chain]]
+  puts $report "$chain $position [$end_register getName] [expr {$position % 2}]"
+  lappend order $end_register
 
   utl::info FLW 33 "chain $chain: [llength $order] flops in $group_changes clock groups, scan_out inverted\
     [expr {[llength $order] % 2}]"
   incr chain
 }
+
+# The partitions' chains: partition p's chain j reaches port SCAN_TOP_CHAINS + 4p + j, whose end register is
+# listed as a chain of one flop. The port's whole chain is the partition's followed by it.
+set partition_chain_count [expr {$partition_chains / 4}]
+for {set port $chain} {$port < $chain_count + $partition_chains} {incr port} {
+  set offset [expr {$port - $chain_count}]
+  set part [$block findInst u_part[expr {$offset / $partition_chain_count}]]
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$part eq "NULL" || $scan_in eq "NULL" || $scan_out eq "NULL"} {
+    utl::error FLW 34 "partition or port of scan_out\[$port\] missing"
+  }
+  set pin [$part findITerm "scan_out\[[expr {$offset % $partition_chain_count}]\]"]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$part getName]_scan_out_$offset"]
+    $pin connect $net
+  }
+  buffer_input_port $block $scan_in
+  set end_register [end_register $block $scan_out $net core_clk]
+  puts $report "$port 0 [$end_register getName] 0"
+  utl::info FLW 35 "scan_out\[$port\]: [$part getName] chain [expr {$offset % $partition_chain_count}] and an end register"
+}
 close $report
 remove_unloaded_ties $block
+
+# Scan enable tree
+# Left to repair_design, scan_en gets long strings of large buffers with a hundred SE pins or more each. The
+# tree is built here from the placed pins instead: they are halved across the longer side until each cluster
+# holds at most 24, a buffer at each cluster's centroid drives it, and those buffers are clustered by eight in
+# the same way. The last eight lie across the die, so they are paired up to a single buffer, which a root
+# beside the port drives: a root that drove all eight read 960 ps of slew at placement. The partitions'
+# scan_en pins are loads like any other.
+set leaf_size 24
+set branch_size 8
+set level_masters {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set root_master BUFx16f_ASAP7_75t_L
+
+# every load of scan_en, with any buffer on the way taken out
+proc scan_enable_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} {
+        lappend loads {*}[scan_enable_loads $output]
+        odb::dbNet_destroy $output
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc pin_item {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [center [$iterm getInst]] x y
+  }
+  return [list $iterm $x $y]
+}
+
+# items {iterm x y}, halved at the median across the longer side
+proc clusters {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $size] [clusters [lrange $sorted $half end] $size]]
+}
+
+# A centroid over a partition or a queue macro moves to the nearest edge of it, where rows are.
+set blockages {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend blockages [$inst getBBox]
+  }
+}
+proc off_blocks {x y} {
+  global blockages
+  set margin 2000
+  foreach box $blockages {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set moves [list \
+        [list [expr {$x - [$box xMin] + $margin}] [expr {[$box xMin] - $margin}] $y] \
+        [list [expr {[$box xMax] - $x + $margin}] [expr {[$box xMax] + $margin}] $y] \
+        [list [expr {$y - [$box yMin] + $margin}] $x [expr {[$box yMin] - $margin}]] \
+        [list [expr {[$box yMax] - $y + $margin}] $x [expr {[$box yMax] + $margin}]]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+# a buffer that drives the items' pins, at the given place
+proc drive {block master items name x y} {
+  set buffer [odb::dbInst_create $block $master scan_enable_buffer_$name]
+  set net [odb::dbNet_create $block scan_enable_$name]
+  [$buffer findITerm Y] connect $net
+  foreach item $items {
+    [lindex $item 0] connect $net
+  }
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Clock gates
+# The tree builder moves each clock gate to the centroid of the registers that it gates, up to 130 um from
+# its placed spot, and may clone it beside a far group of them. Each gate's SE pin gets a buffer of its own
+# at that centroid, which joins the leaf clusters in the pin's place, so that only the gate's own short net
+# follows the gate.
+set gate_master [$db findMaster BUFx8_ASAP7_75t_L]
+set items {}
+set gates 0
+foreach iterm [scan_enable_loads $scan_enable] {
+  $iterm disconnect
+  set inst [$iterm getInst]
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    lappend items [pin_item $iterm]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  set gated_clock [[$inst findITerm GCLK] getNet]
+  foreach sink [expr {$gated_clock eq "NULL" ? {} : [$gated_clock getITerms]}] {
+    if {[$sink isInputSignal]} {
+      lassign [center [$sink getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr registers
+    }
+  }
+  if {$registers == 0} {
+    lappend items [pin_item $iterm]
+    continue
+  }
+  set x [expr {$sum_x / $registers}]
+  set y [expr {$sum_y / $registers}]
+  lassign [off_blocks $x $y] x y
+  set buffer [drive $block $gate_master [list [list $iterm]] gate_$gates $x $y]
+  lappend items [list [$buffer findITerm A] $x $y]
+  incr gates
+}
+utl::info FLW 38 "scan enable: $gates clock gates with a buffer of their own"
+set load_count [llength $items]
+set level 0
+set size $leaf_size
+while {[llength $items] > 1 || $level == 0} {
+  set master [$db findMaster [lindex $level_masters [expr {min($level, [llength $level_masters] - 1)}]]]
+  set next {}
+  set index 0
+  foreach cluster [clusters $items $size] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]] / double([llength $cluster]))}]
+    lassign [off_blocks $x $y] x y
+    set buffer [drive $block $master $cluster ${level}_$index $x $y]
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  utl::info FLW 36 "scan enable level $level: [llength $next] [$master getName] buffers for [llength $items] loads"
+  set items $next
+  set size [expr {[llength $items] > $branch_size ? $branch_size : 2}]
+  incr level
+}
+lassign [beside_port $block [$block findBTerm scan_en] [$db findMaster $root_master]] x y
+set root [drive $block [$db findMaster $root_master] $items root $x $y]
+[$root findITerm A] connect $scan_enable
+# The buffers are kept from resizing and removal. Their nets stay open, since the clock tree builder clones
+# clock gates onto them (ODB-0373 on a net kept from change).
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+utl::info FLW 37 "scan enable tree: $load_count loads in $level levels below the root"
 
 write_stage $level_dir/6_scan_chains.odb

@@ -1,6 +1,7 @@
 # Scan port table (port, flops, scan_out inverted) from the flow's chain lists
 #   tclsh chain_ports.tcl OUTPUT LIST [FIRST_PORT LIST ...]
-# A list's chain j drives port FIRST_PORT + j; the first list starts at port 0.
+# A list's chain j drives port FIRST_PORT + j; the first list starts at port 0. Chains of several lists on
+# one port are stretches of one chain (a partition's chain and the top's end register behind it).
 
 proc fail {message} {
   puts stderr $message
@@ -45,15 +46,24 @@ foreach {first path} $lists {
     if {![dict exists $chains $chain]} {
       fail "$path has no chain $chain"
     }
-    # The list gives each flop's polarity against scan_in, and scan_out is
-    # the last flop's QN.
+    # The list gives each flop's polarity against its stretch's input, and
+    # the stretch ends on the last flop's QN. Stretches in a row add their
+    # lengths, and their inversions.
     set flops [dict get $chains $chain]
-    lappend ports [expr {$first + $chain}] [llength $flops] [expr {1 - [lindex $flops end]}]
+    set port [expr {$first + $chain}]
+    set length [llength $flops]
+    set inverted [expr {1 - [lindex $flops end]}]
+    if {[dict exists $ports $port]} {
+      lassign [dict get $ports $port] before before_inverted
+      set length [expr {$length + $before}]
+      set inverted [expr {$inverted ^ $before_inverted}]
+    }
+    dict set ports $port [list $length $inverted]
   }
 }
 
 set file [open $output w]
-foreach {port length inverted} $ports {
-  puts $file "$port $length $inverted"
+foreach port [lsort -integer [dict keys $ports]] {
+  puts $file "$port [join [dict get $ports $port]]"
 }
 close $file

@@ -238,10 +238,10 @@ proc drive {block master items name x y} {
 }
 
 # Clock gates
-# The tree builder moves each clock gate to the centroid of the registers that it gates, up to 130 um from
-# its placed spot, and may clone it beside a far group of them. Each gate's SE pin gets a buffer of its own
-# at that centroid, which joins the leaf clusters in the pin's place, so that only the gate's own short net
-# follows the gate.
+# The tree builder moves each clock gate to the centroid of the registers that it gates, up to 56 um from its
+# placed spot here, and may clone it beside a far group of them. Each gate's SE pin gets a buffer of its own
+# in the middle of its registers' spread, which joins the leaf clusters in the pin's place, so that only the
+# gate's own net follows the gate and any clone.
 set gate_master [$db findMaster BUFx8_ASAP7_75t_L]
 set items {}
 set gates 0
@@ -252,24 +252,22 @@ foreach iterm [scan_enable_loads $scan_enable] {
     lappend items [pin_item $iterm]
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set registers 0
+  set xs {}
+  set ys {}
   set gated_clock [[$inst findITerm GCLK] getNet]
   foreach sink [expr {$gated_clock eq "NULL" ? {} : [$gated_clock getITerms]}] {
     if {[$sink isInputSignal]} {
       lassign [center [$sink getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr registers
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {$registers == 0} {
+  if {![llength $xs]} {
     lappend items [pin_item $iterm]
     continue
   }
-  set x [expr {$sum_x / $registers}]
-  set y [expr {$sum_y / $registers}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   set buffer [drive $block $gate_master [list [list $iterm]] gate_$gates $x $y]
   lappend items [list [$buffer findITerm A] $x $y]
   incr gates

@@ -371,9 +371,12 @@ proc drive {block master items name x y} {
 
 # Clock gates
 # The tree builder moves each clock gate to the centroid of the registers that it gates, up to 130 um from
-# its placed spot, and may clone it beside a far group of them. Each gate's SE pin gets a buffer of its own
-# at that centroid, which joins the leaf clusters in the pin's place, so that only the gate's own short net
-# follows the gate.
+# its placed spot, and clones it beside a far group of them (the top's return stages: ten registers 200 um
+# away). Each gate's SE pin gets a buffer of its own in the middle of its registers' spread, which joins the
+# leaf clusters in the pin's place, so that only the gate's own net follows the gate and its clones: a
+# buffer at the centroid left 510 ps of slew at a clone. The gate itself goes to its registers' centroid now,
+# since placement repair (with wires of at most 200 um) otherwise puts a repeater on the gate's net towards
+# the spot that the gate leaves, which left 529 ps at a clone.
 set gate_master [$db findMaster BUFx8_ASAP7_75t_L]
 set items {}
 set gates 0
@@ -384,24 +387,26 @@ foreach iterm [scan_enable_loads $scan_enable] {
     lappend items [pin_item $iterm]
     continue
   }
-  set sum_x 0
-  set sum_y 0
-  set registers 0
+  set xs {}
+  set ys {}
   set gated_clock [[$inst findITerm GCLK] getNet]
   foreach sink [expr {$gated_clock eq "NULL" ? {} : [$gated_clock getITerms]}] {
     if {[$sink isInputSignal]} {
       lassign [center [$sink getInst]] x y
-      incr sum_x $x
-      incr sum_y $y
-      incr registers
+      lappend xs $x
+      lappend ys $y
     }
   }
-  if {$registers == 0} {
+  if {![llength $xs]} {
     lappend items [pin_item $iterm]
     continue
   }
-  set x [expr {$sum_x / $registers}]
-  set y [expr {$sum_y / $registers}]
+  lassign [off_blocks [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   lassign [off_blocks $x $y] x y
   set buffer [drive $block $gate_master [list [list $iterm]] gate_$gates $x $y]
   lappend items [list [$buffer findITerm A] $x $y]

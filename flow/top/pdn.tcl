@@ -54,14 +54,80 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# M5 over the partitions, which their abstract leaves out of its obstructions (flow/top/abstract.tcl)
+# M5 over the partitions, which their abstract leaves out of its obstructions (flow/top/abstract.tcl). A
+# partition's own M5 pins stay open: along each edge that has them, the strip as deep as the pins is blocked
+# only between them, 0.1 um clear of each.
 set block [ord::get_db_block]
 set m5 [[[ord::get_db] getTech] findLayer M5]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.1 * $dbu)}]
+set reach [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition} {
-    set box [$inst getBBox]
-    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
   }
+  set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set windows {north {} south {} east {} west {}}
+  set depth {north 0 south 0 east 0 west 0}
+  foreach iterm [$inst getITerms] {
+    set mpins [[$iterm getMTerm] getMPins]
+    if {[llength $mpins] != 1 || [[[lindex [[lindex $mpins 0] getGeometry] 0] getTechLayer] getName] ne "M5"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach {edge distance low high} [list north [expr {$y1 - [$pin yMin]}] [$pin xMin] [$pin xMax] \
+        south [expr {[$pin yMax] - $y0}] [$pin xMin] [$pin xMax] \
+        east [expr {$x1 - [$pin xMin]}] [$pin yMin] [$pin yMax] \
+        west [expr {[$pin xMax] - $x0}] [$pin yMin] [$pin yMax]] {
+      if {$distance < $reach} {
+        dict lappend windows $edge [list [expr {$low - $clearance}] [expr {$high + $clearance}]]
+        dict set depth $edge [expr {max([dict get $depth $edge], $distance)}]
+      }
+    }
+  }
+  set north [dict get $depth north]
+  set south [dict get $depth south]
+  set east [dict get $depth east]
+  set west [dict get $depth west]
+  odb::dbObstruction_create $block $m5 [expr {$x0 + $west}] [expr {$y0 + $south}] [expr {$x1 - $east}] [expr {$y1 - $north}]
+  set opened 0
+  foreach edge {north south east west} {
+    set cut [dict get $depth $edge]
+    if {$cut == 0} {
+      continue
+    }
+    if {$edge in {north south}} {
+      set from $x0
+      set to $x1
+    } else {
+      set from [expr {$y0 + $south}]
+      set to [expr {$y1 - $north}]
+    }
+    set start $from
+    foreach window [lsort -integer -index 0 [dict get $windows $edge]] {
+      lassign $window low high
+      if {$low > $start} {
+        switch $edge {
+          north {odb::dbObstruction_create $block $m5 $start [expr {$y1 - $cut}] $low $y1}
+          south {odb::dbObstruction_create $block $m5 $start $y0 $low [expr {$y0 + $cut}]}
+          east {odb::dbObstruction_create $block $m5 [expr {$x1 - $cut}] $start $x1 $low}
+          west {odb::dbObstruction_create $block $m5 $x0 $start [expr {$x0 + $cut}] $low}
+        }
+      }
+      set start [expr {max($start, $high)}]
+      incr opened
+    }
+    if {$start < $to} {
+      switch $edge {
+        north {odb::dbObstruction_create $block $m5 $start [expr {$y1 - $cut}] $to $y1}
+        south {odb::dbObstruction_create $block $m5 $start $y0 $to [expr {$y0 + $cut}]}
+        east {odb::dbObstruction_create $block $m5 [expr {$x1 - $cut}] $start $x1 $to}
+        west {odb::dbObstruction_create $block $m5 $x0 $start [expr {$x0 + $cut}] $to}
+      }
+    }
+  }
+  utl::info FLW 30 "[$inst getName]: M5 blocked, $opened pin windows left open"
 }
 
 write_stage $level_dir/4_pdn.odb

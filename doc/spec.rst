@@ -1183,18 +1183,19 @@ macros are not scanned.
 ``scan_en`` reaches its SE pins through a buffer tree that the flow builds
 from the globally placed pins, at both levels. The pins are halved across the
 longer side of their spread until a cluster holds at most 24 of them, and a
-BUFx8 at each cluster's centroid drives it. Those buffers are clustered by
-eight in the same way, and so on up to a root beside the ``scan_en`` port. At
-the top the last eight buffers lie across the die, so they are paired up to a
-single one. The clock tree builder later moves each clock gate to the centroid
-of the registers that it gates, and clones it beside a far group of them. So a
-clock gate's SE pin gets a BUFx8 of its own in the middle of the spread of its
-registers, which takes the pin's place in the clusters. At the top the gate is
-also moved to its registers' centroid at once, since placement repair would
-otherwise put a repeater on the gate's net towards the spot that the gate
-leaves. Later repair may not resize or remove the tree's buffers. Each SE pin
-then sees a short net with at most 24 loads, where repair alone had strung
-BUFx24 buffers across the partition with up to 166 SE pins each.
+BUFx8 at each cluster's centroid drives it. Those buffers are clustered in the
+same way, by eight in the partition and by four at the top, whose spine and
+bands are long and narrow, and so on up to a root beside the ``scan_en`` port.
+At the top the last sixteen or fewer lie across the die, so they are paired up
+to a single one. The clock tree builder later moves each clock gate to the
+centroid of the registers that it gates, and clones it beside a far group of
+them. So a clock gate's SE pin gets a BUFx8 of its own in the middle of the
+spread of its registers, which takes the pin's place in the clusters. At the
+top the gate is also moved to its registers' centroid at once, since placement
+repair would otherwise put a repeater on the gate's net towards the spot that
+the gate leaves. Later repair may not resize or remove the tree's buffers.
+Each SE pin then sees a short net with at most 24 loads, where repair alone
+had strung BUFx24 buffers across the partition with up to 166 SE pins each.
 
 At the top, every scan port has a BUFx2 beside it: ahead of the first flop
 or the partition's pin on ``scan_in``, and behind the end register on

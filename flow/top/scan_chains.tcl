@@ -272,7 +272,8 @@ for {set port $chain} {$port < $chain_count + $partition_chains} {incr port} {
   buffer_input_port $block $scan_in
   set end_register [end_register $block $scan_out $net core_clk]
   puts $report "$port 0 [$end_register getName] 0"
-  utl::info FLW 35 "scan_out\[$port\]: [$part getName] chain [expr {$offset % $partition_chain_count}] and an end register"
+  utl::info FLW 35 "scan_out\[$port\]: [$part getName] chain [expr {$offset % $partition_chain_count}]\
+    and an end register"
 }
 close $report
 remove_unloaded_ties $block
@@ -280,12 +281,13 @@ remove_unloaded_ties $block
 # Scan enable tree
 # Left to repair_design, scan_en gets long strings of large buffers with a hundred SE pins or more each. The
 # tree is built here from the placed pins instead: they are halved across the longer side until each cluster
-# holds at most 24, a buffer at each cluster's centroid drives it, and those buffers are clustered by eight in
-# the same way. The last eight lie across the die, so they are paired up to a single buffer, which a root
-# beside the port drives: a root that drove all eight read 960 ps of slew at placement. The partitions'
-# scan_en pins are loads like any other.
+# holds at most 24, a buffer at each cluster's centroid drives it, and those buffers are clustered by four in
+# the same way. By eight, a net along the northern band ran 115 um and read 390 ps of slew at global route.
+# The last sixteen or fewer lie across the die, so they are paired up to a single buffer, which a root beside
+# the port drives: a root that drove eight of them read 960 ps of slew at placement. The partitions' scan_en
+# pins are loads like any other.
 set leaf_size 24
-set branch_size 8
+set branch_size 4
 set level_masters {BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set root_master BUFx16f_ASAP7_75t_L
 
@@ -430,7 +432,7 @@ while {[llength $items] > 1 || $level == 0} {
   }
   utl::info FLW 36 "scan enable level $level: [llength $next] [$master getName] buffers for [llength $items] loads"
   set items $next
-  set size [expr {[llength $items] > $branch_size ? $branch_size : 2}]
+  set size [expr {[llength $items] > 4 * $branch_size ? $branch_size : 2}]
   incr level
 }
 lassign [beside_port $block [$block findBTerm scan_en] [$db findMaster $root_master]] x y

@@ -301,3 +301,13 @@ was not reached.
      - \-
      - 61%, 60%, 60%, 60%, 60%
      - `partition_closure.rst`
+   * - top, clock structure with the 5.4 um mesh and the corrected partition model
+     - tau_top, 9146dc6
+     - global route, no repair
+     - -540.9 ps
+     - -181.6 ns
+     - -21.3 ps (FF)
+     - 79 tracks
+     - \-
+     - \-
+     - `top_clock_structure.rst`

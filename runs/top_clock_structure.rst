@@ -83,3 +83,40 @@ clock nets use M4 to M7, so the trunk lies mostly on M5. A scratch variant
 that kept the rule on the branch nets and routed clocks on M6 and M7 gave 55
 tracks of M6 overflow, setup -203.0 ps and hold -103.6 ps, and was not taken.
 No detailed route or sign-off run has been made with this tree.
+
+With the mesh and the corrected partition model
+===============================================
+
+``make top-global_route THREADS=6`` on commit 9146dc6: the tree above, the
+5.4 um supply mesh with four-row spine stacks, the spread pins and the
+feedthrough between the M8 straps (``top_power_grid.rst``), and the clean
+build's routed partition with the corrected timing model
+(``partition_timing_model.rst``), whose SS insertion the tree now reads as
+281.5 ps instead of 199.2 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree
+     - Global route
+   * - Overflow
+     - \-
+     - 79 tracks (M6 67; die edges 32, north band 24, spine 19)
+   * - Setup, SS
+     - -137.0 ps (TNS -74.5 ns)
+     - -540.9 ps (TNS -181.6 ns)
+   * - Hold, FF
+     - -5.6 ps, 3,391 hold buffers
+     - -21.3 ps (TNS -0.12 ns)
+
+The tree stage put the regions at 278.2 to 338.5 ps and the partitions'
+registers at 430.0 ps: a partition pin cannot be clocked earlier than the
+trunk's branch to it, so with the larger insertion the partitions sit about
+100 ps after the top's registers. Every one of the 200 worst setup endpoints
+at global route is an enable pin of a copied return-queue entry gate
+(``u_return_queue.g_info[*].u_info_gate``), fed from ``ret_ready`` (410 ps
+budget) through the enable logic to all copies; the worst reaches an ICGx2
+with 280.2 ps of wire in its last net and 143.6 ps of setup time. Limiting
+the copies of those gates, or placing each entry's registers together, is
+the next work on the tree; neither was tried in this session.

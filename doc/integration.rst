@@ -557,8 +557,8 @@ model and as a distributed one in flat timing. The hidden misses are all within
 boundary. The top's own timing model is written the same way as the
 partition's was, with the same faults, and has not been corrected.
 
-Timing model and flat timing
-============================
+Flat timing
+===========
 
 The top's sign-off times each partition with its timing model
 (``bank_partition_{ss,tt,ff}.lib``). ``make check-flat-timing`` links both
@@ -570,7 +570,7 @@ Of those 3,456 pins, 3,452 are timed in both and ``scan_en`` in neither. A
 difference is the model's slack less the flat slack, so a positive one is
 slack that the model promises and the design lacks.
 
-.. list-table:: Timing model against flat timing (this hand-off)
+.. list-table:: Timing model as first written against flat timing (clean build of 5a7b66a)
    :header-rows: 1
    :widths: 8 26 12 26 16 12
 
@@ -611,8 +611,8 @@ at ``rsp_data[119]``) where the model gives them +159 ps. At the inputs the
 setup arcs agree within 19 ps on average, but the hold arcs are optimistic by
 up to 112.8 ps, and at FF 115 input pins miss hold in flat timing (worst
 -47.3 ps at ``u_part2/cmd_bank_lane[4]``) where the model passes. The top's
-sign-off slack at the partition boundary is therefore not to be trusted on
-either side, and flat timing is the reference. The per-pin table of each
+sign-off slack at the partition boundary was therefore not to be trusted on
+either side with those models, and flat timing is the reference. The per-pin table of each
 corner is written to ``build/checks/flat_timing/model_vs_flat_func_*.txt``.
 
 Flat timing fails in every mode and corner: func SS setup -693.3 ps, func FF
@@ -697,6 +697,8 @@ timing model is written in an OpenROAD session of its own, with one corner
 loaded, from the functional constraints without driving cells. Run on the
 clean build's databases, it rebuilt every view in 6 minutes with THREADS=2,
 and the Liberty, LEF and netlist files came out identical to that build's.
+That was before the timing model was corrected (section "Partition timing
+model"); the corrected Liberty files differ from that build's.
 
 .. list-table::
    :header-rows: 1

@@ -1854,8 +1854,9 @@ Own checks and sign-off
      - pass, 0 unknown in 811 core and 295 fabric cycles
    * - ``check-scan-LEVEL``
      - shift simulation through every chain
-     - pass for ``bank_partition`` (4 chains, 2,752 flops, longest 688),
-       no ``tau_top`` result yet
+     - pass on the placed databases with the chains' end registers:
+       ``bank_partition`` 4 chains of 689 flops, ``tau_top`` 30 chains,
+       23,009 flops, longest 918
    * - ``check-vt-LEVEL``
      - SLVT share of the placed cells, limit 25%
      - ``bank_partition`` 17.2% of 30,300 cells, no ``tau_top`` result yet

@@ -185,6 +185,9 @@ ci-partition: $(PART)/6_scan_chains.odb
 # top level, from the partition's views
 include flow/top.mk
 
+# post-route ECO at both levels
+include flow/eco.mk
+
 # the project's own checks: four-state simulation, scan shift, Vt share
 include flow/checks.mk
 

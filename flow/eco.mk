@@ -1,0 +1,86 @@
+# Post-route ECO at both levels: repair on the routed database with its extracted parasitics, then a detailed
+# route of only the nets that the repair changed. final.odb stays as the route stage wrote it. The partition's
+# ECO makes two rounds (10_eco, then 11_eco), the top's one (10_eco), each with its database, DEF and SPEF.
+#
+# *_ECO_SPEF: the routed database's parasitics, one file for every corner, or a path in which {corner} stands
+# for SS, TT or FF (sign-off's parasitics folder). *_ECO_DROUTE_END_ITER bounds the router's iterations.
+
+PARTITION_ECO_SPEF ?= $(PART)/final.spef
+PARTITION_ECO_HOLD_MARGIN ?= 6
+PARTITION_ECO_SLEW_MARGIN ?= 10
+PARTITION_ECO_CLOCK_SLEW_SS_PS ?= 65
+PARTITION_ECO_DROUTE_END_ITER ?= 20
+
+partition_eco = ECO_SOURCE=$(PART)/$(1).odb ECO_SPEF='$(2)' ECO_OUTPUT=$(PART)/$(3).odb ECO_CLOCK_REPAIR=$(4) \
+  ECO_HOLD_MARGIN=$(PARTITION_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(PARTITION_ECO_SLEW_MARGIN) \
+  ECO_CLOCK_SLEW_SS_PS=$(PARTITION_ECO_CLOCK_SLEW_SS_PS) DROUTE_END_ITER=$(PARTITION_ECO_DROUTE_END_ITER) \
+  $(call run_partition,$(3),eco)
+
+PARTITION_ECO_INPUTS := flow/partition/eco.tcl flow/eco.tcl $(FLOW_SETUP) $(PART_SDC)
+
+$(PART)/10_eco.odb $(PART)/10_eco.def $(PART)/10_eco.spef &: $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/final.odb)
+	$(call partition_eco,final,$(PARTITION_ECO_SPEF),10_eco,1)
+
+# The first round's new clock wires move hold (the clean build's final.odb read -0.7 ps at FF, its first round
+# -5.9 ps), so a second round repairs slew and hold again on the first one's database and parasitics, and
+# leaves the clock tree alone.
+$(PART)/11_eco.odb $(PART)/11_eco.def $(PART)/11_eco.spef &: \
+  $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/10_eco.odb $(PART)/10_eco.spef)
+	$(call partition_eco,10_eco,$(PART)/10_eco.spef,11_eco,0)
+
+# Timing, slew and clock slew of each database, one session a corner
+ECO_REPORT_CORNERS := ss tt ff
+PART_ECO_REPORTS := $(PART)/eco_report
+run_eco_report = LEVEL=$(1) CORNERS=$(2) REPORT_ODB=$(3) REPORT_SPEF='$(4)' REPORT_PREFIX=$(5) $(OPENROAD) -no_init \
+  -exit -log $(5).log flow/eco_report.tcl > /dev/null || { tail -20 $(5).log; exit 1; }
+
+$(PART_ECO_REPORTS)/final_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(PART)/final.odb)
+	@mkdir -p $(@D)
+	$(call run_eco_report,bank_partition,$*,$(PART)/final.odb,$(PARTITION_ECO_SPEF),$(@:.log=))
+
+$(PART_ECO_REPORTS)/10_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(PART)/10_eco.odb $(PART)/10_eco.spef)
+	@mkdir -p $(@D)
+	$(call run_eco_report,bank_partition,$*,$(PART)/10_eco.odb,$(PART)/10_eco.spef,$(@:.log=))
+
+$(PART_ECO_REPORTS)/11_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(PART)/11_eco.odb $(PART)/11_eco.spef)
+	@mkdir -p $(@D)
+	$(call run_eco_report,bank_partition,$*,$(PART)/11_eco.odb,$(PART)/11_eco.spef,$(@:.log=))
+
+partition-eco: $(PART)/11_eco.odb
+partition-eco-report: $(foreach stage,final 10_eco 11_eco,$(ECO_REPORT_CORNERS:%=$(PART_ECO_REPORTS)/$(stage)_%.log))
+
+# The top's ECO reads the routed partition's views, as its route does. top-eco-unrouted stops it ahead of the
+# detailed route and writes 10_eco_unrouted.odb, whose changed nets have no wires. Hold is repaired only with
+# a TOP_ECO_HOLD_MARGIN, since the top's misses come from clock skew.
+TOP_ECO_SPEF ?= $(TOP)/final.spef
+TOP_ECO_HOLD_MARGIN ?=
+TOP_ECO_SLEW_MARGIN ?= 10
+TOP_ECO_CLOCK_SLEW_SS_PS ?= 65
+TOP_ECO_DROUTE_END_ITER ?= $(TOP_DROUTE_END_ITER)
+
+TOP_ECO_INPUTS := flow/top/eco.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/final.odb $(PARTITION_VIEWS)
+top_eco = ECO_SPEF='$(TOP_ECO_SPEF)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+  ECO_CLOCK_SLEW_SS_PS=$(TOP_ECO_CLOCK_SLEW_SS_PS) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE=$(1) \
+  ECO_OUTPUT=$(TOP)/$(2).odb $(call run_top_routed,$(2),eco)
+
+$(TOP)/10_eco.odb $(TOP)/10_eco.def $(TOP)/10_eco.spef &: $(call stamp,$(TOP_ECO_INPUTS))
+	$(call top_eco,1,10_eco)
+
+$(TOP)/10_eco_unrouted.odb: $(call stamp,$(TOP_ECO_INPUTS))
+	$(call top_eco,0,10_eco_unrouted)
+
+TOP_ECO_REPORTS := $(TOP)/eco_report
+
+$(TOP_ECO_REPORTS)/final_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/final.odb $(PARTITION_VIEWS))
+	@mkdir -p $(@D)
+	ABSTRACT_DIR=$(VIEWS) $(call run_eco_report,tau_top,$*,$(TOP)/final.odb,$(TOP_ECO_SPEF),$(@:.log=))
+
+$(TOP_ECO_REPORTS)/10_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/10_eco.odb $(TOP)/10_eco.spef $(PARTITION_VIEWS))
+	@mkdir -p $(@D)
+	ABSTRACT_DIR=$(VIEWS) $(call run_eco_report,tau_top,$*,$(TOP)/10_eco.odb,$(TOP)/10_eco.spef,$(@:.log=))
+
+top-eco: $(TOP)/10_eco.odb
+top-eco-unrouted: $(TOP)/10_eco_unrouted.odb
+top-eco-report: $(foreach stage,final 10_eco,$(ECO_REPORT_CORNERS:%=$(TOP_ECO_REPORTS)/$(stage)_%.log))
+
+.PHONY: partition-eco partition-eco-report top-eco top-eco-unrouted top-eco-report

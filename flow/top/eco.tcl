@@ -1,0 +1,77 @@
+# tau_top ECO on the routed database: slew, clock-slew and hold repair, then a new route of the changed nets
+source flow/top/setup.tcl
+source flow/eco.tcl
+read_top_stage $eco_source
+set ::clock_tree_built 1
+read_top_flow_constraints
+
+# Clock slew at SS against sign-off's 60 ps at TT, as in the partition's ECO
+set clock_slew_bar [eco_setting ECO_CLOCK_SLEW_SS_PS 65]
+
+read_eco_parasitics [eco_setting ECO_SPEF "$level_dir/final.spef"]
+eco_report "routed, extracted" $clock_slew_bar
+
+set cells_before [inst_states]
+set nets_before [net_states]
+utl::info FLW 115 "[routed_net_count] signal nets with wires before the ECO"
+
+# The global route stage's capacity settings, for the nets routed again
+remove_fillers
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3-M7 0.15
+global_route -start_incremental
+
+# 1. Slew, capacitance and fanout on signal nets
+set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+# 2. Clock nets over the bar, unless ECO_CLOCK_REPAIR is 0
+if {[eco_setting ECO_CLOCK_REPAIR 1]} {
+  upsize_clock_drivers $clock_slew_bar
+}
+
+# 3. Hold, only where ECO_HOLD_MARGIN is given. The top's hold misses come from clock skew: on the clean
+# build's routed top, repair at a 6 ps margin reached the 5% buffer bound (RSZ-0060) after 3,262 buffers with
+# the worst endpoint still at -174.1 ps.
+set hold_margin [eco_setting ECO_HOLD_MARGIN ""]
+if {$hold_margin ne ""} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5 -verbose
+}
+
+place_changed_cells $cells_before
+unroute_changed_nets $cells_before $nets_before $level_dir/${eco_tag}_nets.txt
+
+# The top's global route ends with overflow at its edges and the partitions' pin edges. Without
+# -allow_congestion the router went on in maze routing for more than an hour on the ECO's 1,940 nets.
+global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/${eco_tag}_congestion.rpt
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+
+# ECO_ROUTE = 0 stops here: the top's detailed route needs about 30 GB and an hour.
+if {![eco_setting ECO_ROUTE 1]} {
+  write_stage $eco_output
+  exit
+}
+
+route_eco $level_dir/${eco_tag}_drc.rpt
+report_wire_length -detailed_route -summary
+utl::info FLW 116 "[routed_net_count] signal nets with wires after the ECO"
+
+global_connect
+
+# Extraction drops the router's patches, so the database and DEF are written first.
+write_stage $eco_output
+write_def [file rootname $eco_output].def.tmp
+file rename -force [file rootname $eco_output].def.tmp [file rootname $eco_output].def
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $level_dir/$eco_tag.spef
+read_eco_parasitics $level_dir/$eco_tag.spef
+eco_report "after the ECO, extracted" $clock_slew_bar
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 > $level_dir/${eco_tag}_worst_path.rpt
+report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 > $level_dir/${eco_tag}_worst_hold.rpt

@@ -241,3 +241,33 @@ was not reached.
      - 2,795 after five iterations (9,514 after the first)
      - \-
      - `partition_eco.rst`
+   * - partition, ECO first round (``make partition-eco``, scratch)
+     - bank_partition, 977e0a6's ECO on 5a7b66a's routed database
+     - detailed route, 21 iterations
+     - -81.6 ps
+     - -16.96 ns
+     - -5.93 ps (FF)
+     - \-
+     - 11 router markers
+     - \-
+     - `partition_eco.rst`
+   * - partition, ECO second round at 2 ps of hold margin (scratch)
+     - bank_partition, 752ed74's ECO on the first round's database
+     - detailed route, 6 iterations
+     - -81.6 ps
+     - -16.92 ns
+     - +2.08 ps (FF), +1.50 ps (SS)
+     - \-
+     - 0 router markers
+     - \-
+     - `partition_eco.rst`
+   * - top, ECO to the incremental global route (``make top-eco-unrouted``, scratch)
+     - tau_top, 977e0a6's ECO on 5a7b66a's routed database
+     - global route of the ECO's 1,940 nets, with congestion
+     - \-
+     - \-
+     - \-
+     - GRT-0115
+     - \-
+     - \-
+     - `top_eco.rst`

@@ -70,10 +70,11 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   and 88%; its route, bounded at 20 iterations (`PARTITION_DROUTE_END_ITER`), leaves 223 markers there (131 after
   its 16th iteration). Keeping the global placer off that strip cost about 100 ps of setup at global route and was
   not taken (`runs/partition_route.rst`).
-- A repair stage on the routed partition (`flow/partition/eco.tcl`, not yet in make's flow) repairs slew, clock
-  slew and hold, but its detailed route reworked the whole core (2,795 markers after five iterations) and was
-  stopped (`runs/partition_eco.rst`). So the partition's scan-enable slew, its clock slew and its 0.72 ps hold
-  miss stand.
+- The ECO stage (`make partition-eco`, two rounds on the routed partition) routes again only the nets that it
+  changes. On the clean build's database it ended with no router marker, hold met (+2.08 ps at FF) and setup
+  at -81.6 ps, but 23 to 39 scan-enable pins still over the slew limit and clock slew at 100.9 ps
+  (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off, so the partition's pending
+  slew, clock-slew and hold figures stand. The top's ECO (`make top-eco`) was run only to its global route (`runs/top_eco.rst`).
 - Electrical limits at the top: 1,552 pins over the slew limit on the unfinished route, 11 over the capacitance
   limit, and 9 ports unbuffered (`scan_in[3]`, `scan_out[14]` to `[17]` and 4 more, not traced); clock slew and port skew at the top are far over their limits.
 - The top's IR drop: 8.6% on VDD against 2%, peaking inside the partitions' outlines once each copy draws its own
@@ -99,6 +100,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route, GDS and hand-off views; the top's tree and routing read the routed partition's views. |
+| `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
 | `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`) and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |

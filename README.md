@@ -70,7 +70,7 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   and 88%; its route, bounded at 20 iterations (`PARTITION_DROUTE_END_ITER`), leaves 223 markers there (131 after
   its 16th iteration). Keeping the global placer off that strip cost about 100 ps of setup at global route and was
   not taken (`runs/partition_route.rst`).
-- The ECO stage (`make partition-eco`, two rounds on the routed partition) routes again only the nets that it
+- The ECO stage (`make partition-eco`, two rounds on the routed partition) takes the wires off only the nets that it
   changes. On the clean build's database it ended with no router marker, hold met (+2.08 ps at FF) and setup
   at -81.6 ps, but 23 to 39 scan-enable pins still over the slew limit and clock slew at 100.9 ps
   (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off, so the partition's pending

@@ -13,7 +13,7 @@ PARTITION_ECO_CLOCK_SLEW_SS_PS ?= 65
 PARTITION_ECO_DROUTE_END_ITER ?= 20
 
 partition_eco = ECO_SOURCE=$(PART)/$(1).odb ECO_SPEF='$(2)' ECO_OUTPUT=$(PART)/$(3).odb ECO_CLOCK_REPAIR=$(4) \
-  ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(PARTITION_ECO_SLEW_MARGIN) \
+  ECO_SLEW_REPAIR=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(PARTITION_ECO_SLEW_MARGIN) \
   ECO_CLOCK_SLEW_SS_PS=$(PARTITION_ECO_CLOCK_SLEW_SS_PS) DROUTE_END_ITER=$(PARTITION_ECO_DROUTE_END_ITER) \
   $(call run_partition,$(3),eco)
 
@@ -22,11 +22,10 @@ PARTITION_ECO_INPUTS := flow/partition/eco.tcl flow/eco.tcl $(FLOW_SETUP) $(PART
 $(PART)/10_eco.odb $(PART)/10_eco.def $(PART)/10_eco.spef &: $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/final.odb)
 	$(call partition_eco,final,$(PARTITION_ECO_SPEF),10_eco,1,$(PARTITION_ECO_HOLD_MARGIN))
 
-# The first round's larger clock buffers move hold (the clean build's final.odb read -0.7 ps at FF, its first
-# round -5.9 ps), so a second round repairs slew and hold again on the first one's database and parasitics and
-# leaves the clock tree alone. Its margin is smaller: after the first round, 73 endpoints were under 6 ps, 42
-# of them in the east pin strip, and their 74 buffers took the router to 4,285 markers in its first iteration;
-# 12 were under 2 ps, 5 of them in the strip.
+# The first round moves hold (the clean build's final.odb read -0.7 ps at FF, its first round -5.9 ps), so a
+# second round on the first one's database and parasitics repairs hold alone, with a smaller margin: after the
+# first round, 73 endpoints were under 6 ps, 42 of them in the east pin strip, and their 74 buffers took the
+# router to 4,285 markers in its first iteration; 12 were under 2 ps, 5 of them in the strip.
 $(PART)/11_eco.odb $(PART)/11_eco.def $(PART)/11_eco.spef &: \
   $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/10_eco.odb $(PART)/10_eco.spef)
 	$(call partition_eco,10_eco,$(PART)/10_eco.spef,11_eco,0,$(PARTITION_ECO_SECOND_HOLD_MARGIN))

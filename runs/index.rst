@@ -251,12 +251,12 @@ was not reached.
      - 11 router markers
      - \-
      - `partition_eco.rst`
-   * - partition, ECO second round at 2 ps of hold margin (scratch)
-     - bank_partition, 752ed74's ECO on the first round's database
-     - detailed route, 6 iterations
+   * - partition, ECO second round, hold alone at 2 ps of margin (scratch)
+     - bank_partition, the ECO of this record's commit on the first round's database
+     - detailed route, 5 iterations
      - -81.6 ps
-     - -16.92 ns
-     - +2.08 ps (FF), +1.50 ps (SS)
+     - -16.95 ns
+     - +2.03 ps (FF), +1.50 ps (SS)
      - \-
      - 0 router markers
      - \-

@@ -63,14 +63,14 @@ route; the first round's router gave the same markers with and without them.
 The stage
 =========
 
-Each round reads the parasitics per corner (``read_spef -corner``), repairs
-slew and capacitance (``repair_design`` with a 10% margin), takes the
-driving buffer of each clock net whose worst sink is over 65 ps at SS one
-size up (first round only), and repairs hold (``repair_timing -hold``,
-6 ps in the first round, 2 ps in the second). The cells that the repair
-left alone are locked around ``detailed_placement`` and set back to PLACED.
-Only new nets, nets whose pins changed and nets on a new, resized or moved
-cell lose their wires (``odb::dbWire_destroy``) ahead of
+Each round reads the parasitics per corner (``read_spef -corner``). The
+first round repairs slew and capacitance (``repair_design`` with a 10%
+margin), takes the driving buffer of each clock net whose worst sink is
+over 65 ps at SS one size up, and repairs hold (``repair_timing -hold``) at
+6 ps of margin; the second repairs hold alone, at 2 ps. The cells that the
+repair left alone are locked around ``detailed_placement`` and set back to
+PLACED. Only new nets, nets whose pins changed and nets on a new, resized
+or moved cell lose their wires (``odb::dbWire_destroy``) ahead of
 ``global_route -end_incremental``, then fillers, ``global_connect`` and
 ``detailed_route`` bounded at 20 iterations. A router that stops on a pin
 without access point (DRT-1231) runs again with that net's wires taken off
@@ -125,22 +125,31 @@ the larger clock buffers and their new wires: the worst FF endpoint went
 from -0.70 to -5.93 ps (``u_bank1.select_compare[17]`` to
 ``u_bank2.select_operand[30]/SI``, a scan path whose capture clock comes
 38 ps after its launch). The second round reads ``10_eco.odb`` and its
-SPEF and leaves the clock tree alone. A first try kept the 6 ps margin:
-73 endpoints were under it, 42 in the pin strip, and their 74 buffers took
-the router's first iteration to 4,285 markers (1,979 after the second,
-when it was stopped). At 2 ps, 12 endpoints were under the margin, 5 in the
-strip::
+SPEF, leaves the clock tree alone and repairs hold alone. Three tries:
 
-    [INFO RSZ-0034] Found 7 slew violations.
-    [INFO RSZ-0038] Inserted 3 buffers in 7 nets.
+- Hold at 6 ps with slew repair: 73 endpoints were under the margin, 42 in
+  the pin strip, and their 74 buffers took the router's first iteration to
+  4,285 markers (1,979 after the second, when it was stopped).
+- Hold at 2 ps with slew repair: 12 endpoints (5 in the strip) took 10
+  buffers, and ``repair_design`` split 7 nets with 3 buffers. The router
+  reached 0 markers in its sixth iteration (304, 33, 19, 17, 17, 0) and
+  hold was met, but the split scan-enable nets came out slower than the
+  wire-load figures that ``repair_design`` had for them
+  (``[WARNING EST-0027] no estimated parasitics. Using wire load
+  models.``): 23 pins over the slew limit at SS, up to 339.8 ps on
+  ``u_bank2.hold_data[*]/SE``, and 24 at TT, where the first round had left
+  none.
+- Hold alone at 2 ps, as committed::
+
     [INFO RSZ-0046] Found 12 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 10 hold buffers.
-    [INFO FLW-0113] 13 cells new, resized or moved; 26 nets to route again, 13 wires taken off
+    [INFO FLW-0113] 10 cells new, resized or moved; 20 nets to route again, 0 wires taken off
 
-The router's markers by iteration were 304, 33, 19, 17, 17 and 0, after
-which it stopped (pin access 6 min 21 s, the route 20 min 48 s, 30 minutes
-in all on a machine loaded to about 20 threads). Wire length is 208,309 um,
-with 360,783 vias.
+  The repair had already left the 10 nets that it split without wires. The
+  router's markers by iteration were 34, 12, 11, 11 and 0, after which it
+  stopped (21 minutes in all, on a machine loaded to about 20 threads).
+  A trial that ran ``repair_design`` on placement estimates after the hold
+  repair found nothing to repair and gave the same markers and figures.
 
 Before and after
 ================
@@ -162,7 +171,7 @@ the tree's own buffers and gates among them: 3,438, where sign-off counts
    * - Figure
      - ``final.odb``
      - ``10_eco.odb`` (first round)
-     - ``11_eco.odb`` (second round)
+     - ``11_eco.odb`` (second round, hold alone)
    * - router markers
      - 223
      - 11
@@ -170,15 +179,15 @@ the tree's own buffers and gates among them: 3,438, where sign-off counts
    * - SS setup WNS, TNS
      - -88.46 ps, -17.76 ns
      - -81.61 ps, -16.96 ns
-     - -81.61 ps, -16.92 ns
+     - -81.61 ps, -16.95 ns
    * - hold, worst at SS, TT, FF
      - 3.28, 7.66, -0.70 ps
      - 1.50, 1.46, -5.93 ps (FF TNS -19.39 ps)
-     - 1.50, 2.46, 2.08 ps
+     - 1.50, 2.44, 2.03 ps
    * - pins over the slew limit at SS, TT, FF
      - 138, 121, 187 (122, 121, 186 scan enable)
      - 0, 0, 42 (41 scan enable)
-     - 23, 24, 39 (all scan enable)
+     - 0, 0, 42 (41 scan enable)
    * - clock pin slew at TT, pins over 60 ps
      - 150.2 ps, 57
      - 100.9 ps, 47
@@ -190,21 +199,20 @@ the tree's own buffers and gates among them: 3,438, where sign-off counts
    * - cells new, resized or moved; nets routed again
      - \-
      - 37; 75
-     - 13; 26
+     - 10; 20
    * - run time (THREADS=4)
      - \-
      - 61 min
-     - 30 min
+     - 21 min
 
 Not run or not met
 ==================
 
-- Scan-enable slew after the second round: 23 pins at SS (up to 339.8 ps
-  on ``u_bank2.hold_data[*]/SE``), 24 at TT and 39 at FF. The second
-  round's ``repair_design`` split scan-enable nets with wire-load figures
-  for its new nets (``[WARNING EST-0027] no estimated parasitics. Using
-  wire load models.``), and their routed wires came out slower. No third
-  round was run.
+- Scan-enable slew at FF: 41 pins (and one other) over the limit after
+  both rounds, up to 335.2 ps on ``u_bank2.select_compare[*]/SE``, none at
+  SS or TT. The second round no longer repairs slew (see above); a
+  repair of these nets with parasitics that match their routed wires was
+  not tried.
 - Clock slew: 47 pins over 60 ps at TT, up to 100.9 ps. One size up took
   the worst net from 150.2 to 100.9 ps; the nets left need a split or a
   shorter route, which the script does not do.
@@ -219,5 +227,7 @@ Not run or not met
   iteration and the same DEF. Its second round had been started with the
   earlier 6 ps margin and was stopped; the second round above ran on the
   first run's ``10_eco.odb`` with the committed make rules.
+- No first round without the clock changes was run, so how much of the
+  hold shift the larger clock buffers caused is not measured.
 - Sign-off, GDS and views were not run on ``10_eco.odb`` or
   ``11_eco.odb``; how the ECO's database feeds them is open.

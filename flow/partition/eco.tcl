@@ -30,9 +30,13 @@ set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3-$max_routing_layer 0.15
 global_route -start_incremental
 
-# 1. Slew, capacitance and fanout on signal nets, with a margin against the extracted figures
-set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+# 1. Slew, capacitance and fanout on signal nets, with a margin against the extracted figures, unless
+# ECO_SLEW_REPAIR is 0. repair_design sizes its new nets by wire-load figures (EST-0027), which made a second
+# round's split scan-enable nets slower once routed: 23 pins over at SS where the first round had left none.
+if {[eco_setting ECO_SLEW_REPAIR 1]} {
+  set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+}
 
 # 2. Clock nets over the bar, unless ECO_CLOCK_REPAIR is 0
 if {[eco_setting ECO_CLOCK_REPAIR 1]} {

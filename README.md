@@ -71,9 +71,9 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   its 16th iteration). Keeping the global placer off that strip cost about 100 ps of setup at global route and was
   not taken (`runs/partition_route.rst`).
 - The ECO stage (`make partition-eco`, two rounds on the routed partition) takes the wires off only the nets that it
-  changes. On the clean build's database it ended with no router marker, hold met (+2.08 ps at FF) and setup
-  at -81.6 ps, but 23 to 39 scan-enable pins still over the slew limit and clock slew at 100.9 ps
-  (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off, so the partition's pending
+  changes. On the clean build's database it ended with no router marker, hold met (+2.03 ps at FF), setup at
+  -81.6 ps and no pin over the slew limit at SS or TT, but 41 scan-enable pins still over it at FF and clock
+  slew at 100.9 ps (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off, so the partition's pending
   slew, clock-slew and hold figures stand. The top's ECO (`make top-eco`) was run only to its global route (`runs/top_eco.rst`).
 - Electrical limits at the top: 1,552 pins over the slew limit on the unfinished route, 11 over the capacitance
   limit, and 9 ports unbuffered (`scan_in[3]`, `scan_out[14]` to `[17]` and 4 more, not traced); clock slew and port skew at the top are far over their limits.

@@ -252,7 +252,7 @@ was not reached.
      - \-
      - `partition_eco.rst`
    * - partition, ECO second round, hold alone at 2 ps of margin (scratch)
-     - bank_partition, the ECO of this record's commit on the first round's database
+     - bank_partition, a4fcc6f's ECO on the first round's database
      - detailed route, 5 iterations
      - -81.6 ps
      - -16.95 ns

@@ -311,3 +311,33 @@ was not reached.
      - \-
      - \-
      - `top_clock_structure.rst`
+   * - partition, ECO first round (``make partition-eco``, scratch)
+     - bank_partition, 977e0a6's ECO on 5a7b66a's routed database
+     - detailed route, 21 iterations
+     - -81.6 ps
+     - -16.96 ns
+     - -5.93 ps (FF)
+     - \-
+     - 11 router markers
+     - \-
+     - `partition_eco.rst`
+   * - partition, ECO second round, hold alone at 2 ps of margin (scratch)
+     - bank_partition, a4fcc6f's ECO on the first round's database
+     - detailed route, 5 iterations
+     - -81.6 ps
+     - -16.95 ns
+     - +2.03 ps (FF), +1.50 ps (SS)
+     - \-
+     - 0 router markers
+     - \-
+     - `partition_eco.rst`
+   * - top, ECO to the incremental global route (``make top-eco-unrouted``, scratch)
+     - tau_top, 977e0a6's ECO on 5a7b66a's routed database
+     - global route of the ECO's 1,940 nets, with congestion
+     - \-
+     - \-
+     - \-
+     - GRT-0115
+     - \-
+     - \-
+     - `top_eco.rst`

@@ -76,10 +76,11 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   north pins are at 70.8%. It has not been routed or signed off since (`runs/partition_closure.rst`).
 - Port budgets: `make check-budgets` on both levels' sign-off exports fails where the top breaks the partition's
   500 ps maxima (inputs up to 843 ps, outputs up to 710 ps); the minima hold.
-- A repair stage on the routed partition (`flow/partition/eco.tcl`, not yet in make's flow) repairs slew, clock
-  slew and hold, but its detailed route reworked the whole core (2,795 markers after five iterations) and was
-  stopped (`runs/partition_eco.rst`). So the partition's scan-enable slew, its clock slew and its 0.72 ps hold
-  miss stand.
+- The ECO stage (`make partition-eco`, two rounds on the routed partition) takes the wires off only the nets that it
+  changes. On the clean build's database it ended with no router marker, hold met (+2.03 ps at FF), setup at
+  -81.6 ps and no pin over the slew limit at SS or TT, but 41 scan-enable pins still over it at FF and clock
+  slew at 100.9 ps (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off, so the partition's pending
+  slew, clock-slew and hold figures stand. The top's ECO (`make top-eco`) was run only to its global route (`runs/top_eco.rst`).
 - Electrical limits at the top: 1,552 pins over the slew limit on the unfinished route, 11 over the capacitance
   limit, and 9 ports unbuffered (`scan_in[3]`, `scan_out[14]` to `[17]` and 4 more, not traced); clock slew and port skew at the top are far over their limits.
 - The top's IR drop: 8.6% on VDD against 2%, peaking inside the partitions' outlines once each copy draws its own
@@ -113,6 +114,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route, GDS and hand-off views; the top's tree and routing read the routed partition's views. |
+| `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
 | `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`) and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |

@@ -45,7 +45,7 @@ that run of commit `5a7b66a` unless a row names another; each run has a record i
 | IR drop | 3% per rail (partition 1%, top 2%) | partition 0.77%; top 8.62% VDD, 7.20% VSS inside the partitions' outlines, with the partitions' 43.3 mW each | `runs/signoff.rst` |
 | Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: 138 pins over (122 scan-enable pins), clock slew 150.2 ps; top: 1,552 pins over, port skew 191.4 ps, clock slew 468.6 ps, 9 ports unbuffered | `runs/signoff.rst` |
 | Partition utilization | 53% | 53% at the floorplan, 62.9% routed (the check allows 60%) | `make check-floorplan`, `runs/signoff.rst` |
-| Outline | 1.2:1, channels at most 12 um | die 260.172 x 216.81 um, sign-off goals pass | `runs/signoff.rst` |
+| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/signoff.rst` |
 | SLVT share | at most 25% of cells | partition 22.3%, all levels 16.8% | `make check-vt-*` on the final databases |
 | Cells, partition | about 24,000 | 26,606 synthesized, 34,758 routed | `runs/signoff.rst` |
 | Cells, top own | about 20,000 | 50,813 synthesized (2.5 times the estimate, within the size check), 61,986 routed | `runs/top_synthesis_mapping.rst`, `runs/signoff.rst` |
@@ -57,35 +57,47 @@ levels); equivalence, crossings (with the top's entries), constraints, exception
 four-state, scan-shift, floorplan and Vt checks, each seen to fail on a bad input; both levels placed on the designed
 floorplan and taken to GDS; `make signoff` from a clean checkout, through both levels' sign-off runs and the own checks.
 
-Open, each recorded in `runs/` and listed in `signoff/pending`:
-- Setup at both levels. The partition misses by 97 ps through the FP32 adder that two banks share. The top misses
-  by 693 ps on the unfinished route's parasitics: its clock tree is about 600 ps deep, and global route's detours
-  lengthen the clock nets (a leaf net from 3.8 to 42.8 fF), which also gives the top's hold misses.
-- The top's routing: 1,854 tracks of global-route overflow at the feedthrough pins on the west and east die edges,
-  at the partitions' pin edges and in the northern band; no repair at global route, and a detailed route bounded at
-  two iterations (`TOP_DROUTE_END_ITER` = 1, counted from zero). Over a partition the global router sees about 3
-  free M6 tracks a 0.57 um cell of the 9 drawn, and not because of the power grid; the cause was not found
-  (`runs/top_route.rst`).
-- The partition's 865 pins fill every second M4 track of its east edge, and the rows beside them are filled to 79
-  and 88%; its route, bounded at 20 iterations (`PARTITION_DROUTE_END_ITER`), leaves 223 markers there (131 after
-  its 16th iteration). Keeping the global placer off that strip cost about 100 ps of setup at global route and was
-  not taken (`runs/partition_route.rst`). The partition's flow has since moved its pins to three tracks (the last
-  229 on the north edge), rebuilt its clock tree around the bank pairs and taken its minimum input delays from the
-  routed top: at global route it has no overflow, 60% utilization, 1,259 hold buffers in place of 3,489, hold met
-  and setup -88.2 ps (-105.8 ps before); every 2 um strip beside the east pins is under 70%, the rows under the
-  north pins are at 70.8%. It has not been routed or signed off since (`runs/partition_closure.rst`).
+Open, each recorded in `runs/` and listed in `signoff/pending`. The sign-off figures in the table stand until the
+next whole run; the changes since then were judged at global route, and their figures name their runs:
+- Setup at both levels. The partition missed by 97 ps through the FP32 adder that two banks share; with its new
+  clock tree (a branch per bank pair) it reads -88.2 ps at global route, and three attempts to place the shared
+  adder between its banks failed (`runs/partition_closure.rst`). The top missed by 693 ps. Its clock tree is now a
+  designed structure (trunk, sixteen regions, gate copies at their groups' roots): registers at 318.6 to 350.8 ps
+  after the root at SS instead of up to 625 ps, 3,207 hold buffers instead of 5,359, and clock slew 50.4 ps at TT
+  at global route (`runs/top_clock_structure.rst`). With the dense supply mesh and the corrected partition model
+  the top reads -540.9 ps of setup at global route, all at the enables of the copied return-queue entry gates,
+  and -21.3 ps of hold at FF; the partitions' registers sit about 100 ps after the top's.
+- The top's routing. The global router took half of M6's tracks over every partition because M5 was the
+  abstract's topmost obstruction; the abstract now leaves M5 to a routing obstruction of the top's own, with
+  windows at the partition's M5 pins (`runs/top_route_capacity.rst`). Overflow at global route fell from 1,854
+  tracks to 79 with the clock structure, the dense mesh, pins spread over the spine and the feedthrough between
+  the M8 straps (`runs/top_clock_structure.rst`); it is not yet 0, and the top has not been routed in detail since.
+- The partition's pin edge and utilization: its pins are now on three M4 tracks on the east edge and four M5
+  tracks on the north edge; at global route it has no overflow, 60% utilization, 1,259 hold buffers in place of
+  3,489 and hold met, every 2 um strip beside the east pins under 70% and the rows under the north pins at 70.8%
+  (`runs/partition_closure.rst`). Its detailed route and sign-off are running at the time of writing.
 - Port budgets: `make check-budgets` on both levels' sign-off exports fails where the top breaks the partition's
   500 ps maxima (inputs up to 843 ps, outputs up to 710 ps); the minima hold.
 - The ECO stage (`make partition-eco`, two rounds on the routed partition) takes the wires off only the nets that it
   changes. On the clean build's database it ended with no router marker, hold met (+2.03 ps at FF), setup at
   -81.6 ps and no pin over the slew limit at SS or TT, but 41 scan-enable pins still over it at FF and clock
-  slew at 100.9 ps (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off, so the partition's pending
-  slew, clock-slew and hold figures stand. The top's ECO (`make top-eco`) was run only to its global route (`runs/top_eco.rst`).
-- Electrical limits at the top: 1,552 pins over the slew limit on the unfinished route, 11 over the capacitance
-  limit, and 9 ports unbuffered (`scan_in[3]`, `scan_out[14]` to `[17]` and 4 more, not traced); clock slew and port skew at the top are far over their limits.
-- The top's IR drop: 8.6% on VDD against 2%, peaking inside the partitions' outlines once each copy draws its own
-  power; with the partitions' power left out it was still 3.4% on an earlier database.
-- Partition utilization 62.9% against at most 60%, from 3,240 hold buffers and repair growth.
+  slew at 100.9 ps (`runs/partition_eco.rst`). Its database does not yet feed GDS, views or sign-off. The top's
+  ECO (`make top-eco`) was run only to its global route (`runs/top_eco.rst`).
+- Electrical and mode items: scan enable is now a placed buffer tree at both levels (worst 175 ps in the
+  partition, 285 ps at the top, at global route), every chain ends on a register beside its `scan_out` port
+  (`scan_out[0]` +253 ps at global route, was -130.7 ps at sign-off), and shift mode keeps no removal check from
+  `rst_core_n` to the core reset synchronizer, whose state `scan_mode` bypasses (written reason in the shift SDC).
+  None of this has been routed or signed off yet. The top's `check_antennas` is still left out of its route stage.
+- The top's IR drop: the command feeds each partition's whole current into the top's grid at the midpoints of its
+  17 M5 supply straps, where the layout draws it along the straps, so the item stands as a `tool:` row, and
+  `make check-top-ir` (the same analysis with the current spread along the straps) stands in; on the clean build
+  it read 3.49% and 3.62% and fails, and it fails as it must with the straps whole (8.62% and 7.20%, sign-off's
+  figures). The mesh is now twice as dense (5.4 um per net on M8 and M9): a scratch analysis at the clean build's
+  powers gave 1.7% at the spine's cells and 1.8% at the queue macros (`runs/top_power_grid.rst`).
+- The partition's timing model was wrong at its pins by about its clock insertion (up to 309 ps of setup
+  optimism against flat timing); it is now written from the partition's own timing at each pin and agrees within
+  0.6 ps (`make check-timing-model`), and within 23.8 ps of setup and 38.4 ps of hold against flat timing
+  (`runs/partition_timing_model.rst`). The top's own model is still written the old way.
 - `check-flat-timing` has been seen to fail on its bad input, but never yet to pass, since the design fails too.
 - Mutants meet both bars at both levels (partition 28 of 30, and 14 of 20 control mutants; the top killed all in
   its run), but the partition's survivors have no test that can tell them from the design: in the bank slice,
@@ -117,6 +129,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
 | `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`) and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |
+| `make check-flat-timing`, `make check-timing-model`, `make check-budgets`, `make check-top-ir` | Flat timing of both levels (with the partition's model against it), the partition's model against the partition, the partition's budgets against the top's timing, and the top's static drop with each partition's current along its straps; each has a `-fails` target (or, for the model, a run on the old views) that must fail. |
+| `make partition-eco`, `make top-eco` | The post-route ECO on each level's routed database. |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |
 
 `build/` may be a link to a cache folder; every result in it is rebuilt from the committed files.

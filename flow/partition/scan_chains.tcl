@@ -312,6 +312,9 @@ while {[llength $items] > $branch_size || $level == 0} {
 lassign [beside_port $block [$block findBTerm scan_en] [$db findMaster $root_master]] x y
 set root [drive $block [$db findMaster $root_master] $items root $x $y]
 [$root findITerm A] connect $scan_enable
+# New cells on the supplies first: global_connect passes over a cell that is kept from change.
+global_connect
+
 # The buffers are kept from resizing and removal. Their nets stay open, since the clock tree builder clones
 # clock gates onto them (ODB-0373 on a net kept from change).
 foreach inst [$block getInsts] {

@@ -341,3 +341,13 @@ was not reached.
      - \-
      - \-
      - `top_eco.rst`
+   * - partition, closure flow judged by sign-off
+     - bank_partition, de7cb6f
+     - sign-off
+     - -76.4 ps
+     - -9.4 ns
+     - -43.2 ps (FF, shift mode)
+     - 0
+     - 0
+     - 60.6%
+     - `signoff.rst`

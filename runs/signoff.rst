@@ -324,3 +324,69 @@ judged again in part: ``signoff run signoff/bank_partition.toml --only
 drc`` leaves drc open, and ``signoff run signoff/tau_top.toml --only
 slack,clocks,electrical`` leaves those three open ("SIGNOFF PARTIAL" both,
 as ``--only`` leaves checks out). No whole run was made with this list.
+
+Partition after the closure work
+================================
+
+The partition's flow of commit de7cb6f (pins on three M4 tracks on the east
+edge and four M5 tracks on the north edge, a clock tree with a branch per
+bank pair, budgets from the top's launch clocks, the scan-enable tree and
+chain end registers, the corrected timing model) was run from its scan
+stitching to GDS and views with ``make partition-final THREADS=6``, on a copy
+of the clean build's synthesis and global placement (not a clean checkout),
+and judged with ``signoff run signoff/bank_partition.toml -j 6`` (not
+``--record``). An earlier run of the same flow without the supply connection
+of the scan-enable buffers (commit de7cb6f adds it) stopped the ir item
+("the current of scan_enable_buffer_0_40 ... cannot be counted, since their
+supply pins are on no supply net") and failed grid on 328 pins; CI's own
+supply check failed on the same database.
+
+The detailed route, bounded at 20 iterations as before, went 9,082, 1,725,
+1,596, 67, 6, 6, 0 markers and stopped at the seventh iteration; the clean
+build's route ended on 223 after all 21.
+
+::
+
+    SIGNOFF FAIL bank_partition (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    fail setup/func/SS: -0.076416 ns (at least 0), u_bank3.fadd_old_word[12]$_DFF_P_/QN to u_bank2.other_word[18]$_DFF_P_/D; 361 of 5845 endpoints miss, by 9.407 ns in all
+    fail hold/shift/FF: -0.043169 ns (at least 0), rst_core_n to u_bank3.select_valid$_SDFF_PN0_/D; 102 of 5845 endpoints miss, by 1.089 ns in all
+    PASS  ir           2 of 2 items passed, 995 s
+
+Routing, drc, lvs, clocks and electrical failed only on the pending rows that
+no longer have a miss under them ("nothing fails under the pending row ...:
+remove the row"), and record because the run was not recorded and its
+figures differ from the recorded ones. The rows are removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Clean build of 5a7b66a
+     - de7cb6f's flow
+   * - Router markers, shorts
+     - 223, 29
+     - 0, 0
+   * - DRC (judged rules), LVS shorts
+     - 4 (M4.S.2), 20
+     - 0, 0
+   * - Setup, SS
+     - -97.3 ps, 377 endpoints
+     - -76.4 ps, 361 endpoints (TNS -9.4 ns)
+   * - Hold
+     - -0.72 ps at FF, 1 endpoint
+     - met in the functional mode; shift mode -43.2 ps at FF (102
+       endpoints), -37.6 ps at TT, -27.1 ps at SS
+   * - Clock slew at TT, slew pins
+     - 150.2 ps on 47 pins, 138 slew pins
+     - within limits
+   * - Utilization routed (``make check-floorplan``), placed cells
+     - 62.9%, 34,758
+     - 60.6% (at most 60%), 31,939
+   * - Power, IR drop
+     - 43.3 mW, 0.77%
+     - 42.5 mW, 0.78%
+
+The shift-mode hold misses are new: the flow repairs hold in the functional
+mode, and the minimum input delays that now follow the top's launch clocks
+are smaller in the shift mode. The top's sign-off at this flow was not
+finished at the time of this record.

@@ -37,17 +37,17 @@ that run of commit `5a7b66a` unless a row names another; each run has a record i
 | Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, both sign-off runs |
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -97.3 ps at SS, 377 endpoints (TNS -19.8 ns); TT +112.1 ps, FF +172.7 ps | `runs/signoff.rst` |
+| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -76.4 ps at SS, 361 endpoints (TNS -9.4 ns), flow of `de7cb6f`; the clean build -97.3 ps | `runs/signoff.rst` ("Partition after the closure work") |
 | Core clock, top | 909 ps at SS with 5% OCV | routed (unfinished) and extracted: -693.3 ps at SS (TNS -72.5 ns) | `runs/signoff.rst`, `runs/top_route.rst` |
 | Flat timing | met in every mode and corner | fails: func SS setup -693.3 ps, FF hold -171.5 ps, shift FF hold -79.4 ps | `make check-flat-timing`, `runs/signoff.rst` |
-| Hold | met at FF | partition -0.72 ps (1 endpoint); top -171.6 ps at FF (1,357 endpoints), -175.5 ps at SS | `runs/signoff.rst` |
-| Routing, DRC, LVS | clean | partition: 223 router markers (216 at the east pin edge), 20 LVS shorts, 4 DRC markers; top: 9,873 markers, 505 LVS shorts and 1,766 DRC markers from a detailed route bounded at two iterations | `runs/partition_route.rst`, `runs/top_route.rst`, `runs/signoff.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.77%; top 8.62% VDD, 7.20% VSS inside the partitions' outlines, with the partitions' 43.3 mW each | `runs/signoff.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: 138 pins over (122 scan-enable pins), clock slew 150.2 ps; top: 1,552 pins over, port skew 191.4 ps, clock slew 468.6 ps, 9 ports unbuffered | `runs/signoff.rst` |
-| Partition utilization | 53% | 53% at the floorplan, 62.9% routed (the check allows 60%) | `make check-floorplan`, `runs/signoff.rst` |
+| Hold | met at FF | partition: met in the functional mode, shift mode -43.2 ps at FF (102 endpoints), flow of `de7cb6f`; top -171.6 ps at FF (1,357 endpoints), -175.5 ps at SS | `runs/signoff.rst` |
+| Routing, DRC, LVS | clean | partition: clean (0 router markers, DRC and LVS pass), flow of `de7cb6f`; top: 9,873 markers, 505 LVS shorts and 1,766 DRC markers from a detailed route bounded at two iterations | `runs/partition_route.rst`, `runs/top_route.rst`, `runs/signoff.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.78% (flow of `de7cb6f`); top 8.62% VDD, 7.20% VSS at the partitions' pins, a `tool:` row (`make check-top-ir` on the clean build: 3.49% and 3.62%) | `runs/signoff.rst`, `runs/top_power_grid.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: within every limit (flow of `de7cb6f`); top: 1,552 pins over, port skew 191.4 ps, clock slew 468.6 ps, 9 ports unbuffered | `runs/signoff.rst` |
+| Partition utilization | 53% | 53% at the floorplan, 60.6% routed (the check allows 60%), flow of `de7cb6f`; 62.9% in the clean build | `make check-floorplan`, `runs/signoff.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/signoff.rst` |
 | SLVT share | at most 25% of cells | partition 22.3%, all levels 16.8% | `make check-vt-*` on the final databases |
-| Cells, partition | about 24,000 | 26,606 synthesized, 34,758 routed | `runs/signoff.rst` |
+| Cells, partition | about 24,000 | 26,606 synthesized, 31,939 routed (flow of `de7cb6f`; 34,758 in the clean build) | `runs/signoff.rst` |
 | Cells, top own | about 20,000 | 50,813 synthesized (2.5 times the estimate, within the size check), 61,986 routed | `runs/top_synthesis_mapping.rst`, `runs/signoff.rst` |
 | Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 688; top 30 chains, 22,979 flops, longest 917 | `make check-scan-*`, `runs/signoff.rst` |
 
@@ -73,9 +73,11 @@ next whole run; the changes since then were judged at global route, and their fi
   tracks to 79 with the clock structure, the dense mesh, pins spread over the spine and the feedthrough between
   the M8 straps (`runs/top_clock_structure.rst`); it is not yet 0, and the top has not been routed in detail since.
 - The partition's pin edge and utilization: its pins are now on three M4 tracks on the east edge and four M5
-  tracks on the north edge; at global route it has no overflow, 60% utilization, 1,259 hold buffers in place of
-  3,489 and hold met, every 2 um strip beside the east pins under 70% and the rows under the north pins at 70.8%
-  (`runs/partition_closure.rst`). Its detailed route and sign-off are running at the time of writing.
+  tracks on the north edge; at global route it has no overflow, 1,259 hold buffers in place of 3,489 and hold met,
+  every 2 um strip beside the east pins under 70% and the rows under the north pins at 70.8%
+  (`runs/partition_closure.rst`). Routed, it has no marker, and DRC, LVS, slew, clock slew and IR pass; it is
+  60.6% full against 60%, and misses hold in the shift mode by 43.2 ps at FF (`runs/signoff.rst`, "Partition
+  after the closure work"; not a clean checkout).
 - Port budgets: `make check-budgets` on both levels' sign-off exports fails where the top breaks the partition's
   500 ps maxima (inputs up to 843 ps, outputs up to 710 ps); the minima hold.
 - The ECO stage (`make partition-eco`, two rounds on the routed partition) takes the wires off only the nets that it

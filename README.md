@@ -15,9 +15,9 @@ return-queue macros.
 ![Placed tau_top](runs/tau_top_place.png)
 
 The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green) of the clean
-build of commit `5a7b66a`, whose placement summary is `runs/tau_top_place.txt`. The routed layouts of that build are
-`runs/tau_top_route.png` and `runs/bank_partition_route.png` (`runs/top_route.rst`, `runs/partition_route.rst`); the
-top's shows the vertical M7 wires that leave the crowded spine to detour over the northern partitions. The specification is `doc/spec.rst`, the port and register behaviour
+build of commit `5a7b66a`, whose placement summary is `runs/tau_top_place.txt`. The routed top of that build is
+`runs/tau_top_route.png` (`runs/top_route.rst`), and `runs/bank_partition_route.png` is the partition routed by the flow
+of commit `de7cb6f` (`runs/signoff.rst`, "Partition after the closure work"); the top's picture shows the vertical M7 wires that leave the crowded spine to detour over the northern partitions. The specification is `doc/spec.rst`, the port and register behaviour
 `doc/interface.rst`, and the integration notes `doc/integration.rst`.
 
 ## Status

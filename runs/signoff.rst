@@ -390,3 +390,32 @@ The shift-mode hold misses are new: the flow repairs hold in the functional
 mode, and the minimum input delays that now follow the top's launch clocks
 are smaller in the shift mode. The top's sign-off at this flow was not
 finished at the time of this record.
+
+Top after the closure work (first items)
+========================================
+
+``make signoff THREADS=8`` on the branch of commit f3ceb3c plus the top's M5
+pin windows (the flow of de7cb6f without its scan-enable supply fix), on a
+copy of the clean build's synthesis (not a clean checkout), took the top
+through the clock structure, the 5.4 um mesh and the partition's closure flow
+to a detailed route bounded at two iterations (37,389 then 10,012 markers)
+and into its sign-off run. The items below were read while that run was
+still in its drc check; it was not finished in this session.
+
+::
+
+    fail setup/func/SS: -0.22898 ns (at least 0), u_return_queue.g_macro[0].u_queue.rd_addr[2]$_SDFF_PN0_/QN to u_return_queue.fetch_info[16]$_DFF_P_/D; 1345 of 27904 endpoints miss
+    fail hold/func/FF: -0.031272 ns (at least 0), u_return_assembler.collect[0][104]$_DFF_P_/QN to u_return_queue.g_macro[1].u_queue.u_macro/wdata_in[40]; 116 of 27903 endpoints miss
+    fail pending/port_skew/func/*/core_clk: nothing fails under the pending row tau_top:clocks:port_skew/func/*/core_clk: remove the row
+    fail pending/slew/*/TT: nothing fails under the pending row tau_top:clocks:slew/*/TT: remove the row
+    fail inside: 2 macros are not placed inside the die: u_part2 at (169.41, 10.8), u_part3 at (169.41, 112.35)
+    fail shorts: 440 shorts: VDD to VSS to _00063_ to _00088_, ...
+
+Against the clean build: setup -229.0 ps (was -693.3 ps), hold -31.3 ps at FF
+(was -171.6 ps), port skew and clock slew at TT within their limits (were
+191.4 ps and 468.6 ps), 440 LVS short groups (505). The two pending clock rows
+are removed. New misses: the eastern partitions stand 12 nm past the die's
+east edge (the floorplan's shift that puts their pins on track now goes east),
+and grid and ir fail on 1,684 supply pins of scan-enable buffers, the fault
+that commit de7cb6f fixes. Electrical still fails (281 slew pins in shift
+mode at TT, worst the reset synchronizer's SETN at 3.1 ns from one tie cell).

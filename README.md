@@ -78,6 +78,10 @@ next whole run; the changes since then were judged at global route, and their fi
   (`runs/partition_closure.rst`). Routed, it has no marker, and DRC, LVS, slew, clock slew and IR pass; it is
   60.6% full against 60%, and misses hold in the shift mode by 43.2 ps at FF (`runs/signoff.rst`, "Partition
   after the closure work"; not a clean checkout).
+- A first top run with all of this (not a clean checkout, sign-off unfinished; `runs/signoff.rst`, "Top after the
+  closure work"): setup -229.0 ps (was -693.3), hold -31.3 ps at FF (was -171.6), port skew and clock slew at TT
+  within their limits, 10,012 router markers after the bounded route, 440 LVS short groups. The eastern partitions
+  stand 12 nm past the die's east edge, which the floorplan must correct.
 - Port budgets: `make check-budgets` on both levels' sign-off exports fails where the top breaks the partition's
   500 ps maxima (inputs up to 843 ps, outputs up to 710 ps); the minima hold.
 - The ECO stage (`make partition-eco`, two rounds on the routed partition) takes the wires off only the nets that it

@@ -182,6 +182,7 @@ check-top-ir-fails:
 BUDGET_TOP_OUT ?= $(BUILD)/signoff/tau_top
 BUDGET_PART_OUT ?= $(BUILD)/signoff/bank_partition
 BUDGET_SDC ?= $(PART_SDC)
+BUDGET_SHIFT_SDC ?= constraints/bank_partition_shift.sdc
 BUDGETS := $(CHECKS)/budgets
 BUDGET_REPORTS := $(BUDGETS)/top_ss.txt $(BUDGETS)/top_ff.txt
 BUDGET_INPUTS := tests/budgets/top_budgets.tcl constraints/tau_top_func.sdc \
@@ -198,10 +199,15 @@ $(BUDGETS)/top_%.txt: $(BUDGET_INPUTS)
 	  || { grep '^BUDGETS' $(BUDGETS)/top_$*.log || echo "BUDGETS FAIL: no $* figures (see $(BUDGETS)/top_$*.log)"; exit 1; }
 	@mv $@.tmp $@
 
+# The shift mode's SDC is read too: its minima must hold against the same launch times, since the top
+# launches the same ports from the same registers in both modes.
 check-budgets: $(BUDGET_REPORTS)
-	@$(call check_budgets,$(BUDGET_SDC),check); status=$$?; grep '^BUDGET' $(BUDGETS)/check.log; \
+	@$(call check_budgets,$(BUDGET_SDC),check); status=$$?; echo "functional mode:"; grep '^BUDGET' $(BUDGETS)/check.log; \
 	  [ $$status -eq 0 ] && grep -q '^BUDGETS PASS' $(BUDGETS)/check.log \
 	  || { grep -q '^BUDGETS FAIL' $(BUDGETS)/check.log || echo "BUDGETS FAIL: no result (see $(BUDGETS)/check.log)"; exit 1; }
+	@$(call check_budgets,$(BUDGET_SHIFT_SDC),check_shift); status=$$?; echo "shift mode:"; grep '^BUDGET' $(BUDGETS)/check_shift.log; \
+	  [ $$status -eq 0 ] && grep -q '^BUDGETS PASS' $(BUDGETS)/check_shift.log \
+	  || { grep -q '^BUDGETS FAIL' $(BUDGETS)/check_shift.log || echo "BUDGETS FAIL: no result (see $(BUDGETS)/check_shift.log)"; exit 1; }
 
 # The budget check on a bad input: a copy of the SDC with its minimum input delay loosened to 200 ps must fail on
 # that minimum.

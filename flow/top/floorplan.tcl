@@ -87,6 +87,20 @@ foreach inst $partitions {
   set x [expr {$east ? $spine_right : 0}]
   set y [expr {$north ? $north_y : $south_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  # place_macro's shift onto the tracks can carry an eastern copy a few nanometres past the die's east
+  # edge. Step it back by whole M5 pitches, which keep its north pins on their tracks.
+  set m5_pitch 0.048
+  set steps 0
+  while {[um [[$inst getBBox] xMax]] > $die_width + 1e-6} {
+    if {[incr steps] > 4} {
+      utl::error FLW 9 "[$inst getName] still stands past the die's east edge"
+    }
+    set x [expr {$x - $m5_pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  }
+  if {[um [[$inst getBBox] xMin]] < -1e-6} {
+    utl::error FLW 10 "[$inst getName] stands past the die's west edge"
+  }
   $inst setPlacementStatus FIRM
 }
 

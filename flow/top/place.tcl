@@ -59,6 +59,14 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 96 "$buffered ports buffered"
 global_connect
 
+# Tie cells, one for each load: synthesis maps every constant to a single TIEHI and a single TIELO (hilomap
+# -singleton), and the TIEHI net reached 260 pins, the core reset synchronizer's SETN among them at 3.1 ns of
+# slew (first top run on the closure flow). Each new tie stands beside its load; legalization below finds it a row.
+foreach {cell port} [concat $tie_hi $tie_lo] {
+  set lib_cell [lindex [get_lib_cells */$cell] 0]
+  repair_tie_fanout -separation 0 [get_name [get_property $lib_cell library]]/$cell/$port
+}
+
 # Wires that cross a partition (the feedthrough, the edge pins over it) are left unbuffered, since no
 # repeater can stand over a partition. Cells are legalized into the spine and the bands, the only places
 # with rows.

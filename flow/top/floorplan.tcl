@@ -96,6 +96,8 @@ foreach inst $partitions {
       utl::error FLW 9 "[$inst getName] still stands past the die's east edge"
     }
     set x [expr {$x - $m5_pitch}]
+    # place_macro leaves the copy LOCKED, and a locked instance keeps its origin
+    $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   }
   if {[um [[$inst getBBox] xMin]] < -1e-6} {

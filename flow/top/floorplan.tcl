@@ -88,20 +88,20 @@ foreach inst $partitions {
   set y [expr {$north ? $north_y : $south_y}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   # place_macro's shift onto the tracks can carry an eastern copy a few nanometres past the die's east
-  # edge. Step it back by whole M5 pitches, which keep its north pins on their tracks.
-  set m5_pitch 0.048
-  set steps 0
-  while {[um [[$inst getBBox] xMax]] > $die_width + 1e-6} {
-    if {[incr steps] > 4} {
-      utl::error FLW 9 "[$inst getName] still stands past the die's east edge"
-    }
-    set x [expr {$x - $m5_pitch}]
-    # place_macro leaves the copy LOCKED, and a locked instance keeps its origin
+  # edge. Move it back by whole M5 pitches, which keep its north pins on their tracks (place_macro itself
+  # refuses a second call, finding the copy in its own way).
+  set m5_pitch [expr {int(round(0.048 * $dbu))}]
+  set die_xmax [expr {int(round($die_width * $dbu))}]
+  set box [$inst getBBox]
+  if {[$box xMax] > $die_xmax} {
+    set steps [expr {([$box xMax] - $die_xmax + $m5_pitch - 1) / $m5_pitch}]
     $inst setPlacementStatus PLACED
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setLocation [expr {[$box xMin] - $steps * $m5_pitch}] [$box yMin]
+    utl::info FLW 9 [format "%s moved west by %d M5 pitches to %.3f um, inside the die" [$inst getName] $steps \
+      [um [[$inst getBBox] xMin]]]
   }
-  if {[um [[$inst getBBox] xMin]] < -1e-6} {
-    utl::error FLW 10 "[$inst getName] stands past the die's west edge"
+  if {[[$inst getBBox] xMin] < 0 || [[$inst getBBox] xMax] > $die_xmax} {
+    utl::error FLW 10 "[$inst getName] stands outside the die"
   }
   $inst setPlacementStatus FIRM
 }

@@ -73,6 +73,10 @@ TOP_DROUTE_END_ITER ?= 1
 $(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
 
+# antenna check of the routed top, beside the GDS
+$(TOP)/antennas.rpt: $(call stamp,flow/top/antennas.tcl $(TOP_SETUP) $(TOP)/final.odb)
+	$(call run_top_routed,antennas,antennas)
+
 $(TOP)/final.gds: $(call stamp,flow/top/gds.py $(TOP)/final.def $(PART)/final.gds $(ABSTRACT)/bank_partition.lef)
 	klayout -zz -r flow/top/gds.py > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; exit 1; }
 
@@ -122,9 +126,10 @@ top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
 top-bumps: signoff/tau_top.bumps.toml
-top-final: top-bumps top-cts top-global_route top-route top-gds top-views
+top-antennas: $(TOP)/antennas.rpt
+top-final: top-bumps top-cts top-global_route top-route top-antennas top-gds top-views
 top-record: runs/tau_top_place.png runs/tau_top_place.txt
 top-route-image: runs/tau_top_route.png
 
-.PHONY: top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
+.PHONY: top-antennas top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
   top-gds top-views top-final top-record top-route-image

@@ -33,8 +33,7 @@ file rename -force $level_dir/final.def.tmp $level_dir/final.def
 
 check_power_grid -net VDD
 check_power_grid -net VSS
-# ASAP7 has no antenna rules. check_antennas is left out at the top: on the routed top with 10,923
-# markers it ran for more than 40 minutes without a result, and sign-off's own checks read the GDS.
+# The antenna check runs in a stage of its own on final.odb (flow/top/antennas.tcl).
 
 # Timing with extracted parasitics, each corner reading the SPEF on its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -1,6 +1,9 @@
 # Post-route ECO at both levels: repair on the routed database with its extracted parasitics, then a detailed
-# route of only the nets that the repair changed. final.odb stays as the route stage wrote it. The partition's
-# ECO makes two rounds (10_eco, then 11_eco), the top's one (10_eco), each with its database, DEF and SPEF.
+# route of only the nets that the repair changed. The partition's ECO makes two rounds (10_eco, then 11_eco) on
+# its final.odb, by hand (make partition-eco): the partition's routed database has nothing left that the ECO
+# repairs (its setup miss is the shared FP32 adder's depth), so final.odb stays as its route stage wrote it. The
+# top's ECO makes one round (10_eco) on the routed 9_route.odb, and its output is the top's final.odb (flow/top.mk).
+# Each round writes its database, DEF and SPEF.
 #
 # *_ECO_SPEF: the routed database's parasitics, one file for every corner, or a path in which {corner} stands
 # for SS, TT or FF (sign-off's parasitics folder). *_ECO_DROUTE_END_ITER bounds the router's iterations.
@@ -52,18 +55,19 @@ partition-eco: $(PART)/11_eco.odb
 partition-eco-report: $(foreach stage,final 10_eco 11_eco,$(ECO_REPORT_CORNERS:%=$(PART_ECO_REPORTS)/$(stage)_%.log))
 
 # The top's ECO reads the routed partition's views, as its route does. top-eco-unrouted stops it ahead of the
-# detailed route and writes 10_eco_unrouted.odb, whose changed nets have no wires. Hold is repaired only with
-# a TOP_ECO_HOLD_MARGIN, since the top's misses come from clock skew.
-TOP_ECO_SPEF ?= $(TOP)/final.spef
-TOP_ECO_HOLD_MARGIN ?=
+# detailed route and writes 10_eco_unrouted.odb, whose changed nets have no wires. Hold is repaired where
+# TOP_ECO_HOLD_MARGIN is not empty: the first top run on the closure flow missed hold by 35.6 ps at SS on 53
+# endpoints (feedthrough inputs) and 31.3 ps at FF on 116, after the clean build's 1,357 at -171.6 ps.
+TOP_ECO_SPEF ?= $(TOP)/9_route.spef
+TOP_ECO_HOLD_MARGIN ?= 2
 TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_CLOCK_SLEW_SS_PS ?= 65
 TOP_ECO_DROUTE_END_ITER ?= $(TOP_DROUTE_END_ITER)
 
-TOP_ECO_INPUTS := flow/top/eco.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/final.odb $(PARTITION_VIEWS)
+TOP_ECO_INPUTS := flow/top/eco.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_route.odb $(TOP)/9_route.spef $(PARTITION_VIEWS)
 top_eco = ECO_SPEF='$(TOP_ECO_SPEF)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
   ECO_CLOCK_SLEW_SS_PS=$(TOP_ECO_CLOCK_SLEW_SS_PS) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE=$(1) \
-  ECO_OUTPUT=$(TOP)/$(2).odb $(call run_top_routed,$(2),eco)
+  ECO_SOURCE=$(TOP)/9_route.odb ECO_OUTPUT=$(TOP)/$(2).odb $(call run_top_routed,$(2),eco)
 
 $(TOP)/10_eco.odb $(TOP)/10_eco.def $(TOP)/10_eco.spef &: $(call stamp,$(TOP_ECO_INPUTS))
 	$(call top_eco,1,10_eco)
@@ -73,9 +77,9 @@ $(TOP)/10_eco_unrouted.odb: $(call stamp,$(TOP_ECO_INPUTS))
 
 TOP_ECO_REPORTS := $(TOP)/eco_report
 
-$(TOP_ECO_REPORTS)/final_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/final.odb $(PARTITION_VIEWS))
+$(TOP_ECO_REPORTS)/9_route_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/9_route.odb $(PARTITION_VIEWS))
 	@mkdir -p $(@D)
-	ABSTRACT_DIR=$(VIEWS) $(call run_eco_report,tau_top,$*,$(TOP)/final.odb,$(TOP_ECO_SPEF),$(@:.log=))
+	ABSTRACT_DIR=$(VIEWS) $(call run_eco_report,tau_top,$*,$(TOP)/9_route.odb,$(TOP_ECO_SPEF),$(@:.log=))
 
 $(TOP_ECO_REPORTS)/10_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/10_eco.odb $(TOP)/10_eco.spef $(PARTITION_VIEWS))
 	@mkdir -p $(@D)
@@ -83,6 +87,6 @@ $(TOP_ECO_REPORTS)/10_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $
 
 top-eco: $(TOP)/10_eco.odb
 top-eco-unrouted: $(TOP)/10_eco_unrouted.odb
-top-eco-report: $(foreach stage,final 10_eco,$(ECO_REPORT_CORNERS:%=$(TOP_ECO_REPORTS)/$(stage)_%.log))
+top-eco-report: $(foreach stage,9_route 10_eco,$(ECO_REPORT_CORNERS:%=$(TOP_ECO_REPORTS)/$(stage)_%.log))
 
 .PHONY: partition-eco partition-eco-report top-eco top-eco-unrouted top-eco-report

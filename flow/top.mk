@@ -68,10 +68,21 @@ TOP_GRT_REPAIR ?= 0
 $(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
 	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)
 
-# TOP_DROUTE_END_ITER bounds the detailed router's iterations (empty: the router's own bound).
-TOP_DROUTE_END_ITER ?= 1
-$(TOP)/final.odb $(TOP)/final.def &: $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
+# TOP_DROUTE_END_ITER bounds the detailed router's iterations, counted from zero (empty: the router's own
+# bound). The first top run on the closure flow stopped after two, at 10,012 markers from 37,389 after the
+# first, most of them end-of-line and spacing rules on M2 to M4 in the spine, which later iterations repair.
+TOP_DROUTE_END_ITER ?= 15
+$(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef &: \
+  $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
+
+# The final database is the post-route ECO's (flow/eco.mk), or with TOP_ECO = 0 the routed one.
+TOP_ECO ?= 1
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route)
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \
+  $(call stamp,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/$(TOP_FINAL_SOURCE).def $(TOP)/$(TOP_FINAL_SOURCE).spef)
+	for kind in odb def spef; do cp $(TOP)/$(TOP_FINAL_SOURCE).$$kind $(TOP)/final.$$kind.tmp && \
+	  mv $(TOP)/final.$$kind.tmp $(TOP)/final.$$kind || exit 1; done
 
 # antenna check of the routed top, beside the GDS
 $(TOP)/antennas.rpt: $(call stamp,flow/top/antennas.tcl $(TOP_SETUP) $(TOP)/final.odb)
@@ -122,14 +133,15 @@ top-scan_chains: $(TOP)/6_scan_chains.odb
 top-place: $(TOP)/7_place.odb
 top-cts: $(TOP)/8_cts.odb
 top-global_route: $(TOP)/9_global_route.odb
-top-route: $(TOP)/final.odb
+top-route: $(TOP)/9_route.odb
+top-final-db: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-views: $(TOP_VIEWS)
 top-bumps: signoff/tau_top.bumps.toml
 top-antennas: $(TOP)/antennas.rpt
-top-final: top-bumps top-cts top-global_route top-route top-antennas top-gds top-views
+top-final: top-bumps top-cts top-global_route top-route top-final-db top-antennas top-gds top-views
 top-record: runs/tau_top_place.png runs/tau_top_place.txt
 top-route-image: runs/tau_top_route.png
 
-.PHONY: top-antennas top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
+.PHONY: top-final-db top-antennas top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
   top-gds top-views top-final top-record top-route-image

@@ -1,4 +1,4 @@
-# tau_top ECO on the routed database: slew, clock-slew and hold repair, then a new route of the changed nets
+# tau_top ECO on the routed database: slew, clock-slew, setup and hold repair, then a new route of the changed nets
 source flow/top/setup.tcl
 source flow/eco.tcl
 read_top_stage $eco_source
@@ -8,7 +8,7 @@ read_top_flow_constraints
 # Clock slew at SS against sign-off's 60 ps at TT, as in the partition's ECO
 set clock_slew_bar [eco_setting ECO_CLOCK_SLEW_SS_PS 65]
 
-read_eco_parasitics [eco_setting ECO_SPEF "$level_dir/final.spef"]
+read_eco_parasitics [eco_setting ECO_SPEF "$level_dir/9_route.spef"]
 eco_report "routed, extracted" $clock_slew_bar
 
 set cells_before [inst_states]
@@ -23,16 +23,24 @@ global_route -start_incremental
 
 # 1. Slew, capacitance and fanout on signal nets
 set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length 200
 
 # 2. Clock nets over the bar, unless ECO_CLOCK_REPAIR is 0
 if {[eco_setting ECO_CLOCK_REPAIR 1]} {
   upsize_clock_drivers $clock_slew_bar
 }
 
-# 3. Hold, only where ECO_HOLD_MARGIN is given. The top's hold misses come from clock skew: on the clean
-# build's routed top, repair at a 6 ps margin reached the 5% buffer bound (RSZ-0060) after 3,262 buffers with
-# the worst endpoint still at -174.1 ps.
+# 3. Setup, on the routed parasitics: the first top run on the closure flow missed by 229 ps at SS, the worst
+# paths through drivers that the placement-based repair had sized for far shorter wires (a BUFx2 on 84 fF with
+# 0.99 ns of slew at a partition pin, an AND2x2 on 45 fF at 0.45 ns into a clock gate's enable). Repair at
+# global route, with the router's parasitics, was still in its first pass of repair_design after 27 minutes.
+if {[eco_setting ECO_SETUP_REPAIR 1]} {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes 10 -verbose
+}
+
+# 4. Hold, only where ECO_HOLD_MARGIN is given. On the clean build's routed top, whose misses came from clock
+# skew, repair at a 6 ps margin reached the 5% buffer bound (RSZ-0060) after 3,262 buffers with the worst
+# endpoint still at -174.1 ps; the top's clock tree has been built as a structure since.
 set hold_margin [eco_setting ECO_HOLD_MARGIN ""]
 if {$hold_margin ne ""} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5 -verbose

@@ -1,4 +1,4 @@
-# tau_top routing on M2 to M7 (M1 to M5 blocked over the partitions), fill and the final database
+# tau_top routing on M2 to M7 (M1 to M5 blocked over the partitions), fill and the routed database
 source flow/top/setup.tcl
 read_top_stage $level_dir/9_global_route.odb
 set ::clock_tree_built 1
@@ -27,9 +27,10 @@ report_wire_length -detailed_route -summary
 global_connect
 
 # Extraction drops the router's patches, so the database and DEF are written first.
-write_stage $level_dir/final.odb
-write_def $level_dir/final.def.tmp
-file rename -force $level_dir/final.def.tmp $level_dir/final.def
+# The ECO stage (flow/top/eco.tcl) repairs this database and writes final.odb.
+write_stage $level_dir/9_route.odb
+write_def $level_dir/9_route.def.tmp
+file rename -force $level_dir/9_route.def.tmp $level_dir/9_route.def
 
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -37,9 +38,9 @@ check_power_grid -net VSS
 
 # Timing with extracted parasitics, each corner reading the SPEF on its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/final.spef
+write_spef $level_dir/9_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $level_dir/final.spef
+  read_spef -corner $corner $level_dir/9_route.spef
 }
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 > $level_dir/9_route_worst_path.rpt
 report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 > $level_dir/9_route_worst_hold.rpt

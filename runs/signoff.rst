@@ -400,7 +400,8 @@ copy of the clean build's synthesis (not a clean checkout), took the top
 through the clock structure, the 5.4 um mesh and the partition's closure flow
 to a detailed route bounded at two iterations (37,389 then 10,012 markers)
 and into its sign-off run. The items below were read while that run was
-still in its drc check; it was not finished in this session.
+still in its drc check. The run went on to its end afterwards; its verdicts
+follow the first items.
 
 ::
 
@@ -419,3 +420,48 @@ east edge (the floorplan's shift that puts their pins on track now goes east),
 and grid and ir fail on 1,684 supply pins of scan-enable buffers, the fault
 that commit de7cb6f fixes. Electrical still fails (281 slew pins in shift
 mode at TT, worst the reset synchronizer's SETN at 3.1 ns from one tie cell).
+
+The finished run (its report.json, read in the next session) ended SIGNOFF
+FAIL. Passed: design, bench, coverage, mutants, gatesim, size, equiv, rtl,
+structure, crossings, placement, power (241.2 mW at TT on the workload, 204.0
+mW of it the partitions' and queue macros'), corners, parasitics, sdc,
+constrained, exceptions and goals. N/A: antenna ("the kit has no antenna
+rules"), frozen, rebuilt, faults and record. Failed or open:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Check
+     - Figure and place
+   * - slack
+     - setup -229.0 ps at SS (1,345 endpoints), -53.0 ps at TT (5), +23.3 ps
+       at FF; hold -35.6 ps at SS (53 endpoints, ``ft_in[251]`` to
+       ``u_feedthrough.stage1[251]``), -27.3 ps at TT, -31.3 ps at FF (116);
+       output setup -110.8 ps at SS (13 endpoints, ``ft_out[130]`` from its
+       register); pulse width and removal pass, so their pending rows are
+       stale
+   * - electrical
+     - 910 pins over the slew limit at SS (281 at TT, 266 at FF), worst the
+       reset synchronizer's SETN at 3.08 ns; 15 pins over the capacitance
+       limit at SS, worst 106.9 fF; port buffers pass, so that row is stale
+   * - clocks
+     - only the two stale pending rows (port skew 34.8 ps against 45.5 ps, and
+       clock slew 51.7 ps at TT against 60 ps, pass)
+   * - routing
+     - 9,466 markers, 1,494 shorts, 0 opens; most markers are end-of-line
+       and spacing rules on M2 to M4 in the spine (x 100 to 160 um), the
+       densest around the channel between the partitions and in the northern
+       band
+   * - drc
+     - 1,148 markers beyond the stock blocks'
+   * - lvs
+     - 440 shorted net groups, 0 opens
+   * - macros
+     - u_part2 and u_part3 12 nm past the die's east edge
+   * - grid, ir
+     - the 1,684 unconnected supply pins of scan-enable buffers (ir: "cannot
+       be counted, since their supply pins are on no supply net")
+   * - levels
+     - the partition's own run is not a pass
+

@@ -465,3 +465,45 @@ rules"), frozen, rebuilt, faults and record. Failed or open:
    * - levels
      - the partition's own run is not a pass
 
+Partition sign-off with the shift mode's minima
+===============================================
+
+The shift mode's SDC now takes the functional mode's minimum input delay for
+each port group (commit 7cb7f2e; ``rst_core_n`` +25 ps and ``scan_in`` +15 ps
+where it had -40 ps), since the top launches those ports from the same
+registers on the same tree in both modes. The partition's databases are those
+of the run above: every input of its flow is unchanged on main (its content
+stamps match), so the stages were not rerun. ``signoff run
+signoff/bank_partition.toml --record -j 4`` in a clean checkout of commit
+fbaf251, with the specification lock beside it, ended:
+
+::
+
+    FAIL  slack        ... setup/func/SS: -0.076416 ns (at least 0), u_bank3.fadd_old_word[12]$_DFF_P_/QN to u_bank2.other_word[18]$_DFF_P_/D; 361 of 5845 endpoints miss, by 9.407 ns in all [open: ...]
+    SIGNOFF OPEN bank_partition (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run above (de7cb6f's flow)
+     - This run
+   * - hold, shift mode, FF
+     - -43.2 ps (102 endpoints)
+     - +0.23 ps (``cmd_compare[25]``, as in the functional mode)
+   * - hold, shift mode, SS and TT
+     - -27.1 and -37.6 ps
+     - +20.8 and +12.3 ps
+   * - setup, SS
+     - -76.4 ps
+     - -76.4 ps (361 endpoints, TNS -9.4 ns)
+   * - verdict
+     - FAIL (stale rows, slack, record)
+     - OPEN: slack only
+
+The project's checks on the same final database: ``make check-scan-bank_partition``
+passes (4 chains, 2,756 flops, longest 689), ``make check-vt-bank_partition``
+passes (SLVT 22.7% of 31,939 cells), and ``make check-floorplan`` fails: it reads 60.6%
+utilization, over the 60% that it allows.
+

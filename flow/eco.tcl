@@ -144,7 +144,17 @@ proc place_changed_cells {cells_before} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # With every other cell locked, a new cell may find no free site in reach: on the first top run with this
+  # stage one of 1,003 hold buffers failed (DPL-0036). Legalization then runs again with every cell free; the
+  # cells that it moves count as changed, and their nets are routed again.
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 117 "legalization with the unchanged cells locked failed: legalizing with every cell free"
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set locked {}
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }

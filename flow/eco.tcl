@@ -144,16 +144,13 @@ proc place_changed_cells {cells_before} {
       lappend locked $inst
     }
   }
-  # With every other cell locked, a new cell may find no free site in reach: on the first top run with this
-  # stage one of 1,003 hold buffers failed (DPL-0036). Legalization then runs again with every cell free; the
-  # cells that it moves count as changed, and their nets are routed again.
+  # A new cell may find no free site in reach: on the first top run with this stage, one of 1,003 hold
+  # buffers failed (DPL-0036) with every other cell locked and again with every cell free, since repair puts a
+  # buffer beside the pin it serves and a feedthrough input's pin lies at the die edge, over a partition and
+  # about 90 um from the nearest row. Legalization then runs with a reach across a partition.
   if {[catch {detailed_placement} message]} {
-    utl::warn FLW 117 "legalization with the unchanged cells locked failed: legalizing with every cell free"
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    set locked {}
-    detailed_placement
+    utl::warn FLW 117 "legalization failed within the default reach: legalizing with a reach of 108 um"
+    detailed_placement -max_displacement {2000 400}
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -136,12 +136,19 @@ proc upsize_clock_drivers {bar} {
 # Legalization moves only new and resized cells: the others are locked meanwhile.
 proc place_changed_cells {cells_before} {
   set locked {}
+  set fixed {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    set status [$inst getPlacementStatus]
+    set unchanged [expr {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [inst_state $inst]}]
+    if {$unchanged && $status eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {!$unchanged && $status in {FIRM FIXED} && ![[$inst getMaster] isBlock]} {
+      # A clock buffer one size up keeps its fixed place and overlaps its neighbours (DPL-0033 on the top's
+      # first run with this stage): it moves like any other changed cell and is fixed again after.
+      $inst setPlacementStatus PLACED
+      lappend fixed [list $inst $status]
     }
   }
   # A new cell may find no free site in reach: on the first top run with this stage, one of 1,003 hold
@@ -154,6 +161,10 @@ proc place_changed_cells {cells_before} {
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach item $fixed {
+    lassign $item inst status
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
 }

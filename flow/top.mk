@@ -76,8 +76,11 @@ $(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef &: \
   $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
 
-# The final database is the post-route ECO's (flow/eco.mk), or with TOP_ECO = 0 the routed one.
-TOP_ECO ?= 1
+# The final database is the routed one, or with TOP_ECO = 1 the post-route ECO's (flow/eco.mk). The ECO stays
+# off by default: on the first top run with it, its repair took setup from -153.0 to about -76 ps and hold to
+# +2 ps by its own estimate (1,003 hold buffers), but its detailed route stopped six minutes in on a pin
+# without access point (DRT-1231, a scan flop's SE), which the script's retry does not yet parse.
+TOP_ECO ?= 0
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \
   $(call stamp,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/$(TOP_FINAL_SOURCE).def $(TOP)/$(TOP_FINAL_SOURCE).spef)

@@ -224,11 +224,15 @@ proc route_eco {drc_report} {
   }
   set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route {*}$args} message]} {
+    # The error's message is only its code (DRT-1231): the pins stand in the router's log, which is read back.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     set pins {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $message] {
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
       lappend pins $pin
     }
     if {$attempt == 3 || ![string match *DRT-1231* $message] && $pins eq {}} {

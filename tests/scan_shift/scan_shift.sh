@@ -56,9 +56,18 @@ case $level in
     ;;
 esac
 
+# Clock gates of every drive strength that the netlists use take the behavioural model of ICGx1, renamed: the
+# kit's ICGx2 to ICGx5 have the same pins and function, and the cell models from Liberty leave clock gates out.
+icg_models=$work/icg_models.v
+echo "// written by tests/scan_shift/scan_shift.sh from model/ICGx1_ASAP7_75t_L.v" > "$icg_models"
+for master in $(grep -ho 'ICGx[0-9]_ASAP7_75t_[A-Z]*' $netlists | sort -u); do
+  [[ $master == ICGx1_ASAP7_75t_L ]] && continue
+  sed -n "s/^module ICGx1_ASAP7_75t_L /module $master /; /^module/,/^endmodule/p" model/ICGx1_ASAP7_75t_L.v >> "$icg_models"
+done
+
 # shift simulation
 iverilog -g2012 $define -s scan_shift_tb -o "$work/scan_shift.vvp" rtl/tau_pkg.sv tests/scan_shift/scan_shift_tb.sv \
-  $netlists "$cells" model/ICGx1_ASAP7_75t_L.v model/fakeregfile_128x64.v > "$work/iverilog.log" 2>&1 \
+  $netlists "$cells" model/ICGx1_ASAP7_75t_L.v "$icg_models" model/fakeregfile_128x64.v > "$work/iverilog.log" 2>&1 \
   || { grep -i error "$work/iverilog.log" | head -5; fail "Icarus could not build the bench (see $work/iverilog.log)"; }
 vvp -n "$work/scan_shift.vvp" +level=$level +ports="$work/ports.txt" > "$work/scan_shift.log" 2>&1
 status=$?

@@ -351,3 +351,23 @@ was not reached.
      - 0
      - 60.6%
      - `signoff.rst`
+   * - partition, sign-off with the shift mode's minima
+     - bank_partition, fbaf251 (databases of de7cb6f's flow)
+     - sign-off
+     - -76.4 ps
+     - -9.4 ns
+     - +0.23 ps (FF)
+     - \-
+     - 0
+     - 60.6%
+     - `signoff.rst`
+   * - top, second run on the closure flow
+     - tau_top, 11a7861 (sign-off in a checkout of 36bb970)
+     - sign-off
+     - -153.0 ps
+     - -68.1 ns
+     - -38.5 ps (SS), -31.2 ps (FF)
+     - 90
+     - 18 router markers, 240 DRC
+     - \-
+     - `signoff.rst`

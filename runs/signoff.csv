@@ -23,18 +23,18 @@ bank_partition,bench_latency_max_cycles,10
 bank_partition,bench_latency_min_cycles,10
 bank_partition,bench_workload_end_ns,3980.8
 bank_partition,bench_workload_start_ns,1239
-bank_partition,cell_area_um2,3929.34
+bank_partition,cell_area_um2,3748.63
 bank_partition,core_area_um2,8110.84
 bank_partition,die_area_um2,8504.62
 bank_partition,excepted_endpoints,0
 bank_partition,exceptions,2
-bank_partition,hold_slack_ns,-0.000718
+bank_partition,hold_slack_ns,0.000232
 bank_partition,period_ns,0.909
-bank_partition,power_mw,43.3472
-bank_partition,setup_slack_ns,-0.097279
+bank_partition,power_mw,42.4526
+bank_partition,setup_slack_ns,-0.076416
 bank_partition,synth_cells,26606
-bank_partition,timed_endpoints,12202
-bank_partition,wire_length_um,208923
+bank_partition,timed_endpoints,12210
+bank_partition,wire_length_um,190447
 tau_top,bench_atomics_per_cycle,8
 tau_top,bench_cycles,8069
 tau_top,bench_cycles_per_extra_pass,1
@@ -59,18 +59,19 @@ tau_top,bench_latency_max_cycles,10
 tau_top,bench_latency_min_cycles,10
 tau_top,bench_workload_end_ns,3980.8
 tau_top,bench_workload_start_ns,1239
-tau_top,cell_area_um2,9827.46
+tau_top,cell_area_um2,9590.62
 tau_top,core_area_um2,56407.9
 tau_top,die_area_um2,56407.9
 tau_top,die_aspect_ratio,1.2
-tau_top,excepted_endpoints,926
-tau_top,exceptions,22
-tau_top,hold_slack_ns,-0.175506
+tau_top,excepted_endpoints,928
+tau_top,exceptions,23
+tau_top,hold_slack_ns,-0.038466
 tau_top,latency_spread_cycles,0
 tau_top,max_delays_ns,0.909
+tau_top,outline_aspect_ratio,1.2
 tau_top,period_ns,0.909
-tau_top,power_mw,247.769
-tau_top,setup_slack_ns,-0.693277
+tau_top,power_mw,241.287
+tau_top,setup_slack_ns,-0.152962
 tau_top,synth_cells,50813
-tau_top,timed_endpoints,55445
-tau_top,wire_length_um,1.05621e+06
+tau_top,timed_endpoints,57643
+tau_top,wire_length_um,1.06439e+06

@@ -507,3 +507,127 @@ passes (4 chains, 2,756 flops, longest 689), ``make check-vt-bank_partition``
 passes (SLVT 22.7% of 31,939 cells), and ``make check-floorplan`` fails: it reads 60.6%
 utilization, over the 60% that it allows.
 
+Second top run on the closure flow
+==================================
+
+The top's flow of commit 11a7861 (the first top run's flow, plus: the eastern
+partitions moved back inside the die by one M5 pitch, one tie cell a load,
+the antenna check in a stage of its own, the route stage writing
+``9_route.odb`` and up to 16 detailed-route iterations) was run stage by
+stage in a checkout of main, ``make top-place THREADS=6``, ``make top-cts
+THREADS=6`` and ``make top-final-db THREADS=12``, on the partition's
+databases of the runs above and a copy of the clean build's top synthesis
+(both unchanged on main: their content stamps match). The floorplan logged
+``u_part2 moved west by 1 M5 pitches to 169.362 um, inside the die``; the
+placement inserted 259 TIEHI and 31 TIELO cells (``RSZ-0042``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Stage
+     - First top run on the closure flow
+     - This run
+   * - clock tree: registers after the root at SS
+     - 318.6 to 350.8 ps
+     - 344.2 to 380.0 ps (mean 359.2), 3,014 hold buffers
+   * - global route: overflow, setup at SS
+     - 111 tracks, -193.3 ps
+     - 90 tracks (77 of them M6), -129.8 ps
+   * - detailed route
+     - 2 iterations: 37,389, 10,012 markers
+     - 16 iterations in 66 min at 12 threads (peak 33.6 GB): 38,346,
+       9,657, 8,288, 580, 54, 41, 41, 21, 21, 19, 19, then 18 five times
+   * - routed, extracted (route stage's report)
+     - \-
+     - setup -153.0 ps at SS, +77.3 ps at FF; hold -53.3 ps at SS,
+       -39.2 ps at FF
+
+The post-route ECO was then run on ``9_route.odb`` (``make top-final-db
+TOP_ECO=1``). Its repair found 693 slew and 1 capacitance violations and
+resized 376 cells and inserted 290 buffers in 454 nets, took six clock
+buffers one size up, took setup from -153.0 ps to -76.3 ps by its own
+estimate (new nets timed by wire load, ``EST-0027``) with 918 cells resized
+and 13 cloned, and inserted 1,003 hold buffers to +2.0 ps. Legalization
+failed twice before it passed: one hold buffer beside a feedthrough input's
+pin over a partition found no site in reach (``DPL-0036``), and four clock
+buffers one size up overlapped their locked neighbours (``DPL-0033``); the
+ECO now legalizes with a reach across a partition and lets a resized fixed
+cell move. Its detailed route then stopped six minutes in::
+
+    [ERROR DRT-1231] Pin u_return_queue.g_info\[57\].stored_entry\[10\]$_DFF_P_/SE does not have access point
+
+The retry that takes such a net's wires off found no pin, since the error's
+message is only its code; it now reads the router's log. The final database
+of this run is therefore the routed one (``TOP_ECO = 0``, now the default):
+``make -j 3 top-final THREADS=4`` wrote the GDS, the antenna report (``0
+antenna violations on the routed top``) and the views, and
+``signoff run signoff/tau_top.toml --record -j 14`` took 29 minutes::
+
+    SIGNOFF OPEN tau_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Check
+     - First top run on the closure flow
+     - This run
+   * - slack, setup
+     - -229.0 ps at SS, -53.0 ps at TT
+     - -153.0 ps at SS (1,495 endpoints, TNS -68.1 ns), +26.2 ps at TT,
+       +91.1 ps at FF
+   * - slack, hold
+     - -35.6 ps at SS, -31.3 ps at FF
+     - -38.5 ps at SS (45 endpoints, feedthrough inputs), -31.2 ps at FF
+       (124 endpoints, return assembler to the queue macros)
+   * - slack, output setup
+     - -110.8 ps (13 endpoints)
+     - -120.2 ps (8 endpoints, ``ft_out[85]``)
+   * - routing
+     - 9,466 markers, 1,494 shorts
+     - 18 markers, 3 shorts (u_part2's north-edge pins on M5; M6 beside
+       VDD at x 87.97 um, y 192 to 203 um)
+   * - lvs
+     - 440 short groups
+     - 1 (VDD to VSS to ``cmd_operand[70]`` to ``net10616``)
+   * - drc
+     - 1,148 beyond the stock blocks'
+     - 240: M6.W.2 (186) and V7.M7.EN.1 (53) at the supply via stacks in
+       the northern band, as before, and one M5.AUX.3
+   * - macros, grid
+     - fail (east edge, scan-enable supply pins)
+     - pass
+   * - ir
+     - error (unconnected supply pins)
+     - 3.12% VDD, 3.52% VSS (``tool:`` row)
+   * - electrical
+     - 910 slew pins at SS, 15 capacitance
+     - 938 slew pins at SS (worst scan-in and clock-gate SE pins, 0.80
+       ns; the reset synchronizer's SETN is gone), 13 capacitance
+   * - clocks
+     - pass but for stale rows
+     - pass: port skew 36.0 ps at SS (at most 45.5), clock slew 51.2 ps at
+       TT (at most 60)
+   * - power
+     - 241.2 mW
+     - 241.3 mW at TT on the workload
+
+The project's checks on the same final databases, in the same checkout:
+``make check-four-state`` passes, ``make check-vt-tau_top`` passes (SLVT
+17.1% of 186,800 cells), and ``make check-scan-tau_top`` first failed
+because Icarus did not know the ICGx2 to ICGx5 cells of the top's netlist
+(1,228 of them, none ICGx1 any more); with the clock gate's model given
+for every drive strength it passes (30 chains, 23,025 flops, longest 918).
+``make check-flat-timing`` fails in every mode and corner::
+
+    FLAT TIMING FAIL func ss: setup WNS -153.0 ps TNS -101364.4 ps, hold WNS -44.1 ps TNS -793.5 ps
+    FLAT TIMING FAIL func ff: setup WNS 82.0 ps TNS 0.0 ps, hold WNS -35.0 ps TNS -1442.0 ps
+    FLAT TIMING FAIL shift ff: setup WNS 660.3 ps TNS 0.0 ps, hold WNS -31.3 ps TNS -347.2 ps
+
+and its model comparison gives the partition's model optimistic by at most
+25.1 ps of setup (FF, ``u_part3/rsp_data[8]``) and 57.1 ps of hold (SS,
+``u_part1/rsp_data[122]``), with no pin that misses flat timing and passes
+the model. The routed picture ``runs/tau_top_route.png`` and the pin order
+page come from this run's databases.
+

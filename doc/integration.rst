@@ -546,6 +546,40 @@ first written. A difference is model slack less flat slack.
      - +7.8 ps at ``u_part2/scan_out[2]``
      - 5
 
+On the latest databases (run record "Sign-off: the first runs", section
+"Second top run on the closure flow": the partition of the flow of commit
+de7cb6f and the top routed by the flow of commit 11a7861), the same
+comparison gave:
+
+.. list-table:: Timing model against flat timing, second top run on the closure flow
+   :header-rows: 1
+   :widths: 8 34 8 42 8
+
+   * - Corner
+     - Setup, largest difference and largest optimism
+     - Setup misses hidden
+     - Hold, largest difference and largest optimism
+     - Hold misses hidden
+   * - SS
+     - +18.2 ps at ``u_part0/rsp_data[18]``, optimistic by at most 18.2 ps
+     - 0
+     - +57.1 ps at ``u_part1/rsp_data[122]``, optimistic by at most 57.1 ps
+     - 0
+   * - TT
+     - +18.1 ps at ``u_part0/rsp_data[6]``, at most 18.1 ps
+     - 0
+     - +42.6 ps at ``u_part1/rsp_data[228]``, at most 42.6 ps
+     - 0
+   * - FF
+     - +25.1 ps at ``u_part3/rsp_data[8]``, at most 25.1 ps
+     - 0
+     - -14.9 ps at ``u_part2/rsp_data[0]``, optimistic by at most 9.1 ps
+     - 0
+
+The largest difference between the model and flat timing on these databases
+is therefore 57.1 ps of hold at SS, at an output, where the model is
+optimistic; no pin misses flat timing while it passes the model.
+
 At the inputs the model now agrees with flat timing within 6 ps at every
 corner, except at the 16 scan inputs, which differ by up to 16.2 ps for setup
 and 14.0 ps for hold at SS. That difference has not been traced. At the
@@ -666,6 +700,13 @@ the edge that the fixed pipeline predicts.
      - 10, 10, 10, 10
      - 10, 10, 10, 10
      - 10, 10, 10, 10
+
+The latest sign-off runs (run record "Sign-off: the first runs", sections
+"Partition sign-off with the shift mode's minima" and "Second top run on the
+closure flow") give the same figures: their bench runs on RTL print 10 for
+every bank, and every gatesim run, on the synthesized and the final netlists
+of each level from four starts (eight runs a level), prints 10 for every
+bank.
 
 Every bank returns in 10 cycles, within the 13 allowed, and all 16 are equal.
 The columns come from these runs:

@@ -202,12 +202,16 @@ $(BUDGETS)/top_%.txt: $(BUDGET_INPUTS)
 # The shift mode's SDC is read too: its minima must hold against the same launch times, since the top
 # launches the same ports from the same registers in both modes.
 check-budgets: $(BUDGET_REPORTS)
-	@$(call check_budgets,$(BUDGET_SDC),check); status=$$?; echo "functional mode:"; grep '^BUDGET' $(BUDGETS)/check.log; \
-	  [ $$status -eq 0 ] && grep -q '^BUDGETS PASS' $(BUDGETS)/check.log \
-	  || { grep -q '^BUDGETS FAIL' $(BUDGETS)/check.log || echo "BUDGETS FAIL: no result (see $(BUDGETS)/check.log)"; exit 1; }
-	@$(call check_budgets,$(BUDGET_SHIFT_SDC),check_shift); status=$$?; echo "shift mode:"; grep '^BUDGET' $(BUDGETS)/check_shift.log; \
-	  [ $$status -eq 0 ] && grep -q '^BUDGETS PASS' $(BUDGETS)/check_shift.log \
-	  || { grep -q '^BUDGETS FAIL' $(BUDGETS)/check_shift.log || echo "BUDGETS FAIL: no result (see $(BUDGETS)/check_shift.log)"; exit 1; }
+	@status=0; for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $(BUDGET_SDC) || echo $(BUDGET_SHIFT_SDC)); \
+	  log=$(BUDGETS)/check_$$mode.log; \
+	  BUDGET_SDC=$$sdc NETLIST=$(BUDGET_PART_OUT)/layout/final.v REPORTS="$(BUDGET_REPORTS)" \
+	    WRITTEN_SDC=$(BUDGETS)/check_$${mode}_written.sdc timeout 600 sta -no_init -no_splash -exit \
+	    tests/budgets/check_budgets.tcl > $$log 2>&1; run=$$?; \
+	  echo "$$mode mode ($$sdc):"; grep '^BUDGET' $$log; \
+	  if [ $$run -ne 0 ] || ! grep -q '^BUDGETS PASS' $$log; then \
+	    status=1; grep -q '^BUDGETS FAIL' $$log || echo "BUDGETS FAIL: no result (see $$log)"; fi; \
+	done; exit $$status
 
 # The budget check on a bad input: a copy of the SDC with its minimum input delay loosened to 200 ps must fail on
 # that minimum.

@@ -631,3 +631,21 @@ and its model comparison gives the partition's model optimistic by at most
 the model. The routed picture ``runs/tau_top_route.png`` and the pin order
 page come from this run's databases.
 
+``make check-top-ir`` on the same databases (each partition's current drawn
+along its supply straps in 5.4 um pieces) reads::
+
+    top static drop, partition current along its straps (5.4 um): VDD 1.55%, VSS 1.82%
+    TOP IR PASS: within 2.0%
+
+and ``make check-budgets`` on both levels' sign-off exports::
+
+    func mode (constraints/bank_partition_func.sdc):
+    BUDGET LOOSER input max: 45 ports, worst u_part0/scan_in[0], SDC 500.0 ps, top 668.2 ps
+    BUDGET LOOSER output max: 50 ports, worst u_part3/rsp_data[250], SDC 500.0 ps, top 661.1 ps
+    BUDGETS FAIL: 2 kinds of budget looser than the top gives
+    shift mode (constraints/bank_partition_shift.sdc):
+    BUDGETS PASS: 1726 port budgets, none looser than the top's
+
+Against the clean build (843.2 ps in, 710.3 ps out) the top's maxima came
+down, and the minima, which the partition's hold rests on, hold in both modes.
+

@@ -44,7 +44,7 @@ in `runs/` and a row in `runs/index.rst`.
 | Flat timing | met in every mode and corner | fails: func SS setup -153.0 ps, hold -44.1 ps (func SS) to -31.3 ps (shift FF); model vs flat: setup within 25.1 ps, hold within 57.1 ps, no pin hidden | `make check-flat-timing`, second top run |
 | Hold | met at FF | partition: met in both modes (+0.23 ps at FF); top: -31.2 ps at FF (124 endpoints), -38.5 ps at SS (45, feedthrough inputs) | both latest runs |
 | Routing, DRC, LVS | clean | partition: clean (0 router markers, DRC and LVS pass); top: 18 router markers and 3 shorts at two pin corners, 1 LVS short group, 240 DRC markers at the northern band's supply via stacks | both latest runs |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.78%; top 3.12% VDD, 3.52% VSS as the command models the partitions' current, a `tool:` row (`make check-top-ir` stands in) | both latest runs, `runs/top_power_grid.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.78%; top 3.12% VDD, 3.52% VSS as the command models the partitions' current, a `tool:` row; `make check-top-ir`, which stands in, reads 1.55% and 1.82% and passes | both latest runs, `runs/top_power_grid.rst` |
 | Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: within every limit; top: clock slew 51.2 ps, port skew 36.0 ps, ports buffered, but 938 pins over the slew limit at SS and 13 over the capacitance limit | both latest runs |
 | Partition utilization | 53% | 53% at the floorplan, 60.6% routed (the check allows 60%); 62.9% in the clean build | `make check-floorplan`, partition sign-off with the shift mode's minima |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | both latest runs |
@@ -82,9 +82,11 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   the deck's sampled windows, the same in the first run).
 - The top's IR drop: the command feeds each partition's whole current into the top's grid at the midpoints of its 17
   M5 supply straps, where the layout draws it along the straps, so the item stands as a `tool:` row, and `make
-  check-top-ir` (the same analysis with the current spread along the straps) stands in.
-- Port budgets: `make check-budgets` compares both the functional and (new) the shift mode's SDC against the top's
-  measured times; on the clean build's exports it failed on the 500 ps maxima.
+  check-top-ir` (the same analysis with the current spread along the straps) stands in: on the 5.4 um mesh it
+  reads 1.55% (VDD) and 1.82% (VSS), within the top's 2%.
+- Port budgets: `make check-budgets` compares the functional and the shift mode's SDC against the top's measured
+  times. On the second top run the functional maxima fail (inputs up to 668.2 ps, outputs up to 661.1 ps, against
+  500 ps); the minima hold, and the shift mode's SDC passes.
 - Mutants meet both bars at both levels, but the partition's survivors have no test that can tell them from the
   design: in the bank slice, write and read enables stuck on that only rewrite a row with the data it already holds
   or add idle reads, a kind that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a

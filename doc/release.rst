@@ -6,10 +6,13 @@ Arrowroot-TAU release 1.0 (draft)
 image-atomic unit, as a hard block for chip integration. Neither level has a
 ``SIGNOFF PASS``, flat timing fails, and every miss below stands in
 ``signoff/pending`` with its figure. The release commit is not chosen yet.
-Every figure here comes from the clean build of commit 5a7b66a, recorded in
-the run record "Sign-off: the first runs", section "Sign-off from a clean
-checkout", unless it is marked as measured for the hand-off (integration
-notes).
+Every figure here comes from the latest whole sign-off run of each level,
+recorded in the run record "Sign-off: the first runs": the partition in the
+section "Partition sign-off with the shift mode's minima" and the top in
+"Second top run on the closure flow". Those runs were made stage by stage on
+cached stages whose inputs equal the committed files; the last run of
+``make signoff`` from an empty build is the clean build of commit 5a7b66a,
+in the section "Sign-off from a clean checkout".
 
 Contents
 ========
@@ -53,28 +56,27 @@ Sign-off verdicts
 
    * - Level
      - Verdict
-     - Checks that failed or stay open
+     - Checks that stay open
    * - ``bank_partition``
-     - SIGNOFF FAIL
-     - failed: drc (4 M4 spacing markers at the east pin edge, since added
-       to the pending list). Open: routing, lvs, slack, clocks, electrical.
-       20 checks passed.
+     - SIGNOFF OPEN
+     - slack (setup at SS). 27 checks passed; frozen, antenna, rebuilt,
+       levels, faults and record had nothing to judge.
    * - ``tau_top``
-     - SIGNOFF FAIL
-     - failed: slack, on a stale pending row only (since removed). Open:
-       routing, ir, drc, lvs, clocks, electrical, levels. 20 checks passed.
+     - SIGNOFF OPEN
+     - routing, ir, drc, lvs, slack, electrical, levels. 22 checks passed;
+       frozen, antenna, rebuilt, faults and record had nothing to judge.
 
-The clone had no specification lock beside it, so ``lock`` had nothing to
-compare at either level. With the pending list as it stands, a whole run of
-each level would end
-``SIGNOFF OPEN`` at best. Passed at both levels: the bench on RTL and on the
-synthesized and final netlists (gatesim), coverage, mutants, equivalence,
-crossings, constraints and exceptions, placement, grid and power.
+Both runs compared the specification lock (``lock`` passes). Passed at both
+levels: the bench on RTL and on the synthesized and final netlists (gatesim),
+coverage, mutants, equivalence, rtl, structure, crossings, constraints,
+exceptions, SDC, corners, parasitics, placement, macros, grid, clocks, power
+and goals; at the partition also routing, drc, lvs, ir and electrical.
 
 The project's own checks on the same databases: four-state simulation, scan
-shift through every chain of both levels, and the SLVT share pass. The
-partition's floorplan check fails on utilization (62.9%, at most 60%), and
-flat timing fails in every mode and corner.
+shift through every chain of both levels, the SLVT share and the top's own IR
+check (1.55% and 1.82%) pass. The partition's floorplan check fails on
+utilization (60.6%, at most 60%), the budget check fails on the functional
+maxima, and flat timing fails in every mode and corner.
 
 Known misses
 ============
@@ -86,51 +88,48 @@ Known misses
    * - Item
      - Figure and cause
    * - partition setup
-     - -97.3 ps at SS on 377 endpoints, through the FP32 adder that two banks
-       share
-   * - partition hold
-     - -0.72 ps at FF on one scan shift path, no hold repair after routing
-   * - partition routing, LVS, DRC
-     - 223 router markers, 20 LVS shorts and 4 M4 spacing markers, at the
-       east pin edge where 865 pins take every second M4 track, after a route
-       bounded at 20 iterations
-   * - partition slew and clock slew
-     - 138 pins over the slew limit (122 of them scan enable), clock slew
-       150.2 ps against 60 ps
+     - -76.4 ps at SS on 361 endpoints, through the FP32 adder that two banks
+       share, in the one-cycle ALU loop
    * - partition utilization
-     - 62.9% against 53% (at most 60%), from 3,240 hold buffers and repair
+     - 60.6% routed against 60%
    * - top setup
-     - -693.3 ps at SS on 1,030 endpoints, from a clock tree about 600 ps deep
-       and global route's detours on the unfinished route
-   * - top hold, pulse width, removal
-     - hold -171.6 ps at FF and -175.5 ps at SS, pulse width -63.0 ps, removal
-       -40.1 ps in shift mode, and output setup -130.7 ps at ``scan_out[0]``
+     - -153.0 ps at SS on 1,495 endpoints (TT and FF pass): the return
+       assembler's sum, the broadcast into the partitions and the return
+       queue's read address; no repair after routing
+   * - top hold and output setup
+     - hold -38.5 ps at SS and -31.2 ps at FF (feedthrough inputs, return
+       assembler to the queue macros); output setup -120.2 ps at the
+       feedthrough outputs, whose wires cross a partition unbuffered
    * - top routing, LVS, DRC
-     - 9,873 router markers, 505 LVS shorts and 1,766 DRC markers after a
-       detailed route bounded at two iterations, on 1,854 tracks of global
-       route overflow
-   * - top clocks and electrical
-     - port skew 191.4 ps against 45.5 ps, clock slew 468.6 ps, 1,552 pins
-       over the slew limit, 11 over capacitance, 9 ports unbuffered
+     - 18 router markers and 3 shorts at two pin corners, 1 LVS short group,
+       240 DRC markers (M6 width and V7 enclosure at the supply via stacks in
+       the northern band) on the deck's sampled windows
+   * - top electrical
+     - 938 pins over the slew limit at SS, 13 over the capacitance limit
    * - top IR drop
-     - 8.62% on VDD and 7.20% on VSS against 2%
+     - 3.12% on VDD and 3.52% on VSS as the sign-off command models the
+       partitions' current (a ``tool:`` row); 1.55% and 1.82% with the current
+       along the partitions' straps (``make check-top-ir``), within 2%
    * - levels
-     - the top stays open while the partition's own run fails
+     - the top stays open while the partition's own run is open
+   * - budgets
+     - the top gives inputs up to 668.2 ps and needs outputs up to 661.1 ps,
+       against the partition's 500 ps maxima
    * - flat timing
-     - func SS setup -693.3 ps, func FF hold -171.5 ps, shift FF hold -79.4 ps
+     - func SS setup -153.0 ps; hold -44.1 ps (func SS) to -31.3 ps (shift FF)
 
 Weaknesses found at hand-off:
 
-* The partition's timing model differs from flat timing by up to 309.1 ps of
-  setup slack at its outputs (SS), and is optimistic for hold at its inputs by
-  up to 79.1 ps at FF. In flat timing 3 outputs miss setup at SS and 115
-  inputs miss hold at FF where the model passes, so the top's sign-off, which
-  reads the model, does not see them.
+* The partition's timing model is optimistic against flat timing by up to
+  25.1 ps of setup and 57.1 ps of hold at its outputs; no pin misses flat
+  timing while it passes the model, and flat timing remains the reference.
 * No simulation runs both levels' routed netlists together, and none runs
   with delays. The latency of 10 cycles on all 16 banks is measured on RTL
   and on each level's final netlist with the other level as RTL.
-* Rebuilding the partition's views writes new dates into its SPEF and SDC,
-  which makes the top's clock tree and routing out of date.
+* The top's own timing model is written without the partition's
+  corrections.
+* The sign-off DRC deck runs on 119 of the top die's 594 windows; markers in
+  the others are not known.
 
 Estimates
 =========

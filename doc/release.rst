@@ -130,6 +130,8 @@ Weaknesses found at hand-off:
   corrections.
 * The sign-off DRC deck runs on 119 of the top die's 594 windows; markers in
   the others are not known.
+* Rebuilding the partition's views writes new dates into its SPEF and SDC,
+  which makes the top's clock tree and routing out of date.
 
 Estimates
 =========

@@ -649,3 +649,21 @@ and ``make check-budgets`` on both levels' sign-off exports::
 Against the clean build (843.2 ps in, 710.3 ps out) the top's maxima came
 down, and the minima, which the partition's hold rests on, hold in both modes.
 
+The ECO again, with the retry reading the router's log
+------------------------------------------------------
+
+With the pins of a ``DRT-1231`` stop now read from the router's log, ``make
+top-final-db TOP_ECO=1 THREADS=12`` was run again on the same routed
+database, in a copy of this run's build. Its repair and legalization repeated
+the figures above (1,923 cells new, resized or moved; 3,598 nets to route
+again, 2,292 wires taken off). The detailed route stopped on the same pin,
+took that net's wires off and started again::
+
+    [ERROR DRT-1231] Pin u_return_queue.g_info\[57\].stored_entry\[10\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0114] router stopped on 1 pins without access point: 1 more wires taken off
+
+Its second start passed that pin and ended its first iteration on 59,039
+markers after 20 minutes (the route stage's first iteration had ended on
+38,346). The route was still in its later iterations when this record was
+written; its result, and a sign-off run on it, are not part of this record.
+

@@ -73,13 +73,15 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   sized for shorter wires. Hold misses by 31 to 39 ps (feedthrough inputs, return assembler to the queue macros),
   and 938 pins are over the slew limit at SS. The post-route ECO that repairs them feeds the final database when
   `TOP_ECO = 1`: on this run's routed top it took setup to about -76 ps and hold to +2 ps by its own estimate, but
-  its detailed route stopped on a pin without access point (`DRT-1231`), which its retry now handles; it is off by
-  default until a run passes.
+  its detailed route stopped on a pin without access point (`DRT-1231`). Its retry now reads that pin from the
+  router's log and takes its net's wires off; the second start passed the pin, and its route had not ended when these
+  figures were written (`runs/signoff.rst`). The ECO is off by default until a run of it passes.
 - The top's routing: 18 markers after 16 iterations (from 10,012 after the first run's two), at u_part2's
   north-edge M5 pins (shorts with the top's M5 obstruction and VSS shapes next to the edge) and beside VDD on M6 at
   u_part1's north-east corner; global route still ends with 90 tracks of overflow, 77 of them on M6.
 - The top's DRC: M6 wider than 640 nm and V7 enclosure at the supply via stacks in the northern band (239 markers on
-  the deck's sampled windows, the same in the first run).
+  the deck's sampled windows, the same in the first run). The partitions' grid stacks M5 to M8 with no row limit, so
+  each stack is as tall as its M8 strap (20 cuts); the spine's stacks keep four rows.
 - The top's IR drop: the command feeds each partition's whole current into the top's grid at the midpoints of its 17
   M5 supply straps, where the layout draws it along the straps, so the item stands as a `tool:` row, and `make
   check-top-ir` (the same analysis with the current spread along the straps) stands in: on the 5.4 um mesh it

@@ -59,8 +59,8 @@ levels); equivalence, crossings, constraints, exceptions and SDC checks at both 
 floorplan and Vt checks, each seen to fail on a bad input; the partition's routing, DRC, LVS, IR, electrical limits,
 clocks and hold in both modes; the top's clock structure (clock slew and port skew within their limits), its macros
 inside the die, its supply grid, its port buffers and its antenna check (a stage of its own, 0 violations; the kit has
-no antenna rules, so sign-off marks antenna N/A). CI passes 11 of 11 in a fresh clone of commit `93f2154` (15 min
-47 s, beside the top's route).
+no antenna rules, so sign-off marks antenna N/A). CI passes 11 of 11 in a fresh clone of commit `2f096d2` (17 min
+28 s, beside the top's ECO route; later commits change the README only).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Partition setup, -76.4 ps at SS through the FP32 adder that two banks share (`u_bank3.fadd_old_word` to

@@ -662,8 +662,12 @@ took that net's wires off and started again::
     [ERROR DRT-1231] Pin u_return_queue.g_info\[57\].stored_entry\[10\]$_DFF_P_/SE does not have access point
     [WARNING FLW-0114] router stopped on 1 pins without access point: 1 more wires taken off
 
-Its second start passed that pin and ended its first iteration on 59,039
-markers after 20 minutes (the route stage's first iteration had ended on
-38,346). The route was still in its later iterations when this record was
-written; its result, and a sign-off run on it, are not part of this record.
+Its second start passed that pin, but the route did not converge: 59,039
+markers after its first iteration, 18,456 after its second and 62,838 after
+its third, about 16 minutes each (the route stage had gone 38,346, 9,657,
+8,288, 580). It was stopped there, and no ECO database was written or judged.
+The ECO leaves the wires of the unchanged nets in place and adds 1,293
+buffers and 1,923 new, resized or moved cells among them in a routed spine;
+which of these the router could not settle was not traced. The ECO stays off
+by default.
 

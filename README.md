@@ -74,8 +74,8 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   and 938 pins are over the slew limit at SS. The post-route ECO that repairs them feeds the final database when
   `TOP_ECO = 1`: on this run's routed top it took setup to about -76 ps and hold to +2 ps by its own estimate, but
   its detailed route stopped on a pin without access point (`DRT-1231`). Its retry now reads that pin from the
-  router's log and takes its net's wires off; the second start passed the pin, and its route had not ended when these
-  figures were written (`runs/signoff.rst`). The ECO is off by default until a run of it passes.
+  router's log and takes its net's wires off; the second start passed the pin, but the route then diverged (59,039, 18,456 and 62,838 markers after
+  its first three iterations) and was stopped (`runs/signoff.rst`). The ECO is off by default until a run of it passes.
 - The top's routing: 18 markers after 16 iterations (from 10,012 after the first run's two), at u_part2's
   north-edge M5 pins (shorts with the top's M5 obstruction and VSS shapes next to the edge) and beside VDD on M6 at
   u_part1's north-east corner; global route still ends with 90 tracks of overflow, 77 of them on M6.

@@ -79,7 +79,8 @@ $(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef &: \
 # The final database is the routed one, or with TOP_ECO = 1 the post-route ECO's (flow/eco.mk). The ECO stays
 # off by default: on the first top run with it, its repair took setup from -153.0 to about -76 ps and hold to
 # +2 ps by its own estimate (1,003 hold buffers), but its detailed route stopped six minutes in on a pin
-# without access point (DRT-1231, a scan flop's SE), which the script's retry does not yet parse.
+# without access point (DRT-1231, a scan flop's SE), and once retried without that net's wires it diverged
+# (59,039, 18,456 and 62,838 markers after its first three iterations) and was stopped.
 TOP_ECO ?= 0
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \

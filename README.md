@@ -60,7 +60,7 @@ floorplan and Vt checks, each seen to fail on a bad input; the partition's routi
 clocks and hold in both modes; the top's clock structure (clock slew and port skew within their limits), its macros
 inside the die, its supply grid, its port buffers and its antenna check (a stage of its own, 0 violations; the kit has
 no antenna rules, so sign-off marks antenna N/A). CI passes 11 of 11 in a fresh clone of commit `2f096d2` (17 min
-28 s, beside the top's ECO route; later commits change the README only).
+28 s, beside the top's ECO route; later commits change only documents, run records, pending rows and a comment in the top's make file).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Partition setup, -76.4 ps at SS through the FP32 adder that two banks share (`u_bank3.fadd_old_word` to

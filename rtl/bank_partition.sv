@@ -62,16 +62,17 @@ module bank_partition
   end
 
   // bank slices
-  logic [3:0]      fadd_request;
-  logic [31:0]     fadd_old_word [4];
-  logic [3:0]      fadd_addend_sign;
-  logic [7:0]      fadd_addend_exponent [4];
-  logic [7:0]      fadd_addend_exponent_next [4];
-  logic [7:0]      fadd_addend_exponent_prev [4];
-  logic [23:0]     fadd_addend_mantissa [4];
-  logic [3:0]      fadd_addend_zero;
-  logic [3:0]      fadd_addend_inf;
-  logic [3:0]      fadd_addend_nan;
+  logic [3:0]      fadd_next_request;
+  logic [3:0]      fadd_next_takes_sum;
+  logic [31:0]     fadd_next_base_word [4];
+  logic [3:0]      fadd_next_addend_sign;
+  logic [7:0]      fadd_next_addend_exponent [4];
+  logic [7:0]      fadd_next_addend_exponent_next [4];
+  logic [7:0]      fadd_next_addend_exponent_prev [4];
+  logic [23:0]     fadd_next_addend_mantissa [4];
+  logic [3:0]      fadd_next_addend_zero;
+  logic [3:0]      fadd_next_addend_inf;
+  logic [3:0]      fadd_next_addend_nan;
   logic [31:0]     fadd_sum [4];
 
   bank_slice u_bank0 (
@@ -87,16 +88,17 @@ module bank_partition
     .bank_valid                (in_bank_valid[0]),
     .bank_lane                 (in_bank_lane[2:0]),
     .tile_high_operand         (in_operand[32*1 +: 32]),
-    .fadd_request              (fadd_request[0]),
-    .fadd_old_word             (fadd_old_word[0]),
-    .fadd_addend_sign          (fadd_addend_sign[0]),
-    .fadd_addend_exponent      (fadd_addend_exponent[0]),
-    .fadd_addend_exponent_next (fadd_addend_exponent_next[0]),
-    .fadd_addend_exponent_prev (fadd_addend_exponent_prev[0]),
-    .fadd_addend_mantissa      (fadd_addend_mantissa[0]),
-    .fadd_addend_zero          (fadd_addend_zero[0]),
-    .fadd_addend_inf           (fadd_addend_inf[0]),
-    .fadd_addend_nan           (fadd_addend_nan[0]),
+    .fadd_next_request              (fadd_next_request[0]),
+    .fadd_next_takes_sum            (fadd_next_takes_sum[0]),
+    .fadd_next_base_word            (fadd_next_base_word[0]),
+    .fadd_next_addend_sign          (fadd_next_addend_sign[0]),
+    .fadd_next_addend_exponent      (fadd_next_addend_exponent[0]),
+    .fadd_next_addend_exponent_next (fadd_next_addend_exponent_next[0]),
+    .fadd_next_addend_exponent_prev (fadd_next_addend_exponent_prev[0]),
+    .fadd_next_addend_mantissa      (fadd_next_addend_mantissa[0]),
+    .fadd_next_addend_zero          (fadd_next_addend_zero[0]),
+    .fadd_next_addend_inf           (fadd_next_addend_inf[0]),
+    .fadd_next_addend_nan           (fadd_next_addend_nan[0]),
     .fadd_sum                  (fadd_sum[0]),
     .rsp_data                  (rsp_data[64*0 +: 64])
   );
@@ -114,16 +116,17 @@ module bank_partition
     .bank_valid                (in_bank_valid[1]),
     .bank_lane                 (in_bank_lane[5:3]),
     .tile_high_operand         (in_operand[32*3 +: 32]),
-    .fadd_request              (fadd_request[1]),
-    .fadd_old_word             (fadd_old_word[1]),
-    .fadd_addend_sign          (fadd_addend_sign[1]),
-    .fadd_addend_exponent      (fadd_addend_exponent[1]),
-    .fadd_addend_exponent_next (fadd_addend_exponent_next[1]),
-    .fadd_addend_exponent_prev (fadd_addend_exponent_prev[1]),
-    .fadd_addend_mantissa      (fadd_addend_mantissa[1]),
-    .fadd_addend_zero          (fadd_addend_zero[1]),
-    .fadd_addend_inf           (fadd_addend_inf[1]),
-    .fadd_addend_nan           (fadd_addend_nan[1]),
+    .fadd_next_request              (fadd_next_request[1]),
+    .fadd_next_takes_sum            (fadd_next_takes_sum[1]),
+    .fadd_next_base_word            (fadd_next_base_word[1]),
+    .fadd_next_addend_sign          (fadd_next_addend_sign[1]),
+    .fadd_next_addend_exponent      (fadd_next_addend_exponent[1]),
+    .fadd_next_addend_exponent_next (fadd_next_addend_exponent_next[1]),
+    .fadd_next_addend_exponent_prev (fadd_next_addend_exponent_prev[1]),
+    .fadd_next_addend_mantissa      (fadd_next_addend_mantissa[1]),
+    .fadd_next_addend_zero          (fadd_next_addend_zero[1]),
+    .fadd_next_addend_inf           (fadd_next_addend_inf[1]),
+    .fadd_next_addend_nan           (fadd_next_addend_nan[1]),
     .fadd_sum                  (fadd_sum[1]),
     .rsp_data                  (rsp_data[64*1 +: 64])
   );
@@ -141,16 +144,17 @@ module bank_partition
     .bank_valid                (in_bank_valid[2]),
     .bank_lane                 (in_bank_lane[8:6]),
     .tile_high_operand         (in_operand[32*5 +: 32]),
-    .fadd_request              (fadd_request[2]),
-    .fadd_old_word             (fadd_old_word[2]),
-    .fadd_addend_sign          (fadd_addend_sign[2]),
-    .fadd_addend_exponent      (fadd_addend_exponent[2]),
-    .fadd_addend_exponent_next (fadd_addend_exponent_next[2]),
-    .fadd_addend_exponent_prev (fadd_addend_exponent_prev[2]),
-    .fadd_addend_mantissa      (fadd_addend_mantissa[2]),
-    .fadd_addend_zero          (fadd_addend_zero[2]),
-    .fadd_addend_inf           (fadd_addend_inf[2]),
-    .fadd_addend_nan           (fadd_addend_nan[2]),
+    .fadd_next_request              (fadd_next_request[2]),
+    .fadd_next_takes_sum            (fadd_next_takes_sum[2]),
+    .fadd_next_base_word            (fadd_next_base_word[2]),
+    .fadd_next_addend_sign          (fadd_next_addend_sign[2]),
+    .fadd_next_addend_exponent      (fadd_next_addend_exponent[2]),
+    .fadd_next_addend_exponent_next (fadd_next_addend_exponent_next[2]),
+    .fadd_next_addend_exponent_prev (fadd_next_addend_exponent_prev[2]),
+    .fadd_next_addend_mantissa      (fadd_next_addend_mantissa[2]),
+    .fadd_next_addend_zero          (fadd_next_addend_zero[2]),
+    .fadd_next_addend_inf           (fadd_next_addend_inf[2]),
+    .fadd_next_addend_nan           (fadd_next_addend_nan[2]),
     .fadd_sum                  (fadd_sum[2]),
     .rsp_data                  (rsp_data[64*2 +: 64])
   );
@@ -168,21 +172,28 @@ module bank_partition
     .bank_valid                (in_bank_valid[3]),
     .bank_lane                 (in_bank_lane[11:9]),
     .tile_high_operand         (in_operand[32*7 +: 32]),
-    .fadd_request              (fadd_request[3]),
-    .fadd_old_word             (fadd_old_word[3]),
-    .fadd_addend_sign          (fadd_addend_sign[3]),
-    .fadd_addend_exponent      (fadd_addend_exponent[3]),
-    .fadd_addend_exponent_next (fadd_addend_exponent_next[3]),
-    .fadd_addend_exponent_prev (fadd_addend_exponent_prev[3]),
-    .fadd_addend_mantissa      (fadd_addend_mantissa[3]),
-    .fadd_addend_zero          (fadd_addend_zero[3]),
-    .fadd_addend_inf           (fadd_addend_inf[3]),
-    .fadd_addend_nan           (fadd_addend_nan[3]),
+    .fadd_next_request              (fadd_next_request[3]),
+    .fadd_next_takes_sum            (fadd_next_takes_sum[3]),
+    .fadd_next_base_word            (fadd_next_base_word[3]),
+    .fadd_next_addend_sign          (fadd_next_addend_sign[3]),
+    .fadd_next_addend_exponent      (fadd_next_addend_exponent[3]),
+    .fadd_next_addend_exponent_next (fadd_next_addend_exponent_next[3]),
+    .fadd_next_addend_exponent_prev (fadd_next_addend_exponent_prev[3]),
+    .fadd_next_addend_mantissa      (fadd_next_addend_mantissa[3]),
+    .fadd_next_addend_zero          (fadd_next_addend_zero[3]),
+    .fadd_next_addend_inf           (fadd_next_addend_inf[3]),
+    .fadd_next_addend_nan           (fadd_next_addend_nan[3]),
     .fadd_sum                  (fadd_sum[3]),
     .rsp_data                  (rsp_data[64*3 +: 64])
   );
 
-  // FP32 adders, one per bank or one per pair of banks
+  // FP32 adders, one per bank or one per pair of banks. Each adder has its
+  // own operand register (E6), beside it and clocked every cycle, which takes
+  // the same values as the old word and addend registers of the bank that
+  // adds next. The old word is that bank's forward mux, with the sum picked in
+  // the last gate, so the FADD loop is this register, the adder and one mux.
+  // A shared adder picks its bank at the register's input: the odd bank when
+  // it has an FADD in its select stage, else the even bank.
   localparam int SHARED_PAIRS = 4 - FP_ADDERS;
 
   for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
@@ -190,53 +201,94 @@ module bank_partition
     localparam int ODD = 2 * pair + 1;
 
     if (pair < SHARED_PAIRS) begin : gen_shared
-      logic        odd_selected;
+      logic        odd_next;
+      logic        next_takes_sum;
+      logic [31:0] next_base_word;
       logic [31:0] sum;
 
+      // operand register (E6)
+      logic [31:0] operand_old_word;
+      logic        operand_addend_sign;
+      logic [7:0]  operand_addend_exponent;
+      logic [7:0]  operand_addend_exponent_next;
+      logic [7:0]  operand_addend_exponent_prev;
+      logic [23:0] operand_addend_mantissa;
+      logic        operand_addend_zero;
+      logic        operand_addend_inf;
+      logic        operand_addend_nan;
+
       // the dispatcher keeps the two banks of a pair from adding in one cycle
-      assign odd_selected = fadd_request[ODD];
+      assign odd_next = fadd_next_request[ODD];
+      assign next_takes_sum = odd_next ? fadd_next_takes_sum[ODD] : fadd_next_takes_sum[EVEN];
+      assign next_base_word = odd_next ? fadd_next_base_word[ODD] : fadd_next_base_word[EVEN];
+
+      always_ff @(posedge core_clk) begin
+        operand_old_word <= next_takes_sum ? sum : next_base_word;
+        operand_addend_sign <= odd_next ? fadd_next_addend_sign[ODD] : fadd_next_addend_sign[EVEN];
+        operand_addend_exponent <= odd_next ? fadd_next_addend_exponent[ODD] : fadd_next_addend_exponent[EVEN];
+        operand_addend_exponent_next <= odd_next ? fadd_next_addend_exponent_next[ODD] : fadd_next_addend_exponent_next[EVEN];
+        operand_addend_exponent_prev <= odd_next ? fadd_next_addend_exponent_prev[ODD] : fadd_next_addend_exponent_prev[EVEN];
+        operand_addend_mantissa <= odd_next ? fadd_next_addend_mantissa[ODD] : fadd_next_addend_mantissa[EVEN];
+        operand_addend_zero <= odd_next ? fadd_next_addend_zero[ODD] : fadd_next_addend_zero[EVEN];
+        operand_addend_inf <= odd_next ? fadd_next_addend_inf[ODD] : fadd_next_addend_inf[EVEN];
+        operand_addend_nan <= odd_next ? fadd_next_addend_nan[ODD] : fadd_next_addend_nan[EVEN];
+      end
 
       fp32_add u_fadd (
-        .old_word             (odd_selected ? fadd_old_word[ODD] : fadd_old_word[EVEN]),
-        .addend_sign          (odd_selected ? fadd_addend_sign[ODD] : fadd_addend_sign[EVEN]),
-        .addend_exponent      (odd_selected ? fadd_addend_exponent[ODD] : fadd_addend_exponent[EVEN]),
-        .addend_exponent_next (odd_selected ? fadd_addend_exponent_next[ODD] : fadd_addend_exponent_next[EVEN]),
-        .addend_exponent_prev (odd_selected ? fadd_addend_exponent_prev[ODD] : fadd_addend_exponent_prev[EVEN]),
-        .addend_mantissa      (odd_selected ? fadd_addend_mantissa[ODD] : fadd_addend_mantissa[EVEN]),
-        .addend_zero          (odd_selected ? fadd_addend_zero[ODD] : fadd_addend_zero[EVEN]),
-        .addend_inf           (odd_selected ? fadd_addend_inf[ODD] : fadd_addend_inf[EVEN]),
-        .addend_nan           (odd_selected ? fadd_addend_nan[ODD] : fadd_addend_nan[EVEN]),
+        .old_word             (operand_old_word),
+        .addend_sign          (operand_addend_sign),
+        .addend_exponent      (operand_addend_exponent),
+        .addend_exponent_next (operand_addend_exponent_next),
+        .addend_exponent_prev (operand_addend_exponent_prev),
+        .addend_mantissa      (operand_addend_mantissa),
+        .addend_zero          (operand_addend_zero),
+        .addend_inf           (operand_addend_inf),
+        .addend_nan           (operand_addend_nan),
         .sum                  (sum)
       );
 
       assign fadd_sum[EVEN] = sum;
       assign fadd_sum[ODD] = sum;
     end else begin : gen_own
-      fp32_add u_fadd_even (
-        .old_word             (fadd_old_word[EVEN]),
-        .addend_sign          (fadd_addend_sign[EVEN]),
-        .addend_exponent      (fadd_addend_exponent[EVEN]),
-        .addend_exponent_next (fadd_addend_exponent_next[EVEN]),
-        .addend_exponent_prev (fadd_addend_exponent_prev[EVEN]),
-        .addend_mantissa      (fadd_addend_mantissa[EVEN]),
-        .addend_zero          (fadd_addend_zero[EVEN]),
-        .addend_inf           (fadd_addend_inf[EVEN]),
-        .addend_nan           (fadd_addend_nan[EVEN]),
-        .sum                  (fadd_sum[EVEN])
-      );
+      for (genvar side = 0; side < 2; side++) begin : gen_bank
+        localparam int BANK = 2 * pair + side;
 
-      fp32_add u_fadd_odd (
-        .old_word             (fadd_old_word[ODD]),
-        .addend_sign          (fadd_addend_sign[ODD]),
-        .addend_exponent      (fadd_addend_exponent[ODD]),
-        .addend_exponent_next (fadd_addend_exponent_next[ODD]),
-        .addend_exponent_prev (fadd_addend_exponent_prev[ODD]),
-        .addend_mantissa      (fadd_addend_mantissa[ODD]),
-        .addend_zero          (fadd_addend_zero[ODD]),
-        .addend_inf           (fadd_addend_inf[ODD]),
-        .addend_nan           (fadd_addend_nan[ODD]),
-        .sum                  (fadd_sum[ODD])
-      );
+        // operand register (E6)
+        logic [31:0] operand_old_word;
+        logic        operand_addend_sign;
+        logic [7:0]  operand_addend_exponent;
+        logic [7:0]  operand_addend_exponent_next;
+        logic [7:0]  operand_addend_exponent_prev;
+        logic [23:0] operand_addend_mantissa;
+        logic        operand_addend_zero;
+        logic        operand_addend_inf;
+        logic        operand_addend_nan;
+
+        always_ff @(posedge core_clk) begin
+          operand_old_word <= fadd_next_takes_sum[BANK] ? fadd_sum[BANK] : fadd_next_base_word[BANK];
+          operand_addend_sign <= fadd_next_addend_sign[BANK];
+          operand_addend_exponent <= fadd_next_addend_exponent[BANK];
+          operand_addend_exponent_next <= fadd_next_addend_exponent_next[BANK];
+          operand_addend_exponent_prev <= fadd_next_addend_exponent_prev[BANK];
+          operand_addend_mantissa <= fadd_next_addend_mantissa[BANK];
+          operand_addend_zero <= fadd_next_addend_zero[BANK];
+          operand_addend_inf <= fadd_next_addend_inf[BANK];
+          operand_addend_nan <= fadd_next_addend_nan[BANK];
+        end
+
+        fp32_add u_fadd (
+          .old_word             (operand_old_word),
+          .addend_sign          (operand_addend_sign),
+          .addend_exponent      (operand_addend_exponent),
+          .addend_exponent_next (operand_addend_exponent_next),
+          .addend_exponent_prev (operand_addend_exponent_prev),
+          .addend_mantissa      (operand_addend_mantissa),
+          .addend_zero          (operand_addend_zero),
+          .addend_inf           (operand_addend_inf),
+          .addend_nan           (operand_addend_nan),
+          .sum                  (fadd_sum[BANK])
+        );
+      end
     end
   end
 

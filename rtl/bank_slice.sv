@@ -22,17 +22,19 @@ module bank_slice
   input  logic [LANE_W-1:0]        bank_lane,
   input  logic [31:0]              tile_high_operand,
 
-  // FP32 adder port
-  output logic                     fadd_request,
-  output logic [31:0]              fadd_old_word,
-  output logic                     fadd_addend_sign,
-  output logic [7:0]               fadd_addend_exponent,
-  output logic [7:0]               fadd_addend_exponent_next,
-  output logic [7:0]               fadd_addend_exponent_prev,
-  output logic [23:0]              fadd_addend_mantissa,
-  output logic                     fadd_addend_zero,
-  output logic                     fadd_addend_inf,
-  output logic                     fadd_addend_nan,
+  // FP32 adder port: the adder's own operand register takes these at E6, the
+  // edge at which this bank's old word register takes its forward mux
+  output logic                     fadd_next_request,
+  output logic                     fadd_next_takes_sum,
+  output logic [31:0]              fadd_next_base_word,
+  output logic                     fadd_next_addend_sign,
+  output logic [7:0]               fadd_next_addend_exponent,
+  output logic [7:0]               fadd_next_addend_exponent_next,
+  output logic [7:0]               fadd_next_addend_exponent_prev,
+  output logic [23:0]              fadd_next_addend_mantissa,
+  output logic                     fadd_next_addend_zero,
+  output logic                     fadd_next_addend_inf,
+  output logic                     fadd_next_addend_nan,
   input  logic [31:0]              fadd_sum,
 
   output logic [ROW_DATA_W-1:0]    rsp_data
@@ -242,11 +244,7 @@ module bank_slice
   logic [1:0]  read_kind;
   logic        read_addend_sign;
   logic [7:0]  read_addend_exponent;
-  logic [7:0]  read_addend_exponent_next;
-  logic [7:0]  read_addend_exponent_prev;
   logic [23:0] read_addend_mantissa;
-  logic        read_addend_zero;
-  logic        read_addend_inf;
   logic        read_addend_nan;
 
   always_ff @(posedge read_clk) begin
@@ -260,37 +258,30 @@ module bank_slice
     read_kind <= select_kind;
     read_addend_sign <= unpack_sign;
     read_addend_exponent <= unpack_exponent;
-    read_addend_exponent_next <= unpack_exponent_next;
-    read_addend_exponent_prev <= unpack_exponent_prev;
     read_addend_mantissa <= unpack_mantissa;
-    read_addend_zero <= unpack_zero;
-    read_addend_inf <= unpack_inf;
     read_addend_nan <= unpack_nan;
   end
 
-  // A shared adder picks its bank on this bit, so it is reset and clocked every cycle.
-  always_ff @(posedge core_clk) begin
-    if (!rst_core_n) begin
-      fadd_request <= 1'b0;
-    end else begin
-      fadd_request <= select_valid & (select_kind == KIND_ATOMIC) & (select_opcode == OP_FADD);
-    end
-  end
+  // FP32 adder operands for E6. A shared adder picks its bank on the request,
+  // which comes from the reset select valid. The old word is this bank's
+  // forward mux with the sum kept apart, so that the adder's operand register
+  // also picks the sum in its last gate.
+  assign fadd_next_request = select_valid & (select_kind == KIND_ATOMIC) & (select_opcode == OP_FADD);
+  assign fadd_next_takes_sum = forward_same_word & takes_sum;
+  assign fadd_next_base_word = base_word;
+  assign fadd_next_addend_sign = unpack_sign;
+  assign fadd_next_addend_exponent = unpack_exponent;
+  assign fadd_next_addend_exponent_next = unpack_exponent_next;
+  assign fadd_next_addend_exponent_prev = unpack_exponent_prev;
+  assign fadd_next_addend_mantissa = unpack_mantissa;
+  assign fadd_next_addend_zero = unpack_zero;
+  assign fadd_next_addend_inf = unpack_inf;
+  assign fadd_next_addend_nan = unpack_nan;
 
   // a tile write replaces the other word too
   assign next_other = (read_kind == KIND_TILE_WR) ? read_operand[63:32] : other_word;
 
   // ALU
-  assign fadd_old_word = old_word;
-  assign fadd_addend_sign = read_addend_sign;
-  assign fadd_addend_exponent = read_addend_exponent;
-  assign fadd_addend_exponent_next = read_addend_exponent_next;
-  assign fadd_addend_exponent_prev = read_addend_exponent_prev;
-  assign fadd_addend_mantissa = read_addend_mantissa;
-  assign fadd_addend_zero = read_addend_zero;
-  assign fadd_addend_inf = read_addend_inf;
-  assign fadd_addend_nan = read_addend_nan;
-
   bank_alu u_alu (
     .opcode          (read_opcode),
     .kind            (read_kind),

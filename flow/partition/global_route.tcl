@@ -44,7 +44,7 @@ global_route -end_incremental -congestion_report_file $level_dir/9_congestion_re
 
 # Setup repair is held to the worst path, as after the tree.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 0 -max_passes 40 -verbose
+repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes 200 -verbose
 # the kit's hold buffers, for hold repair alone (cts.tcl)
 set hold_buffers [get_lib_cells */HB?xp67_ASAP7_75t_L]
 unset_dont_use $hold_buffers

@@ -41,11 +41,74 @@ add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offs
 add_pdn_connect -grid queue -layers {M4 M5}
 add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
-# Partitions: the mesh drops onto their M5 supply pins through stacked vias.
+# Partitions: the mesh drops onto their M5 supply pins through stacked vias. The stack under a 1.6 um M8
+# strap would take 20 rows of cuts and leave M6 1.536 um tall, against the kit's largest M6 width of 0.64 um
+# in that direction (DRC rule M6.W.2). Eight rows leave 0.600 um. With 8.2 to 11.8 ohm a cut on V5 to V7, a
+# stack of one column and eight rows is about 3.5 ohm.
 define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 pdngen
+
+# The channels between a south and a north partition hold no rows, so the top grid's M5 straps there feed
+# nothing; they stood beside the partitions' edge pins on M5, where the detailed route left its shorts. The
+# straps in a channel and their stacks to M8 come out; the M8 and M9 mesh above stays.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set channels {}
+foreach south $partitions {
+  foreach north $partitions {
+    if {[$north yMin] > [$south yMax] && [$north xMin] == [$south xMin] && [$north xMax] == [$south xMax]} {
+      lappend channels [list [$south xMin] [$south yMax] [$south xMax] [$north yMin]]
+    }
+  }
+}
+set channel_layers {M5 V5 M6 V6 M7 V7}
+# A strap ends half a micron inside the partitions on either side, so a shape counts by its centre.
+proc inside_channel {box} {
+  global channels
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc box_layers {box} {
+  if {[set via [$box getTechVia]] ne "NULL" || [set via [$box getBlockVia]] ne "NULL"} {
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$box getTechLayer] getName]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set layers [box_layers $box]
+      if {[lsearch -exact {M8 M9} [lindex $layers end]] >= 0 && [lindex $layers 0] ne "M7"} {
+        continue
+      }
+      if {[lsearch -exact $channel_layers [lindex $layers 0]] < 0 || ![inside_channel $box]} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+if {[llength $channels] != 2 || $removed == 0} {
+  utl::error FLW 133 "[llength $channels] channels between partitions, $removed grid shapes in them"
+}
+utl::info FLW 133 "[llength $channels] channels between partitions: $removed M5 straps and stack vias below M8 removed"
 
 # M8 and M9 have no resistance in the platform's values, which stops any drop analysis of this grid.
 set_layer_rc -layer M8 -resistance 8.4e-3
@@ -57,9 +120,7 @@ foreach net {VDD VSS} {
 # M5 over the partitions, which their abstract leaves out of its obstructions (flow/top/abstract.tcl). A
 # partition's own M5 pins stay open: along each edge that has them, the strip as deep as the pins is blocked
 # only between them, 0.1 um clear of each.
-set block [ord::get_db_block]
 set m5 [[[ord::get_db] getTech] findLayer M5]
-set dbu [$block getDbUnitsPerMicron]
 set clearance [expr {round(0.1 * $dbu)}]
 set reach [expr {round(1.0 * $dbu)}]
 foreach inst [$block getInsts] {

@@ -567,8 +567,11 @@ local banks 0 and 1 of a partition share adder 0 and banks 2 and 3 share
 adder 1. At 3, banks 0 and 1 share and banks 2 and 3 have their own. Of two
 banks that share an adder, the one whose pending lane is lower goes first. The
 choice changes no returned value, because the two operations are on different
-words. The shared adder takes the odd bank's operands when the odd bank has an
-FADD in its ALU cycle, and the even bank's otherwise.
+words. Each adder takes its operands from an E6 operand register of its own,
+beside the adder and clocked every cycle. A shared adder's operand register
+takes the odd bank's operands when the odd bank has an FADD in its select
+cycle, and the even bank's otherwise, so in the ALU cycle the adder holds the
+operands of the bank that adds.
 
 Arbitration
 -----------
@@ -827,6 +830,18 @@ loop closes in one cycle for every opcode, FADD included. It runs from the E6
 old-word register through the ALU and the forward multiplexer back into the E6
 old-word register. The addend is unpacked in the select cycle, a stage ahead
 of the loop, and nothing is deferred to the write stage.
+
+For FADD the loop runs through the adder's own operand register instead. At
+the edge at which the adding bank's old-word register takes its forward
+multiplexer, the operand register takes the same word: the bank's forward
+multiplexer without the sum, picked by bank, with the sum picked in the last
+gate. The loop is then the operand register, the adder and one multiplexer;
+the adder has no multiplexer on its inputs and no select fanned out to them.
+The bank's own old-word register still feeds the other opcodes and the
+response. Both registers hold the same word whenever the sum is used: a bank
+that adds in its ALU cycle had its FADD in its select cycle one edge before,
+when both registers loaded, and a shared adder's other bank had no FADD then,
+since a pass carries at most one FADD per adder (see Passes).
 
 The FP32 adder decides the special cases early and picks them in its final
 AND-OR. A far path serves an effective add, and an effective subtract with an
@@ -1444,7 +1459,7 @@ clock pin at the north end of the east edge and drives three branch buffers:
 one for each pair of banks that shares an FP32 adder (banks 0 and 1, banks 2
 and 3), at the centre of the pair's registers, and one for the input register.
 A pair's branch carries the clock gates and the few ungated registers (stage
-valid bits) of both its banks and the pair's adder select. A path from one
+valid bits) of both its banks and the pair's adder operand register. A path from one
 bank through the shared adder into the other therefore shares its clock path
 down to the branch buffer, and only the gate and its leaf tree take the 5%
 derates. Each gate stands at the centre of its own registers as the root of
@@ -1475,10 +1490,10 @@ parasitics, are:
      - 270 ps or less
    * - input register's mean arrival
      - 30 ps before the bank registers'
-   * - a pair's adder select
+   * - a pair's adder operand register
      - 30 ps before its pair's banks
    * - groups of one pair (a gate or the ungated registers), the adder
-       select aside
+       operand register aside
      - within 15 ps of each other
    * - clock slew
      - 60 ps at TT (sign-off limit)
@@ -1486,9 +1501,10 @@ parasitics, are:
 Small delay buffers ahead of the early gates balance the groups of a pair, and
 buffers ahead of a pair's branch buffer set the pair against the input
 register, so the delay that balancing adds lies on the pair's common path. A
-pair's adder select, the register that picks the bank whose operands the
-shared adder takes, starts the longest path through the adder and ends a short
-one, so it leads its pair as a useful skew. The input register leads because
+pair's adder operand register starts the longest paths, through the adder
+into both banks' result, old-word and other-word registers, so it leads its
+pair as a useful skew; its own loop through the adder starts and ends in the
+one group. The input register leads because
 the top launches the broadcast early (see Timing budgets). The lead is held to
 30 ps because the input and response registers are port registers, which
 sign-off holds to within 5% of the period (45.5 ps) of the mean arrival, and

@@ -46,7 +46,7 @@ proc sink_pins {net} {
 }
 
 # Sinks of core_clk by group: each bank's clock gates and ungated registers,
-# each pair's adder select, and the partition's own input register gate and
+# each pair's adder operand register (group select0 or select1), and the partition's own input register gate and
 # valid bits
 set gates {}
 set registers {}
@@ -144,10 +144,11 @@ dict for {bank iterms} $macro_pins {
 
 # Leaf trees below each gate and ungated group. Clock wires are estimated on
 # M5 (setup.tcl); small clusters keep the leaf wires short for the clock slew
-# limit.
+# limit. Clusters of up to 20 um left one register of bank 3's select stage at
+# 63.6 ps at TT after routing, against 60 ps, so they span at most 16 um.
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 16 \
   -repair_clock_nets
 
 # Port budgets now count from the tree's mean arrival, so the constraints are
@@ -233,8 +234,10 @@ proc branch_of {root} {
   return input
 }
 
-# A pair's adder select starts the FADD path through the shared adder and
-# ends a short one, so it is clocked select_lead before its pair.
+# A pair's adder operand register starts the FADD paths through the shared
+# adder into both banks' result, old-word and other-word registers, so it is
+# clocked select_lead before its pair. Its own loop, from itself through the
+# adder back into itself, sees no skew.
 proc lead_of {root} {
   global input_lead select_lead
   if {[string match clkbuf_ungated_select* [$root getName]]} {

@@ -12,10 +12,13 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
-# Outline from the scan netlist's area and the plan's 93 x 96 um aspect. The
-# core sits four rows inside the die, clear of the edge pins.
-set utilization 0.53
-set aspect [expr {96.0 / 93.0}]
+# The outline is the specification's, fixed at RTL freeze: the scan netlist of
+# that time at 53% utilization in the plan's 93 x 96 um aspect, a core of
+# 88.614 x 91.530 um and a die of 90.774 x 93.690 um (8,504.6 um2 of at most
+# 8,505). The core sits four rows inside the die, clear of the edge pins. The
+# utilization of the netlist that is placed now is reported against it.
+set core_width 88.614
+set core_height 91.530
 set margin [expr {4 * $row_height}]
 
 set cell_area 0.0
@@ -28,13 +31,11 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-set core_area [expr {$cell_area / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-utl::info FLW 10 [format "cells and macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+utl::info FLW 10 [format "cells and macros %.0f um2, core %.3f x %.3f um (%.1f%%), die %.3f x %.3f um" \
+  $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}] \
+  $die_width $die_height]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

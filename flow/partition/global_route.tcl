@@ -36,15 +36,23 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Repair with global-route parasitics
-repair_design
+# Repair with global-route parasitics. The slew and capacitance keep a 20%
+# margin: the router's parasitics put a shared adder's bank select (80 loads
+# behind one INVx8) under the 320 ps limit, and extraction after detailed
+# routing read 354 ps on 37 of its pins.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/9_congestion_repair_design.rpt
 
-# Setup repair is held to the worst path, as after the tree.
+# Setup repair covers every violating endpoint. Held to the worst path, as after the tree, it stopped at -41 ps
+# on the FADD paths into the banks' result registers after 40 passes; with every endpoint it took the global
+# route from -66.5 ps to +0.3 ps in 1,201 iterations, about ten minutes here.
+# A setup margin of 10 ps keeps room for the hold buffers that follow (2.6 ps
+# of setup at global route) and for extraction after detailed routing, which
+# read -3.3 ps on the global route's -2.3 ps.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes 200 -verbose
+repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 100 -max_passes 200 -verbose
 # the kit's hold buffers, for hold repair alone (cts.tcl)
 set hold_buffers [get_lib_cells */HB?xp67_ASAP7_75t_L]
 unset_dont_use $hold_buffers

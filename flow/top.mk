@@ -63,8 +63,11 @@ run_top_routed = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) $(OPENROAD) -no_init -exit 
 $(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/7_place.odb $(PARTITION_VIEWS))
 	$(call run_top_routed,8_cts,cts)
 
-# TOP_GRT_REPAIR = 1 repairs timing at global route (slow while the route has overflow).
-TOP_GRT_REPAIR ?= 0
+# TOP_GRT_REPAIR = 1 repairs timing at global route. It is slow while the route has overflow (a run was still in
+# repair_design 45 minutes after the route). Since the partitions' stacks hold 8 rows of cuts the route ends
+# without overflow, and the stage with repair took 28 minutes (4 threads): setup at SS from -241.9 to -103.5 ps,
+# hold from -34.5 to -3.2 ps, still without overflow.
+TOP_GRT_REPAIR ?= 1
 $(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
 	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)
 

@@ -40,9 +40,9 @@ report_tns -max
 report_wns -min
 report_tns -min
 
-# Repair with global-route parasitics, where REPAIR is 1 (make's TOP_GRT_REPAIR). With overflow left, every
-# repair re-routes its nets incrementally with congestion iterations: a run was still in repair_design 45
-# minutes after the route, so the first pass goes to detailed routing with the clock-tree stage's repair.
+# Repair with global-route parasitics, where REPAIR is 1 (make's TOP_GRT_REPAIR, 1 by default). With overflow
+# left, every repair re-routes its nets incrementally with congestion iterations: a run with 90 tracks over was
+# still in repair_design 45 minutes after the route. The route now ends without overflow.
 if {![info exists ::env(REPAIR)] || $::env(REPAIR) ne "1"} {
   utl::info FLW 95 "no repair at global route"
   estimate_parasitics -global_routing

@@ -95,8 +95,18 @@ $(PART)/9_global_route.odb: $(call stamp,flow/partition/global_route.tcl $(FLOW_
 # Detailed routing takes most of the run: THREADS=8 halves it. PARTITION_DROUTE_END_ITER bounds the
 # router's iterations, counted from zero (empty: the router's own bound of 64).
 PARTITION_DROUTE_END_ITER ?= 20
-$(PART)/final.odb $(PART)/final.def &: $(call stamp,flow/partition/route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/9_global_route.odb)
+$(PART)/9_route.odb $(PART)/9_route.def $(PART)/9_route.spef &: \
+  $(call stamp,flow/partition/route.tcl $(FLOW_SETUP) $(PART_SDC) $(PART)/9_global_route.odb)
 	DROUTE_END_ITER=$(PARTITION_DROUTE_END_ITER) $(call run_partition,9_route,route)
+
+# The final database is the post-route ECO's second round (flow/eco.mk), or with PARTITION_ECO = 0 the routed
+# one.
+PARTITION_ECO ?= 1
+PARTITION_FINAL_SOURCE := $(if $(filter 1,$(PARTITION_ECO)),11_eco,9_route)
+$(PART)/final.odb $(PART)/final.def $(PART)/final.spef &: \
+  $(call stamp,$(PART)/$(PARTITION_FINAL_SOURCE).odb $(PART)/$(PARTITION_FINAL_SOURCE).def $(PART)/$(PARTITION_FINAL_SOURCE).spef)
+	for kind in odb def spef; do cp $(PART)/$(PARTITION_FINAL_SOURCE).$$kind $(PART)/final.$$kind.tmp && \
+	  mv $(PART)/final.$$kind.tmp $(PART)/final.$$kind || exit 1; done
 
 $(PART)/final.gds: $(call stamp,flow/partition/gds.py $(PART)/final.def)
 	LEVEL=bank_partition klayout -zz -r flow/partition/gds.py > $(PART)/gds.log 2>&1 \
@@ -132,10 +142,11 @@ partition-scan_chains: $(PART)/6_scan_chains.odb
 partition-place: $(PART)/7_place.odb
 partition-cts: $(PART)/8_cts.odb
 partition-global_route: $(PART)/9_global_route.odb
-partition-route: $(PART)/final.odb
+partition-route: $(PART)/9_route.odb
+partition-final-db: $(PART)/final.odb
 partition-gds: $(PART)/final.gds
 partition-views: $(PARTITION_VIEWS)
-partition-final: partition-cts partition-global_route partition-route partition-gds partition-views
+partition-final: partition-cts partition-global_route partition-route partition-final-db partition-gds partition-views
 
 # Pictures for the run records. Qt draws them off screen, with no display.
 runs/bank_partition_place.png: $(call stamp,flow/partition/image.tcl $(PART)/7_place.odb)
@@ -200,7 +211,7 @@ model:
 
 .PHONY: all libs synth-bank_partition synth-tau_top partition-scan partition-floorplan \
   partition-pdn partition-global_place partition-scan_chains partition-place partition-image \
-  partition-cts partition-route partition-gds partition-views partition-final partition-route-image \
+  partition-cts partition-route partition-final-db partition-gds partition-views partition-final partition-route-image \
   check-floorplan check-floorplan-fails ci-partition model
 
 # continuous integration, as .ci/run calls it

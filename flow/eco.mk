@@ -1,34 +1,40 @@
 # Post-route ECO at both levels: repair on the routed database with its extracted parasitics, then a detailed
 # route of only the nets that the repair changed. The partition's ECO makes two rounds (10_eco, then 11_eco) on
-# its final.odb, by hand (make partition-eco): the partition's routed database has nothing left that the ECO
-# repairs (its setup miss is the shared FP32 adder's depth), so final.odb stays as its route stage wrote it. The
-# top's ECO makes one round (10_eco) on the routed 9_route.odb, and its output is the top's final.odb (flow/top.mk).
-# Each round writes its database, DEF and SPEF.
+# its routed 9_route.odb, and the second one's output is its final.odb (Makefile). The top's ECO makes one round
+# (10_eco) on its 9_route.odb, whose output is the top's final.odb with TOP_ECO = 1 (flow/top.mk). Each round
+# writes its database, DEF and SPEF.
 #
 # *_ECO_SPEF: the routed database's parasitics, one file for every corner, or a path in which {corner} stands
 # for SS, TT or FF (sign-off's parasitics folder). *_ECO_DROUTE_END_ITER bounds the router's iterations.
 
-PARTITION_ECO_SPEF ?= $(PART)/final.spef
+PARTITION_ECO_SPEF ?= $(PART)/9_route.spef
 PARTITION_ECO_HOLD_MARGIN ?= 6
 PARTITION_ECO_SECOND_HOLD_MARGIN ?= 2
 PARTITION_ECO_SLEW_MARGIN ?= 10
 PARTITION_ECO_CLOCK_SLEW_SS_PS ?= 65
 PARTITION_ECO_DROUTE_END_ITER ?= 20
+# Clock repair in the first round, where PARTITION_ECO_CLOCK_REPAIR is 1 (the default): the routed partition
+# had 6 clock pins over 60 ps at TT (73.4 ps). Upsizing six clock buffers at 66 to 70 ps at SS, the root's and
+# a pair branch's among them, moved the clocks, which the setup and hold repair after it must then meet.
+PARTITION_ECO_CLOCK_REPAIR ?= 1
 
-partition_eco = ECO_SOURCE=$(PART)/$(1).odb ECO_SPEF='$(2)' ECO_OUTPUT=$(PART)/$(3).odb ECO_CLOCK_REPAIR=$(4) \
+partition_eco = ECO_SOURCE=$(PART)/$(1).odb ECO_SPEF='$(2)' ECO_OUTPUT=$(PART)/$(3).odb \
+  ECO_CLOCK_REPAIR=$(if $(filter 1,$(4)),$(PARTITION_ECO_CLOCK_REPAIR),0) \
   ECO_SLEW_REPAIR=$(4) ECO_HOLD_MARGIN=$(5) ECO_SLEW_MARGIN=$(PARTITION_ECO_SLEW_MARGIN) \
   ECO_CLOCK_SLEW_SS_PS=$(PARTITION_ECO_CLOCK_SLEW_SS_PS) DROUTE_END_ITER=$(PARTITION_ECO_DROUTE_END_ITER) \
   $(call run_partition,$(3),eco)
 
 PARTITION_ECO_INPUTS := flow/partition/eco.tcl flow/eco.tcl $(FLOW_SETUP) $(PART_SDC)
 
-$(PART)/10_eco.odb $(PART)/10_eco.def $(PART)/10_eco.spef &: $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/final.odb)
-	$(call partition_eco,final,$(PARTITION_ECO_SPEF),10_eco,1,$(PARTITION_ECO_HOLD_MARGIN))
+$(PART)/10_eco.odb $(PART)/10_eco.def $(PART)/10_eco.spef &: \
+  $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/9_route.odb $(PART)/9_route.spef)
+	$(call partition_eco,9_route,$(PARTITION_ECO_SPEF),10_eco,1,$(PARTITION_ECO_HOLD_MARGIN))
 
-# The first round moves hold (the clean build's final.odb read -0.7 ps at FF, its first round -5.9 ps), so a
-# second round on the first one's database and parasitics repairs hold alone, with a smaller margin: after the
-# first round, 73 endpoints were under 6 ps, 42 of them in the east pin strip, and their 74 buffers took the
-# router to 4,285 markers in its first iteration; 12 were under 2 ps, 5 of them in the strip.
+# The first round moves hold (the clean build's final.odb read -0.7 ps at FF, its first round -5.9 ps; with the
+# adders' operand registers the first round read -0.6 ps at FF), so a second round on the first one's database
+# and parasitics repairs setup and hold, with a smaller hold margin and no slew or clock repair: after a first
+# round, 73 endpoints were under 6 ps, 42 of them in the east pin strip, and their 74 buffers took the router to
+# 4,285 markers in its first iteration; 12 were under 2 ps, 5 of them in the strip.
 $(PART)/11_eco.odb $(PART)/11_eco.def $(PART)/11_eco.spef &: \
   $(call stamp,$(PARTITION_ECO_INPUTS) $(PART)/10_eco.odb $(PART)/10_eco.spef)
 	$(call partition_eco,10_eco,$(PART)/10_eco.spef,11_eco,0,$(PARTITION_ECO_SECOND_HOLD_MARGIN))
@@ -39,9 +45,9 @@ PART_ECO_REPORTS := $(PART)/eco_report
 run_eco_report = LEVEL=$(1) CORNERS=$(2) REPORT_ODB=$(3) REPORT_SPEF='$(4)' REPORT_PREFIX=$(5) $(OPENROAD) -no_init \
   -exit -log $(5).log flow/eco_report.tcl > /dev/null || { tail -20 $(5).log; exit 1; }
 
-$(PART_ECO_REPORTS)/final_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(PART)/final.odb)
+$(PART_ECO_REPORTS)/final_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(PART)/final.odb $(PART)/final.spef)
 	@mkdir -p $(@D)
-	$(call run_eco_report,bank_partition,$*,$(PART)/final.odb,$(PARTITION_ECO_SPEF),$(@:.log=))
+	$(call run_eco_report,bank_partition,$*,$(PART)/final.odb,$(PART)/final.spef,$(@:.log=))
 
 $(PART_ECO_REPORTS)/10_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(PART)/10_eco.odb $(PART)/10_eco.spef)
 	@mkdir -p $(@D)

@@ -671,3 +671,60 @@ buffers and 1,923 new, resized or moved cells among them in a routed spine;
 which of these the router could not settle was not traced. The ECO stays off
 by default.
 
+
+Sign-off from a clean checkout of 9865eb6
+=========================================
+
+``make signoff THREADS=8`` in a fresh clone of commit 9865eb6 with an empty
+``build/``, beside the specification lock: both levels from the RTL to GDS
+and views, each level's ``signoff run --record``, then the project's own
+checks. It took 2 h 53 min of wall time. The verdicts::
+
+    SIGNOFF OPEN bank_partition (not signed off): 27 passed; open: slack; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN tau_top (not signed off): 22 passed; open: routing, ir, drc, lvs, slack, electrical,
+    levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item that fails is on the pending list. The partition's figures are
+close to the stage-by-stage run before it: setup -78.2 ps at SS (there -76.4
+ps), hold +1.2 ps, 42.45 mW, die 8,504.6 um2. The top's open items, as the command gives them:
+
+- slack: setup at SS "-0.26345 ns, u_return_assembler.g_stage[4].stage_head[2]
+  ... to ret_data[170]; 1599 of 27934 endpoints miss, by 56.69 ns in all";
+  at TT -76.8 ps on 3 endpoints (``cmd_compare[215]`` to ``u_part3``), FF
+  setup +35.4 ps; output setup -135.6 ps (``ft_out[37]``, 7 endpoints); hold
+  -18.0 ps at SS (``scan_in[3]`` into the return queue, 6 endpoints) and
+  -20.6 ps at FF (``collect[1][88]`` to a queue macro's ``wdata_in``, 33).
+- electrical: 930 slew pins over 0.32 ns at SS (worst 0.806 ns), 11 to 12
+  capacitance pins.
+- routing: 21 router markers (9 M5 shorts and 4 M5 spacing at ``u_part2``'s
+  north pins beside the channel's M5 VSS straps, 7 M6 spacing beside VDD at
+  x 87.97 um, 1 M5 end-of-line); lvs: 1 shorted group, VDD to VSS to
+  ``cmd_operand[239]`` to ``net10552``.
+- drc: 220 markers beyond the stock blocks' (M6.W.2 164, V7.M7.EN.1 51,
+  M5.AUX.3 5).
+- ir: 3.12% (VDD) and 3.52% (VSS), the ``tool:`` row.
+- levels: the partition's own run is open.
+
+Other figures: power 241.3 mW, clock slew 52.7 ps, port skew 40.7 ps,
+utilization 79.5%, 59,298 own cells. The project's own checks on its
+databases::
+
+    FOUR-STATE PASS: 0 unknown control outputs in 811 core and 295 fabric cycles (12 returns, 16 tile responses)
+    [WARNING FLW-0050] utilization 60.6% is off the target
+    FLAT TIMING FAIL func ss: setup WNS -263.4 ps TNS -97275.5 ps, hold WNS -25.2 ps TNS -116.8 ps
+    FLAT TIMING FAIL func tt: setup WNS -75.0 ps TNS -140.5 ps, hold WNS -21.9 ps TNS -97.0 ps
+    FLAT TIMING FAIL func ff: setup WNS 36.9 ps TNS 0.0 ps, hold WNS -20.6 ps TNS -265.9 ps
+    FLAT TIMING FAIL shift ss: setup WNS 464.0 ps TNS 0.0 ps, hold WNS -8.3 ps TNS -28.7 ps
+    FLAT TIMING FAIL shift tt: setup WNS 592.3 ps TNS 0.0 ps, hold WNS -4.3 ps TNS -11.4 ps
+    FLAT TIMING FAIL shift ff: setup WNS 663.6 ps TNS 0.0 ps, hold WNS -10.9 ps TNS -34.4 ps
+    SCAN SHIFT PASS bank_partition: 4 chains, 2756 flops, longest 689, 260 bits compared
+    SCAN SHIFT PASS tau_top: 30 chains, 23025 flops, longest 918, 6465 bits compared
+    VT SHARE PASS bank_partition: SLVT 22.7% of 31934 cells ... limit 25%
+    VT SHARE PASS tau_top: SLVT 17.3% of 187034 cells ... limit 25%
+
+The partition model's largest difference from flat timing in this run is
+24.6 ps of setup at FF (``u_part3/rsp_data[6]``), optimistic. The top's
+setup at SS (-263.5 ps) is worse than the stage-by-stage run of the same
+flow (-153.0 ps, above): the clean build's placement and route differ. In
+both the worst paths end on the return registers ``ret_data``.

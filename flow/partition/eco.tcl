@@ -1,4 +1,4 @@
-# Partition ECO on the routed database: slew, clock-slew and hold repair, then a new route of the changed nets
+# Partition ECO on the routed database: slew, clock-slew, setup and hold repair, then a new route of the changed nets
 source flow/setup.tcl
 source flow/eco.tcl
 read_stage $eco_source
@@ -17,7 +17,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 # at the median and up to 1.39, and at 70 ps two nets over 60 ps at TT (68.3 and 69.6 ps at SS) were missed.
 set clock_slew_bar [eco_setting ECO_CLOCK_SLEW_SS_PS 65]
 
-read_eco_parasitics [eco_setting ECO_SPEF "$level_dir/final.spef"]
+read_eco_parasitics [eco_setting ECO_SPEF "$level_dir/9_route.spef"]
 eco_report "routed, extracted" $clock_slew_bar
 
 set cells_before [inst_states]
@@ -43,11 +43,20 @@ if {[eco_setting ECO_CLOCK_REPAIR 1]} {
   upsize_clock_drivers $clock_slew_bar
 }
 
-# 3. Hold. Hold inside a block reads 4 to 6 ps worse in flat timing than alone, hence the margin. A margin of
+# 3. Setup, on the extracted parasitics, unless ECO_SETUP_REPAIR is 0. With the adders' operand registers the
+# routed partition misses on one endpoint (-7.4 ps at SS, an operand register to a bank's result register),
+# where the global route's repair had left -8.4 ps; before them, ten passes on the global-route database had
+# swapped 337 cells to SLVT for about 1 ps of a -76 ps miss over 361 endpoints.
+# The repair estimates the nets that it changes, so it keeps a margin of ECO_SETUP_MARGIN ps (5): one round
+# reached +0.06 ps by its own estimate and read -3.9 ps after the new route's extraction.
+if {[eco_setting ECO_SETUP_REPAIR 1]} {
+  repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 5] -skip_last_gasp -repair_tns 100 -max_passes 10 \
+    -verbose
+}
+
+# 4. Hold. Hold inside a block reads 4 to 6 ps worse in flat timing than alone, hence the margin. A margin of
 # 10 ps put 76 of 116 new cells into the pin strip along the east edge (x over 72 um), where 865 pins and rows
 # filled to 79 and 88% leave the router no room, and its first iteration met 9,927 markers, nine in ten there.
-# Setup is not repaired here: on the partition's global-route database ten passes of repair_timing -setup
-# swapped 337 cells to SLVT for about 1 ps.
 set hold_margin [eco_setting ECO_HOLD_MARGIN 6]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5 -verbose
 

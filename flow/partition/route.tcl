@@ -1,4 +1,4 @@
-# Partition routing on M1 to M5, fill and the final database
+# Partition routing on M1 to M5, fill and the routed database (9_route), which the ECO reads
 source flow/setup.tcl
 read_stage $level_dir/9_global_route.odb
 set ::clock_tree_built 1
@@ -36,9 +36,9 @@ global_connect
 
 # Extraction drops the router's patches, so the database and DEF are written
 # first, ahead of the checks below.
-write_stage $level_dir/final.odb
-write_def $level_dir/final.def.tmp
-file rename -force $level_dir/final.def.tmp $level_dir/final.def
+write_stage $level_dir/9_route.odb
+write_def $level_dir/9_route.def.tmp
+file rename -force $level_dir/9_route.def.tmp $level_dir/9_route.def
 
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -47,9 +47,9 @@ check_antennas -report_file $level_dir/9_antennas.rpt
 
 # Timing with extracted parasitics, each corner reading the SPEF on its own
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/final.spef
+write_spef $level_dir/9_route.spef
 foreach corner $corners {
-  read_spef -corner $corner $level_dir/final.spef
+  read_spef -corner $corner $level_dir/9_route.spef
 }
 report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 \
   > $level_dir/9_route_worst_path.rpt

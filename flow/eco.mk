@@ -13,10 +13,12 @@ PARTITION_ECO_SECOND_HOLD_MARGIN ?= 2
 PARTITION_ECO_SLEW_MARGIN ?= 10
 PARTITION_ECO_CLOCK_SLEW_SS_PS ?= 65
 PARTITION_ECO_DROUTE_END_ITER ?= 20
-# Clock repair in the first round, where PARTITION_ECO_CLOCK_REPAIR is 1 (the default): the routed partition
-# had 6 clock pins over 60 ps at TT (73.4 ps). Upsizing six clock buffers at 66 to 70 ps at SS, the root's and
-# a pair branch's among them, moved the clocks, which the setup and hold repair after it must then meet.
-PARTITION_ECO_CLOCK_REPAIR ?= 1
+# Clock repair in the first round only where PARTITION_ECO_CLOCK_REPAIR is 1. The routed partition of the
+# adders' operand registers had 6 clock pins over 60 ps at TT (73.4 ps). The repair upsized six clock buffers
+# at 66 to 70 ps at SS, the root's and a pair branch's among them, and sign-off then read 25 pins over (72.2
+# ps): a larger buffer loads the net above it, and the slow nets are slow from their wires. Without it the
+# ECO met setup and hold and left the 6 pins as they were (runs/partition_operand_register.rst).
+PARTITION_ECO_CLOCK_REPAIR ?= 0
 
 partition_eco = ECO_SOURCE=$(PART)/$(1).odb ECO_SPEF='$(2)' ECO_OUTPUT=$(PART)/$(3).odb \
   ECO_CLOCK_REPAIR=$(if $(filter 1,$(4)),$(PARTITION_ECO_CLOCK_REPAIR),0) \

@@ -66,7 +66,8 @@ $(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/7
 # TOP_GRT_REPAIR = 1 repairs timing at global route. It is slow while the route has overflow (a run was still in
 # repair_design 45 minutes after the route). Since the partitions' stacks hold 8 rows of cuts the route ends
 # without overflow, and the stage with repair took 28 minutes (4 threads): setup at SS from -241.9 to -103.5 ps,
-# hold from -34.5 to -3.2 ps, still without overflow.
+# hold from -34.5 to -3.2 ps, still without overflow. On the next run setup went from -270.1 to -299.2 ps, the
+# hold repair and legalization undoing the setup repair, with hold met (runs/partition_operand_register.rst).
 TOP_GRT_REPAIR ?= 1
 $(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
 	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)

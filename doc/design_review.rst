@@ -26,8 +26,11 @@ that review. Rows A and B come from a second review of the fixed plan.
      - The one-cycle ALU loop includes FADD. The addend is unpacked a stage
        early, the adder has separate near and far paths with a compound adder
        for rounding, special cases are chosen in its last gate, and SLVT cells
-       are allowed on the loop (about 700 ps of logic at SS). The two-stage
-       fallback would stand as a listed miss.
+       are allowed on the loop (about 700 ps of logic at SS). Each adder
+       takes its operands from a register of its own, which picks the
+       adding bank at its input and the sum in its last gate, so the loop
+       has no multiplexer in front of the adder. The two-stage fallback
+       would stand as a listed miss.
      - ``+test=review`` (eight-lane same-word FADD in eight cycles, and
        back to back), ``+test=conflict`` (one cycle per extra pass on
        same-word chains of every opcode), ``+test=workload``
@@ -35,8 +38,10 @@ that review. Rows A and B come from a second review of the fixed plan.
        two adders), model target ``pipeline``. The placed partition misses
        by 27.3 ps on the loop (run record "Partition: four FP32 adders
        against two") and by 41.3 ps after its clock tree (run record
-       "Partition: clock tree, and a global route stopped"), so the loop is
-       not yet closed.
+       "Partition: clock tree, and a global route stopped"); with the
+       adders' operand registers the routed partition meets setup after its
+       post-route ECO (run record "Partition: the FP32 adders' own operand
+       registers").
    * - 2
      - An FADD to word 0x000 (bank 0, row 0) issued one cycle before a resolve
        beat of tile address 0. The hold covered atomics only, so the beat

@@ -371,3 +371,83 @@ was not reached.
      - 18 router markers, 240 DRC
      - \-
      - `signoff.rst`
+   * - partition, clean build of 9865eb6 (``make signoff``)
+     - bank_partition, 9865eb6
+     - sign-off
+     - -78.2 ps
+     - \-
+     - +1.2 ps
+     - \-
+     - 0
+     - 60.6%
+     - `signoff.rst`
+   * - top, clean build of 9865eb6 (``make signoff``)
+     - tau_top, 9865eb6
+     - sign-off
+     - -263.5 ps
+     - -56.7 ns
+     - -18.0 ps (SS), -20.6 ps (FF)
+     - \-
+     - 21 router markers, 220 DRC
+     - 79.5%
+     - `signoff.rst`
+   * - partition, adders' operand registers
+     - bank_partition, a5de826
+     - global route
+     - -41.1 ps
+     - -3,634 ps
+     - met
+     - \-
+     - \-
+     - \-
+     - `partition_operand_register.rst`
+   * - partition, setup repair at global route on every endpoint
+     - bank_partition, 023f559
+     - sign-off
+     - -3.3 ps
+     - -5.9 ps
+     - +7.8 ps
+     - \-
+     - 0
+     - 8,559.6 um2 die
+     - `partition_operand_register.rst`
+   * - partition, outline held
+     - bank_partition, a065c80
+     - sign-off
+     - -7.4 ps
+     - -7.4 ps
+     - met
+     - \-
+     - 0
+     - \-
+     - `partition_operand_register.rst`
+   * - top, 8-row partition stacks, no channel straps (global route only)
+     - tau_top, 07f193d with 023f559's partition
+     - global route
+     - -241.9 ps
+     - -35.1 ns
+     - -34.5 ps
+     - 0
+     - \-
+     - \-
+     - `partition_operand_register.rst`
+   * - top, the same with repair at global route
+     - tau_top, 07f193d with 023f559's partition
+     - global route, after repair
+     - -103.5 ps
+     - -31.1 ns
+     - -3.2 ps
+     - 0
+     - \-
+     - \-
+     - `partition_operand_register.rst`
+   * - top on the held-outline partition, repair at global route (route killed, out of memory)
+     - tau_top, 6a82715 with a065c80's partition
+     - global route, after repair
+     - -299.2 ps
+     - -42.2 ns
+     - met
+     - 0
+     - \-
+     - \-
+     - `partition_operand_register.rst`

@@ -103,3 +103,113 @@ um made the clock slew worse, not better (6 pins at 73.4 ps against 1 pin at
 listed as a weakness below. The record items fail only because the figures
 changed from the recorded ones (power 43.41 mW against 42.45, setup, 12,578
 timed endpoints against 12,210).
+
+The post-route ECO
+------------------
+
+The last setup miss (-7.4 ps, one endpoint) and the clock slew were left to
+the ECO on the routed database (``flow/partition/eco.tcl``), which the flow
+now runs as a stage: the route writes ``9_route.odb``, two ECO rounds follow
+(``10_eco``, ``11_eco``), and the second one's output is ``final.odb``. The
+ECO now repairs setup as well, with a 5 ps margin against its own estimates
+of the nets it changes. The figures after each round come from the ECO's own
+extraction of its new route; the sign-off line from ``signoff run``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant, on a065c80's routed database
+     - First round, SS setup / FF hold
+     - Second round, SS setup / FF hold
+     - Sign-off
+   * - setup margin 0, clock repair on (first round only)
+     - +0.06 ps by its estimate, -3.9 ps / -0.4 ps extracted
+     - not run
+     - not run
+   * - setup margin 5 ps, clock repair on
+     - +0.6 ps / -0.6 ps
+     - +4.3 ps / +2.3 ps
+     - setup met; clocks: "slew/func/TT: 72.19 ps (at most 60),
+       u_bank3.select_compare[0]$_DFF_P_/CLK; 25 of 2848 pins over"
+   * - setup margin 5 ps, clock repair off (the flow's default)
+     - +3.8 ps / +6.5 ps
+     - +4.2 ps / +6.5 ps
+     - setup met; clocks: "slew/func/TT: 73.415 ps (at most 60),
+       u_bank3.select_row[4]$_DFF_P_/CLK; 6 of 2848 pins over"
+
+The clock repair upsized six clock buffers at 66 to 70 ps at SS, the root's
+and pair 0's branch among them; a larger buffer loads the net above it, and
+the slow nets are slow from their wires (the pair 1 branch net read 76.6 ps
+at its far sinks after it), so it made 25 pins slow where there had been 6.
+The flow's default is now without it. Without clock repair the first round
+changed 7 cells and routed 29 nets again (317 router markers after the first
+iteration, 0 after the sixth), and the second round routed 8 nets again (10
+markers, then 0).
+
+On the final database of the default variant (``make check-*``)::
+
+    [INFO FLW-0051] utilization 60.3% (target 53%, 5 below to 7 above)
+    [WARNING FLW-0050] utilization 60.3% is off the target
+    SCAN SHIFT PASS bank_partition: 4 chains, 2848 flops, longest 712, 260 bits compared
+    VT SHARE PASS bank_partition: SLVT 12.2% of 31332 cells (3811 SLVT, 27521 LVT, 0 RVT) ... limit 25%
+
+``signoff run signoff/bank_partition.toml --record -j 4`` on the default
+variant's databases, with the pending list of this commit::
+
+    OPEN  clocks       8 of 10 items passed
+            fail slew/func/TT: 73.415 ps (at most 60), u_bank3.select_row[4]$_DFF_P_/CLK; 6 of 2848 pins over
+    SIGNOFF OPEN bank_partition (not signed off): 27 passed; open: clocks; not applicable: frozen,
+    antenna, rebuilt, levels, faults, record
+
+Setup is met at every corner (+4.2 ps at SS), hold at +6.5 ps, power 43.41
+mW, die 8,504.6 um2; the run wrote the partition's rows of
+``runs/signoff.csv``. The clock slew is the one open item.
+
+The top's grid and its global route
+-----------------------------------
+
+The top's grid stacked M5 to M8 into the partitions with no row limit, so
+each stack was as tall as its 1.6 um M8 strap: 20 rows of cuts and an M6
+shape 1.536 um tall, against the kit's 0.64 um (DRC rule M6.W.2, 164 to 186
+markers in the top runs). Such a stack blocks 19 M6 tracks, and with a VDD
+and a VSS strap every 5.4 um on M8 the stacks took about 57% of M6's tracks
+wherever they stood, which is where the global route left its overflow (77 of
+90 tracks on M6, cells of capacity 0 beside the partitions' edges). The
+stacks now keep at most 8 rows (M6 0.600 um tall), and the top grid's M5
+straps in the two channels between a south and a north partition, which feed
+no rows and stood beside ``u_part2``'s north pins where the route left its
+shorts, come out with their stacks to M8 (417 to 498 shapes; commit
+07f193d).
+
+A top built on that grid against the partition of 023f559 (``make
+top-global_route THREADS=4``)::
+
+    M6              1164657        306759           26.34%             0 /  0 /  0
+    Total          4811647       1773447           36.86%             0 /  0 /  0
+
+that is no overflow on any layer (90 tracks before). With no overflow the
+repair at global route, which the flow had left off because it took more
+than 45 minutes under overflow, took the stage 28 minutes (4 threads):
+setup at SS from -241.9 to -103.5 ps, hold from -34.5 to -3.2 ps, still
+without overflow. Repair over every endpoint instead of the worst path
+reached -88.5 ps in 43 minutes. Repair at global route is on by default
+since commit 6a82715. The top's setup at global route before repair (-241.9
+ps) is worse than the second top run's on the closure flow (-129.8 ps); the
+cause was not traced.
+
+A top built with these changes on the partition of a065c80 (``make
+top-final THREADS=12``) reached its detailed route, whose first iteration
+ended on 38,466 markers; the kernel's out-of-memory handler then killed it
+at 33.5 GB resident, while partition ECO runs and a sign-off run's
+simulator builds ran beside it. That top was not judged. Its figures up to
+global route with repair::
+
+    clock tree stage, after repair: setup -80.5 ps at SS
+    global route: no overflow; setup -270.1 ps, hold -52.6 ps before repair
+    setup repair (worst path): -145.1 ps
+    after hold repair and legalization: setup -299.2 ps, hold met
+
+Here the hold repair and the legalization after it undid the setup repair and
+more, where on the partition of 023f559 the stage ended at -103.5 ps; which
+moves did it was not traced. Repair at global route is therefore not yet
+shown to help the top's setup, only its hold and its overflow.

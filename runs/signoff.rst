@@ -723,8 +723,10 @@ databases::
     VT SHARE PASS bank_partition: SLVT 22.7% of 31934 cells ... limit 25%
     VT SHARE PASS tau_top: SLVT 17.3% of 187034 cells ... limit 25%
 
-The partition model's largest difference from flat timing in this run is
-24.6 ps of setup at FF (``u_part3/rsp_data[6]``), optimistic. The top's
+The partition model's largest differences from flat timing in this run are
+24.6 ps of setup at FF (``u_part3/rsp_data[6]``) and 56.2 ps of hold at SS
+(``u_part2/rsp_data[86]``), both optimistic; no pin misses flat timing while
+passing the model. The top's
 setup at SS (-263.5 ps) is worse than the stage-by-stage run of the same
 flow (-153.0 ps, above): the clean build's placement and route differ. In
 both the worst paths end on the return registers ``ret_data``.

@@ -145,11 +145,77 @@ dict for {bank iterms} $macro_pins {
 # Leaf trees below each gate and ungated group. Clock wires are estimated on
 # M5 (setup.tcl); small clusters keep the leaf wires short for the clock slew
 # limit. Clusters of up to 20 um left one register of bank 3's select stage at
-# 63.6 ps at TT after routing, against 60 ps, so they span at most 16 um.
+# 63.6 ps at TT after routing, against 60 ps, and 16 um left six of them at
+# 73.4 ps: those registers hang on a net of the tree's upper levels, which the
+# far-sink buffers below take care of.
 clock_tree_synthesis -clk_nets $leaf_nets -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 16 \
   -repair_clock_nets
+
+# Far sinks
+# The tree builder hangs some registers that lie far from the rest of their
+# group on a net of the tree's upper levels: bank 3's select-stage row
+# registers sit beside the register file, 40 to 48 um from the buffer that
+# drives them, and after routing that net (115 um, half of it on M3) gave them
+# 73 ps of clock slew at TT against 60. Registers more than far_sink um from
+# their net's driver get a buffer of their own among them, one for each group
+# within cluster_span um, so that the long wire drives one buffer pin.
+set far_sink 30.0
+set cluster_span 12.0
+proc distance {a b} {
+  expr {(abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])) / double($::dbu)}
+}
+set far_by_net {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set at [lrange [$iterm getAvgXY] 1 2]
+  set reach [distance [lrange [$driver getAvgXY] 1 2] $at]
+  if {$reach > $far_sink} {
+    dict lappend far_by_net [$net getName] [list $iterm $at $reach]
+  }
+}
+set far_nets {}
+dict for {name far} $far_by_net {
+  lappend far_nets [list [$block findNet $name] [lsort -real -decreasing -index 2 $far]]
+}
+set far_buffers 0
+foreach entry $far_nets {
+  lassign $entry net far
+  set cluster 0
+  while {[llength $far]} {
+    set seed [lindex $far 0 1]
+    set members {}
+    set rest {}
+    foreach sink $far {
+      if {[distance $seed [lindex $sink 1]] <= $cluster_span} {
+        lappend members [lindex $sink 0]
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set name far_[string map {. _ [ _ ] _ \\ {}} [$net getName]]_$cluster
+    set far_net [clock_buffer $name $group_master $net [centre $members]]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $far_net
+    }
+    utl::info FLW 134 "[$net getName]: [llength $members] registers over $far_sink um from the driver get buffer clkbuf_$name"
+    incr cluster
+    incr far_buffers
+  }
+}
+utl::info FLW 135 "$far_buffers far-sink buffers"
 
 # Port budgets now count from the tree's mean arrival, so the constraints are
 # read again with the tree in place.

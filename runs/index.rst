@@ -451,3 +451,13 @@ was not reached.
      - \-
      - \-
      - `partition_operand_register.rst`
+   * - partition with far-sink clock buffers, after its ECO
+     - bank_partition, cace657
+     - sign-off
+     - +3.1 ps
+     - 0
+     - +0.2 ps (FF)
+     - 0
+     - 0
+     - 8,504.6 um2 die, 60.0%
+     - `partition_far_sinks.rst`

@@ -23,18 +23,18 @@ bank_partition,bench_latency_max_cycles,10
 bank_partition,bench_latency_min_cycles,10
 bank_partition,bench_workload_end_ns,3980.8
 bank_partition,bench_workload_start_ns,1239
-bank_partition,cell_area_um2,3720.58
+bank_partition,cell_area_um2,3700.13
 bank_partition,core_area_um2,8110.84
 bank_partition,die_area_um2,8504.62
 bank_partition,excepted_endpoints,0
 bank_partition,exceptions,2
-bank_partition,hold_slack_ns,0.006514
+bank_partition,hold_slack_ns,0.00024
 bank_partition,period_ns,0.909
-bank_partition,power_mw,43.4137
-bank_partition,setup_slack_ns,0.004166
+bank_partition,power_mw,43.3675
+bank_partition,setup_slack_ns,0.003051
 bank_partition,synth_cells,26777
 bank_partition,timed_endpoints,12578
-bank_partition,wire_length_um,191757
+bank_partition,wire_length_um,191638
 tau_top,bench_atomics_per_cycle,8
 tau_top,bench_cycles,8069
 tau_top,bench_cycles_per_extra_pass,1

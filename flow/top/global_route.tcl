@@ -14,14 +14,13 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Legalization with a site of padding on each side, or without it where the spine has no room left for that.
+# Legalization of the repair's new and resized cells. Placement and the clock-tree stage keep a site of
+# padding beside each cell. Legalizing with it at global route, in a spine at 80% utilization, moved cells up
+# to 89.9 um, and with the moved nets rerouted, setup at SS went from -270.1 to -337.6 ps over repair_design
+# and from -145.1 to -299.2 ps over hold repair. Without padding the new cells take the gaps that it left.
 proc legalize {} {
-  if {[catch {detailed_placement -max_displacement {110 30}} message]} {
-    utl::warn FLW 94 "detailed placement with padding failed ($message); legalizing without padding"
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement -max_displacement {200 60}
-    set_placement_padding -global -left 1 -right 1
-  }
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement -max_displacement {110 30}
 }
 
 # Global route
@@ -64,7 +63,6 @@ if {![info exists ::env(REPAIR)] || $::env(REPAIR) ne "1"} {
 # Wires over a partition stay unbuffered, as in placement.
 repair_design -max_wire_length 200
 global_route -start_incremental
-set_placement_padding -global -left 1 -right 1
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/9_congestion_repair_design.rpt
 
@@ -78,7 +76,6 @@ set_dont_use $hold_cells
 global_route -start_incremental
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/9_congestion_repair_timing.rpt
-set_placement_padding -global -left 0 -right 0
 
 estimate_parasitics -global_routing
 report_design_area

@@ -74,14 +74,18 @@ module tau_return_queue
     );
   end
 
-  // tag and mask entries, each clocked only when written
+  // tag and mask entries, each clocked only when an entry arrives for it.
+  // The gate's enable leaves out the bypass, and with it ret_ready: an entry
+  // that bypasses the queue finds it empty (stored is 0), so it writes the
+  // free entry at wr_ptr, which the next write overwrites and no read reaches
+  // before that. write still moves wr_ptr and writes the macros.
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_info
     logic              info_clk;
     logic [INFO_W-1:0] stored_entry;
 
     clock_gate u_info_gate (
       .clk         (core_clk),
-      .enable      (write && wr_ptr == PTR_W'(e)),
+      .enable      (entry_valid && wr_ptr == PTR_W'(e)),
       .test_enable (scan_en),
       .gated_clk   (info_clk)
     );

@@ -919,7 +919,11 @@ in a 128 x 18 flop array beside them. In front of the queue are the output
 register, which drives ``ret_*``, and a prefetch register. A new entry goes
 straight into the output or the prefetch register when nothing older is stored
 and a place is free, which keeps the latency at 10 cycles. Otherwise it is
-written into the four macros and the array. The macros are read one cycle
+written into the four macros and the array. The array's place at the write
+pointer is also written when an entry goes straight into a register: the
+queue is then empty, so that place is free and the next write overwrites it,
+and each place's clock-gate enable needs only the entry's valid bit and the
+write pointer, not ``ret_ready``. The macros are read one cycle
 ahead into whichever register is free, so ``ret_valid`` stays high on
 consecutive cycles while the queue drains.
 

@@ -15,9 +15,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Legalization of the repair's new and resized cells. Placement and the clock-tree stage keep a site of
-# padding beside each cell. Legalizing with it at global route, in a spine at 80% utilization, moved cells up
-# to 89.9 um, and with the moved nets rerouted, setup at SS went from -270.1 to -337.6 ps over repair_design
-# and from -145.1 to -299.2 ps over hold repair. Without padding the new cells take the gaps that it left.
+# padding beside each cell. With that padding at global route, in a spine at 80% utilization, setup at SS went
+# from -145.1 to -299.2 ps over hold repair and its legalization; without it the same step kept -151.1 ps
+# (runs/top_route_grid.rst). Over repair_design the step went from -270.1 to about -340 ps either way, and
+# cells moved up to 90 um either way.
 proc legalize {} {
   set_placement_padding -global -left 0 -right 0
   detailed_placement -max_displacement {110 30}
@@ -58,6 +59,15 @@ if {![info exists ::env(REPAIR)] || $::env(REPAIR) ne "1"} {
   report_wire_length -global_route -summary
   write_stage $level_dir/9_global_route.odb
   exit
+}
+
+# The scan enable tree is sized for shift and its buffers are kept from change; its nets stay open until the
+# clock tree has cloned its gates onto them. Repair now leaves them as well: repair_design stopped on a net whose
+# load is such a buffer (RSZ-3006).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
 }
 
 # Wires over a partition stay unbuffered, as in placement.

@@ -461,3 +461,23 @@ was not reached.
      - 0
      - 8,504.6 um2 die, 60.0%
      - `partition_far_sinks.rst`
+   * - top on the 8-row stacks, legalization at global route without padding
+     - tau_top, 9cfb1e8 with b35d44e's partition
+     - sign-off
+     - -156.0 ps
+     - -44.5 ns
+     - -25.7 ps (FF)
+     - 0
+     - 1 router marker; 2 DRC; 1 LVS short group
+     - \-
+     - `top_route_grid.rst`
+   * - top with the return queue's entry gates changed (stage ended without a database)
+     - tau_top, 4bd1a0a with 4a15c86's partition
+     - global route, after repair
+     - -92.8 ps
+     - -3.5 ns (end TNS)
+     - -221.6 ps
+     - 2 tracks on M6 after the first route
+     - \-
+     - \-
+     - `top_route_grid.rst`

@@ -16,7 +16,7 @@ return-queue macros.
 
 The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green) of the clean
 build of commit `5a7b66a`, whose placement summary is `runs/tau_top_place.txt`. `runs/tau_top_route.png` is the top
-routed by its flow of commit `11a7861` (`runs/signoff.rst`, "Second top run on the closure flow"), and
+routed by its flow of commit `9cfb1e8` on the 8-row stacks (`runs/top_route_grid.rst`), and
 `runs/bank_partition_route.png` the partition routed by the flow of commit `de7cb6f` (`runs/signoff.rst`, "Partition
 after the closure work"). The specification is `doc/spec.rst`, the port and register behaviour
 `doc/interface.rst`, and the integration notes `doc/integration.rst`.
@@ -27,16 +27,25 @@ The design is **not signed off**. Release 1.0 (`doc/release.rst`) is the clean b
 signoff THREADS=8` in a fresh clone with an empty `build/` (2 h 53 min, `runs/signoff.rst`, "Sign-off from a clean
 checkout of 9865eb6"). Its verdicts: `bank_partition` SIGNOFF OPEN (27 passed; open: slack) and `tau_top` SIGNOFF
 OPEN (22 passed; open: routing, ir, drc, lvs, slack, electrical, levels); `signoff run --release` gives SIGNOFF FAIL
-at the partition (28 passed; failed: slack) and SIGNOFF FAIL at the top (23 passed; failed: routing, ir, drc, lvs, slack, electrical, levels) at the top.
+at the partition (28 passed; failed: slack) and SIGNOFF FAIL at the top (23 passed; failed: routing, ir, drc, lvs, slack, electrical, levels).
 
 After the release, the partition changed: each FP32 adder takes its operands from a register of its own (an RTL
-change, with the FADD loop's sign-off report as its reason), the outline is held at the specification's, and a
-post-route ECO in two rounds gives its final database (`runs/partition_operand_register.rst`). On commit
-`b35d44e`, whose partition flow built it stage by stage, the partition's sign-off reads SIGNOFF OPEN (27 passed; open: clocks): setup +4.2 ps at SS, hold +6.5 ps at FF, and 6 of 2,848 clock pins at up to 73.4 ps at TT against 60 ps. The top's grid now stacks at most 8
-rows of cuts into the partitions and has no M5 straps in the channels between them, and its global route ends
-without overflow (90 tracks before), so repair at global route is on by default; the detailed route of a top built on both was killed for lack of
-memory, beside other runs, and that top has not been judged. RTL freeze is declared on the RTL of commit `8b59ff0`;
-later RTL changes need a reason from a report, a review finding or a failing test.
+change, with the FADD loop's sign-off report as its reason), the outline is held at the specification's, a
+post-route ECO in two rounds gives its final database (`runs/partition_operand_register.rst`), and registers far from
+their clock net's driver get a clock buffer among them (`runs/partition_far_sinks.rst`). On commit `4a15c86`, whose
+partition flow built it stage by stage, the partition's sign-off reads **SIGNOFF PASS** (28 passed): setup +3.1 ps at
+SS, hold +0.2 ps at FF, clock slew 58.9 ps at TT; that result has not yet been repeated by a clean build.
+
+The top's grid now stacks at most 8 rows of cuts into the partitions and has no M5 straps in the channels between
+them, its global route ends without overflow, and repair at global route is on and legalizes without padding. A top
+of commit `9cfb1e8`'s flow, on the partition of commit `b35d44e`'s flow, was routed and signed off
+(`runs/top_route_grid.rst`): SIGNOFF FAIL, 21 passed; failed: routing (a pending row for shorts that the route no
+longer has, removed since), clocks; open: ir, drc, lvs, slack, electrical, levels. Setup at SS is -156.0 ps (-263.5 in
+the release), 1 router marker, 2 DRC markers (220), 1 LVS short group; IR drop, clock slew and port skew are worse
+than in the release. Commit `f08b714` then takes `ret_ready` out of the return queue's entry-gate enables (an RTL
+change, with the global route's worst endpoints as its reason); a top with it reached global route only.
+
+RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
 
 Every miss is on `signoff/pending` with its figure and cause. The figures below come from the clean build of
 `9865eb6` unless a row names another run; each run has a record in `runs/` and a row in `runs/index.rst`.
@@ -46,15 +55,15 @@ Every miss is on `signoff/pending` with its figure and cause. The figures below 
 | Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, every sign-off run |
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -78.2 ps at SS in the release; +4.2 ps at SS with the adders' operand registers, after its post-route ECO with the adders' operand registers | clean build of `9865eb6`; `runs/partition_operand_register.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -263.5 ps at SS (1,599 endpoints, TNS -56.7 ns), -76.8 ps at TT, +35.4 ps at FF; output setup -135.6 ps at the feedthrough outputs | clean build of `9865eb6` |
+| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -78.2 ps at SS in the release; +3.1 ps at SS with the operand registers and far-sink clock buffers, after its post-route ECO | clean build of `9865eb6`; `runs/partition_far_sinks.rst` (`4a15c86`) |
+| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -263.5 ps at SS (1,599 endpoints, TNS -56.7 ns) in the release; -156.0 ps at SS (992 endpoints, TNS -44.5 ns), -15.3 ps at TT, output setup -25.9 ps on the 8-row stacks with repair at global route | clean build of `9865eb6`; `runs/top_route_grid.rst` (`9cfb1e8`) |
 | Flat timing | met in every mode and corner | fails: func SS setup -263.4 ps, hold -25.2 ps (func SS) to -4.3 ps (shift TT); model vs flat: setup within 24.6 ps, hold within 56.2 ps, no pin hidden | `make check-flat-timing`, clean build of `9865eb6` |
-| Hold | met at FF | partition: met (+1.2 ps in the release; +6.5 ps at FF with the operand registers); top: -20.6 ps at FF (33 endpoints), -18.0 ps at SS (6) | clean build of `9865eb6`; `runs/partition_operand_register.rst` |
-| Routing, DRC, LVS | clean | partition: clean (0 router markers, DRC and LVS pass); top: 21 router markers and 1 short at two pin corners, 1 LVS short group, 220 DRC markers at the partitions' supply stacks | clean build of `9865eb6` |
+| Hold | met at FF | partition: met (+1.2 ps in the release; +0.2 ps at FF with far-sink clock buffers); top: -20.6 ps at FF (33 endpoints) in the release, -25.7 ps at FF (26) on the 8-row stacks | clean build of `9865eb6`; `runs/partition_far_sinks.rst`; `runs/top_route_grid.rst` |
+| Routing, DRC, LVS | clean | partition: clean (0 router markers, DRC and LVS pass); top: 21 router markers, 1 LVS short group and 220 DRC markers in the release; 1 router marker (M3 spacing at a partition pin), 2 DRC markers (M5.AUX.3) and 1 LVS short group (VDD, VSS and the east partitions' `scan_out[2]`) on the 8-row stacks | clean build of `9865eb6`; `runs/top_route_grid.rst` |
 | Global route overflow, top | none | 0 tracks with the 8-row stacks (90 before) | top flow of commit `07f193d`, `runs/partition_operand_register.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition 0.78%; top 3.12% VDD, 3.52% VSS as the command models the partitions' current, a `tool:` row; `make check-top-ir`, which stands in, reads 1.55% and 1.82% and passes | clean build of `9865eb6`; second top run, `runs/top_power_grid.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: within every limit in the release, clock slew 73.4 ps at TT on 6 of 2,848 clock pins with the operand registers with the adders' operand registers; top: clock slew 52.7 ps, port skew 40.7 ps, but 930 pins over the slew limit at SS and 11 over the capacitance limit | clean build of `9865eb6`; `runs/partition_operand_register.rst` |
-| Partition utilization | 53% | 53.4% at the floorplan, 60.3% routed with the operand registers (the check allows 60%); 60.6% in the release | `make check-floorplan` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit (sign-off ir passes); top 3.12% VDD, 3.52% VSS in the release, 7.58% VDD and 10.17% VSS on the 8-row stacks, at the east ends of the bands north and south of the partitions | clean build of `9865eb6`; `runs/top_route_grid.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: within every limit (clock slew 58.9 ps at TT with far-sink clock buffers); top in the release: clock slew 52.7 ps, port skew 40.7 ps, 930 pins over the slew limit at SS, 11 over capacitance; on the 8-row stacks: clock slew 77.6 ps on 5 pins, port skew 69.7 ps, 504 slew and 2 capacitance pins | clean build of `9865eb6`; `runs/partition_far_sinks.rst`; `runs/top_route_grid.rst` |
+| Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed with far-sink clock buffers (the check allows 60% and fails by less than 0.05 points); 60.6% in the release | `make check-floorplan`, `runs/partition_far_sinks.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | clean build of `9865eb6`, and the partition since |
 | SLVT share | at most 25% of cells | partition 22.7% in the release, 12.2% with the operand registers; all levels 17.3% | `make check-vt-*` on the final databases |
 | Cells, partition | about 24,000 | 26,606 synthesized, 31,934 routed in the release; 31,332 routed with the operand registers | clean build of `9865eb6`; `runs/partition_operand_register.rst` |
@@ -62,37 +71,35 @@ Every miss is on `signoff/pending` with its figure and cause. The figures below 
 | Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 689 (4 x 712 with the operand registers); top 30 chains, 23,025 flops, longest 918 | `make check-scan-*` |
 
 Closed: the specification and review table; coverage at both levels (in CI, and in every sign-off run); both
-protocol models; the full RTL and its freeze; the bench (signoff `bench`, `gatesim` and `mutants` pass at both
-levels); equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift,
-floorplan and Vt checks, each seen to fail on a bad input; the partition's routing, DRC, LVS, IR, electrical limits
-and hold in both modes, and, with the adders' operand registers, its setup; the top's clock structure (clock slew
-and port skew within their limits), its macros inside the die, its supply grid, its port buffers and its antenna
-check (a stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's
-global-route overflow. CI passes 11 of 11 in a fresh clone of commit `2f096d2` (17 min 28 s); it has not been run
-on the commits after `9865eb6`.
+protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels, and at the
+top also on the entry-gate change of `f08b714`); equivalence, crossings, constraints, exceptions and SDC checks at both
+levels; the four-state, scan-shift, floorplan and Vt checks, each seen to fail on a bad input; the partition's own
+sign-off (SIGNOFF PASS on `4a15c86`, built stage by stage); the top's macros inside the die, its port buffers and its
+antenna check (a stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the
+top's global-route overflow; the top's route shorts. CI passes 11 of 11 in a fresh clone of commit `2fc3481`
+(12 min 54 s); see the end of this list for the commits after it.
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
-- The partition's clock slew: 73.4 ps at TT on 6 of 2,848 clock pins against 60 ps, at bank 3's select-stage registers, from long leaf and branch nets; the leaf clusters narrowed from 20 to 16 um made it worse (1 pin at 63.6 ps before), and the ECO's clock-buffer upsizing worse still (25 pins), so the ECO repairs no clock net by default. The partition's setup, open in the release at -78.2 ps, is met since the adders' operand registers.
-- The partition's utilization, 60.3% routed against 60%.
-- Top setup, -263.5 ps at SS in the release: the return assembler's sums into `ret_data`, the broadcast into the
-  partitions and the return queue's `ret_ready` into its clock gates' enables, with routed nets driven by cells that
-  placement sized for shorter wires. Hold misses by up to 21 ps, and 930 pins are over the slew limit at SS. The
-  release's flow had no repair after the clock tree; repair at global route is now on: on one run it took setup
-  from -241.9 to -103.5 ps and hold from -34.5 to -3.2 ps, on the next setup from -270.1 to -299.2 ps (the hold
-  repair and legalization after the setup repair undid it) with hold met. The top's post-route ECO, whose route
-  diverged on its one run, stays off (`TOP_ECO = 0`).
-- The top's routing and LVS: 21 markers and one short group at u_part2's north-edge M5 pins beside the channel's M5
-  straps and beside VDD on M6 at u_part1's north-east corner; the channel straps are gone from the flow since
-  commit `07f193d`, whose routed top has not yet been judged.
-- The top's DRC: 220 markers (M6 wider than 640 nm and V7 enclosure) at the partitions' supply stacks, 20 cuts tall
-  in the release's flow and at most 8 since commit `07f193d`, not yet judged.
-- The top's IR drop: the command feeds each partition's whole current into the top's grid at the midpoints of its 17
-  M5 supply straps, where the layout draws it along the straps, so the item stands as a `tool:` row, and `make
-  check-top-ir` (the same analysis with the current spread along the straps) stands in: it read 1.55% (VDD) and
-  1.82% (VSS), within the top's 2%, on the second top run; it was not run on the release, nor on the 8-row stacks.
+- The partition's pass has not been repeated by a clean build, and its margins are small (setup 3.1 ps, hold 0.2 ps,
+  clock slew 1.1 ps).
+- The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points).
+- Top setup, -156.0 ps at SS on the 8-row stacks (-263.5 in the release): from a queue macro's read address into
+  `fetch_info`, the return assembler into `ret_data`, and `ret_ready` into the return queue's entry gates. Repair at
+  global route took it from -270.1 to -151.1 ps; legalizing repair's cells loses about 70 ps, cause not traced.
+  The entry-gate change (`f08b714`) reached -92.8 ps by repair's estimate at global route, but a queue macro's clock
+  net read 237 ps of wire there, which broke its hold (-221.6 ps), and the stage ended without a database. The top's
+  post-route ECO stays off (`TOP_ECO = 0`).
+- Top hold (-25.7 ps at FF into the queue macros' write data), slew (504 pins at SS) and capacitance (2 pins).
+- Top clock slew (77.6 ps at TT on 5 pins) and port skew (69.7 ps at SS), both within their limits in the release:
+  legalization at global route moves registers after the tree is built.
+- The top's routing, DRC and LVS: 1 router marker at a partition pin, 2 M5.AUX.3 markers, and 1 LVS short group
+  at the east partitions' `scan_out[2]` pin.
+- The top's IR drop: 7.58% (VDD) and 10.17% (VSS) against 2%, at the east ends of the bands north and south of the
+  partitions; the grid there has not been examined. `make check-top-ir` was not run on this grid.
+- The top's `levels` item: the routed top was built on an earlier partition, whose own run is OPEN.
 - Port budgets: `make check-budgets` on the second top run: the functional maxima fail (inputs up to 668.2 ps,
   outputs up to 661.1 ps, against 500 ps); the minima hold, and the shift mode's SDC passes. Not run on the release.
-- Flat timing fails in every mode and corner (release: func SS setup -263.4 ps).
+- Flat timing fails in every mode and corner (release: func SS setup -263.4 ps); not run on the later builds.
 - Mutants meet both bars at both levels, but the partition's survivors have no test that can tell them from the
   design: in the bank slice, write and read enables stuck on that only rewrite a row with the data it already holds
   or add idle reads, a kind that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a

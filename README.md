@@ -76,8 +76,8 @@ top also on the entry-gate change of `f08b714`); equivalence, crossings, constra
 levels; the four-state, scan-shift, floorplan and Vt checks, each seen to fail on a bad input; the partition's own
 sign-off (SIGNOFF PASS on `4a15c86`, built stage by stage); the top's macros inside the die, its port buffers and its
 antenna check (a stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the
-top's global-route overflow; the top's route shorts. CI passes 11 of 11 in a fresh clone of commit `2fc3481`
-(12 min 54 s); see the end of this list for the commits after it.
+top's global-route overflow; the top's route shorts. CI passes 11 of 11 in a fresh clone of commit `fbcad80`
+(15 min 39 s), and did in one of `2fc3481` (12 min 54 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - The partition's pass has not been repeated by a clean build, and its margins are small (setup 3.1 ps, hold 0.2 ps,

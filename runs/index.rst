@@ -471,12 +471,12 @@ was not reached.
      - 1 router marker; 2 DRC; 1 LVS short group
      - \-
      - `top_route_grid.rst`
-   * - top with the return queue's entry gates changed (stage ended without a database)
+   * - top with the return queue's entry gates changed
      - tau_top, 4bd1a0a with 4a15c86's partition
      - global route, after repair
      - -92.8 ps
-     - -3.5 ns (end TNS)
-     - -221.6 ps
+     - -5.3 ns
+     - -221.6 ps (FF)
      - 2 tracks on M6 after the first route
      - \-
      - \-

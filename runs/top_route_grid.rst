@@ -189,5 +189,8 @@ stage that stops after the route, and the route of the net itself was not
 examined. Since the late macro clock also gives setup into the macro more
 time, the two setup columns do not compare the gate change alone. The
 stage then ended with exit status 1 after its last legalization, without a
-message and without a database; it was started again to see whether that
-repeats (see the runs table).
+message and without a database. Run again on commit 4bd1a0a's flow, it ended
+normally with the same repair figures: after the last legalization and route,
+setup -92.8 ps at SS (TNS -5.3 ns) and hold -149.0 ps at SS and -221.6 ps at
+FF. The first ending was not repeated, and its cause is not known. This top
+was not routed, since its hold misses would stand after the route.

@@ -86,8 +86,8 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Top setup, -156.0 ps at SS on the 8-row stacks (-263.5 in the release): from a queue macro's read address into
   `fetch_info`, the return assembler into `ret_data`, and `ret_ready` into the return queue's entry gates. Repair at
   global route took it from -270.1 to -151.1 ps; legalizing repair's cells loses about 70 ps, cause not traced.
-  The entry-gate change (`f08b714`) reached -92.8 ps by repair's estimate at global route, but a queue macro's clock
-  net read 237 ps of wire there, which broke its hold (-221.6 ps), and the stage ended without a database. The top's
+  With the entry-gate change (`f08b714`), the global-route stage ends at -92.8 ps (TNS -5.3 ns), but a queue
+  macro's clock net read 237 ps of wire there, which broke its hold (-221.6 ps at FF); that top was not routed. The top's
   post-route ECO stays off (`TOP_ECO = 0`).
 - Top hold (-25.7 ps at FF into the queue macros' write data), slew (504 pins at SS) and capacitance (2 pins).
 - Top clock slew (77.6 ps at TT on 5 pins) and port skew (69.7 ps at SS), both within their limits in the release:

@@ -183,10 +183,11 @@ The hold miss comes from the clock: after the route, queue macro 2's
 ``wclk`` is reached at 658.5 ps at SS against 359.6 ps for the assembler's
 registers, of which 237.3 ps lie in the last net, from ``clkbuf_queue_1``
 (BUFx16f, 12 um west of the pin) with 72.9 fF and 536.9 ps of slew at the
-pin, where the same net in 9cfb1e8's top is short. A route of that net far
-longer than the distance is the likely cause; it was read from a copy of the
-stage that stops after the route, and the route of the net itself was not
-examined. Since the late macro clock also gives setup into the macro more
+pin, where the same net in 9cfb1e8's top is short. The stage's database
+shows why: the global route of ``clknet_queue_1``, whose driver and pins lie
+12 um apart at y 165.5 um, runs south to y 110.0 um and back, in 72 guides,
+46 of them on M2, where ``clknet_queue_3`` takes 5. The cause of that detour
+has not been traced. Since the late macro clock also gives setup into the macro more
 time, the two setup columns do not compare the gate change alone. The
 stage then ended with exit status 1 after its last legalization, without a
 message and without a database. Run again on commit 4bd1a0a's flow, it ended

@@ -38,7 +38,7 @@ $(TOP)/2_scan.odb: $(call stamp,flow/top/scan.tcl $(TOP_SETUP) $(TOP)/synth.v $(
 $(TOP)/3_floorplan.odb: $(call stamp,flow/top/floorplan.tcl $(TOP_SETUP) $(TOP)/2_scan.odb $(ABSTRACT_VIEWS))
 	$(call run_top,3_floorplan,floorplan)
 
-$(TOP)/4_pdn.odb: $(call stamp,flow/top/pdn.tcl $(TOP_SETUP) $(TOP)/3_floorplan.odb)
+$(TOP)/4_pdn.odb: $(call stamp,flow/top/pdn.tcl flow/top/grid_check.tcl $(TOP_SETUP) $(TOP)/3_floorplan.odb)
 	$(call run_top,4_pdn,pdn)
 
 $(TOP)/5_global_place.odb: $(call stamp,flow/top/global_place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/4_pdn.odb)

@@ -48,76 +48,15 @@ add_pdn_connect -grid queue -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
-pdngen
-
-# The channels between a south and a north partition hold no rows, so the top grid's M5 straps there feed
-# nothing; they stood beside the partitions' edge pins on M5, where the detailed route left its shorts. The
-# straps in a channel and their stacks to M8 come out; the M8 and M9 mesh above stays.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $partition} {
-    lappend partitions [$inst getBBox]
-  }
-}
-set channels {}
-foreach south $partitions {
-  foreach north $partitions {
-    if {[$north yMin] > [$south yMax] && [$north xMin] == [$south xMin] && [$north xMax] == [$south xMax]} {
-      lappend channels [list [$south xMin] [$south yMax] [$south xMax] [$north yMin]]
-    }
-  }
-}
-set channel_layers {M5 V5 M6 V6 M7 V7}
-# A strap ends half a micron inside the partitions on either side, so a shape counts by its centre.
-proc inside_channel {box} {
-  global channels
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach channel $channels {
-    lassign $channel x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-proc box_layers {box} {
-  if {[set via [$box getTechVia]] ne "NULL" || [set via [$box getBlockVia]] ne "NULL"} {
-    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-  }
-  return [list [[$box getTechLayer] getName]]
-}
-set removed 0
-foreach net_name {VDD VSS} {
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      set layers [box_layers $box]
-      if {[lsearch -exact {M8 M9} [lindex $layers end]] >= 0 && [lindex $layers 0] ne "M7"} {
-        continue
-      }
-      if {[lsearch -exact $channel_layers [lindex $layers 0]] < 0 || ![inside_channel $box]} {
-        continue
-      }
-      odb::dbSBox_destroy $box
-      incr removed
-    }
-  }
-}
-if {[llength $channels] != 2 || $removed == 0} {
-  utl::error FLW 133 "[llength $channels] channels between partitions, $removed grid shapes in them"
-}
-utl::info FLW 133 "[llength $channels] channels between partitions: $removed M5 straps and stack vias below M8 removed"
 
-# M8 and M9 have no resistance in the platform's values, which stops any drop analysis of this grid.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-
-# M5 over the partitions, which their abstract leaves out of its obstructions (flow/top/abstract.tcl). A
+# M5 over the partitions, which their abstract leaves out of its obstructions (flow/top/abstract.tcl), is blocked
+# before the grid is made: pdngen cuts the top's M5 straps only where they meet another shape, so without the
+# blockage they ran on across the mirrored east partitions, between the partitions' own straps, and met their M5
+# pins (an LVS short of VDD and VSS through scan_out[2] of u_part2 and u_part3), while the straps east of x 217.7
+# um crossed the whole die and the channel step below, which goes by a shape's centre, took them out whole,
+# leaving the east ends of both bands without M5 (most of the top's IR drop, runs/top_grid_blockage.rst). A
 # partition's own M5 pins stay open: along each edge that has them, the strip as deep as the pins is blocked
 # only between them, 0.1 um clear of each.
 set m5 [[[ord::get_db] getTech] findLayer M5]
@@ -189,6 +128,76 @@ foreach inst [$block getInsts] {
     }
   }
   utl::info FLW 30 "[$inst getName]: M5 blocked, $opened pin windows left open"
+}
+
+pdngen
+
+# The channels between a south and a north partition hold no rows, so the top grid's M5 straps there feed
+# nothing; they stood beside the partitions' edge pins on M5, where the detailed route left its shorts. The
+# straps in a channel and their stacks to M8 come out; the M8 and M9 mesh above stays.
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $partition} {
+    lappend partitions [$inst getBBox]
+  }
+}
+set channels {}
+foreach south $partitions {
+  foreach north $partitions {
+    if {[$north yMin] > [$south yMax] && [$north xMin] == [$south xMin] && [$north xMax] == [$south xMax]} {
+      lappend channels [list [$south xMin] [$south yMax] [$south xMax] [$north yMin]]
+    }
+  }
+}
+set channel_layers {M5 V5 M6 V6 M7 V7}
+# A strap ends half a micron inside the partitions on either side, so a shape counts by its centre.
+proc inside_channel {box} {
+  global channels
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc box_layers {box} {
+  if {[set via [$box getTechVia]] ne "NULL" || [set via [$box getBlockVia]] ne "NULL"} {
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+  }
+  return [list [[$box getTechLayer] getName]]
+}
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set layers [box_layers $box]
+      if {[lsearch -exact {M8 M9} [lindex $layers end]] >= 0 && [lindex $layers 0] ne "M7"} {
+        continue
+      }
+      if {[lsearch -exact $channel_layers [lindex $layers 0]] < 0 || ![inside_channel $box]} {
+        continue
+      }
+      odb::dbSBox_destroy $box
+      incr removed
+    }
+  }
+}
+if {[llength $channels] != 2 || $removed == 0} {
+  utl::error FLW 133 "[llength $channels] channels between partitions, $removed grid shapes in them"
+}
+utl::info FLW 133 "[llength $channels] channels between partitions: $removed M5 straps and stack vias below M8 removed"
+
+source flow/top/grid_check.tcl
+check_top_m5_straps
+
+# M8 and M9 have no resistance in the platform's values, which stops any drop analysis of this grid.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net {VDD VSS} {
+  check_power_grid -net $net
 }
 
 write_stage $level_dir/4_pdn.odb

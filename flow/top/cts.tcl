@@ -1,5 +1,6 @@
 # tau_top clock tree: trunk, branches, clock gates by region, subtrees, balance against the partitions, repair
 source flow/top/setup.tcl
+source flow/top/legalize.tcl
 read_top_stage $level_dir/7_place.odb
 read_top_flow_constraints
 
@@ -514,8 +515,9 @@ for {set round 1} {$round <= 4} {incr round} {
 
 # The gate copies share their gate's enable and test enable, whose nets now reach across the die.
 estimate_parasitics -placement
+record_registers
 repair_design -max_wire_length 200
-detailed_placement -max_displacement {110 30}
+legalize_around_registers -max_displacement {110 30}
 estimate_parasitics -placement
 report_arrivals "balanced"
 set counts {}
@@ -558,16 +560,17 @@ report_tns -min
 # again after the repair. A trial run with buffers alone put in 10,456 hold buffers and then failed detailed
 # placement in the spine (DPL-0036).
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+record_registers
 repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes 20 -verbose
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 40 -verbose
 set_dont_use $hold_cells
 
 # With a site of padding on each side the spine may not fit the hold cells; legalization then goes on without it.
-if {[catch {detailed_placement -max_displacement {110 30}} message]} {
+if {[catch {legalize_around_registers -max_displacement {110 30}} message]} {
   utl::warn FLW 94 "detailed placement with padding failed ($message); legalizing without padding"
   set_placement_padding -global -left 0 -right 0
-  detailed_placement -max_displacement {200 60}
+  legalize_around_registers -max_displacement {200 60}
 }
 optimize_mirroring
 check_placement -verbose

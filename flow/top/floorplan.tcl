@@ -108,19 +108,27 @@ foreach inst $partitions {
 
 # Queue macros: two mirrored pairs stacked north of the spine's centre, below the request and return
 # registers. Every pin is on the master's west edge, so the west macro of a pair is flipped and both face
-# a shared pin-access channel, which is kept free of cells.
+# a shared pin-access channel, which is kept free of cells. The clock and enable pins lie at the master's
+# north end, and the channel is open only at its two ends, so the south pair is also flipped north to south:
+# its clock pins then face the channel's south end, where their clock buffer stands, and the north pair's
+# the north end. Unflipped, the south pair's clock pins lay mid-channel, 33 um from either end; its clock
+# buffer was legalized to the macro's far side, and the global route of that clock net ran 56 um round the
+# macro (runs/top_route_grid.rst, runs/top_queue_clock.rst).
 set access_channel 5.0
 set north_band 16.0
 set centre_x [expr {$die_width / 2}]
 set pair_top [snap [expr {$die_height - $north_band}] 2.16]
+# place_macro puts a copy's pins on track by moving it a few nanometres, which made the flipped south pair
+# overlap the north one; the pairs stand two rows apart.
+set pair_gap [expr {2 * 0.27}]
 foreach inst $queue_macros pair {0 0 1 1} side {west east west east} {
-  set y [expr {$pair_top - ($pair + 1) * $macro_height}]
+  set y [expr {$pair_top - ($pair + 1) * $macro_height - $pair * $pair_gap}]
   if {$side eq "west"} {
     set x [expr {$centre_x - $access_channel / 2 - $macro_width}]
-    set orientation MY
+    set orientation [expr {$pair ? "R180" : "MY"}]
   } else {
     set x [expr {$centre_x + $access_channel / 2}]
-    set orientation R0
+    set orientation [expr {$pair ? "MX" : "R0"}]
   }
   place_macro -macro_name [$inst getName] -location [list [snap $x $site_width] $y] \
     -orientation $orientation

@@ -1,5 +1,6 @@
 # tau_top global routing on M2 to M7 (M1 to M5 blocked over the partitions), and repair at global route
 source flow/top/setup.tcl
+source flow/top/legalize.tcl
 read_top_stage $level_dir/8_cts.odb
 set ::clock_tree_built 1
 read_top_flow_constraints
@@ -18,10 +19,10 @@ foreach net [[ord::get_db_block] getNets] {
 # padding beside each cell. With that padding at global route, in a spine at 80% utilization, setup at SS went
 # from -145.1 to -299.2 ps over hold repair and its legalization; without it the same step kept -151.1 ps
 # (runs/top_route_grid.rst). Over repair_design the step went from -270.1 to about -340 ps either way, and
-# cells moved up to 90 um either way.
+# cells moved up to 90 um either way. Registers that repair did not resize stay where they are (setup.tcl).
 proc legalize {} {
   set_placement_padding -global -left 0 -right 0
-  detailed_placement -max_displacement {110 30}
+  legalize_around_registers -max_displacement {110 30}
 }
 
 # Global route
@@ -71,6 +72,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Wires over a partition stay unbuffered, as in placement.
+record_registers
 repair_design -max_wire_length 200
 global_route -start_incremental
 legalize

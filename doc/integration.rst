@@ -57,34 +57,35 @@ register handshake between the domains assumes that three core_clk periods
 plus a synchronizer's clock-to-output and setup are shorter than two fab_clk
 periods, which holds for a core_clk period below about 1.6 ns.
 
-.. list-table:: Clock trees of the routed build (sign-off clocks check)
+.. list-table:: Clock trees of the build of commit 1a3e239 (sign-off clocks check)
    :header-rows: 1
    :widths: 26 26 14 14 20
 
    * - Level and clock
-     - Mean arrival from the clock pin at SS, TT, FF
-     - Skew
+     - Mean arrival of the port registers from the clock pin at SS, TT, FF
+     - Skew (sign-off figure)
      - Port skew at SS
      - Limit missed
    * - ``bank_partition``, ``core_clk``
-     - 296.3, 221.1, 178.3 ps
-     - 62.9 ps
-     - 21.3 ps
-     - clock slew 150.2 ps at TT (at most 60 ps)
+     - 235.4, 177.5, 145.2 ps
+     - 92.0 ps
+     - 37.6 ps
+     - none (clock slew 58.9 ps at TT, at most 60 ps)
    * - ``tau_top``, ``core_clk``
-     - 595.0, 450.9, 368.8 ps
-     - 370.8 ps
-     - 191.4 ps
-     - port skew (at most 45.5 ps), clock slew 468.6 ps at TT
+     - 390.4, 305.4 ps at SS and TT
+     - 78.0 ps
+     - 48.4 ps
+     - port skew at SS (at most 45.5 ps; 39.8 ps at TT, 35.3 ps at FF);
+       clock slew 56.3 ps at TT
    * - ``tau_top``, ``fab_clk``
-     - 107.7, 79.3, 63.5 ps
-     -
-     - 2.3 ps
-     -
+     - 106.6, 78.6 ps at SS and TT
+     - \-
+     - 4.6 ps
+     - none
 
-The top's tree is about 600 ps deep, so its port registers are clocked late
-against the port budgets. An integrator who budgets the block's ports should
-take the port skew above into account until it is mended.
+The top's port registers are clocked about 390 ps after the clock port at SS.
+An integrator who budgets the block's ports should take the port skew above
+into account until it is mended.
 
 Resets
 ======
@@ -332,8 +333,10 @@ Power
 
 The block has one supply pair and no power domains. The partitions have M1
 and M2 rails and M5 straps, with their supply pins on M5. The top adds an M8
-and M9 mesh over the whole die, with VDD straps at x = 8.1 + 10.8k um and VSS
-straps at x = 2.7 + 10.8k um. The supply comes from bumps at 50 um pitch for
+and M9 mesh over the whole die, a VDD and a VSS strap 1.6 um wide in every
+5.4 um on each layer (``flow/top/setup.tcl``), with stacked vias onto the
+partitions' M5 straps and onto the top's own M5 straps in the spine and the
+bands. The supply comes from bumps at 50 um pitch for
 each net. The 20 VDD bumps stand at x = 25, 75 ... 225 um and y = 33.4, 83.4
 ... 183.4 um, and the 25 VSS bumps at x = 50, 100 ... 250 um and y = 8.4,
 58.4 ... 208.4 um. Each bump is a 16 um pad on the M9 mesh that feeds every
@@ -346,7 +349,7 @@ analysis runs at TT (0.7 V) with the power of the testbench's workload run,
 and the register file's power is what its Liberty file and the 2.5 mW per
 macro of the limits give. Both are estimates.
 
-.. list-table:: Static IR drop (sign-off ir check)
+.. list-table:: Static IR drop, build of commit 1a3e239
    :header-rows: 1
    :widths: 18 10 18 14 40
 
@@ -357,30 +360,40 @@ macro of the limits give. Both are estimates.
      - Power analysed, worst place
    * - ``bank_partition``
      - VDD
-     - 0.77% (5.39 mV)
+     - 0.66% (4.60 mV)
      - 1%
-     - 43.35 mW (34.2 mW of it in the four macros), fed at its 17 M5 pin
-       shapes, at ``clkbuf_macro_u_bank1``
+     - 43.37 mW, fed at its 17 M5 pin shapes, at ``clkbuf_macro_u_bank0``
+       (sign-off ir check)
    * - ``bank_partition``
      - VSS
-     - 0.73% (5.11 mV)
+     - 0.62% (4.34 mV)
      - 1%
      - same
    * - ``tau_top``
      - VDD
-     - 8.62% (60.4 mV)
+     - 4.17% (29.2 mV) by the sign-off ir check; 1.44% by
+       ``make check-top-ir``
      - 2%
-     - 247.8 mW with each partition at its own 43.35 mW, inside ``u_part2``
+     - 245.4 mW with each partition at its own 43.37 mW; sign-off's worst
+       node is ``u_part3``'s feed point, and the top's own cells and macros
+       read at most 1.46%
    * - ``tau_top``
      - VSS
-     - 7.20% (50.4 mV)
+     - 4.49% (31.4 mV) by the sign-off ir check; 1.82% by
+       ``make check-top-ir``
      - 2%
-     - same, inside ``u_part1``
+     - same; worst at ``u_part0``'s feed point, the top's own cells and
+       macros at most 1.81%
 
-The top misses its share by a factor of four. Each partition's current enters
-the top's grid near the partition's centre, and an earlier top database with
-the partitions' power left out still read 3.4%, so the top's mesh and bumps
-alone miss too. The cause was not traced further.
+The sign-off check feeds each partition's whole current into the top's grid
+at the midpoints of the partition's M5 supply straps, one point a strap; in
+the layout each partition draws its current along every strap through its
+rails. ``make check-top-ir`` cuts the partition's straps into 5.4 um pieces so
+that each piece takes its share where it is drawn, and then meets the top's
+2%; with the straps whole it fails as sign-off does. Before commit 9f4a62d the
+top's M5 straps ran across the east partitions and the bands' east ends had
+none, which gave 7.58% and 10.17% (run record "Top: the grid's M5 straps stop
+at every partition").
 
 Scan
 ====

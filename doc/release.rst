@@ -3,19 +3,15 @@ Arrowroot-TAU release 1.0, not signed off
 =========================================
 
 **Not signed off.** Release 1.0 of Arrowroot-TAU, the image-atomic unit, as
-a hard block for chip integration, is made from commit 9865eb6: ``make
-signoff THREADS=8`` in a fresh clone with an empty ``build/`` (2 h 53 min),
-then ``signoff run --release`` at both levels on its databases. Neither level
-has a ``SIGNOFF PASS``, flat timing fails, and every miss below stands in
-``signoff/pending`` with its figure. The figures come from that run, recorded
-in the run record "Sign-off: the first runs", section "Sign-off from a clean
-checkout of 9865eb6", unless a row names another run.
-
-The commits after the release change the partition (each FP32 adder's own
-operand register, the outline held, the post-route ECO) and the top's grid
-and global-route repair; their runs are in the run record "Partition: the FP32
-adders' own operand registers" and have not yet been made from a clean
-checkout.
+a hard block for chip integration, is made from commit 1a3e239: both levels
+built from an empty build directory, then ``signoff run --record`` and
+``signoff run --release`` at both levels and the project's own checks on the
+final databases (run record "Both levels of commit 1a3e239, built from an
+empty build directory"). The partition is signed off; the top is not, and
+every miss below stands in ``signoff/pending`` with its figure. Release 1.0
+was first made from the clean build of commit 9865eb6 (run record "Sign-off:
+the first runs", section "Sign-off from a clean checkout of 9865eb6"), whose
+figures the later commits improve on.
 
 Contents
 ========
@@ -55,33 +51,34 @@ Sign-off verdicts
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 22 38
+   :widths: 18 30 22 30
 
    * - Level
      - ``signoff run --record``
      - ``signoff run --release``
      - Checks that stay open
    * - ``bank_partition``
-     - SIGNOFF OPEN, 27 passed
-     - SIGNOFF FAIL, 28 passed; failed: slack
-     - slack (setup at SS)
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 29 passed
+     - none
    * - ``tau_top``
-     - SIGNOFF OPEN, 22 passed
-     - SIGNOFF FAIL, 23 passed; failed: routing, ir, drc, lvs, slack, electrical, levels
-     - routing, ir, drc, lvs, slack, electrical, levels
+     - SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical
+     - SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical
+     - ir (a ``tool:`` row), slack, electrical, clocks (port skew)
 
-Both runs compared the specification lock (``lock`` passes). Passed at both
-levels: the bench on RTL and on the synthesized and final netlists (gatesim),
-coverage, mutants, equivalence, rtl, structure, crossings, constraints,
-exceptions, SDC, corners, parasitics, placement, macros, grid, clocks, power
-and goals; at the partition also routing, drc, lvs, ir and electrical.
+The top's verdicts are from runs on the pending list of commit d0e9ec4. A
+first ``--record`` run on the earlier list read SIGNOFF FAIL (21 passed;
+failed: routing, drc, lvs, clocks, levels) only on rows for misses that this
+build no longer has: 0 router markers, 0 DRC markers on the deck's sampled
+windows, LVS clean, clock slew 56.3 ps at TT, and the partition passes. Those
+rows were removed.
 
 The project's own checks on the same databases: four-state simulation, scan
-shift through every chain of both levels and the SLVT share pass. The
-partition's floorplan check fails on utilization (60.6%, at most 60%), and
-flat timing fails in every mode and corner. The budget check and the top's
-own IR check were not run on this build; their figures come from the second
-top run on the closure flow.
+shift through every chain of both levels, the SLVT share (10.8% of all
+cells) and the top's own IR check (1.44% VDD, 1.82% VSS, with each
+partition's current along its straps) pass. The partition's floorplan check
+fails on utilization (60.0%, at most 60%), flat timing fails in every mode
+and corner, and the budget check fails.
 
 Known misses
 ============
@@ -92,44 +89,36 @@ Known misses
 
    * - Item
      - Figure and cause
-   * - partition setup
-     - -78.2 ps at SS, through the FP32 adder that two banks share, in the
-       one-cycle ALU loop (met since, with the adders' operand registers)
    * - partition utilization
-     - 60.6% routed against 60%
+     - 60.0% routed against 60%
    * - top setup
-     - -263.5 ps at SS on 1,599 endpoints, -76.8 ps at TT on 3 (FF passes):
-       the return assembler's sums into ``ret_data``, the broadcast into the
-       partitions, the return queue's ``ret_ready`` into its clock gates; no
-       repair after routing
-   * - top hold and output setup
-     - hold -18.0 ps at SS and -20.6 ps at FF (a scan input, the return
-       assembler to the queue macros); output setup -135.6 ps at the
-       feedthrough outputs, whose wires cross a partition unbuffered
-   * - top routing, LVS, DRC
-     - 21 router markers and 1 short at u_part2's north pins and u_part1's
-       north-east corner, 1 LVS short group, 220 DRC markers (M6 width and V7
-       enclosure at the partitions' supply stacks) on the deck's sampled
-       windows
+     - -110.0 ps at SS on 347 endpoints (TNS -9.2 ns), worst into
+       ``u_part3``'s ``cmd_compare[224]``; output setup -12.2 ps at
+       ``ret_data[207]``; TT and FF met; no repair after routing
+   * - top hold
+     - -10.8 ps at FF (7 endpoints into queue macro 0's ``wen_in``, which
+       needs 50 ps of hold), -5.5 ps at SS (``ft_in[130]``)
    * - top electrical
-     - 930 pins over the slew limit at SS, 11 over the capacitance limit
+     - 525 pins over the slew limit at SS, 2 over the capacitance limit
+   * - top port skew
+     - 48.4 ps at SS against 45.5 ps (14 return-queue port registers)
    * - top IR drop
-     - 3.12% on VDD and 3.52% on VSS as the sign-off command models the
-       partitions' current (a ``tool:`` row); 1.55% and 1.82% with the current
-       along the partitions' straps (``make check-top-ir``, second top run),
+     - 4.17% on VDD and 4.49% on VSS as the sign-off command feeds each
+       partition's current at its straps' midpoints (a ``tool:`` row); 1.44% and 1.82%
+       with the current along the partitions' straps (``make check-top-ir``),
        within 2%
-   * - levels
-     - the top stays open while the partition's own run is open
    * - budgets
-     - the top gives inputs up to 668.2 ps and needs outputs up to 661.1 ps,
-       against the partition's 500 ps maxima (second top run)
+     - the top gives inputs up to 679.2 ps and needs outputs up to 593.4 ps,
+       against the partition's 500 ps maxima, and four ``scan_out`` minima
+       are looser than the top's -15.0 ps
    * - flat timing
-     - func SS setup -263.4 ps; hold -25.2 ps (func SS) to -4.3 ps (shift TT)
+     - func SS setup -106.7 ps; hold -17.7 ps (shift TT) to -23.7 ps (func
+       FF)
 
 Weaknesses found at hand-off:
 
 * The partition's timing model is optimistic against flat timing by up to
-  24.6 ps of setup and 56.2 ps of hold at its outputs; no pin misses flat
+  27.7 ps of setup and 53.8 ps of hold at its pins; no pin misses flat
   timing while it passes the model, and flat timing remains the reference.
 * No simulation runs both levels' routed netlists together, and none runs
   with delays. The latency of 10 cycles on all 16 banks is measured on RTL
@@ -140,6 +129,10 @@ Weaknesses found at hand-off:
   the others are not known.
 * Rebuilding the partition's views writes new dates into its SPEF and SDC,
   which makes the top's clock tree and routing out of date.
+* The build below ran stage by stage from an empty build directory, with the
+  checkout moved between stages, not as one ``make signoff`` in a fresh
+  clone; every stage's inputs equal commit 1a3e239's.
+* ``make check-timing-model`` was not run on this build.
 
 Estimates
 =========

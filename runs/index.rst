@@ -481,3 +481,43 @@ was not reached.
      - \-
      - \-
      - `top_route_grid.rst`
+   * - top grid with M5 blocked over the partitions before pdngen
+     - tau_top, 9f4a62d
+     - detailed placement (scratch drop estimate)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_grid_blockage.rst`
+   * - top with the south queue pair flipped and registers held in legalization
+     - tau_top, 1a3e239
+     - global route, after repair
+     - -63.1 ps
+     - -3.2 ns
+     - -20.5 ps (FF, repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_queue_clock.rst`
+   * - partition, built from an empty build directory
+     - bank_partition, 1a3e239
+     - sign-off (SIGNOFF PASS)
+     - +3.1 ps
+     - 0
+     - +0.2 ps (FF)
+     - 0
+     - 0
+     - 8,504.6 um2 die, 60.0%
+     - `build_1a3e239.rst`
+   * - top, built from an empty build directory
+     - tau_top, 1a3e239
+     - sign-off
+     - -110.0 ps
+     - -9.2 ns
+     - -10.8 ps (FF)
+     - 0
+     - 0 router markers; 0 DRC; LVS clean
+     - 56,408 um2 die
+     - `build_1a3e239.rst`

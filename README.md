@@ -12,94 +12,87 @@ The block is built in two levels: four hardened copies of `bank_partition` (four
 `fakeregfile_128x64` macros each) in a 2 x 2 around a central spine that holds `tau_top`'s own logic and the four
 return-queue macros.
 
-![Placed tau_top](runs/tau_top_place.png)
+![Routed tau_top](runs/tau_top_route.png)
 
-The picture is the placed top (partitions as abstracts, spine logic in grey, queue macros in green) of the clean
-build of commit `5a7b66a`, whose placement summary is `runs/tau_top_place.txt`. `runs/tau_top_route.png` is the top
-routed by its flow of commit `9cfb1e8` on the 8-row stacks (`runs/top_route_grid.rst`), and
-`runs/bank_partition_route.png` the partition routed by the flow of commit `de7cb6f` (`runs/signoff.rst`, "Partition
-after the closure work"). The specification is `doc/spec.rst`, the port and register behaviour
-`doc/interface.rst`, and the integration notes `doc/integration.rst`.
+The picture is the routed top (partitions as abstracts with their pins' wires, the spine between them) of commit
+`1a3e239`, built from an empty build directory (`runs/build_1a3e239.rst`); `runs/bank_partition_route.png` is the
+partition of the same build, and `runs/tau_top_place.png` the placed top of the clean build of `5a7b66a`. The
+specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, and the integration notes
+`doc/integration.rst`.
 
 ## Status
 
-The design is **not signed off**. Release 1.0 (`doc/release.rst`) is the clean build of commit `9865eb6`: `make
-signoff THREADS=8` in a fresh clone with an empty `build/` (2 h 53 min, `runs/signoff.rst`, "Sign-off from a clean
-checkout of 9865eb6"). Its verdicts: `bank_partition` SIGNOFF OPEN (27 passed; open: slack) and `tau_top` SIGNOFF
-OPEN (22 passed; open: routing, ir, drc, lvs, slack, electrical, levels); `signoff run --release` gives SIGNOFF FAIL
-at the partition (28 passed; failed: slack) and SIGNOFF FAIL at the top (23 passed; failed: routing, ir, drc, lvs, slack, electrical, levels).
+The design is **not signed off**: the partition is, the top is not. The figures below come from the build of commit
+`1a3e239` from an empty build directory (`runs/build_1a3e239.rst`): every stage ran once on inputs equal to that
+commit's, the partition and the top's synthesis started at `57a6198` (same files for those stages) and the checkout
+moved to `1a3e239` before the top's floorplan; it is not the single `make signoff` command in a fresh clone. Its
+verdicts:
 
-After the release, the partition changed: each FP32 adder takes its operands from a register of its own (an RTL
-change, with the FADD loop's sign-off report as its reason), the outline is held at the specification's, a
-post-route ECO in two rounds gives its final database (`runs/partition_operand_register.rst`), and registers far from
-their clock net's driver get a clock buffer among them (`runs/partition_far_sinks.rst`). On commit `4a15c86`, whose
-partition flow built it stage by stage, the partition's sign-off reads **SIGNOFF PASS** (28 passed): setup +3.1 ps at
-SS, hold +0.2 ps at FF, clock slew 58.9 ps at TT; that result has not yet been repeated by a clean build.
+| Level | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `bank_partition` | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
+| `tau_top` | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
 
-The top's grid now stacks at most 8 rows of cuts into the partitions and has no M5 straps in the channels between
-them, its global route ends without overflow, and repair at global route is on and legalizes without padding. A top
-of commit `9cfb1e8`'s flow, on the partition of commit `b35d44e`'s flow, was routed and signed off
-(`runs/top_route_grid.rst`): SIGNOFF FAIL, 21 passed; failed: routing (a pending row for shorts that the route no
-longer has, removed since), clocks; open: ir, drc, lvs, slack, electrical, levels. Setup at SS is -156.0 ps (-263.5 in
-the release), 1 router marker, 2 DRC markers (220), 1 LVS short group; IR drop, clock slew and port skew are worse
-than in the release. Commit `f08b714` then takes `ret_ready` out of the return queue's entry-gate enables (an RTL
-change, with the global route's worst endpoints as its reason); a top with it reached global route only.
+The top's verdicts are from runs on the pending list of commit `d0e9ec4`. The first `--record` run, on the earlier
+list, read SIGNOFF FAIL (21 passed; failed: routing, drc, lvs, clocks, levels) only because rows named misses that
+this build no longer has (0 router markers, 0 DRC markers, LVS clean, clock slew 56.3 ps, the partition passes);
+those rows were removed. What stays open at the top: setup
+(-110.0 ps at SS), output setup (-12.2 ps), hold (-10.8 ps at FF), slew (525 pins at SS), capacitance (2 pins),
+port skew (48.4 ps against 45.5 ps), and IR drop as sign-off computes it (4.17% VDD, 4.49% VSS, at the partitions'
+feed nodes only; a `tool:` row, with `make check-top-ir` passing at 1.44% and 1.82%). Release 1.0 (`doc/release.rst`)
+was first made from the clean build of `9865eb6`; `doc/release.rst` now gives this build.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
 
-Every miss is on `signoff/pending` with its figure and cause. The figures below come from the clean build of
-`9865eb6` unless a row names another run; each run has a record in `runs/` and a row in `runs/index.rst`.
+Every miss is on `signoff/pending` with its figure and cause. Each run has a record in `runs/` and a row in
+`runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, every sign-off run |
+| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, both levels of `1a3e239` |
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
-| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks | sign-off bench, `+test=workload` |
-| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: -78.2 ps at SS in the release; +3.1 ps at SS with the operand registers and far-sink clock buffers, after its post-route ECO | clean build of `9865eb6`; `runs/partition_far_sinks.rst` (`4a15c86`) |
-| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -263.5 ps at SS (1,599 endpoints, TNS -56.7 ns) in the release; -156.0 ps at SS (992 endpoints, TNS -44.5 ns), -15.3 ps at TT, output setup -25.9 ps on the 8-row stacks with repair at global route | clean build of `9865eb6`; `runs/top_route_grid.rst` (`9cfb1e8`) |
-| Flat timing | met in every mode and corner | fails: func SS setup -263.4 ps, hold -25.2 ps (func SS) to -4.3 ps (shift TT); model vs flat: setup within 24.6 ps, hold within 56.2 ps, no pin hidden | `make check-flat-timing`, clean build of `9865eb6` |
-| Hold | met at FF | partition: met (+1.2 ps in the release; +0.2 ps at FF with far-sink clock buffers); top: -20.6 ps at FF (33 endpoints) in the release, -25.7 ps at FF (26) on the 8-row stacks | clean build of `9865eb6`; `runs/partition_far_sinks.rst`; `runs/top_route_grid.rst` |
-| Routing, DRC, LVS | clean | partition: clean (0 router markers, DRC and LVS pass); top: 21 router markers, 1 LVS short group and 220 DRC markers in the release; 1 router marker (M3 spacing at a partition pin), 2 DRC markers (M5.AUX.3) and 1 LVS short group (VDD, VSS and the east partitions' `scan_out[2]`) on the 8-row stacks | clean build of `9865eb6`; `runs/top_route_grid.rst` |
-| Global route overflow, top | none | 0 tracks with the 8-row stacks (90 before) | top flow of commit `07f193d`, `runs/partition_operand_register.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit (sign-off ir passes); top 3.12% VDD, 3.52% VSS in the release, 7.58% VDD and 10.17% VSS on the 8-row stacks, at the east ends of the bands north and south of the partitions | clean build of `9865eb6`; `runs/top_route_grid.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition: within every limit (clock slew 58.9 ps at TT with far-sink clock buffers); top in the release: clock slew 52.7 ps, port skew 40.7 ps, 930 pins over the slew limit at SS, 11 over capacitance; on the 8-row stacks: clock slew 77.6 ps on 5 pins, port skew 69.7 ps, 504 slew and 2 capacitance pins | clean build of `9865eb6`; `runs/partition_far_sinks.rst`; `runs/top_route_grid.rst` |
-| Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed with far-sink clock buffers (the check allows 60% and fails by less than 0.05 points); 60.6% in the release | `make check-floorplan`, `runs/partition_far_sinks.rst` |
-| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | clean build of `9865eb6`, and the partition since |
-| SLVT share | at most 25% of cells | partition 22.7% in the release, 12.2% with the operand registers; all levels 17.3% | `make check-vt-*` on the final databases |
-| Cells, partition | about 24,000 | 26,606 synthesized, 31,934 routed in the release; 31,332 routed with the operand registers | clean build of `9865eb6`; `runs/partition_operand_register.rst` |
-| Cells, top own | about 20,000 | 50,813 synthesized (2.5 times the estimate, within the size check), 59,298 placed | clean build of `9865eb6` |
-| Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 689 (4 x 712 with the operand registers); top 30 chains, 23,025 flops, longest 918 | `make check-scan-*` |
+| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks, on RTL and on the final netlists | sign-off bench and gatesim, `1a3e239` |
+| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: +3.1 ps at SS, after its post-route ECO | `runs/build_1a3e239.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -110.0 ps at SS (347 endpoints, TNS -9.2 ns), TT and FF met; output setup -12.2 ps (-263.5 ps in the release of `9865eb6`) | `runs/build_1a3e239.rst` |
+| Flat timing | met in every mode and corner | fails: func SS setup -106.7 ps; hold -17.7 ps (shift TT) to -23.7 ps (func FF); model vs flat: setup within 27.7 ps, hold within 53.8 ps, no pin hidden | `make check-flat-timing`, `runs/build_1a3e239.rst` |
+| Hold | met at FF | partition: +0.2 ps at FF; top: -10.8 ps at FF (7 endpoints, into a queue macro's `wen_in`), -5.5 ps at SS | `runs/build_1a3e239.rst` |
+| Routing, DRC, LVS | clean | clean at both levels: 0 router markers, DRC and LVS without a miss | `runs/build_1a3e239.rst` |
+| Global route overflow, top | none | 0 tracks | `runs/top_queue_clock.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS, only at the partitions' feed nodes (own cells at most 1.46% and 1.81%); with each partition's current along its straps (`make check-top-ir`) 1.44% and 1.82% | `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top: clock slew 56.3 ps, port skew 48.4 ps (14 of 2,659 port registers), 525 pins over the slew limit at SS, 2 over capacitance | `runs/build_1a3e239.rst` |
+| Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points) | `make check-floorplan`, `runs/build_1a3e239.rst` |
+| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/build_1a3e239.rst` |
+| SLVT share | at most 25% of cells | partition 12.8%, all levels 10.8% | `make check-vt-*`, `runs/build_1a3e239.rst` |
+| Cells, partition | about 24,000 | 26,777 synthesized, 31,132 routed | `runs/build_1a3e239.rst` |
+| Cells, top own | about 20,000 | 50,838 synthesized (2.5 times the estimate, within the size check), 59,805 routed | `runs/build_1a3e239.rst` |
+| Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 712; top 30 chains, 23,393 flops, longest 918 | `make check-scan-*`, `runs/build_1a3e239.rst` |
 
 Closed: the specification and review table; coverage at both levels (in CI, and in every sign-off run); both
-protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels, and at the
-top also on the entry-gate change of `f08b714`); equivalence, crossings, constraints, exceptions and SDC checks at both
-levels; the four-state, scan-shift, floorplan and Vt checks, each seen to fail on a bad input; the partition's own
-sign-off (SIGNOFF PASS on `4a15c86`, built stage by stage); the top's macros inside the die, its port buffers and its
-antenna check (a stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the
-top's global-route overflow; the top's route shorts. CI passes 11 of 11 in a fresh clone of commit `fbcad80`
-(15 min 39 s), and did in one of `2fc3481` (12 min 54 s).
+protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels);
+equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift, floorplan
+and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
+top's routing, DRC and LVS; its clock slew; its macros inside the die, its port buffers and its antenna check (a
+stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
+overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
+(`runs/top_grid_blockage.rst`). CI passes 11 of 11 in a fresh clone of commit `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
-- The partition's pass has not been repeated by a clean build, and its margins are small (setup 3.1 ps, hold 0.2 ps,
-  clock slew 1.1 ps).
-- The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points).
-- Top setup, -156.0 ps at SS on the 8-row stacks (-263.5 in the release): from a queue macro's read address into
-  `fetch_info`, the return assembler into `ret_data`, and `ret_ready` into the return queue's entry gates. Repair at
-  global route took it from -270.1 to -151.1 ps; legalizing repair's cells loses about 70 ps, cause not traced.
-  With the entry-gate change (`f08b714`), the global-route stage ends at -92.8 ps (TNS -5.3 ns), but a queue
-  macro's clock net read 237 ps of wire there, which broke its hold (-221.6 ps at FF); that top was not routed. The top's
-  post-route ECO stays off (`TOP_ECO = 0`).
-- Top hold (-25.7 ps at FF into the queue macros' write data), slew (504 pins at SS) and capacitance (2 pins).
-- Top clock slew (77.6 ps at TT on 5 pins) and port skew (69.7 ps at SS), both within their limits in the release:
-  legalization at global route moves registers after the tree is built.
-- The top's routing, DRC and LVS: 1 router marker at a partition pin, 2 M5.AUX.3 markers, and 1 LVS short group
-  at the east partitions' `scan_out[2]` pin.
-- The top's IR drop: 7.58% (VDD) and 10.17% (VSS) against 2%, at the east ends of the bands north and south of the
-  partitions; the grid there has not been examined. `make check-top-ir` was not run on this grid.
-- The top's `levels` item: the routed top was built on an earlier partition, whose own run is OPEN.
-- Port budgets: `make check-budgets` on the second top run: the functional maxima fail (inputs up to 668.2 ps,
-  outputs up to 661.1 ps, against 500 ps); the minima hold, and the shift mode's SDC passes. Not run on the release.
-- Flat timing fails in every mode and corner (release: func SS setup -263.4 ps); not run on the later builds.
+- Top setup, -110.0 ps at SS (347 endpoints, TNS -9.2 ns, worst `cmd_compare[224]` into `u_part3`), and output
+  setup -12.2 ps (`ret_data[207]`). Repair at global route reached -63.1 ps by its own estimate; its setup repair
+  works on the worst endpoint only, and repair_design there costs 141 ps that setup repair wins back (cause not
+  traced). The top's post-route ECO stays off (`TOP_ECO = 0`).
+- Top hold: -10.8 ps at FF (7 endpoints into queue macro 0's `wen_in`, which needs 50 ps of hold) and -5.5 ps at SS
+  (`ft_in[130]` into the feedthrough).
+- Top slew (525 pins at SS, no repair after routing) and capacitance (2 pins).
+- Top port skew, 48.4 ps at SS against 45.5 ps (14 port registers of the return queue).
+- The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads 4.17% and 4.49%; a `tool:`
+  row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and 1.82%.
+- The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points);
+  its margins are small (setup 3.1 ps, hold 0.2 ps, clock slew 1.1 ps).
+- Port budgets: `make check-budgets` fails: functional input maxima up to 679.2 ps and output maxima up to 593.4 ps
+  against 500 ps, and 4 `scan_out` minima looser than the top's -15.0 ps, in both modes.
+- Flat timing fails in every mode and corner on hold (-17.7 to -23.7 ps), and at func SS on setup (-106.7 ps).
+- `make check-timing-model` was not run on this build.
 - Mutants meet both bars at both levels, but the partition's survivors have no test that can tell them from the
   design: in the bank slice, write and read enables stuck on that only rewrite a row with the data it already holds
   or add idle reads, a kind that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a

@@ -28,7 +28,8 @@ $(ABSTRACT)/bank_partition_%.lib: $(call stamp,$(ABSTRACT_INPUTS))
 
 ABSTRACT_VIEWS := $(ABSTRACT)/bank_partition.lef $(ABSTRACT_CORNERS:%=$(ABSTRACT)/bank_partition_%.lib)
 
-# top stages, one database each
+# top stages, one database each. Every stage up to placement reads the abstract's timing models
+# (read_top_stage), so each depends on them.
 run_top = LEVEL=tau_top ABSTRACT_DIR=$(ABSTRACT) $(OPENROAD) -no_init -exit -log $(TOP)/$(1).log flow/top/$(2).tcl > /dev/null \
   || { tail -20 $(TOP)/$(1).log; exit 1; }
 
@@ -38,16 +39,16 @@ $(TOP)/2_scan.odb: $(call stamp,flow/top/scan.tcl $(TOP_SETUP) $(TOP)/synth.v $(
 $(TOP)/3_floorplan.odb: $(call stamp,flow/top/floorplan.tcl $(TOP_SETUP) $(TOP)/2_scan.odb $(ABSTRACT_VIEWS))
 	$(call run_top,3_floorplan,floorplan)
 
-$(TOP)/4_pdn.odb: $(call stamp,flow/top/pdn.tcl flow/top/grid_check.tcl $(TOP_SETUP) $(TOP)/3_floorplan.odb)
+$(TOP)/4_pdn.odb: $(call stamp,flow/top/pdn.tcl flow/top/grid_check.tcl $(TOP_SETUP) $(TOP)/3_floorplan.odb $(ABSTRACT_VIEWS))
 	$(call run_top,4_pdn,pdn)
 
-$(TOP)/5_global_place.odb: $(call stamp,flow/top/global_place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/4_pdn.odb)
+$(TOP)/5_global_place.odb: $(call stamp,flow/top/global_place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/4_pdn.odb $(ABSTRACT_VIEWS))
 	$(call run_top,5_global_place,global_place)
 
-$(TOP)/6_scan_chains.odb: $(call stamp,flow/top/scan_chains.tcl $(TOP_SETUP) $(TOP)/5_global_place.odb)
+$(TOP)/6_scan_chains.odb: $(call stamp,flow/top/scan_chains.tcl $(TOP_SETUP) $(TOP)/5_global_place.odb $(ABSTRACT_VIEWS))
 	$(call run_top,6_scan_chains,scan_chains)
 
-$(TOP)/7_place.odb: $(call stamp,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/6_scan_chains.odb)
+$(TOP)/7_place.odb: $(call stamp,flow/top/place.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/6_scan_chains.odb $(ABSTRACT_VIEWS))
 	$(call run_top,7_place,place)
 
 # Sign-off's supply feed points follow the grid's M9 straps. The file is committed, since every sign-off

@@ -70,11 +70,18 @@ TOP_ECO_SPEF ?= $(TOP)/9_route.spef
 TOP_ECO_HOLD_MARGIN ?= 2
 TOP_ECO_SLEW_MARGIN ?= 10
 TOP_ECO_CLOCK_SLEW_SS_PS ?= 65
+# Clock repair only where TOP_ECO_CLOCK_REPAIR is 1: the routed top's clock slew is within sign-off's limit (56.3
+# ps at TT in the build of commit 1a3e239), and a larger buffer loads the net above it and moves the skew between
+# the regions and the partitions, which the port skew limit reads.
+TOP_ECO_CLOCK_REPAIR ?= 0
+# all: the ECO's detailed route starts from the guides with every signal wire taken off (flow/top/eco.tcl);
+# changed: only the changed nets lose their wires.
+TOP_ECO_UNROUTE ?= all
 TOP_ECO_DROUTE_END_ITER ?= $(TOP_DROUTE_END_ITER)
 
 TOP_ECO_INPUTS := flow/top/eco.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_route.odb $(TOP)/9_route.spef $(PARTITION_VIEWS)
 top_eco = ECO_SPEF='$(TOP_ECO_SPEF)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  ECO_CLOCK_SLEW_SS_PS=$(TOP_ECO_CLOCK_SLEW_SS_PS) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE=$(1) \
+  ECO_CLOCK_SLEW_SS_PS=$(TOP_ECO_CLOCK_SLEW_SS_PS) ECO_CLOCK_REPAIR=$(TOP_ECO_CLOCK_REPAIR) ECO_UNROUTE=$(TOP_ECO_UNROUTE) DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) ECO_ROUTE=$(1) \
   ECO_SOURCE=$(TOP)/9_route.odb ECO_OUTPUT=$(TOP)/$(2).odb $(call run_top_routed,$(2),eco)
 
 $(TOP)/10_eco.odb $(TOP)/10_eco.def $(TOP)/10_eco.spef &: $(call stamp,$(TOP_ECO_INPUTS))

@@ -85,7 +85,9 @@ $(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef &: \
 # off by default: on the first top run with it, its repair took setup from -153.0 to about -76 ps and hold to
 # +2 ps by its own estimate (1,003 hold buffers), but its detailed route stopped six minutes in on a pin
 # without access point (DRT-1231, a scan flop's SE), and once retried without that net's wires it diverged
-# (59,039, 18,456 and 62,838 markers after its first three iterations) and was stopped.
+# (59,039, 18,456 and 62,838 markers after its first three iterations) and was stopped. On the build of commit
+# 1a3e239 it stopped the same way three times; routed again from the incremental global route it ended at
+# -498.7 ps, and routed again whole at -209.1 ps, against the routed top's -110.0 ps (runs/top_eco.rst).
 TOP_ECO ?= 0
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \

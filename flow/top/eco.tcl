@@ -15,11 +15,15 @@ set cells_before [inst_states]
 set nets_before [net_states]
 utl::info FLW 115 "[routed_net_count] signal nets with wires before the ECO"
 
-# The global route stage's capacity settings, for the nets routed again
+# The global route stage's capacity settings, for the nets routed again. With ECO_UNROUTE = all (below) the
+# route is made again whole, and no incremental route is kept.
+set unroute [eco_setting ECO_UNROUTE changed]
 remove_fillers
 set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment M3-M7 0.15
-global_route -start_incremental
+if {$unroute ne "all"} {
+  global_route -start_incremental
+}
 
 # 1. Slew, capacitance and fanout on signal nets
 set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
@@ -49,9 +53,36 @@ if {$hold_margin ne ""} {
 place_changed_cells $cells_before
 unroute_changed_nets $cells_before $nets_before $level_dir/${eco_tag}_nets.txt
 
-# The top's global route ends with overflow at its edges and the partitions' pin edges. Without
-# -allow_congestion the router went on in maze routing for more than an hour on the ECO's 1,940 nets.
-global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/${eco_tag}_congestion.rpt
+# With ECO_UNROUTE = all (make's TOP_ECO_UNROUTE) every signal wire is taken off, and global and detailed
+# routing are made again whole, as in the route stages. Keeping the unchanged nets' wires, the build of commit
+# 1a3e239's ECO stopped three times on a pin without access point (DRT-1231), each time on a scan flop's SE
+# pin whose net had kept its wires and no cell of which had changed, and the first iteration's markers grew
+# from retry to retry (7,949 and then 18,914 at 70 to 80% of it). With every wire taken off but the
+# incremental global route kept, the detailed route ended at 0 markers, but the incremental route had ended
+# with congestion (GRT-0115) and the changed nets detoured: the net from ret_data[195]'s QN took 519 um of
+# wire where it had 125, at 1,050 ps of slew, and setup at SS went from -110.0 to -498.7 ps. Routed again
+# whole, the top ended at -209.1 ps: the clock nets and the repaired nets took other wires, and the repair,
+# made on the old route's parasitics, no longer fitted them (runs/top_eco.rst). So the top's ECO stays off.
+if {$unroute eq "all"} {
+  set wires 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr wires
+    }
+  }
+  utl::info FLW 118 "every signal net to be routed again: $wires more wires taken off"
+}
+
+if {$unroute eq "all"} {
+  # as in the global route stage
+  global_route -congestion_iterations 20 -allow_congestion -verbose \
+    -congestion_report_file $level_dir/${eco_tag}_congestion.rpt
+} else {
+  # The top's global route ends with overflow at its edges and the partitions' pin edges. Without
+  # -allow_congestion the router went on in maze routing for more than an hour on the ECO's 1,940 nets.
+  global_route -end_incremental -allow_congestion -congestion_report_file $level_dir/${eco_tag}_congestion.rpt
+}
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -123,9 +123,15 @@ $(VIEWS)/bank_partition.lef: $(call stamp,$(VIEW_INPUTS))
 	@mkdir -p $(@D)
 	$(call run_view,lef,ss,lef)
 
+# PARTITION_VIEW_INPUT_SLEW (ps, empty by default) gives every input pin of the timing models that slew limit
+# (flow/model_limits.tcl). Like the other make settings it is no stamp: a changed value needs the models made
+# again (remove them).
+PARTITION_VIEW_INPUT_SLEW ?=
 $(VIEWS)/bank_partition_%.lib: $(call stamp,$(VIEW_INPUTS))
 	@mkdir -p $(@D)
 	$(call run_view,lib,$*,lib_$*)
+	$(if $(PARTITION_VIEW_INPUT_SLEW),LIB_FILE=$@ LIMIT=$(PARTITION_VIEW_INPUT_SLEW) $(OPENROAD) -no_init -exit \
+	  -log $(VIEWS)/lib_$*_limits.log flow/model_limits.tcl > /dev/null || { tail -20 $(VIEWS)/lib_$*_limits.log; exit 1; })
 
 $(VIEWS)/bank_partition.v $(VIEWS)/bank_partition.spef $(VIEWS)/bank_partition.sdc &: $(call stamp,$(VIEW_INPUTS))
 	@mkdir -p $(@D)

@@ -486,6 +486,23 @@ written arcs fall short of it in three ways:
        top's clock tree stage, which places each partition's clock pin one
        mean insertion ahead of the top's registers.
 
+The model has no ``max_transition`` on any pin: ``write_timing_model``
+writes none, and the hand-off views add none by default. Inside the partition
+each input drives a cell of the kit, which allows 320 ps at every corner, so
+an integrator should hold the transition at each partition input within 320
+ps. The top does not: on its routed database of the build of commit 1a3e239,
+675 of the 2,464 partition inputs were over 320 ps at SS, up to 897.8 ps at
+``u_part3/cmd_row[24]``, and the top's worst setup path ends at one of them
+(run record "Top: a slew limit at the partition's inputs").
+``make partition-views PARTITION_VIEW_INPUT_SLEW=320`` writes the models with
+that limit on every input pin.
+
+``make check-timing-model`` compares each model with the partition's own
+timing (its final netlist and sign-off parasitics, and one instance of the
+model with the same arrival and required times and the top's derates). On
+the build of commit 1a3e239 it passes at SS, TT and FF: 6,904 checks a
+corner, none more than 2 ps apart.
+
 The top derates every cell delay by 5%, the model's arcs included, but no
 setup or hold time, so the check arcs carry the partition's derates and a
 clock-to-output arc is an arrival divided by 1.05 or 0.95. OpenSTA keeps only
@@ -662,11 +679,18 @@ sign-off slack at the partition boundary was therefore not to be trusted on
 either side with those models, and flat timing is the reference. The per-pin table of each
 corner is written to ``build/checks/flat_timing/model_vs_flat_func_*.txt``.
 
-Flat timing fails in every mode and corner: func SS setup -693.3 ps, func FF
-hold -171.5 ps, shift FF hold -79.4 ps. The worst setup path (from the return queue's
-read address register to ``u_return_queue.fetch_info``) and the worst FF hold
-path (between two return-queue entries) are in the top's own logic, as in its
-sign-off run.
+On the clean build of 5a7b66a flat timing failed in every mode and corner:
+func SS setup -693.3 ps, func FF hold -171.5 ps, shift FF hold -79.4 ps. On
+the build of commit 1a3e239 (run record "Both levels of commit 1a3e239,
+built from an empty build directory") it still fails in every mode and
+corner, by less: func SS setup -106.7 ps (TT and FF met), and hold from
+-17.7 ps (shift TT) to -23.7 ps (func FF). The worst hold path runs from the
+``ret_ready`` port into queue macro 0's ``wen_in``, which needs 50 ps of
+hold; the worst setup path is the top's broadcast through
+``u_part3/cmd_compare[224]`` into the partition's register
+``in_compare[224]``. At the partitions' pins the model is optimistic against flat
+timing by at most 27.7 ps of setup and 53.8 ps of hold, and no pin misses
+flat timing while it passes the model.
 
 Latency per bank
 ================

@@ -94,7 +94,10 @@ Known misses
    * - top setup
      - -110.0 ps at SS on 347 endpoints (TNS -9.2 ns), worst into
        ``u_part3``'s ``cmd_compare[224]``; output setup -12.2 ps at
-       ``ret_data[207]``; TT and FF met; no repair after routing
+       ``ret_data[207]``; TT and FF met; no repair after routing (three
+       post-route ECO runs ended no better than the route); the worst paths
+       end at partition inputs over 320 ps of transition, which the model
+       does not limit
    * - top hold
      - -10.8 ps at FF (7 endpoints into queue macro 0's ``wen_in``, which
        needs 50 ps of hold), -5.5 ps at SS (``ft_in[130]``)
@@ -132,7 +135,15 @@ Weaknesses found at hand-off:
 * The build below ran stage by stage from an empty build directory, with the
   checkout moved between stages, not as one ``make signoff`` in a fresh
   clone; every stage's inputs equal commit 1a3e239's.
-* ``make check-timing-model`` was not run on this build.
+* ``make check-timing-model`` passes at SS, TT and FF on this build (run
+  after the sign-off runs on the same exports): the partition's model is
+  within 2 ps of the partition's own timing at every pin.
+* The partition's timing model carries no slew limit on its inputs, so
+  neither the top's repair nor sign-off at the top keeps the transition at a
+  partition input within the 320 ps that the partition's cells allow: 675 of
+  the 2,464 partition inputs are over it at SS by the route stage's
+  extraction (up to 897.8 ps at ``u_part3/cmd_row[24]``). An integrator who
+  uses the model should hold each partition input within 320 ps.
 
 Estimates
 =========

@@ -521,3 +521,53 @@ was not reached.
      - 0 router markers; 0 DRC; LVS clean
      - 56,408 um2 die
      - `build_1a3e239.rst`
+   * - top ECO on the routed top, unchanged nets keep their wires
+     - tau_top, 1a3e239 (ECO stage before 4b162c1)
+     - ECO detailed route, stopped (DRT-1231 three times)
+     - -97.0 ps (repair's estimate)
+     - \-
+     - +2.0 ps (repair's estimate)
+     - \-
+     - 18,914 markers at 80% of the first iteration
+     - \-
+     - `top_eco.rst`
+   * - top ECO, every wire taken off, incremental global route
+     - tau_top, 1a3e239 (ECO stage before 4b162c1)
+     - ECO routed and extracted
+     - -498.7 ps
+     - \-
+     - -9.5 ps (FF)
+     - congestion (GRT-0115)
+     - 0 router markers
+     - \-
+     - `top_eco.rst`
+   * - top ECO, every wire taken off, routed again whole
+     - tau_top, 1a3e239 (ECO stage of 4b162c1)
+     - ECO routed and extracted
+     - -209.1 ps
+     - -12.6 ns
+     - -17.6 ps (FF)
+     - 0
+     - 0 router markers
+     - \-
+     - `top_eco.rst`
+   * - top with an input slew limit in the abstract and the views, from the floorplan
+     - tau_top, 1a3e239 with the limit (scratch build folder)
+     - global route, setup repair (stopped)
+     - -213.8 ps
+     - \-
+     - \-
+     - 98 tracks
+     - \-
+     - \-
+     - `top_model_slew.rst`
+   * - top global route with the limited views and setup repair over every endpoint, on 1a3e239's clock-tree database
+     - tau_top, 1a3e239 (scratch copy of the stage)
+     - global route, after repair
+     - -50.0 ps
+     - -1.4 ns
+     - -10.5 ps (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_model_slew.rst`

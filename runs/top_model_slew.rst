@@ -1,0 +1,112 @@
+=============================================
+Top: a slew limit at the partition's inputs
+=============================================
+
+Cause
+=====
+
+The routed top of the build of commit 1a3e239 (``runs/build_1a3e239.rst``)
+missed setup by 110.0 ps at SS. Its worst path ends at
+``u_part3/cmd_compare[224]``: a broadcast register in the north band drives,
+through a BUFx24 (``wire14923``), a 65.8 fF net of about 200 um (83 um of it
+on M3) into the partition's pin, where the transition is 815 ps. The wire
+takes 271 ps, and the partition's model, whose setup tables run over the
+data pin's transition, asks 187 ps of setup time at that transition::
+
+     2   69.4377    0.0214    0.0452    0.6520 v wire14923/Y (BUFx24_ASAP7_75t_SL)
+                    0.8150    0.2709    0.9229 v u_part3/cmd_compare[224] (bank_partition)
+    ...
+                             -0.1869    0.8129   library setup time
+                                       -0.1100   slack (VIOLATED)
+
+The partition's timing model, written by ``write_timing_model``, has no
+``max_transition`` on any pin, and the top's repair has no limit there to
+keep. Counted on that routed top with the route stage's parasitics at SS
+(a query session on ``9_route.odb`` and ``9_route.spef``):
+
+.. list-table:: Partition input pins by transition at SS
+   :header-rows: 1
+
+   * - Over
+     - 100 ps
+     - 150 ps
+     - 200 ps
+     - 320 ps
+   * - Pins (of 2,464 partition inputs, 616 a copy with the clock)
+     - 1,766
+     - 1,277
+     - 991
+     - 675
+
+The worst is ``u_part3/cmd_row[24]`` at 897.8 ps. Inside the partition each
+input drives a cell of the kit, whose libraries allow 320 ps at every corner
+(``default_max_transition``), and sign-off reads only the model at the top,
+so these misses appeared only in flat timing (the partitions' input buffers
+over their limit in ``make check-flat-timing``).
+
+Fix
+===
+
+``flow/model_limits.tcl`` adds ``max_transition : 320`` to every input pin
+of a partition model. ``make partition-views PARTITION_VIEW_INPUT_SLEW=320``
+runs it on each hand-off model after it is written; the top reads those
+models from its clock-tree stage on, and sign-off reads them at the top. It
+is off by default, since no routed top with it has been signed off yet (runs
+below). The runs used a version that the view script called directly, with
+the same function and the same models (byte for byte at SS).
+
+Runs
+====
+
+The limit in the abstract as well
+---------------------------------
+
+A first version also gave the abstract's models (``flow/top/abstract.tcl``),
+which the top reads up to placement, the same limit, and the top was run
+again from its floorplan in a copy of the build directory (``THREADS=6``,
+with the global-route change below). Placement's repair then found 78 slew
+violations where it had found 91, and put in 123 buffers where it had put
+395: with placement's estimates few partition inputs come near the limit.
+But the global placement had moved, and the global route ended with 98
+tracks of overflow (64 on M6) where it had ended with none, at -291.1 ps
+(TNS -15.3 ns) before repair against -130.3 ps; after setup repair over
+every endpoint it was still at -213.8 ps with 402 endpoints failing. The run
+was stopped there, and the abstract keeps no limit.
+
+That run also showed that the top's power-grid, global-placement, scan-chain
+and placement stages did not depend on the abstract's models, which each of
+them reads: the first attempt went from the floorplan straight to the clock
+tree on the old placement. ``flow/top.mk`` now lists the models for each of
+them (commit 45e415a).
+
+Global route on the clock-tree database of commit 1a3e239
+---------------------------------------------------------
+
+The global-route stage, with setup repair over every failing endpoint
+(``-repair_tns 100``, where it had repaired the worst endpoint only), on a
+copy of the build of commit 1a3e239's ``8_cts.odb`` with the limited models
+(a scratch folder and a copy of ``flow/top/global_route.tcl`` with that one
+change, ``THREADS=4``), against the same stage of that build
+(``9_global_route.log`` of each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Build of 1a3e239
+     - Limited models, every endpoint
+   * - After the route
+     - -130.3 ps (TNS -3.3 ns), no overflow
+     - the same
+   * - ``repair_design``
+     - 232 slew violations, 507 buffers in 435 nets
+     - 461 slew violations, 862 buffers in 533 nets
+   * - Setup repair
+     - -63.5 ps (worst endpoint only)
+     - -50.0 ps, 8 endpoints left of 193 (36 buffers, 438 cells resized)
+   * - Hold repair (``RSZ-0064`` in both)
+     - 20 buffers, -20.5 ps
+     - 23 buffers, -10.5 ps (queue macro 1's ``wdata_in[33]``)
+   * - End of stage
+     - -63.1 ps (TNS -3.2 ns), hold -20.5 ps
+     - -50.0 ps (TNS -1.4 ns), hold -10.5 ps; no overflow

@@ -74,16 +74,23 @@ and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNO
 top's routing, DRC and LVS; its clock slew; its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
-(`runs/top_grid_blockage.rst`). CI passes 11 of 11 in a fresh clone of commit `173c1af` (13 min 1 s), and did in one of `1a3e239` (15 min 48 s).
+(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `173c1af` (13 min 1 s), and did in one of `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Top setup, -110.0 ps at SS (347 endpoints, TNS -9.2 ns, worst `cmd_compare[224]` into `u_part3`), and output
-  setup -12.2 ps (`ret_data[207]`). Repair at global route reached -63.1 ps by its own estimate; its setup repair
-  works on the worst endpoint only, and repair_design there costs 141 ps that setup repair wins back (cause not
-  traced). The top's post-route ECO stays off (`TOP_ECO = 0`).
+  setup -12.2 ps (`ret_data[207]`). The worst paths end at partition inputs whose wires the top never buffered: the
+  partition's timing model carries no slew limit on its inputs, and 675 of its 2,464 input pins sat over 320 ps at SS
+  on that routed top (`cmd_compare[224]` at 817 ps, 271 ps of wire delay and 187 ps of setup time at that transition;
+  `runs/top_model_slew.rst`). With the limit in the models (`PARTITION_VIEW_INPUT_SLEW=320`, off by default) and setup
+  repair over every endpoint, the global-route stage on that build's clock-tree database ended at -50.0 ps instead of
+  -63.1 ps; with the clock-tree stage run again on the limited models it did worse, and no routed top with the limit
+  has been signed off. Repair at global route otherwise works on the worst endpoint only. The top's post-route ECO
+  stays off (`TOP_ECO = 0`): three ECO runs on the routed top ended no better than the route (`runs/top_eco.rst`).
 - Top hold: -10.8 ps at FF (7 endpoints into queue macro 0's `wen_in`, which needs 50 ps of hold) and -5.5 ps at SS
   (`ft_in[130]` into the feedthrough).
-- Top slew (525 pins at SS, no repair after routing) and capacitance (2 pins).
+- Top slew (525 pins at SS, no repair after routing) and capacitance (2 pins). Sign-off at the top does not see the
+  675 partition inputs over 320 ps (the model has no limit there); flat timing shows them at the partitions' input
+  buffers.
 - Top port skew, 48.4 ps at SS against 45.5 ps (14 port registers of the return queue).
 - The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads 4.17% and 4.49%; a `tool:`
   row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and 1.82%.
@@ -92,7 +99,6 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Port budgets: `make check-budgets` fails: functional input maxima up to 679.2 ps and output maxima up to 593.4 ps
   against 500 ps, and 4 `scan_out` minima looser than the top's -15.0 ps, in both modes.
 - Flat timing fails in every mode and corner on hold (-17.7 to -23.7 ps), and at func SS on setup (-106.7 ps).
-- `make check-timing-model` was not run on this build.
 - Mutants meet both bars at both levels, but the partition's survivors have no test that can tell them from the
   design: in the bank slice, write and read enables stuck on that only rewrite a row with the data it already holds
   or add idle reads, a kind that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a

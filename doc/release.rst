@@ -11,7 +11,10 @@ empty build directory"). The partition is signed off; the top is not, and
 every miss below stands in ``signoff/pending`` with its figure. Release 1.0
 was first made from the clean build of commit 9865eb6 (run record "Sign-off:
 the first runs", section "Sign-off from a clean checkout of 9865eb6"), whose
-figures the later commits improve on.
+figures the later commits improve on. The commits after 1a3e239 change no
+stage script or input of the default flow, only make's dependencies,
+settings that are off by default (the top's post-route ECO and a slew limit
+on the partition models' inputs), the pending list and the records.
 
 Contents
 ========

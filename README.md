@@ -25,7 +25,9 @@ specification is `doc/spec.rst`, the port and register behaviour `doc/interface.
 The design is **not signed off**: the partition is, the top is not. The figures below come from the build of commit
 `1a3e239` from an empty build directory (`runs/build_1a3e239.rst`): every stage ran once on inputs equal to that
 commit's, the partition and the top's synthesis started at `57a6198` (same files for those stages) and the checkout
-moved to `1a3e239` before the top's floorplan; it is not the single `make signoff` command in a fresh clone. Its
+moved to `1a3e239` before the top's floorplan; it is not the single `make signoff` command in a fresh clone. The
+later commits change no stage script or input of the default flow: only make's dependencies, settings that are off by
+default (the top's post-route ECO, a slew limit in the partition's models), the pending list and the records. Its
 verdicts:
 
 | Level | `signoff run --record` | `signoff run --release` |

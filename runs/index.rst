@@ -571,3 +571,13 @@ was not reached.
      - \-
      - \-
      - `top_model_slew.rst`
+   * - top with the limited views from the clock tree on, setup repair over every endpoint at global route
+     - tau_top, 1a3e239 with the limit (copy of the build folder)
+     - global route, after repair
+     - -107.2 ps
+     - -11.3 ns
+     - -10.7 ps (repair's estimate)
+     - \-
+     - \-
+     - \-
+     - `top_model_slew.rst`

@@ -110,3 +110,45 @@ change, ``THREADS=4``), against the same stage of that build
    * - End of stage
      - -63.1 ps (TNS -3.2 ns), hold -20.5 ps
      - -50.0 ps (TNS -1.4 ns), hold -10.5 ps; no overflow
+
+The clock-tree stage on the limited models
+------------------------------------------
+
+The flow's own order, in a copy of the build directory of commit 1a3e239
+(``THREADS=6``): the hand-off models made again with the limit, then the
+top's clock-tree and global-route stages (the latter with setup repair over
+every endpoint). The clock-tree stage's ``repair_design`` now found 446 slew
+violations where it had found 109, and put in 832 buffers in 444 nets where
+it had put 203 in 123. The tree itself came out the same (1,285 clock gates,
+310 tree buffers, 174 delay buffers).
+
+.. list-table:: Global-route stage (``9_global_route.log``)
+   :header-rows: 1
+
+   * - Step
+     - Build of 1a3e239
+     - Limited models from the clock tree on
+   * - After the route
+     - -130.3 ps (TNS -3.3 ns)
+     - -155.3 ps (TNS -9.7 ns)
+   * - ``repair_design``
+     - 232 slew violations, 507 buffers
+     - 281 slew violations, 455 buffers
+   * - Setup repair
+     - -63.5 ps (worst endpoint only)
+     - -135.7 ps, 324 endpoints left of 368
+   * - Hold repair
+     - 20 buffers (``RSZ-0064``)
+     - 314 buffers, met by its estimate
+   * - End of stage
+     - -63.1 ps (TNS -3.2 ns), hold -20.5 ps
+     - -107.2 ps (TNS -11.3 ns), hold -10.7 ps
+
+This run was not routed. The limit helps where the tree and its repair are
+as before (the scratch run above) and costs where the clock-tree stage
+repairs against it. In both stages the cost comes with the buffers that
+``repair_design`` adds: the spine's rows are 80% used at global route
+(``report_design_area``), and the legalizations after repair move cells up
+to 83 to 110 um (the ECO's legalization moved a repair buffer 83.2 um,
+``runs/top_eco.rst``), so a buffer put on a long wire may land far from it.
+That is not traced further here.

@@ -147,3 +147,11 @@ side), and passes::
     TIMING MODEL PASS ss: 6904 checks compared, 0 beyond 2.0 ps, 0 timed on one side only; setup largest deviation -0.3 ps at cmd_operand[182] max_fall, 250 condition (partition 190.5, model 190.2); hold largest deviation -0.2 ps at cmd_operand[165] min_rise, 250 condition (partition 89.6, model 89.4); outputs' hold from the one arc differs by up to +21.2 ps (rsp_data[105])
     TIMING MODEL PASS tt: 6904 checks compared, 0 beyond 2.0 ps, 0 timed on one side only; setup largest deviation -0.2 ps at rsp_data[171] max_fall, 250 condition (partition 275.8, model 275.6); hold largest deviation +0.2 ps at cmd_row[3] min_fall, 250 condition (partition 77.2, model 77.5); outputs' hold from the one arc differs by up to +14.8 ps (rsp_data[73])
     TIMING MODEL PASS ff: 6904 checks compared, 0 beyond 2.0 ps, 0 timed on one side only; setup largest deviation -0.3 ps at rsp_data[62] max_rise, 250 condition (partition 295.4, model 302.9); hold largest deviation +0.3 ps at rsp_data[62] min_rise, 250 condition (partition 101.4, model 101.7); outputs' setup from the one arc differs by up to +12.0 ps (rsp_data[73])
+
+The top's IR item, a ``tool:`` row, was run again alone with the same
+command version (``signoff run signoff/tau_top.toml --only ir -j 2`` into a
+folder of its own, 18 min 19 s) on the same database, and reads the same::
+
+    OPEN  ir           0 of 2 items passed, 1096 s
+            fail drop/VDD: 4.1681 % (at most 2), 29.2 mV at u_part3 (215.364, 159.188) [open: tool: ...]
+            fail drop/VSS: 4.4907 % (at most 2), 31.4 mV at u_part0 (44.58, 57.64) [open: tool: ...]

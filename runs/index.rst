@@ -581,3 +581,13 @@ was not reached.
      - \-
      - \-
      - `top_model_slew.rst`
+   * - top with the limited views at global route only, routed
+     - tau_top, 1a3e239 (scratch copies of the stages)
+     - detailed route, extracted (route stage's figures)
+     - -88.2 ps
+     - -3.6 ns
+     - -11.0 ps (FF)
+     - 0
+     - 0 router markers
+     - \-
+     - `top_model_slew.rst`

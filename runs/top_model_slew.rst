@@ -111,6 +111,37 @@ change, ``THREADS=4``), against the same stage of that build
      - -63.1 ps (TNS -3.2 ns), hold -20.5 ps
      - -50.0 ps (TNS -1.4 ns), hold -10.5 ps; no overflow
 
+Routed
+~~~~~~
+
+That global-route database was routed by the route stage's script in the
+scratch folder (``DROUTE_END_ITER=15``, ``THREADS=10``): 34,423 markers after
+the first iteration, 0 after nine (1 h 1 min, peak 31.3 GB). The route
+stage's own extracted figures, against the build of 1a3e239's (which read
+-109.99 ps where sign-off read -110.0 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of 1a3e239 (``9_route``)
+     - Limited models at global route, routed
+   * - Setup at SS
+     - -109.99 ps (TNS -6,968 ps)
+     - -88.15 ps (TNS -3,627 ps), worst ``u_part3/cmd_compare[237]``
+   * - Hold at SS / FF
+     - -20.36 / -24.04 ps
+     - -4.02 / -10.98 ps
+   * - Partition inputs over 320 / 200 / 100 ps at SS
+     - 675 / 991 / 1,766
+     - 259 / 469 / 1,206
+   * - Slew violations at SS (partition inputs counted only with the limit)
+     - 525
+     - 606 (259 of them partition inputs)
+
+This top was not signed off: it is not what the flow builds, since the flow's
+clock-tree stage would read the limited models too (the next run).
+
 The clock-tree stage on the limited models
 ------------------------------------------
 

@@ -85,7 +85,8 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   on that routed top (`cmd_compare[224]` at 817 ps, 271 ps of wire delay and 187 ps of setup time at that transition;
   `runs/top_model_slew.rst`). With the limit in the models (`PARTITION_VIEW_INPUT_SLEW=320`, off by default) and setup
   repair over every endpoint, the global-route stage on that build's clock-tree database ended at -50.0 ps instead of
-  -63.1 ps; with the clock-tree stage run again on the limited models it ended at -107.2 ps, and no routed top
+  -63.1 ps, and that top routed read -88.2 ps at SS by the route stage's extraction (259 partition inputs still over
+  320 ps), against -110.0 ps; with the clock-tree stage run again on the limited models it ended at -107.2 ps, and no routed top
   with the limit has been signed off. Repair at global route otherwise works on the worst endpoint only. The top's post-route ECO
   stays off (`TOP_ECO = 0`): three ECO runs on the routed top ended no better than the route (`runs/top_eco.rst`).
 - Top hold: -10.8 ps at FF (7 endpoints into queue macro 0's `wen_in`, which needs 50 ps of hold) and -5.5 ps at SS

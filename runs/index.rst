@@ -591,3 +591,13 @@ was not reached.
      - 0 router markers
      - \-
      - `top_model_slew.rst`
+   * - top global route with repair's far buffers taken off and the route made again, on 1a3e239's clock-tree database
+     - tau_top, 1a3e239 (scratch copy of the stage)
+     - global route, after repair
+     - -49.0 ps
+     - -3.4 ns
+     - -4.7 ps (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_model_slew.rst`

@@ -183,3 +183,54 @@ repairs against it. In both stages the cost comes with the buffers that
 to 83 to 110 um (the ECO's legalization moved a repair buffer 83.2 um,
 ``runs/top_eco.rst``), so a buffer put on a long wire may land far from it.
 That is not traced further here.
+
+Repair's buffers that legalization moves away
+---------------------------------------------
+
+Of the 539 buffers that the global-route stage of the build of 1a3e239 added
+(a query on its ``8_cts.odb`` and ``9_global_route.odb``), 131 stand more
+than 5 um outside the box of their driver and loads after legalization, 72
+of them more than 20 um, up to 62.5 um (``wire15308``, a BUFx16f). A buffer
+there takes its net out and back.
+
+A scratch copy of the stage on the same clock-tree database, without the
+input slew limit and with setup repair on the worst endpoint as in the
+flow, took off the buffers that ``repair_design`` had put in and
+legalization had left more than 5 um outside their nets' box, and then routed
+globally again whole instead of incrementally (``THREADS=2``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Build of 1a3e239
+     - Far buffers taken off
+   * - After the route
+     - -130.3 ps (TNS -3.3 ns)
+     - the same
+   * - ``repair_design`` and legalization, placement parasitics
+     - \-
+     - -101.4 ps; 507 buffers, 131 of them more than 5 um outside their
+       nets' box, taken off (``RSZ-0026``)
+   * - After the route that follows
+     - -271.4 ps (incremental route)
+     - -83.9 ps (TNS -8.7 ns, route made again whole)
+   * - Setup repair (worst endpoint only)
+     - -63.5 ps
+     - -49.0 ps (201 endpoints still failing by its count)
+   * - Hold repair (``RSZ-0064`` in both)
+     - 20 buffers, -20.5 ps
+     - 3 buffers
+   * - End of stage
+     - -63.1 ps (TNS -3.2 ns), hold -20.5 ps; no overflow
+     - -49.0 ps (TNS -3.4 ns), hold -4.7 ps; no overflow
+
+The loss over ``repair_design`` at global route (141 ps in the build of
+1a3e239, its cause not traced until now) is gone: the far buffers, or the
+incremental route after them, cost it. This run changes both and does not
+tell them apart. The buffers taken off leave their nets' slew as it was
+before ``repair_design``.
+
+This database was not routed this session. Taking off far buffers this way,
+with the input slew limit and setup repair over every endpoint, is the next
+change to try in the flow's global-route stage.

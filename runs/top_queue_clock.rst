@@ -105,7 +105,9 @@ parasitics (``9_global_route.log``):
 The top of commit 4bd1a0a reached -92.8 ps and -221.6 ps of hold at the same
 step. The step over repair_design still loses 141 ps with the registers
 held, so the loss of that step does not come from registers moving; its
-cause is not traced.
+cause was not traced here (a later run, ``top_model_slew.rst``, section
+"Repair's buffers that legalization moves away", finds 131 of repair's
+buffers left more than 5 um outside their nets' box).
 
 The same stage without repair_design, on a copy of this top's clock-tree
 database (a scratch copy of the stage script, 4 threads): setup repair took

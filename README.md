@@ -76,7 +76,7 @@ and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNO
 top's routing, DRC and LVS; its clock slew; its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
-(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `173c1af` (13 min 1 s), and did in one of `1a3e239` (15 min 48 s).
+(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `78eec28` (14 min 4 s), and did in ones of `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Top setup, -110.0 ps at SS (347 endpoints, TNS -9.2 ns, worst `cmd_compare[224]` into `u_part3`), and output

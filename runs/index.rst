@@ -601,3 +601,13 @@ was not reached.
      - \-
      - \-
      - `top_model_slew.rst`
+   * - top global route with repair's far buffers taken off, routed
+     - tau_top, 1a3e239 (scratch copies of the stages)
+     - detailed route, extracted (route stage's figures)
+     - -82.4 ps
+     - -8.1 ns
+     - -19.2 ps (SS)
+     - 0
+     - 0 router markers
+     - \-
+     - `top_model_slew.rst`

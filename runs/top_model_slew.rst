@@ -231,6 +231,34 @@ incremental route after them, cost it. This run changes both and does not
 tell them apart. The buffers taken off leave their nets' slew as it was
 before ``repair_design``.
 
-This database was not routed this session. Taking off far buffers this way,
-with the input slew limit and setup repair over every endpoint, is the next
+That database was then routed by the route stage's script in the scratch
+folder (``DROUTE_END_ITER=15``, ``THREADS=10``; 34,075 markers after the
+first iteration, 0 after ten, 54 min, peak 31.3 GB). The route stage's own
+extracted figures, and a query session on its database at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of 1a3e239 (``9_route``)
+     - Far buffers taken off, routed
+   * - Setup at SS
+     - -109.99 ps (TNS -6,968 ps)
+     - -82.40 ps (TNS -8,118 ps), worst ``ret_ready`` into
+       ``u_return_queue.pre_data[204]``
+   * - Hold at SS / FF
+     - -20.36 / -24.04 ps
+     - -19.19 / -9.84 ps
+   * - Partition inputs over 320 ps at SS
+     - 675
+     - 676
+   * - Slew / capacitance violations at SS (partition inputs not counted)
+     - 525 / 2
+     - 591 / 3
+
+Worst slack is better by 27.6 ps, total negative slack worse by 1.2 ns, and
+the slew violations stand as before, since the buffers taken off leave their
+nets unrepaired. It was not signed off. Taking off far buffers this way,
+with the input slew limit and setup repair over every endpoint, and placing
+repair's long-wire buffers where rows are near their nets, is the next
 change to try in the flow's global-route stage.

@@ -89,8 +89,9 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   320 ps), against -110.0 ps; with the clock-tree stage run again on the limited models it ended at -107.2 ps, and no routed top
   with the limit has been signed off. Repair at global route otherwise works on the worst endpoint only, and
   of the 539 buffers that it adds, 131 end more than 5 um outside their nets' box after legalization; taken off (and the
-  route made again), a scratch copy of the stage ended at -49.0 ps and -4.7 ps of hold instead of -63.1 and -20.5 ps
-  (`runs/top_model_slew.rst`); not yet in the flow or routed. The top's post-route ECO
+  route made again), a scratch copy of the stage ended at -49.0 ps and -4.7 ps of hold instead of -63.1 and -20.5 ps,
+  and routed read -82.4 ps (TNS -8.1 ns) by the route stage's extraction (`runs/top_model_slew.rst`); not yet in the
+  flow or signed off. The top's post-route ECO
   stays off (`TOP_ECO = 0`): three ECO runs on the routed top ended no better than the route (`runs/top_eco.rst`).
 - Top hold: -10.8 ps at FF (7 endpoints into queue macro 0's `wen_in`, which needs 50 ps of hold) and -5.5 ps at SS
   (`ft_in[130]` into the feedthrough).

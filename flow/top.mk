@@ -70,7 +70,7 @@ $(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl flow/top/legalize.tcl $(TOP_SETU
 # hold from -34.5 to -3.2 ps, still without overflow. On the next run setup went from -270.1 to -299.2 ps, the
 # hold repair and legalization undoing the setup repair, with hold met (runs/partition_operand_register.rst).
 TOP_GRT_REPAIR ?= 1
-$(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl flow/top/legalize.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
+$(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl flow/top/legalize.tcl flow/model_limits.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
 	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)
 
 # TOP_DROUTE_END_ITER bounds the detailed router's iterations, counted from zero (empty: the router's own

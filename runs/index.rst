@@ -611,3 +611,43 @@ was not reached.
      - 0 router markers
      - \-
      - `top_model_slew.rst`
+   * - top global route with resistance-aware layers (20% critical), worst-endpoint repair, on 1a3e239's clock-tree database
+     - tau_top, 1a3e239 (copy of the build directory)
+     - global route, after repair
+     - -32.0 ps
+     - -0.18 ns
+     - -1.7 ps (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_route_layers.rst`
+   * - the same with setup repair over every endpoint (the flow's stage from then on)
+     - tau_top, 1a3e239 (copy of the build directory)
+     - global route, after repair
+     - -25.6 ps
+     - -0.03 ns
+     - -3.2 ps (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_route_layers.rst`
+   * - the same with repair's far buffers taken off
+     - tau_top, 1a3e239 (copy of the build directory)
+     - global route, after repair
+     - -25.2 ps
+     - -0.03 ns
+     - -3.5 ps (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_route_layers.rst`
+   * - the same with the partition's input slew limit at global route
+     - tau_top, 1a3e239 (copy of the build directory)
+     - global route, after repair
+     - -139.6 ps
+     - -1.4 ns
+     - 0.0 ps (repair's estimate)
+     - 3 tracks
+     - \-
+     - \-
+     - `top_route_layers.rst`

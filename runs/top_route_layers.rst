@@ -1,0 +1,116 @@
+=====================================================
+Top: resistance-aware layers at global route
+=====================================================
+
+Cause
+=====
+
+The routed top of the build of commit 1a3e239 (``runs/build_1a3e239.rst``)
+missed setup by 110.0 ps at SS; its worst path took 271 ps in one wire from
+a BUFx24 into ``u_part3/cmd_compare[224]``, about 200 um of which 83 um lay
+on M3 (``runs/top_model_slew.rst``). The kit's wire resistance a micron
+(the platform's ``setRC.tcl``, read by the flow) is 36.3 ohm on M3, 20.3 on
+M4, 19.3 on M5, 11.9 on M6 and 12.5 on M7: a long wire on M3 has three times
+the resistance of one on M6. The top's global route assigned layers by
+congestion alone; at that build's first route M6 was 25.9% and M7 15.3%
+used, against 54.5% on M3.
+
+OpenROAD's ``global_route -resistance_aware`` assigns the layers of the
+most critical nets (``-critical_nets_percentage``) by their resistance. It
+had never been used in the flow.
+
+Counted over the guides of every net into a partition input (a query
+session on each ``9_global_route.odb``), the route moved up:
+
+.. list-table:: Guide length of the partitions' input nets by layer (um)
+   :header-rows: 1
+
+   * - Global route
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - Build of 1a3e239
+     - 68,126
+     - 101,479
+     - 99,281
+     - 88,543
+     - 101,535
+   * - Resistance-aware, 20% critical (run 2 below)
+     - 51,888
+     - 79,085
+     - 94,024
+     - 126,246
+     - 130,588
+
+Runs at global route
+====================
+
+Each run is the global-route stage, with a variant of
+``flow/top/global_route.tcl``, on a copy of the build directory of commit
+1a3e239 (the same ``8_cts.odb``, run by make, ``THREADS=3``), four side by
+side. All four give the first route ``-resistance_aware
+-critical_nets_percentage 20``; they differ in setup repair (the worst
+endpoint only, or every failing endpoint: ``-repair_tns 100``), in taking
+off repair's buffers that legalization leaves more than 5 um outside their
+nets' box (and then routing again whole), and in a 320 ps slew limit on the
+partition's inputs read at this stage only. Figures are each stage's own, at
+SS with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - After the first route
+     - After ``repair_design``
+     - End of stage, setup
+     - End of stage, hold
+     - Overflow
+   * - Build of 1a3e239 (no resistance-aware layers, worst endpoint)
+     - -130.3 ps (TNS -3.3 ns)
+     - -271.4 ps
+     - -63.1 ps (TNS -3.2 ns)
+     - -20.5 ps
+     - 0
+   * - 1: worst endpoint
+     - -28.4 ps (TNS -0.93 ns)
+     - -68.6 ps
+     - -32.0 ps (TNS -0.18 ns)
+     - -1.7 ps
+     - 0
+   * - 2: every endpoint
+     - the same
+     - the same
+     - -25.6 ps (TNS -0.03 ns), 2 endpoints
+     - -3.2 ps
+     - 0
+   * - 3: every endpoint, far buffers off
+     - the same
+     - 105 of 466 buffers taken off
+     - -25.2 ps (TNS -0.03 ns)
+     - -3.5 ps
+     - 0
+   * - 4: as 3, with the slew limit
+     - the same
+     - 842 buffers, 111 taken off
+     - -139.6 ps (TNS -1.4 ns)
+     - 0.0 ps
+     - 3 tracks
+
+In run 3 the route made again after the buffers were taken off left 1,001
+warnings of a pin without a route (``EST-0026``), which runs 1 and 2 do not
+have; its figures match run 2's. Run 4's setup repair ended at -64.0 ps, and
+hold repair and the last legalization took it to -139.6 ps; the slew limit
+stays out of the stage.
+
+Run 2 is now the flow's stage (``flow/top/global_route.tcl``): resistance-
+aware layers for the 20% most critical nets and setup repair over every
+failing endpoint. The settings for far buffers and for a slew limit at this
+stage stay in the script, off. The worst endpoints after it:
+``req_ready`` (-25.8 ps, from the ``tile_wr_valid`` port through 12 levels
+of logic, the register clocked 60 ps before the port's reference) and
+``u_return_queue.pre_data[63]`` (-2.5 ps); every other endpoint meets. The
+worst partition input, ``u_part3/cmd_compare[218]``, meets by 6.4 ps with
+239 ps of wire delay and 719 ps of transition at the pin. Hold misses are on
+the queue macros' ``wen_in`` (-3.2 ps, 50 ps of hold asked by the macro).

@@ -651,3 +651,23 @@ was not reached.
      - \-
      - \-
      - `top_route_layers.rst`
+   * - top global route with resistance-aware layers (50% critical), every endpoint
+     - tau_top, 1a3e239 (copy of the build directory)
+     - global route, after repair
+     - -134.1 ps
+     - -0.31 ns
+     - 0.0 ps (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_route_layers.rst`
+   * - top with resistance-aware global route (20%), routed by the flow
+     - tau_top, 29b4bf7 (stages to the clock tree from the build of 1a3e239, same inputs)
+     - detailed route, extracted (route stage's figures)
+     - -97.5 ps
+     - -5.3 ns
+     - -7.7 ps (SS), -0.8 ps (FF)
+     - 0
+     - 3 router markers (1 short to VSS)
+     - \-
+     - `top_route_layers.rst`

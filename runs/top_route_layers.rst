@@ -114,3 +114,82 @@ of logic, the register clocked 60 ps before the port's reference) and
 worst partition input, ``u_part3/cmd_compare[218]``, meets by 6.4 ps with
 239 ps of wire delay and 719 ps of transition at the pin. Hold misses are on
 the queue macros' ``wen_in`` (-3.2 ps, 50 ps of hold asked by the macro).
+
+A fifth run, resistance-aware layers for the 50% most critical nets and
+setup repair over every endpoint, read -29.0 ps after the first route (no
+better than 20%) and ended the stage at -134.1 ps; the flow keeps 20%.
+
+Routed
+======
+
+The flow's route stage on run 2's database (``make top-route THREADS=10``,
+in the same build directory): 32,414 markers after the first iteration,
+3 after the fifteenth, where ``TOP_DROUTE_END_ITER`` stops it (1 h 6 min,
+peak 32.7 GB); the build of 1a3e239 reached 0. The three are on M3 against
+the supply rails in the spine: two metal-spacing markers (``net14707`` and
+``net8726`` against VDD and VSS) and one short (``net9607`` to VSS at
+x 109.46, y 208.96 um). The route stage's own extracted figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build of 1a3e239
+     - Resistance-aware global route
+   * - Setup at SS
+     - -109.99 ps (TNS -6,968 ps)
+     - -97.46 ps (TNS -5,338 ps), worst ``e1_lower_wins[19]``
+   * - Setup at FF
+     - met
+     - +93.8 ps
+   * - Hold at SS / FF
+     - -20.36 / -24.04 ps
+     - -7.69 / -0.80 ps
+   * - Router markers
+     - 0
+     - 3
+
+Global route against the routed top
+-----------------------------------
+
+The stage ended at -25.6 ps and the route at -97.5 ps: a loss of 72 ps,
+where the build of 1a3e239 lost 47 ps (-63.1 to -110.0 ps). The worst
+routed path, from ``e0_opcode[1]`` to ``e1_lower_wins[19]``, read with
+global-route parasitics and with the route's extraction (query sessions on
+``9_global_route.odb`` and on ``9_route.odb`` with ``9_route.spef``), has the
+same cells and placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Global route
+     - Routed
+   * - Launch clock
+     - 370.5 ps
+     - 402.7 ps
+   * - Capture clock
+     - 304.3 ps
+     - 324.9 ps
+   * - ``_79705_/Y`` net: load, wire delay
+     - 28.6 fF, 39.1 ps
+     - 41.9 fF, 67.6 ps
+   * - ``place7961/Y`` net (71 loads): load, wire delay
+     - 77.7 fF, 38.0 ps
+     - 78.9 fF, 74.6 ps
+   * - Arrival at the endpoint
+     - 1,187.5 ps
+     - 1,305.0 ps
+   * - Slack
+     - +0.9 ps
+     - -97.5 ps
+
+With almost the same load, the 71-load net's wire delay doubles: the
+global-route estimate, made with the platform's per-layer resistance and
+capacitance (``setRC.tcl``), is short of the extraction (the kit's
+``rcx_patterns.rules``) in resistance, and the clock's routed insertion is
+20 to 32 ps longer than its estimate. Repair at global route therefore
+stops at paths that the route then misses. Not yet run: per-layer
+resistance and capacitance fitted to this route's extraction (the RC correlation of
+OpenROAD-flow-scripts, its ``correlateRC.py``) for the estimates of the placement, clock-tree
+and global-route stages, so that repair sees the routed delays.

@@ -11,10 +11,16 @@ empty build directory"). The partition is signed off; the top is not, and
 every miss below stands in ``signoff/pending`` with its figure. Release 1.0
 was first made from the clean build of commit 9865eb6 (run record "Sign-off:
 the first runs", section "Sign-off from a clean checkout of 9865eb6"), whose
-figures the later commits improve on. The commits after 1a3e239 change no
-stage script or input of the default flow, only make's dependencies,
-settings that are off by default (the top's post-route ECO and a slew limit
-on the partition models' inputs), the pending list and the records.
+figures the later commits improve on. Commit 29b4bf7 changed the top's
+global-route stage (resistance-aware layers and setup repair over every
+endpoint, run record "Top: resistance-aware layers at global route"); the
+top built with it reads less setup and hold miss, but its route ended with
+three router markers, one of them a short to VSS, so the release stays on
+the build of 1a3e239, whose route is clean. The other commits after 1a3e239
+change no stage script or input of the default flow, only make's
+dependencies, settings that are off by default (the top's post-route ECO and
+a slew limit on the partition models' inputs), the pending list and the
+records.
 
 Contents
 ========

@@ -186,7 +186,7 @@ same cells and placement:
 
 With almost the same load, the 71-load net's wire delay doubles: the
 global-route estimate, made with the platform's per-layer resistance and
-capacitance (``setRC.tcl``), is short of the extraction (the kit's
+capacitance (``setRC.tcl``), is short of the extraction (the platform's
 ``rcx_patterns.rules``) in resistance, and the clock's routed insertion is
 20 to 32 ps longer than its estimate. Repair at global route therefore
 stops at paths that the route then misses. Not yet run: per-layer

@@ -22,27 +22,30 @@ specification is `doc/spec.rst`, the port and register behaviour `doc/interface.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. The figures below come from the build of commit
-`1a3e239` from an empty build directory (`runs/build_1a3e239.rst`): every stage ran once on inputs equal to that
-commit's, the partition and the top's synthesis started at `57a6198` (same files for those stages) and the checkout
-moved to `1a3e239` before the top's floorplan; it is not the single `make signoff` command in a fresh clone. The
-later commits change no stage script or input of the default flow: only make's dependencies, settings that are off by
-default (the top's post-route ECO, a slew limit in the partition's models), the pending list and the records. Its
-verdicts:
+The design is **not signed off**: the partition is, the top is not. The partition's figures come from the build of
+commit `1a3e239` from an empty build directory (`runs/build_1a3e239.rst`). The top's figures come from its build of
+commit `29b4bf7` (`runs/top_route_layers.rst`): that commit changed the top's global-route stage (resistance-aware
+layer assignment for the 20% most critical nets, setup repair over every failing endpoint), and the top's stages from
+global route on ran with its files, in a copy of the build of `1a3e239` whose earlier stages have the same inputs; it
+is not the single `make signoff` command in a fresh clone. The later commits change only the pending list, the
+records and the documents. Its verdicts:
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
-| `bank_partition` | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
-| `tau_top` | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
+| `bank_partition` (build of `1a3e239`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
+| `tau_top` (build of `29b4bf7`) | SIGNOFF FAIL, 23 passed; failed: routing, lvs, slack, clocks, levels; open: electrical | SIGNOFF FAIL, 24 passed; failed: routing, lvs, slack, clocks, electrical, levels |
 
-The top's verdicts are from runs on the pending list of commit `d0e9ec4`. The first `--record` run, on the earlier
-list, read SIGNOFF FAIL (21 passed; failed: routing, drc, lvs, clocks, levels) only because rows named misses that
-this build no longer has (0 router markers, 0 DRC markers, LVS clean, clock slew 56.3 ps, the partition passes);
-those rows were removed. What stays open at the top: setup
-(-110.0 ps at SS), output setup (-12.2 ps), hold (-10.8 ps at FF), slew (525 pins at SS), capacitance (2 pins),
-port skew (48.4 ps against 45.5 ps), and IR drop as sign-off computes it (4.17% VDD, 4.49% VSS, at the partitions'
-feed nodes only; a `tool:` row, with `make check-top-ir` passing at 1.44% and 1.82%). Release 1.0 (`doc/release.rst`)
-was first made from the clean build of `9865eb6`; `doc/release.rst` now gives this build.
+The top's verdicts are from the first runs on its databases, on the earlier pending list: they also failed on rows
+whose misses this build no longer has (output setup, port skew, IR drop), on items that had no row yet (the router's
+markers, the short, clock slew), and on levels, since the partition's own sign-off run was not in that build folder.
+The pending list now names this build's misses, and the runs are being made again on it. What stays open at the top: setup (-97.5 ps at SS, 245 endpoints, TNS -5.5 ns), hold
+(-5.6 ps at SS, -0.1 ps at TT, into the feedthrough; FF met), slew (505 pins at SS), capacitance (2 pins), clock slew
+(61.1 ps at TT against 60 ps, 10 pins), and 3 router markers on M3 beside the spine's rails, one of them a short to
+VSS, which also fails LVS: the detailed route stopped at 3 markers after its 15 allowed iterations, where the top of
+`1a3e239` routed to 0. Output setup, port skew and IR drop now pass at the top: the sign-off command reads 1.41% (VDD)
+and 1.79% (VSS) on this build, where it read 4.17% and 4.49% on the build of `1a3e239`; that build was not run again,
+so it is not known whether the change is the design's or the command's. Release 1.0 (`doc/release.rst`) stays on the
+build of `1a3e239`, whose route is clean.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -55,13 +58,13 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks, on RTL and on the final netlists | sign-off bench and gatesim, `1a3e239` |
 | Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: +3.1 ps at SS, after its post-route ECO | `runs/build_1a3e239.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -110.0 ps at SS (347 endpoints, TNS -9.2 ns), TT and FF met; output setup -12.2 ps (-263.5 ps in the release of `9865eb6`) | `runs/build_1a3e239.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -97.5 ps at SS (245 endpoints, TNS -5.5 ns), TT and FF met; output setup met (-110.0 ps and -12.2 ps in the build of `1a3e239`, the release) | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
 | Flat timing | met in every mode and corner | fails: func SS setup -106.7 ps; hold -17.7 ps (shift TT) to -23.7 ps (func FF); model vs flat: setup within 27.7 ps, hold within 53.8 ps, no pin hidden | `make check-flat-timing`, `runs/build_1a3e239.rst` |
-| Hold | met at FF | partition: +0.2 ps at FF; top: -10.8 ps at FF (7 endpoints, into a queue macro's `wen_in`), -5.5 ps at SS | `runs/build_1a3e239.rst` |
-| Routing, DRC, LVS | clean | clean at both levels: 0 router markers, DRC and LVS without a miss | `runs/build_1a3e239.rst` |
+| Hold | met at FF | partition: +0.2 ps at FF; top: met at FF, -5.6 ps at SS and -0.1 ps at TT (into the feedthrough); -10.8 ps at FF in the build of `1a3e239` | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
+| Routing, DRC, LVS | clean | partition clean; top of `29b4bf7`: 3 router markers on M3, one a short to VSS that LVS also finds; top of `1a3e239` (the release) clean | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
 | Global route overflow, top | none | 0 tracks | `runs/top_queue_clock.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS, only at the partitions' feed nodes (own cells at most 1.46% and 1.81%); with each partition's current along its straps (`make check-top-ir`) 1.44% and 1.82% | `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top: clock slew 56.3 ps, port skew 48.4 ps (14 of 2,659 port registers), 525 pins over the slew limit at SS, 2 over capacitance | `runs/build_1a3e239.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top of `29b4bf7` by sign-off 1.41% VDD, 1.79% VSS (4.17% and 4.49% on the build of `1a3e239`); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `29b4bf7`: clock slew 61.1 ps (10 pins over), port skew met, 505 pins over the slew limit at SS, 2 over capacitance (top of `1a3e239`: 56.3 ps, 48.4 ps, 525, 2) | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
 | Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points) | `make check-floorplan`, `runs/build_1a3e239.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/build_1a3e239.rst` |
 | SLVT share | at most 25% of cells | partition 12.8%, all levels 10.8% | `make check-vt-*`, `runs/build_1a3e239.rst` |
@@ -73,34 +76,30 @@ Closed: the specification and review table; coverage at both levels (in CI, and 
 protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels);
 equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift, floorplan
 and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
-top's routing, DRC and LVS; its clock slew; its macros inside the die, its port buffers and its antenna check (a
+top's output setup, port skew and IR drop by sign-off on the build of `29b4bf7`; the top's routing, DRC, LVS and clock
+slew on the build of `1a3e239` (the release); its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
 (`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `78eec28` (14 min 4 s), and did in ones of `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
-- Top setup, -110.0 ps at SS (347 endpoints, TNS -9.2 ns, worst `cmd_compare[224]` into `u_part3`), and output
-  setup -12.2 ps (`ret_data[207]`). The worst paths end at partition inputs whose wires the top never buffered: the
-  partition's timing model carries no slew limit on its inputs, and 675 of its 2,464 input pins sat over 320 ps at SS
-  on that routed top (`cmd_compare[224]` at 817 ps, 271 ps of wire delay and 187 ps of setup time at that transition;
-  `runs/top_model_slew.rst`). With the limit in the models (`PARTITION_VIEW_INPUT_SLEW=320`, off by default) and setup
-  repair over every endpoint, the global-route stage on that build's clock-tree database ended at -50.0 ps instead of
-  -63.1 ps, and that top routed read -88.2 ps at SS by the route stage's extraction (259 partition inputs still over
-  320 ps), against -110.0 ps; with the clock-tree stage run again on the limited models it ended at -107.2 ps, and no routed top
-  with the limit has been signed off. Repair at global route otherwise works on the worst endpoint only, and
-  of the 539 buffers that it adds, 131 end more than 5 um outside their nets' box after legalization; taken off (and the
-  route made again), a scratch copy of the stage ended at -49.0 ps and -4.7 ps of hold instead of -63.1 and -20.5 ps,
-  and routed read -82.4 ps (TNS -8.1 ns) by the route stage's extraction (`runs/top_model_slew.rst`); not yet in the
-  flow or signed off. The top's post-route ECO
-  stays off (`TOP_ECO = 0`): three ECO runs on the routed top ended no better than the route (`runs/top_eco.rst`).
-- Top hold: -10.8 ps at FF (7 endpoints into queue macro 0's `wen_in`, which needs 50 ps of hold) and -5.5 ps at SS
-  (`ft_in[130]` into the feedthrough).
-- Top slew (525 pins at SS, no repair after routing) and capacitance (2 pins). Sign-off at the top does not see the
-  675 partition inputs over 320 ps (the model has no limit there); flat timing shows them at the partitions' input
-  buffers.
-- Top port skew, 48.4 ps at SS against 45.5 ps (14 port registers of the return queue).
-- The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads 4.17% and 4.49%; a `tool:`
-  row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and 1.82%.
+- Top setup, -97.5 ps at SS (245 endpoints, TNS -5.5 ns, worst `e0_opcode[1]` to `e1_lower_wins[19]`) on the build
+  of `29b4bf7`. Resistance-aware layers at global route took the stage from -63.1 ps to -25.6 ps by its own estimate
+  (TNS -3.2 to -0.03 ns), and the route from -110.0 to -97.5 ps (`runs/top_route_layers.rst`), but the route lost
+  72 ps to the stage's estimate: on the worst path the same nets' routed wire delay is up to twice the estimate at the
+  same load, and the clock's routed insertion 20 to 32 ps longer, so repair at global route stops short. Not yet run:
+  per-layer resistance and capacitance fitted to the route's extraction for the stages' estimates. The partition's
+  timing model carries no slew limit on its inputs (`runs/top_model_slew.rst`: with the limit at global route, the
+  stage ended worse); taking off repair's far buffers gave no gain with the new layers. The top's post-route ECO
+  stays off (`TOP_ECO = 0`): three ECO runs on the routed top of `1a3e239` ended no better than the route
+  (`runs/top_eco.rst`).
+- Top routing: 3 router markers on M3 beside the spine's rails (2 metal spacing, 1 short to VSS, which LVS also
+  finds); the detailed route stayed at 3 from its 5th to its 15th and last allowed iteration.
+- Top hold: -5.6 ps at SS and -0.1 ps at TT (`ft_in[96]` into the feedthrough), met at FF.
+- Top slew (505 pins at SS, no repair after routing), capacitance (2 hold buffers' outputs) and clock slew (61.1 ps at
+  TT against 60 ps, 10 pins; 56.3 ps on the same clock tree in the build of `1a3e239`, not yet traced). Sign-off at
+  the top does not see the partition inputs over 320 ps (the model has no limit there); flat timing shows them at the
+  partitions' input buffers.
 - The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points);
   its margins are small (setup 3.1 ps, hold 0.2 ps, clock slew 1.1 ps).
 - Port budgets: `make check-budgets` fails: functional input maxima up to 679.2 ps and output maxima up to 593.4 ps

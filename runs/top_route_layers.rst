@@ -193,3 +193,60 @@ stops at paths that the route then misses. Not yet run: per-layer
 resistance and capacitance fitted to this route's extraction (the RC correlation of
 OpenROAD-flow-scripts, its ``correlateRC.py``) for the estimates of the placement, clock-tree
 and global-route stages, so that repair sees the routed delays.
+
+Sign-off
+========
+
+``make top-final-db top-antennas top-gds top-views THREADS=12`` on that
+routed top (antenna check: 0 violations), then ``signoff run
+signoff/tau_top.toml`` with ``--record`` and with ``--release`` (``-j 7``
+each, side by side). The first two runs, on the pending list of commit
+beaa5ce, read SIGNOFF FAIL (``--record``: 23 passed; failed: routing, lvs,
+slack, clocks, levels; open: electrical). Besides this build's misses they
+failed on the rows for output setup, port skew and IR drop, under which
+nothing failed in those runs, and on levels, since the partition's own sign-off
+run was not in the copied build folder (it was copied in from the build of
+1a3e239, where it judged the same GDS). The figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Build of 1a3e239
+     - Build of 29b4bf7
+   * - Setup at SS
+     - -110.0 ps, 347 endpoints, TNS -9.2 ns
+     - -97.5 ps, 245 endpoints, TNS -5.5 ns
+   * - Output setup
+     - -12.2 ps
+     - met
+   * - Hold
+     - -10.8 ps at FF, -5.5 ps at SS
+     - met at FF; -5.6 ps at SS, -0.1 ps at TT (``ft_in[96]``)
+   * - Slew / capacitance
+     - 525 pins at SS / 2 pins
+     - 505 pins at SS / 2 pins
+   * - Clock slew at TT
+     - 56.3 ps
+     - 61.1 ps (10 of 12,003 clock pins)
+   * - Port skew
+     - 48.4 ps
+     - met
+   * - IR drop (sign-off)
+     - 4.17% VDD, 4.49% VSS
+     - 4.17% VDD, 4.49% VSS (1.41% and 1.79% in the first runs, without
+       the partition's power; see below)
+   * - Routing, DRC, LVS
+     - clean
+     - 3 router markers on M3 (one a short to VSS); DRC passes; LVS finds
+       the short
+
+The first runs' IR drop, 1.41% and 1.79%, is not this top's: those runs
+had no partition sign-off run in the build folder, and the command's power
+for the top then came to 0.072 W on VDD where the later runs, with the
+partition's run copied in, read 0.245 W and 4.17% and 4.49%, the figures of
+the build of 1a3e239 (which read the same again with signoff 1.6d, run alone
+on that build). The ir item passed in the first runs without the
+partition's power, where it should have failed; the item stays a ``tool:``
+row. The clock slew rose on the same clock-tree database, with the
+clock nets routed again; it has not been traced.

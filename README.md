@@ -36,15 +36,16 @@ records and the documents. Its verdicts:
 | `tau_top` (build of `29b4bf7`) | SIGNOFF FAIL, 23 passed; failed: routing, lvs, slack, clocks, levels; open: electrical | SIGNOFF FAIL, 24 passed; failed: routing, lvs, slack, clocks, electrical, levels |
 
 The top's verdicts are from the first runs on its databases, on the earlier pending list: they also failed on rows
-whose misses this build no longer has (output setup, port skew, IR drop), on items that had no row yet (the router's
-markers, the short, clock slew), and on levels, since the partition's own sign-off run was not in that build folder.
+whose misses this build no longer has (output setup, port skew; IR drop, which passed only without the partition's
+power), on items that had no row yet (the router's markers, the short, clock slew), and on levels, since the
+partition's own sign-off run was not in that build folder.
 The pending list now names this build's misses, and the runs are being made again on it. What stays open at the top: setup (-97.5 ps at SS, 245 endpoints, TNS -5.5 ns), hold
 (-5.6 ps at SS, -0.1 ps at TT, into the feedthrough; FF met), slew (505 pins at SS), capacitance (2 pins), clock slew
 (61.1 ps at TT against 60 ps, 10 pins), and 3 router markers on M3 beside the spine's rails, one of them a short to
 VSS, which also fails LVS: the detailed route stopped at 3 markers after its 15 allowed iterations, where the top of
-`1a3e239` routed to 0. Output setup, port skew and IR drop now pass at the top: the sign-off command reads 1.41% (VDD)
-and 1.79% (VSS) on this build, where it read 4.17% and 4.49% on the build of `1a3e239`; that build was not run again,
-so it is not known whether the change is the design's or the command's. Release 1.0 (`doc/release.rst`) stays on the
+`1a3e239` routed to 0. Output setup and port skew now pass at the top. IR drop as sign-off computes it stays a `tool:` row (4.17% and
+4.49%, with `make check-top-ir` passing at 1.44% and 1.82%); the first runs read 1.41% and 1.79% only because the
+partition's power was missing from them. Release 1.0 (`doc/release.rst`) stays on the
 build of `1a3e239`, whose route is clean.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
@@ -63,7 +64,7 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Hold | met at FF | partition: +0.2 ps at FF; top: met at FF, -5.6 ps at SS and -0.1 ps at TT (into the feedthrough); -10.8 ps at FF in the build of `1a3e239` | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
 | Routing, DRC, LVS | clean | partition clean; top of `29b4bf7`: 3 router markers on M3, one a short to VSS that LVS also finds; top of `1a3e239` (the release) clean | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
 | Global route overflow, top | none | 0 tracks | `runs/top_queue_clock.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top of `29b4bf7` by sign-off 1.41% VDD, 1.79% VSS (4.17% and 4.49% on the build of `1a3e239`); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on both builds, only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
 | Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `29b4bf7`: clock slew 61.1 ps (10 pins over), port skew met, 505 pins over the slew limit at SS, 2 over capacitance (top of `1a3e239`: 56.3 ps, 48.4 ps, 525, 2) | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
 | Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points) | `make check-floorplan`, `runs/build_1a3e239.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/build_1a3e239.rst` |
@@ -76,7 +77,7 @@ Closed: the specification and review table; coverage at both levels (in CI, and 
 protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels);
 equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift, floorplan
 and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
-top's output setup, port skew and IR drop by sign-off on the build of `29b4bf7`; the top's routing, DRC, LVS and clock
+top's output setup and port skew by sign-off on the build of `29b4bf7`; the top's routing, DRC, LVS and clock
 slew on the build of `1a3e239` (the release); its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
@@ -100,6 +101,9 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   TT against 60 ps, 10 pins; 56.3 ps on the same clock tree in the build of `1a3e239`, not yet traced). Sign-off at
   the top does not see the partition inputs over 320 ps (the model has no limit there); flat timing shows them at the
   partitions' input buffers.
+- The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads 4.17% and 4.49%; a `tool:`
+  row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and 1.82%. The item passed in
+  a run that lacked the partition's power, where it should have failed.
 - The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points);
   its margins are small (setup 3.1 ps, hold 0.2 ps, clock slew 1.1 ps).
 - Port budgets: `make check-budgets` fails: functional input maxima up to 679.2 ps and output maxima up to 593.4 ps

@@ -70,7 +70,7 @@ tau_top,latency_spread_cycles,0
 tau_top,max_delays_ns,0.909
 tau_top,outline_aspect_ratio,1.2
 tau_top,period_ns,0.909
-tau_top,power_mw,71.831
+tau_top,power_mw,245.301
 tau_top,setup_slack_ns,-0.09746
 tau_top,synth_cells,50838
 tau_top,timed_endpoints,57757

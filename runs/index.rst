@@ -671,3 +671,13 @@ was not reached.
      - 3 router markers (1 short to VSS)
      - \-
      - `top_route_layers.rst`
+   * - top of 29b4bf7 signed off (``--record``, ``--release``)
+     - tau_top, 29b4bf7 (stages to the clock tree from the build of 1a3e239, same inputs)
+     - sign-off
+     - -97.5 ps
+     - -5.5 ns
+     - -5.6 ps (SS), met at FF
+     - 0
+     - 3 router markers, 1 short; DRC passes
+     - \-
+     - `top_route_layers.rst`

@@ -250,3 +250,11 @@ on that build). The ir item passed in the first runs without the
 partition's power, where it should have failed; the item stays a ``tool:``
 row. The clock slew rose on the same clock-tree database, with the
 clock nets routed again; it has not been traced.
+
+The runs made again on the pending list of commit 97b6d72 (``-j 7`` each,
+with the partition's sign-off runs copied in) read SIGNOFF FAIL with
+``--record`` (23 passed; failed: ir, only because that list had dropped the
+IR row; open: routing, lvs, slack, clocks, electrical; levels passes) and
+with ``--release`` (23 passed; failed: routing, ir, lvs, slack, clocks,
+electrical, record, the last since ``runs/signoff.csv`` still held the first
+run's power, 71.8 mW, against 245.3 mW).

@@ -258,3 +258,9 @@ IR row; open: routing, lvs, slack, clocks, electrical; levels passes) and
 with ``--release`` (23 passed; failed: routing, ir, lvs, slack, clocks,
 electrical, record, the last since ``runs/signoff.csv`` still held the first
 run's power, 71.8 mW, against 245.3 mW).
+
+On the pending list of commit 1dc8189 (the IR row back, the record's power
+corrected; ``-j 5`` each, side by side with CI in a fresh clone): SIGNOFF
+OPEN with ``--record`` (23 passed; open: routing, ir, lvs, slack, clocks,
+electrical) and SIGNOFF FAIL with ``--release`` (24 passed; failed: routing,
+ir, lvs, slack, clocks, electrical).

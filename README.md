@@ -33,13 +33,13 @@ records and the documents. Its verdicts:
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | `bank_partition` (build of `1a3e239`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
-| `tau_top` (build of `29b4bf7`) | SIGNOFF FAIL, 23 passed; failed: routing, lvs, slack, clocks, levels; open: electrical | SIGNOFF FAIL, 24 passed; failed: routing, lvs, slack, clocks, electrical, levels |
+| `tau_top` (build of `29b4bf7`) | SIGNOFF OPEN, 23 passed; open: routing, ir, lvs, slack, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, ir, lvs, slack, clocks, electrical |
 
-The top's verdicts are from the first runs on its databases, on the earlier pending list: they also failed on rows
-whose misses this build no longer has (output setup, port skew; IR drop, which passed only without the partition's
-power), on items that had no row yet (the router's markers, the short, clock slew), and on levels, since the
-partition's own sign-off run was not in that build folder.
-The pending list now names this build's misses, and the runs are being made again on it. What stays open at the top: setup (-97.5 ps at SS, 245 endpoints, TNS -5.5 ns), hold
+The top's verdicts are from runs on the pending list of commit `1dc8189` (both on the same databases, `-j 5` each).
+Earlier runs on them, on earlier lists, failed also on rows whose misses this build no longer has (output setup, port
+skew), on items that had no row yet, on levels (the partition's own sign-off run was not yet in that build folder)
+and on IR drop, whose row had been dropped after a run without the partition's power had passed it
+(`runs/top_route_layers.rst`). What stays open at the top: setup (-97.5 ps at SS, 245 endpoints, TNS -5.5 ns), hold
 (-5.6 ps at SS, -0.1 ps at TT, into the feedthrough; FF met), slew (505 pins at SS), capacitance (2 pins), clock slew
 (61.1 ps at TT against 60 ps, 10 pins), and 3 router markers on M3 beside the spine's rails, one of them a short to
 VSS, which also fails LVS: the detailed route stopped at 3 markers after its 15 allowed iterations, where the top of

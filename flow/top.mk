@@ -70,8 +70,25 @@ $(TOP)/8_cts.odb: $(call stamp,flow/top/cts.tcl flow/top/legalize.tcl $(TOP_SETU
 # hold from -34.5 to -3.2 ps, still without overflow. On the next run setup went from -270.1 to -299.2 ps, the
 # hold repair and legalization undoing the setup repair, with hold met (runs/partition_operand_register.rst).
 TOP_GRT_REPAIR ?= 1
-$(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl flow/top/legalize.tcl flow/model_limits.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
+$(TOP)/9_global_route.odb: $(call stamp,flow/top/global_route.tcl flow/top/legalize.tcl flow/model_limits.tcl flow/top/layer_rc.tcl \
+  $(TOP_SETUP) $(TOP_SDC) $(TOP)/8_cts.odb)
 	REPAIR=$(TOP_GRT_REPAIR) $(call run_top_routed,9_global_route,global_route)
+
+# The layer RC of the estimate from global route on (flow/top/layer_rc.tcl) is fitted to a routed top's
+# extraction. make top-layer-rc writes a new fit from this build's global route and route to
+# $(TOP)/layer_rc/layer_rc.tcl; the committed file is a copy of one such fit, whose header names its build.
+TOP_LAYER_RC := $(TOP)/layer_rc
+run_layer_rc_data = LEVEL=tau_top ABSTRACT_DIR=$(VIEWS) CORNERS=ss RC_SOURCE=$(1) RC_ODB=$(2) RC_SPEF=$(3) \
+  RC_CSV=$(TOP_LAYER_RC)/$(1).csv $(OPENROAD) -no_init -exit -log $(TOP_LAYER_RC)/$(1).log flow/top/layer_rc_data.tcl \
+  > /dev/null || { tail -20 $(TOP_LAYER_RC)/$(1).log; exit 1; }
+$(TOP_LAYER_RC)/layer_rc.tcl: $(call stamp,flow/top/layer_rc_data.tcl flow/top/fit_layer_rc.py $(TOP_SETUP) \
+  $(TOP_SDC) $(TOP)/9_global_route.odb $(TOP)/9_route.odb $(TOP)/9_route.spef)
+	@mkdir -p $(@D)
+	$(call run_layer_rc_data,estimate,$(TOP)/9_global_route.odb,)
+	$(call run_layer_rc_data,extraction,$(TOP)/9_route.odb,$(TOP)/9_route.spef)
+	python3 flow/top/fit_layer_rc.py $(TOP_LAYER_RC)/estimate.csv $(TOP_LAYER_RC)/extraction.csv $@ \
+	  "the build of commit $$(git rev-parse --short HEAD)" > $(TOP_LAYER_RC)/fit.log
+top-layer-rc: $(TOP_LAYER_RC)/layer_rc.tcl
 
 # TOP_DROUTE_END_ITER bounds the detailed router's iterations, counted from zero (empty: the router's own
 # bound). The first top run on the closure flow stopped after two, at 10,012 markers from 37,389 after the
@@ -155,4 +172,4 @@ top-record: runs/tau_top_place.png runs/tau_top_place.txt
 top-route-image: runs/tau_top_route.png
 
 .PHONY: top-final-db top-antennas top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
-  top-gds top-views top-final top-record top-route-image
+  top-gds top-views top-final top-record top-route-image top-layer-rc

@@ -24,6 +24,10 @@ if {$partition_input_slew_ps ne ""} {
   set abstract_dir $level_dir/9_global_route_models
 }
 read_top_stage $level_dir/8_cts.odb
+# Layer RC fitted to a routed top's extraction in place of the platform's: with the platform's values this
+# stage read -25.8 ps at SS where the route's extraction read -97.5 ps, with the fitted ones -72.3 ps on the
+# same database (runs/top_layer_rc.rst).
+source flow/top/layer_rc.tcl
 set ::clock_tree_built 1
 read_top_flow_constraints
 

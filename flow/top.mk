@@ -94,11 +94,21 @@ top-layer-rc: $(TOP_LAYER_RC)/layer_rc.tcl
 # bound). The first top run on the closure flow stopped after two, at 10,012 markers from 37,389 after the
 # first, most of them end-of-line and spacing rules on M2 to M4 in the spine, which later iterations repair.
 TOP_DROUTE_END_ITER ?= 15
-$(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef &: \
+$(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef $(TOP)/9_route_drc.rpt &: \
   $(call stamp,flow/top/route.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_global_route.odb)
 	DROUTE_END_ITER=$(TOP_DROUTE_END_ITER) $(call run_top_routed,9_route,route)
 
-# The final database is the routed one, or with TOP_ECO = 1 the post-route ECO's (flow/eco.mk). The ECO stays
+# Markers that the route leaves are repaired on the routed database (flow/top/route_fix.tcl): their nets, and in
+# a second round the nets of the cells next to markers that came back, lose their wires and are routed again.
+# With no marker the stage only writes the database again with its parasitics.
+TOP_FIX_ROUNDS ?= 2
+TOP_FIX_DROUTE_END_ITER ?= 10
+$(TOP)/9_route_fix.odb $(TOP)/9_route_fix.def $(TOP)/9_route_fix.spef &: \
+  $(call stamp,flow/top/route_fix.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_route.odb $(TOP)/9_route_drc.rpt)
+	FIX_SOURCE=$(TOP)/9_route.odb FIX_DRC=$(TOP)/9_route_drc.rpt FIX_OUTPUT=$(TOP)/9_route_fix \
+	  FIX_ROUNDS=$(TOP_FIX_ROUNDS) DROUTE_END_ITER=$(TOP_FIX_DROUTE_END_ITER) $(call run_top_routed,9_route_fix,route_fix)
+
+# The final database is the route's after the marker repair, or with TOP_ECO = 1 the post-route ECO's (flow/eco.mk). The ECO stays
 # off by default: on the first top run with it, its repair took setup from -153.0 to about -76 ps and hold to
 # +2 ps by its own estimate (1,003 hold buffers), but its detailed route stopped six minutes in on a pin
 # without access point (DRT-1231, a scan flop's SE), and once retried without that net's wires it diverged
@@ -106,7 +116,7 @@ $(TOP)/9_route.odb $(TOP)/9_route.def $(TOP)/9_route.spef &: \
 # 1a3e239 it stopped the same way three times; routed again from the incremental global route it ended at
 # -498.7 ps, and routed again whole at -209.1 ps, against the routed top's -110.0 ps (runs/top_eco.rst).
 TOP_ECO ?= 0
-TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route)
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route_fix)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \
   $(call stamp,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/$(TOP_FINAL_SOURCE).def $(TOP)/$(TOP_FINAL_SOURCE).spef)
 	for kind in odb def spef; do cp $(TOP)/$(TOP_FINAL_SOURCE).$$kind $(TOP)/final.$$kind.tmp && \
@@ -161,6 +171,7 @@ top-scan_chains: $(TOP)/6_scan_chains.odb
 top-place: $(TOP)/7_place.odb
 top-cts: $(TOP)/8_cts.odb
 top-global_route: $(TOP)/9_global_route.odb
+top-route-fix: $(TOP)/9_route_fix.odb
 top-route: $(TOP)/9_route.odb
 top-final-db: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
@@ -172,4 +183,4 @@ top-record: runs/tau_top_place.png runs/tau_top_place.txt
 top-route-image: runs/tau_top_route.png
 
 .PHONY: top-final-db top-antennas top-bumps top-abstract top-scan top-floorplan top-pdn top-global_place top-scan_chains top-place top-cts top-global_route top-route \
-  top-gds top-views top-final top-record top-route-image top-layer-rc
+  top-gds top-views top-final top-record top-route-image top-layer-rc top-route-fix

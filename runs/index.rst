@@ -681,3 +681,43 @@ was not reached.
      - 3 router markers, 1 short; DRC passes
      - \-
      - `top_route_layers.rst`
+   * - top global-route database of 29b4bf7 estimated with layer RC fitted to its route's extraction (query session)
+     - tau_top, 29b4bf7 (build directory)
+     - global route, estimate only
+     - -72.3 ps
+     - -5.6 ns
+     - \-
+     - 0
+     - \-
+     - \-
+     - `top_layer_rc.rst`
+   * - top global route with the fitted layer RC (flow/top/layer_rc.tcl)
+     - tau_top, fc96646 (copy of the build directory of 29b4bf7)
+     - global route, after repair
+     - -79.6 ps
+     - -4.9 ns
+     - +12.4 ps (SS), +7.6 ps (FF) (repair's estimate)
+     - 0
+     - \-
+     - \-
+     - `top_layer_rc.rst`
+   * - the same with repair_design again after legalization
+     - tau_top, fc96646 (copy of the build directory)
+     - global route, after repair
+     - -80.2 ps
+     - -8.4 ns
+     - \-
+     - 0
+     - \-
+     - \-
+     - `top_layer_rc.rst`
+   * - top with the fitted layer RC, routed by the flow
+     - tau_top, fc96646 (copy of the build directory of 29b4bf7)
+     - detailed route, extracted (route stage's figures)
+     - -76.2 ps
+     - -3.3 ns
+     - -2.4 ps (SS), -9.2 ps (FF)
+     - 0
+     - 1 router marker (M3 spacing to VSS)
+     - \-
+     - `top_layer_rc.rst`

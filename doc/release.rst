@@ -15,12 +15,18 @@ figures the later commits improve on. Commit 29b4bf7 changed the top's
 global-route stage (resistance-aware layers and setup repair over every
 endpoint, run record "Top: resistance-aware layers at global route"); the
 top built with it reads less setup and hold miss, but its route ended with
-three router markers, one of them a short to VSS, so the release stays on
-the build of 1a3e239, whose route is clean. The other commits after 1a3e239
-change no stage script or input of the default flow, only make's
-dependencies, settings that are off by default (the top's post-route ECO and
-a slew limit on the partition models' inputs), the pending list and the
-records.
+three router markers, one of them a short to VSS. Commit fc96646 gave the
+same stage per-layer wire values fitted to a routed top's extraction, and
+commit c29c0ee added a marker-repair stage on the routed database (run
+record "Top: layer RC of the estimate fitted to the route"); the top built
+with them, in a copy of the build directory of 29b4bf7, routes clean and
+reads -76.2 ps of setup at SS, but its clock slew (61.5 ps at TT) fails
+where the build of 1a3e239 passes, and it was not built from an empty
+build directory. The release therefore stays on the build of 1a3e239. Of
+the other commits after 1a3e239, those three change the top's default flow
+from global route on; the rest change only make's dependencies, settings
+that are off by default (the top's post-route ECO and a slew limit on the
+partition models' inputs), the pending list and the records.
 
 Contents
 ========

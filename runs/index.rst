@@ -721,3 +721,13 @@ was not reached.
      - 1 router marker (M3 spacing to VSS)
      - \-
      - `top_layer_rc.rst`
+   * - top of c29c0ee signed off (``--record``, ``--release``)
+     - tau_top, c29c0ee (copy of the build directory of 29b4bf7)
+     - sign-off
+     - -76.2 ps
+     - -3.4 ns
+     - -4.9 ps (FF), met at SS and TT
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - \-
+     - `top_layer_rc.rst`

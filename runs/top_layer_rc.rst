@@ -304,3 +304,99 @@ c29c0ee): the one marker's net ``req_compare[160]`` was routed again, after
 the same stop on the same SE pin; markers 30, 3, 2, 1, 1 and 0. The second
 round found no marker. Setup and hold by the stage's extraction are those of
 the route (-76.2 ps at SS, -9.2 ps at FF).
+
+Sign-off
+========
+
+``signoff run signoff/tau_top.toml --record -j 12`` on the final databases
+of this build (commit c29c0ee; the pending list of commit c29c0ee), with the
+partition's sign-off run of the build of 1a3e239 in the same build folder::
+
+    FAIL  electrical   7 of 14 items passed, 360 s
+    OPEN  slack        39 of 42 items passed, 365 s
+    FAIL  lvs          7 of 8 items passed, 489 s
+    FAIL  routing      6 of 8 items passed, 1006 s
+    OPEN  ir           0 of 2 items passed, 1078 s
+    OPEN  clocks       14 of 16 items passed, 1687 s
+    SIGNOFF FAIL tau_top (not signed off): 23 passed; failed: routing, lvs, electrical; open: ir, slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+The failures of routing, LVS and electrical are all "nothing fails under the
+pending row": the rows of the route of 29b4bf7 (markers, the short to VSS,
+capacitance) had no miss left. The items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Top of 29b4bf7
+     - Top of c29c0ee
+   * - setup/func/SS
+     - -97.5 ps, 245 endpoints, TNS -5.5 ns
+     - -76.2 ps, 254 endpoints, TNS -3.37 ns (``e0_opcode[0]`` to ``e1_lower_wins[2]``)
+   * - hold
+     - -5.6 ps at SS, -0.1 ps at TT, FF met
+     - -4.9 ps at FF, 1 endpoint (``ret_ready`` to ``u_return_queue.g_macro[0].u_queue.u_macro/wen_in``), SS and TT met
+   * - slew (SS / TT / FF)
+     - 505 / 133 / 92 pins
+     - 415 / 123 / 98 pins, worst ``e1_operand[67]$_DFF_P_/D`` at 0.648 ns
+   * - capacitance
+     - 2 pins
+     - none
+   * - clock slew at TT
+     - 61.1 ps, 10 pins
+     - 61.5 ps, 5 pins (``u_return_assembler.g_stage[1].g_lanes.stage_lanes[309]``)
+   * - routing, LVS
+     - 3 markers, 1 short
+     - clean
+   * - DRC
+     - pass
+     - pass
+   * - IR drop (``tool:`` row)
+     - 4.17% / 4.49%
+     - 4.17% / 4.49%
+   * - power
+     - 245.3 mW
+     - 245.7 mW
+
+The IR item, tried again with this run as the closing notes of the sign-off
+command ask, reads what it read on the earlier builds.
+
+With the four rows taken off (pending list of commit 00ac680), two runs side
+by side on the same databases, ``-j 7`` each::
+
+    SIGNOFF OPEN tau_top (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL tau_top (not signed off): 26 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+(``--record`` and ``--release``), with the same items as above.
+
+The project's checks on these exports
+-------------------------------------
+
+``make check-flat-timing`` with ``FLAT_TOP_OUT`` set to the first sign-off
+run of this top and the partition's sign-off run of the build of 1a3e239::
+
+    FLAT TIMING FAIL func ss: setup WNS -76.2 ps TNS -3402.9 ps, hold WNS 2.6 ps TNS 0.0 ps
+    FLAT TIMING PASS func tt: setup WNS 70.0 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps
+    FLAT TIMING FAIL func ff: setup WNS 140.4 ps TNS 0.0 ps, hold WNS -3.1 ps TNS -3.1 ps
+    FLAT TIMING FAIL shift ss: setup WNS 451.9 ps TNS 0.0 ps, hold WNS -3.3 ps TNS -8.0 ps
+    FLAT TIMING PASS shift tt: setup WNS 584.0 ps TNS 0.0 ps, hold WNS 3.2 ps TNS 0.0 ps
+    FLAT TIMING FAIL shift ff: setup WNS 658.3 ps TNS 0.0 ps, hold WNS -7.5 ps TNS -7.5 ps
+
+Model against flat timing at the partitions' 3,452 pins: setup within 38.1
+ps (SS, ``u_part1/rsp_data[192]``), hold within 52.1 ps (SS,
+``u_part1/rsp_data[102]``); no pin misses flat timing while passing the
+model. On the build of 1a3e239 every mode and corner failed (hold -17.7 to
+-23.7 ps, func SS setup -106.7 ps).
+
+``make check-budgets`` on the same exports::
+
+    func mode (constraints/bank_partition_func.sdc):
+    BUDGET LOOSER input max: 5 ports, worst u_part1/scan_in[0], SDC 500.0 ps, top 675.2 ps
+    BUDGET LOOSER output max: 46 ports, worst u_part0/rsp_data[26], SDC 500.0 ps, top 659.4 ps
+    BUDGETS FAIL: 2 kinds of budget looser than the top gives
+    shift mode (constraints/bank_partition_shift.sdc):
+    BUDGETS PASS: 1726 port budgets, none looser than the top's
+
+Not run on this build: ``make check-timing-model`` (it reads the partition,
+which did not change), ``make check-top-ir`` and the scan, Vt and
+four-state checks on the top's new final database.

@@ -15,8 +15,8 @@ return-queue macros.
 ![Routed tau_top](runs/tau_top_route.png)
 
 The picture is the routed top (partitions as abstracts with their pins' wires, the spine between them) of commit
-`1a3e239`, built from an empty build directory (`runs/build_1a3e239.rst`); `runs/bank_partition_route.png` is the
-partition of the same build, and `runs/tau_top_place.png` the placed top of the clean build of `5a7b66a`. The
+`c29c0ee`, after its marker repair (`runs/top_layer_rc.rst`); `runs/bank_partition_route.png` is the partition of the
+build of commit `1a3e239` from an empty build directory (`runs/build_1a3e239.rst`), and `runs/tau_top_place.png` the placed top of the clean build of `5a7b66a`. The
 specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, and the integration notes
 `doc/integration.rst`.
 
@@ -24,29 +24,25 @@ specification is `doc/spec.rst`, the port and register behaviour `doc/interface.
 
 The design is **not signed off**: the partition is, the top is not. The partition's figures come from the build of
 commit `1a3e239` from an empty build directory (`runs/build_1a3e239.rst`). The top's figures come from its build of
-commit `29b4bf7` (`runs/top_route_layers.rst`): that commit changed the top's global-route stage (resistance-aware
-layer assignment for the 20% most critical nets, setup repair over every failing endpoint), and the top's stages from
-global route on ran with its files, in a copy of the build of `1a3e239` whose earlier stages have the same inputs; it
-is not the single `make signoff` command in a fresh clone. The later commits change only the pending list, the
-records and the documents. Its verdicts:
+commit `c29c0ee` (`runs/top_layer_rc.rst`): commit `fc96646` gave the top's global-route stage per-layer wire
+resistance and capacitance fitted to a routed top's extraction, and `c29c0ee` added a marker-repair stage on the
+routed database. The top's stages from global route on ran with those files, in a copy of the build of `29b4bf7`
+whose earlier stages (from the build of `1a3e239`) have the same inputs; it is not the single `make signoff` command
+in a fresh clone. The later commits change only the pending list, the records and the documents. Its verdicts:
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | `bank_partition` (build of `1a3e239`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
-| `tau_top` (build of `29b4bf7`) | SIGNOFF OPEN, 23 passed; open: routing, ir, lvs, slack, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, ir, lvs, slack, clocks, electrical |
+| `tau_top` (build of `c29c0ee`) | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
 
-The top's verdicts are from runs on the pending list of commit `1dc8189` (both on the same databases, `-j 5` each).
-Earlier runs on them, on earlier lists, failed also on rows whose misses this build no longer has (output setup, port
-skew), on items that had no row yet, on levels (the partition's own sign-off run was not yet in that build folder)
-and on IR drop, whose row had been dropped after a run without the partition's power had passed it
-(`runs/top_route_layers.rst`). What stays open at the top: setup (-97.5 ps at SS, 245 endpoints, TNS -5.5 ns), hold
-(-5.6 ps at SS, -0.1 ps at TT, into the feedthrough; FF met), slew (505 pins at SS), capacitance (2 pins), clock slew
-(61.1 ps at TT against 60 ps, 10 pins), and 3 router markers on M3 beside the spine's rails, one of them a short to
-VSS, which also fails LVS: the detailed route stopped at 3 markers after its 15 allowed iterations, where the top of
-`1a3e239` routed to 0. Output setup and port skew now pass at the top. IR drop as sign-off computes it stays a `tool:` row (4.17% and
-4.49%, with `make check-top-ir` passing at 1.44% and 1.82%); the first runs read 1.41% and 1.79% only because the
-partition's power was missing from them. Release 1.0 (`doc/release.rst`) stays on the
-build of `1a3e239`, whose route is clean.
+The top's verdicts are from runs on the pending list of commit `00ac680` (both on the same databases, `-j 7` each).
+The first run on these databases, on the list before it, failed also on four rows whose misses this build no longer
+has (routing markers and shorts, the LVS short, capacitance). What stays open at the top: setup (-76.2 ps at SS, 254
+endpoints, TNS -3.4 ns), hold (-4.9 ps at FF on one endpoint, `ret_ready` into a return queue macro; SS and TT met),
+slew (415 pins at SS) and clock slew (61.5 ps at TT against 60 ps, 5 pins). The route, LVS, DRC, capacitance, output
+setup and port skew pass at the top. IR drop as sign-off computes it stays a `tool:` row (4.17% and 4.49% again on
+this build, with `make check-top-ir` passing at 1.44% and 1.82% on the build of `1a3e239`). Release 1.0
+(`doc/release.rst`) stays on the build of `1a3e239`, built from an empty build directory, whose clock slew passes.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -59,13 +55,13 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks, on RTL and on the final netlists | sign-off bench and gatesim, `1a3e239` |
 | Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: +3.1 ps at SS, after its post-route ECO | `runs/build_1a3e239.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -97.5 ps at SS (245 endpoints, TNS -5.5 ns), TT and FF met; output setup met (-110.0 ps and -12.2 ps in the build of `1a3e239`, the release) | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
-| Flat timing | met in every mode and corner | fails: func SS setup -106.7 ps; hold -17.7 ps (shift TT) to -23.7 ps (func FF); model vs flat: setup within 27.7 ps, hold within 53.8 ps, no pin hidden | `make check-flat-timing`, `runs/build_1a3e239.rst` |
-| Hold | met at FF | partition: +0.2 ps at FF; top: met at FF, -5.6 ps at SS and -0.1 ps at TT (into the feedthrough); -10.8 ps at FF in the build of `1a3e239` | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
-| Routing, DRC, LVS | clean | partition clean; top of `29b4bf7`: 3 router markers on M3, one a short to VSS that LVS also finds; top of `1a3e239` (the release) clean | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -76.2 ps at SS (254 endpoints, TNS -3.4 ns), TT and FF met; output setup met (-110.0 ps and -12.2 ps in the build of `1a3e239`, the release) | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
+| Flat timing | met in every mode and corner | top of `c29c0ee`: passes in func TT and shift TT; fails func SS setup -76.2 ps, hold -3.1 ps (func FF) to -7.5 ps (shift FF); model vs flat: setup within 38.1 ps, hold within 52.1 ps, no pin hidden (build of `1a3e239`: -106.7 ps, hold to -23.7 ps) | `make check-flat-timing`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
+| Hold | met at FF | partition: +0.2 ps at FF; top: -4.9 ps at FF on one endpoint (`ret_ready` into a return queue macro), SS and TT met; -10.8 ps at FF in the build of `1a3e239` | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
+| Routing, DRC, LVS | clean | partition clean; top of `c29c0ee` clean (its route left 1 marker, which the marker-repair stage routed away); top of `1a3e239` (the release) clean | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
 | Global route overflow, top | none | 0 tracks | `runs/top_queue_clock.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on both builds, only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `29b4bf7`: clock slew 61.1 ps (10 pins over), port skew met, 505 pins over the slew limit at SS, 2 over capacitance (top of `1a3e239`: 56.3 ps, 48.4 ps, 525, 2) | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on the builds of `1a3e239`, `29b4bf7` and `c29c0ee`, only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `c29c0ee`: clock slew 61.5 ps (5 pins over), port skew met, 415 pins over the slew limit at SS, none over capacitance (top of `1a3e239`: 56.3 ps, 48.4 ps, 525, 2) | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
 | Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points) | `make check-floorplan`, `runs/build_1a3e239.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/build_1a3e239.rst` |
 | SLVT share | at most 25% of cells | partition 12.8%, all levels 10.8% | `make check-vt-*`, `runs/build_1a3e239.rst` |
@@ -77,38 +73,43 @@ Closed: the specification and review table; coverage at both levels (in CI, and 
 protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels);
 equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift, floorplan
 and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
-top's output setup and port skew by sign-off on the build of `29b4bf7`; the top's routing, DRC, LVS and clock
-slew on the build of `1a3e239` (the release); its macros inside the die, its port buffers and its antenna check (a
+top's output setup and port skew by sign-off on the builds of `29b4bf7` and `c29c0ee`; the top's routing, DRC, LVS
+and capacitance on the build of `c29c0ee`, and its routing, DRC, LVS and clock slew on the build of `1a3e239` (the
+release); its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
 (`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `1dc8189` (16 min 43 s), and did in ones of `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
-- Top setup, -97.5 ps at SS (245 endpoints, TNS -5.5 ns, worst `e0_opcode[1]` to `e1_lower_wins[19]`) on the build
-  of `29b4bf7`. Resistance-aware layers at global route took the stage from -63.1 ps to -25.6 ps by its own estimate
-  (TNS -3.2 to -0.03 ns), and the route from -110.0 to -97.5 ps (`runs/top_route_layers.rst`), but the route lost
-  72 ps to the stage's estimate: on the worst path the same nets' routed wire delay is up to twice the estimate at the
-  same load, and the clock's routed insertion 20 to 32 ps longer, so repair at global route stops short. Not yet run:
-  per-layer resistance and capacitance fitted to the route's extraction for the stages' estimates. The partition's
-  timing model carries no slew limit on its inputs (`runs/top_model_slew.rst`: with the limit at global route, the
-  stage ended worse); taking off repair's far buffers gave no gain with the new layers. The top's post-route ECO
+- Top setup, -76.2 ps at SS (254 endpoints, TNS -3.4 ns, worst `e0_opcode[0]` to `e1_lower_wins[2]`) on the build of
+  `c29c0ee`, from -97.5 ps on the build of `29b4bf7` and -110.0 ps on that of `1a3e239`. With the platform's
+  per-layer values the global-route stage read -25.6 ps where the route then read -97.5 ps; with values fitted to
+  that route's extraction (`flow/top/layer_rc.tcl`) it reads -79.6 ps and the route -76.2 ps
+  (`runs/top_layer_rc.rst`). Repair at global route now stops on the return assembler's prefix-apply adder and its
+  wire of about 110 um north into the return queue (`ret_data`, the queue macros' `wdata_in`, `pre_data`): the
+  assembler's cells lie around y 60 um, the queue at y 133 to 201 um. Repair again after legalization, or a 100 um
+  wire limit, ended no better; the next step is the placement of the assembler's last stage by the queue. The
+  partition's timing model carries no slew limit on its inputs (`runs/top_model_slew.rst`). The top's post-route ECO
   stays off (`TOP_ECO = 0`): three ECO runs on the routed top of `1a3e239` ended no better than the route
   (`runs/top_eco.rst`).
-- Top routing: 3 router markers on M3 beside the spine's rails (2 metal spacing, 1 short to VSS, which LVS also
-  finds); the detailed route stayed at 3 from its 5th to its 15th and last allowed iteration.
-- Top hold: -5.6 ps at SS and -0.1 ps at TT (`ft_in[96]` into the feedthrough), met at FF.
-- Top slew (505 pins at SS, no repair after routing), capacitance (2 hold buffers' outputs) and clock slew (61.1 ps at
-  TT against 60 ps, 10 pins; 56.3 ps on the same clock tree in the build of `1a3e239`, not yet traced). Sign-off at
-  the top does not see the partition inputs over 320 ps (the model has no limit there); flat timing shows them at the
-  partitions' input buffers.
+- Top hold: -4.9 ps at FF on one endpoint (`ret_ready` into a return queue macro's write enable); SS and TT met.
+- Top slew (415 pins at SS, no repair after routing) and clock slew (61.5 ps at TT against 60 ps, 5 pins; 56.3 ps on
+  the same clock tree in the build of `1a3e239`, not yet traced). Sign-off at the top does not see the partition
+  inputs over 320 ps (the model has no limit there); flat timing shows them at the partitions' input buffers.
 - The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads 4.17% and 4.49%; a `tool:`
   row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and 1.82%. The item passed in
   a run that lacked the partition's power, where it should have failed.
 - The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points);
   its margins are small (setup 3.1 ps, hold 0.2 ps, clock slew 1.1 ps).
-- Port budgets: `make check-budgets` fails: functional input maxima up to 679.2 ps and output maxima up to 593.4 ps
-  against 500 ps, and 4 `scan_out` minima looser than the top's -15.0 ps, in both modes.
-- Flat timing fails in every mode and corner on hold (-17.7 to -23.7 ps), and at func SS on setup (-106.7 ps).
+- Port budgets: `make check-budgets` fails in functional mode on the top of `c29c0ee`: inputs up to 675.2 ps after the
+  edge (5 ports, worst `u_part1/scan_in[0]`) and outputs needed up to 659.4 ps before it (46 ports, worst
+  `u_part0/rsp_data[26]`) against the partition SDC's 500 ps; shift mode now passes (1,726 port budgets). On the build
+  of `1a3e239` it failed in both modes.
+- Flat timing fails in every mode and corner on hold (-17.7 to -23.7 ps), and at func SS on setup (-106.7 ps), on the
+  build of `1a3e239`. On the sign-off exports of the top of `c29c0ee` (with the partition of `1a3e239`) it passes for
+  the first time in func TT and shift TT, and fails at func SS on setup (-76.2 ps, TNS -3.4 ns) and on hold at func FF
+  (-3.1 ps), shift SS (-3.3 ps) and shift FF (-7.5 ps); the model is optimistic against flat timing by at most 38.1 ps
+  of setup and 52.1 ps of hold, and no pin misses flat timing while passing the model (`runs/top_layer_rc.rst`).
 - Mutants meet both bars at both levels, but the partition's survivors have no test that can tell them from the
   design: in the bank slice, write and read enables stuck on that only rewrite a row with the data it already holds
   or add idle reads, a kind that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a
@@ -135,7 +136,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan (and the floorplan check on a bad input), scan-shift and Vt checks, the four-state simulation, and `signoff run --early` at both levels. Ends with a passed/failed count. |
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
-| `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route (the partition's with its post-route ECO), GDS and hand-off views; the top's tree and routing read the routed partition's views, and `make top-final` also runs the top's antenna check (`build/tau_top/antennas.rpt`). |
+| `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route (the partition's with its post-route ECO), GDS and hand-off views; the top's tree and routing read the routed partition's views, and `make top-final` also runs the top's marker repair on its routed database (`9_route_fix`, `make top-route-fix`) and its antenna check (`build/tau_top/antennas.rpt`). |
+| `make top-layer-rc` | Fits the top's per-layer wire resistance and capacitance to the extraction of the top's route in `build/` and writes a new `build/tau_top/layer_rc/layer_rc.tcl`; `flow/top/layer_rc.tcl`, which the global-route stage reads, is a committed copy of one such fit (needs Python 3, no packages). |
 | `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); the partition's second round gives its `final.odb` (`PARTITION_ECO=0` takes the routed one), and with `TOP_ECO=1` the top's ECO output becomes its `final.odb`; `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
 | `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`) and the project's own checks (hours). |
 | `make model` | The two Murphi models (about five minutes). |

@@ -78,7 +78,7 @@ and capacitance on the build of `c29c0ee`, and its routing, DRC, LVS and clock s
 release); its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
-(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `1dc8189` (16 min 43 s), and did in ones of `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
+(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `5b5f78c` (16 min 36 s), and did in ones of `1dc8189` (16 min 43 s), `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Top setup, -76.2 ps at SS (254 endpoints, TNS -3.4 ns, worst `e0_opcode[0]` to `e1_lower_wins[2]`) on the build of

@@ -45,8 +45,8 @@ module tau_dispatcher
   input  logic [ROW_W-1:0]                      tile_rd_row,
   output logic                                  tile_wr_issue,
   output logic                                  tile_rd_issue,
-  input  logic                                  tile_wr_waiting_next,
-  input  logic                                  tile_rd_waiting_next,
+  input  logic                                  tile_wr_request_next,
+  input  logic                                  tile_rd_request_next,
 
   input  logic                                  credit_return,
 
@@ -133,6 +133,7 @@ module tau_dispatcher
   logic [1:0]                  last_owner_next;
   logic                        atomic_first_next;
   logic                        e2_sure_next;
+  logic                        reset_held;
 
   // operands: a leader sends its group's fold, a follower keeps its prefix
   always_comb begin
@@ -277,8 +278,8 @@ module tau_dispatcher
 
   // Acceptance guarantee for the next cycle: the half-wave then in E2 needs a
   // single pass, has its credit, and the arbiter serves atomics first. The
-  // tile queues are judged by occupancy alone, which may cost an acceptance
-  // cycle while tile traffic waits but never admits a request without room.
+  // tile queues are judged by their heads' requests of the next cycle, which
+  // are exact, so a tile access that may not go takes no acceptance cycle.
   assign e1_valid_next = (!e1_valid | e2_advance) ? e0_valid : e1_valid;
   assign e2_valid_next = e2_advance ? e1_valid : e2_valid;
   assign pending_next = e2_advance ? e1_leader : (pending & ~(issue & {LANES{grant_atomic}}));
@@ -296,7 +297,7 @@ module tau_dispatcher
     end
   end
 
-  assign atomic_first_next = (last_owner_next == OWNER_READ) || (last_owner_next == OWNER_WRITE && !tile_rd_waiting_next) || (!tile_wr_waiting_next && !tile_rd_waiting_next);
+  assign atomic_first_next = (last_owner_next == OWNER_READ) || (last_owner_next == OWNER_WRITE && !tile_rd_request_next) || (!tile_wr_request_next && !tile_rd_request_next);
   assign e2_sure_next = !e2_valid_next | (single_next & (!first_next | (credits_next != '0)) & atomic_first_next);
   assign room_next = !e1_valid_next | e2_sure_next;
 
@@ -375,13 +376,20 @@ module tau_dispatcher
     end
   end
 
-  // event pulses and idle level
+  // Event pulses and idle level. In reset the idle level rises one cycle after
+  // the first reset edge, and so a cycle after the counters' reset flag, so
+  // that the fabric never takes CORE_IDLE before CORE_RESET when a reset
+  // drops work (STATUS goes 0x0, 0x1, 0x3 and never shows 0x2 for it).
+  always_ff @(posedge core_clk) begin
+    reset_held <= !rst_n;
+  end
+
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       evt_pass <= 1'b0;
       evt_extra_pass <= 1'b0;
       evt_tile_beat <= 1'b0;
-      core_idle <= 1'b1;
+      core_idle <= reset_held;
     end else begin
       evt_pass <= grant_atomic;
       evt_extra_pass <= grant_atomic & !first;

@@ -37,6 +37,8 @@ module tau_regs_ahb (
   logic       ack_sync;
   logic       core_reset_sync;
   logic       core_idle_sync;
+  logic       core_idle_seen;
+  logic       status_idle;
   logic [2:0] drain;
   logic       core_down;
   logic       hs_idle;
@@ -83,6 +85,20 @@ module tau_regs_ahb (
 
   assign core_down = core_reset_sync;
 
+  // CORE_IDLE and CORE_RESET change in one core cycle only when a core reset finds the core idle; when it drops
+  // work, the core raises idle a cycle after the reset flag. Either synchronizer may still take a new value a
+  // fab_clk cycle late, so CORE_IDLE rises only after its synchronizer has shown 1 for two cycles, and STATUS
+  // then never shows idle before the reset flag (0x2) across a core reset. A fall goes straight through.
+  always_ff @(posedge fab_clk) begin
+    if (!rst_fab_n) begin
+      core_idle_seen <= 1'b0;
+    end else begin
+      core_idle_seen <= core_idle_sync;
+    end
+  end
+
+  assign status_idle = core_idle_sync & core_idle_seen;
+
   // A request dropped without an acknowledge, by a fabric reset or a core reset, may still be acted on up to
   // three core cycles later from the core synchronizer. We wait three cycles before the next request, so that
   // the acknowledge sample we then look at is at least two fabric cycles younger than the drop, and a late
@@ -110,7 +126,7 @@ module tau_regs_ahb (
     case (index)
       INDEX_ID:     read_value = ID_VALUE;
       INDEX_CTRL:   read_value = {31'd0, ctrl_write ? ahb_hwdata[0] : count_en};
-      INDEX_STATUS: read_value = {30'd0, core_idle_sync, core_reset_sync};
+      INDEX_STATUS: read_value = {30'd0, status_idle, core_reset_sync};
       default:      read_value = 32'd0;
     endcase
   end

@@ -31,8 +31,8 @@ module tau_tile_port
   output logic [1:0]                 rd_part,
   output logic [ROW_W-1:0]           rd_row,
   input  logic                       rd_issue,
-  output logic                       wr_waiting_next,
-  output logic                       rd_waiting_next,
+  output logic                       wr_request_next,
+  output logic                       rd_request_next,
 
   // read beats from the return assembler
   input  logic                       data_valid,
@@ -65,6 +65,12 @@ module tau_tile_port
   logic                                rd_accept;
   logic [SLOTS-1:0]                    wq_valid_next;
   logic [SLOTS-1:0]                    rq_valid_next;
+  logic [SLOTS-1:0]                    wq_wait_next [SLOTS];
+  logic [SLOTS-1:0]                    rq_wait_next [SLOTS];
+  logic                                wq_head_next;
+  logic                                rq_head_next;
+  logic                                rd_credit_next;
+  logic                                rsp_pop;
   logic [SLOTS-1:0]                    wr_older;
   logic [SLOTS-1:0]                    rd_older;
   logic [CREDIT_W-1:0]                 credits;
@@ -125,25 +131,41 @@ module tau_tile_port
   end
 
   // wait bits: set on acceptance, cleared as the other queue issues
-  always_ff @(posedge core_clk) begin
+  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int t = 0; t < SLOTS; t++) begin
+        wq_wait_next[s][t] = wq_wait[s][t];
         if (wr_accept && wq_tail == 1'(s)) begin
-          wq_wait[s][t] <= wr_older[t];
+          wq_wait_next[s][t] = wr_older[t];
         end else if (rd_issue && rq_head == 1'(t)) begin
-          wq_wait[s][t] <= 1'b0;
+          wq_wait_next[s][t] = 1'b0;
         end
+        rq_wait_next[s][t] = rq_wait[s][t];
         if (rd_accept && rq_tail == 1'(s)) begin
-          rq_wait[s][t] <= rd_older[t];
+          rq_wait_next[s][t] = rd_older[t];
         end else if (wr_issue && wq_head == 1'(t)) begin
-          rq_wait[s][t] <= 1'b0;
+          rq_wait_next[s][t] = 1'b0;
         end
       end
     end
   end
 
-  assign wr_waiting_next = |wq_valid_next;
-  assign rd_waiting_next = |rq_valid_next;
+  always_ff @(posedge core_clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      wq_wait[s] <= wq_wait_next[s];
+      rq_wait[s] <= rq_wait_next[s];
+    end
+  end
+
+  // The queue heads' requests of the next cycle, for the dispatcher's acceptance guarantee: they equal
+  // wr_request and rd_request one cycle later. A head that waits for an older access of the other queue, or a
+  // read without a credit, does not request and so is no contender for the broadcast cycle.
+  assign wq_head_next = wq_head ^ wr_issue;
+  assign rq_head_next = rq_head ^ rd_issue;
+  assign wr_request_next = wq_valid_next[wq_head_next] & !(|wq_wait_next[wq_head_next]);
+  // credits_next != 0, with the response port's pop at the last gate
+  assign rd_credit_next = (credits != CREDIT_W'(rd_issue)) | rsp_pop;
+  assign rd_request_next = rq_valid_next[rq_head_next] & !(|rq_wait_next[rq_head_next]) & rd_credit_next;
 
   // queue slots, each clocked when it takes a beat
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
@@ -212,7 +234,6 @@ module tau_tile_port
   logic                                buf_pop;
   logic                                out_free;
   logic                                out_load;
-  logic                                rsp_pop;
 
   assign rsp_pop = tile_rsp_valid & tile_rsp_ready;
   assign out_free = !tile_rsp_valid | tile_rsp_ready;

@@ -217,8 +217,8 @@ module tau_top
   logic [ROW_W-1:0]                   tile_rd_row;
   logic                               tile_wr_issue;
   logic                               tile_rd_issue;
-  logic                               tile_wr_waiting_next;
-  logic                               tile_rd_waiting_next;
+  logic                               tile_wr_request_next;
+  logic                               tile_rd_request_next;
   logic                               credit_return;
   logic [LANES*ROW_W-1:0]             cmd_row;
   logic [LANES-1:0]                   cmd_chan;
@@ -283,8 +283,8 @@ module tau_top
     .tile_rd_row          (tile_rd_row),
     .tile_wr_issue        (tile_wr_issue),
     .tile_rd_issue        (tile_rd_issue),
-    .tile_wr_waiting_next (tile_wr_waiting_next),
-    .tile_rd_waiting_next (tile_rd_waiting_next),
+    .tile_wr_request_next (tile_wr_request_next),
+    .tile_rd_request_next (tile_rd_request_next),
     .credit_return        (credit_return),
     .cmd_row              (cmd_row),
     .cmd_chan             (cmd_chan),
@@ -469,8 +469,8 @@ module tau_top
     .rd_part        (tile_rd_part),
     .rd_row         (tile_rd_row),
     .rd_issue       (tile_rd_issue),
-    .wr_waiting_next (tile_wr_waiting_next),
-    .rd_waiting_next (tile_rd_waiting_next),
+    .wr_request_next (tile_wr_request_next),
+    .rd_request_next (tile_rd_request_next),
     .data_valid     (tile_data_valid),
     .data           (tile_data),
     .busy           (tile_busy)

@@ -376,10 +376,10 @@ module tau_dispatcher
     end
   end
 
-  // Event pulses and idle level. In reset the idle level rises one cycle after
-  // the first reset edge, and so a cycle after the counters' reset flag, so
-  // that the fabric never takes CORE_IDLE before CORE_RESET when a reset
-  // drops work (STATUS goes 0x0, 0x1, 0x3 and never shows 0x2 for it).
+  // Event pulses and idle level. A reset that drops work raises the idle level
+  // one cycle after the first reset edge, so a cycle after the counters' reset
+  // flag, and the fabric never takes CORE_IDLE before CORE_RESET (STATUS goes
+  // 0x0, 0x1, 0x3, never through 0x2). An idle core stays idle.
   always_ff @(posedge core_clk) begin
     reset_held <= !rst_n;
   end
@@ -389,7 +389,7 @@ module tau_dispatcher
       evt_pass <= 1'b0;
       evt_extra_pass <= 1'b0;
       evt_tile_beat <= 1'b0;
-      core_idle <= reset_held;
+      core_idle <= core_idle | reset_held;
     end else begin
       evt_pass <= grant_atomic;
       evt_extra_pass <= grant_atomic & !first;

@@ -111,7 +111,8 @@ must be held low for at least one fab_clk edge.
      - low from the first core_clk edge in reset. A transfer offered at that
        edge still sees ready high and is taken and dropped. Ready rises at the
        third core_clk edge after ``rst_core_n`` rises (the fourth if the rise
-       is close to an edge), and a transfer in that first cycle is taken.
+       falls within the reset synchronizer's recovery or removal window of an
+       edge), and a transfer in that first cycle is taken.
      - unaffected, core traffic carries on
    * - ``ret_valid``, ``tile_rsp_valid``
      - low from the first core_clk edge in reset, without a transfer. Every
@@ -122,8 +123,8 @@ must be held low for at least one fab_clk edge.
    * - AHB slave
      - keeps running. STATUS.CORE_RESET rises two to three fab_clk cycles
        later, core-domain reads then return 0 and writes are dropped, and an
-       access already waiting completes within 10.6 ns of ``rst_core_n``
-       falling.
+       access already waiting ends by the fifth fab_clk edge after
+       ``rst_core_n`` falls (the sixth if a synchronizer resolves late).
      - ``ahb_hreadyout`` high and ``ahb_hrdata`` 0 from the first fab_clk
        edge in reset, and no transfer is taken. CTRL returns to 0x00000001.
        ``ahb_hreadyout`` is high in the first cycle after the release, and a

@@ -249,7 +249,7 @@ AHB ports
      - 1
      - fab_clk
      - 1.25 ns
-     - low during wait states
+     - low during this slave's wait states, high at all other times
    * - ``ahb_hresp``
      - out
      - 1
@@ -420,8 +420,8 @@ A transfer is taken at a ``fab_clk`` edge at which ``ahb_hsel``,
 ``ahb_haddr[11:2]``. ``ahb_hsize`` is ignored, so a narrow write writes all 32
 bits of ``ahb_hwdata``. ``ahb_hresp`` is always OKAY. Read data is on
 ``ahb_hrdata`` in the cycle in which ``ahb_hreadyout`` ends the data phase,
-and ``ahb_hrdata`` then holds until the next read completes. A read that
-directly follows a write to the same register returns the written value.
+and in other cycles its value is not defined. A read that directly follows a
+write to the same register sees the effect of the write.
 
 Accesses to ID, CTRL and STATUS, and to unmapped addresses, have no wait
 state. Unmapped addresses read 0 and ignore writes. Reads and writes of ERROR
@@ -450,6 +450,13 @@ the phase of the two clocks. With the address phase at fab_clk edge A it is:
    * - core-domain read right after another core-domain access
      - 5 to 7
      - 9
+   * - core-domain write right after another core-domain access
+     - 4 to 7
+     - 9
+   * - core-domain access in the first three fab_clk cycles after a fabric
+       reset, or the first after a core reset dropped a request
+     - up to 7
+     - 9
    * - core-domain read or write behind a COUNT_CLEAR
      - up to 11 (read), up to 12 (write)
      - 15
@@ -461,10 +468,11 @@ A testbench takes more wait states than the bound as a hang. While
 STATUS.CORE_RESET is 1 a read of a core-domain register returns 0 and a write
 has no effect.
 
-COUNT_CLEAR is posted. A CTRL write with COUNT_CLEAR set has no wait state,
-and the clear rides on the next handshake. Every later core-domain access waits
-behind it, so the order on the bus is kept, and a counter read right after the
-clear returns 0.
+COUNT_CLEAR is posted. A CTRL write with COUNT_CLEAR set has no wait state.
+The slave starts a handshake for the clear as soon as the handshake is idle,
+and a core-domain access taken in the CTRL write's data phase goes in the same
+handshake. Every later core-domain access waits behind it, so the order on
+the bus is kept, and a counter read right after the clear returns 0.
 
 Map
 ---
@@ -536,7 +544,9 @@ COUNT_EN, synchronized into the core, is 1, so a change of COUNT_EN takes
 effect two to three core_clk cycles after its write. ERROR.OPCODE is set
 whatever COUNT_EN is. A half-wave is "unfinished" for CORE_IDLE until its
 return is taken, a tile write until its row is written, and a tile read until
-its response is taken.
+its response is taken. A tile write that waits for no older tile read of its
+beat, and is queued behind no write that does, is written within 10 core_clk
+cycles of its handshake.
 
 Registers in reset
 ------------------
@@ -557,10 +567,12 @@ STATUS.CORE_RESET rises two to three fab_clk cycles after the core reset
 starts, and from then on core-domain accesses complete at once as given under
 Transfers, and a pending COUNT_CLEAR is dropped. An access already waiting, or
 one that starts before the fabric has seen the reset, completes with 0, or with
-the value already read if the acknowledge had left the core. It ends at most
-10.6 ns after ``rst_core_n`` falls. After the release, STATUS.CORE_RESET falls
-about three core_clk cycles plus two fab_clk cycles later, and until then
-reads return 0 although the counters already count.
+the value already read if the acknowledge had left the core. It ends by the
+fifth fab_clk edge after ``rst_core_n`` falls (the sixth if a synchronizer
+resolves late). After the release, STATUS.CORE_RESET falls two to three
+fab_clk cycles after the fifth core_clk edge after ``rst_core_n`` rises, or
+later if the reset cut a handshake whose request the core has not yet seen
+low. Until then reads return 0 although the counters already count.
 
 Conflicts and order
 ===================
@@ -650,8 +662,9 @@ word's value before the lane's own operation.
    * - first cycle after a core reset
      - ``req_ready``, ``tile_wr_ready`` and ``tile_rd_ready`` rise at the
        third core_clk edge after ``rst_core_n`` rises (the fourth if the rise
-       is close to an edge), and a transfer offered in the first cycle in
-       which ready is high is taken
+       falls within the reset synchronizer's recovery or removal window of an
+       edge), and a transfer offered in the first cycle in which ready is high
+       is taken
    * - fabric reset in mid-traffic
      - an AHB transfer under way is abandoned, and a core-domain write or
        COUNT_CLEAR under way may or may not take effect. Core traffic and

@@ -285,11 +285,11 @@ its own operation and after every operation ordered before it. The opcode is a
      - no
    * - 7
      - FMIN
-     - minNum of old and op after flushing, as below
+     - minimumNumber of old and op after flushing, as below
      - no
    * - 8
      - FMAX
-     - maxNum of old and op after flushing, as below
+     - maximumNumber of old and op after flushing, as below
      - no
    * - 9 to 15
      - reserved
@@ -359,9 +359,10 @@ closes in one cycle and the reference model is short:
 * Any NaN input to FADD, and inf + (-inf), give the canonical quiet NaN
   0x7FC00000.
 * An exact zero sum of operands of opposite sign is +0, and (-0) + (-0) is -0.
-* FMIN and FMAX are IEEE 754-2008 minNum and maxNum on the flushed operands,
-  with -0 below +0. If exactly one operand is a NaN (quiet or signaling) the
-  result is the other, flushed operand. Two NaNs give 0x7FC00000.
+* FMIN and FMAX are IEEE 754-2019 minimumNumber and maximumNumber on the
+  flushed operands, with -0 below +0 and no invalid flag. If exactly one
+  operand is a NaN (quiet or signaling) the result is the other, flushed
+  operand. Two NaNs give 0x7FC00000.
 * The stored value is the flushed value. The returned old value is the word as
   stored, never flushed.
 
@@ -1204,16 +1205,17 @@ The fabric domain keeps running. STATUS.CORE_RESET rises two to three fab_clk
 cycles after the core reset starts. From then on a core-domain access
 completes at once with no wait state, a read returns 0, and writes and pending
 COUNT_CLEARs are dropped. A handshake in flight completes with 0, or with the
-value already read if the acknowledge had left the core. An access that starts
-before the fabric has seen the reset completes with 0 within the same bound.
-As measured, the transfer ends at most 10.6 ns after ``rst_core_n`` falls,
-by the fifth fabric edge (the sixth allowing for synchronizer resolution).
+value already read if the acknowledge had left the core. It ends by the fifth
+fab_clk edge after ``rst_core_n`` falls (the sixth if a synchronizer resolves
+late). An access that starts before the fabric has seen the reset completes
+with 0 within the same bound.
 
 The core half keeps its reset flag high after the release until it has seen
 the request low, so the fabric always learns of a core reset. STATUS.CORE_RESET
-falls about three core cycles plus two fabric cycles after the release. Until
-then reads return 0 although the counters already count. The core's
-copy of COUNT_EN is 0 for the first two core cycles after the release, so no
+falls two to three fab_clk cycles after the fifth core_clk edge after
+``rst_core_n`` rises, or later if the reset cut a handshake whose request the
+core has not yet seen low. Until then reads return 0 although the counters
+already count. The core's copy of COUNT_EN is 0 for the first two core cycles after the release, so no
 event is counted in them.
 
 The feedthrough stages have no reset and keep shifting.

@@ -501,11 +501,13 @@ Map
    * - 0x008
      - STATUS
      - RO
-     - 0x00000000 for two fab_clk cycles after a fabric reset
+     - 0x00000000 for two fab_clk cycles after a fabric reset, CORE_IDLE 0
+       for three
      - bit 0 CORE_RESET, the core domain is in reset. Bit 1 CORE_IDLE, no
-       accepted request or tile access is unfinished in the core (1 while the
-       core is in reset). Both are synchronized into ``fab_clk`` and lag the
-       core by two to three fab_clk cycles, and CORE_RESET falls later (see
+       accepted request or tile access is unfinished in the core (1 in a core
+       reset from its second core_clk edge). Both are synchronized into
+       ``fab_clk`` and lag the core by two to three fab_clk cycles, or three
+       to four for a rise of CORE_IDLE, and CORE_RESET falls later (see
        Registers in reset).
    * - 0x00C
      - ERROR

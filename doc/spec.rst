@@ -1029,8 +1029,9 @@ is registered by the unit that produces it:
    * - ``evt_return_stall``
      - one cycle after a cycle with ``ret_valid`` high and ``ret_ready`` low
    * - ``core_idle``
-     - 1 in reset and while nothing is in flight in the request pipeline, the
-       pass records, the credits, the tile queues and the read buffer
+     - 1 in reset from its second core_clk edge, and while nothing is in
+       flight in the request pipeline, the pass records, the credits, the tile
+       queues and the read buffer
 
 Clocks and crossings
 ====================
@@ -1069,7 +1070,8 @@ signal that crosses between them is listed here (instance names under
      - ``u_ahb.u_sync_core_reset``
    * - ``core_idle`` from ``u_dispatcher`` (STATUS.CORE_IDLE)
      - core to fab
-     - ``u_ahb.u_sync_core_idle``, a level registered in the core
+     - ``u_ahb.u_sync_core_idle``, a level registered in the core, whose rise
+       STATUS takes only after two fab_clk cycles at 1
    * - ``rst_core_n``
      - pin to core
      - ``reset_sync``
@@ -1229,7 +1231,7 @@ are cleared. Nothing changes while the reset is held. In the part of a cycle
 before that first edge HREADYOUT keeps its old value, because the reset is
 synchronous. In the first cycle after the release HREADYOUT is high and a
 transfer there is taken. STATUS reads 0 for the first two cycles after the
-release, while its synchronizers refill.
+release, while its synchronizers refill, and CORE_IDLE for the first three.
 
 A handshake in flight is abandoned. The core half may still carry it out, so
 an interrupted ERROR write or COUNT_CLEAR may or may not take effect, and a
@@ -1895,9 +1897,9 @@ that the command does not measure.
 Targets
 =======
 
-RTL freeze is declared on the RTL of commit 8b59ff0, the last change to
-``rtl/``. From here an RTL change needs a reason from a report, a review
-finding or a failing test, and its commit names that reason. The first routed
+RTL freeze is declared on the RTL of commit 8b59ff0. From here an RTL change
+needs a reason from a report, a review finding or a failing test, and its
+commit names that reason. The first routed
 pass left two setup misses that such a change may answer, each listed in
 ``signoff/pending`` with its figure: the FP32 adder that two banks of a
 partition share, and the return queue's clock-gate enables behind

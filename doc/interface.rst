@@ -505,7 +505,7 @@ Map
        for three
      - bit 0 CORE_RESET, the core domain is in reset. Bit 1 CORE_IDLE, no
        accepted request or tile access is unfinished in the core (1 in a core
-       reset from its second core_clk edge). Both are synchronized into
+       reset, from its second core_clk edge if the reset drops work). Both are synchronized into
        ``fab_clk`` and lag the core by two to three fab_clk cycles, or three
        to four for a rise of CORE_IDLE, and CORE_RESET falls later (see
        Registers in reset).

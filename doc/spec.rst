@@ -1029,9 +1029,9 @@ is registered by the unit that produces it:
    * - ``evt_return_stall``
      - one cycle after a cycle with ``ret_valid`` high and ``ret_ready`` low
    * - ``core_idle``
-     - 1 in reset from its second core_clk edge, and while nothing is in
-       flight in the request pipeline, the pass records, the credits, the tile
-       queues and the read buffer
+     - 1 in reset (from its second core_clk edge if the reset drops work),
+       and while nothing is in flight in the request pipeline, the pass
+       records, the credits, the tile queues and the read buffer
 
 Clocks and crossings
 ====================

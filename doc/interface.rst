@@ -566,7 +566,9 @@ from a handshake that the reset cut off is not taken for a new one.
 
 A core reset clears ERROR and the counters and leaves CTRL as it is.
 STATUS.CORE_RESET rises two to three fab_clk cycles after the core reset
-starts, and from then on core-domain accesses complete at once as given under
+starts. A reset that drops work takes STATUS from 0x0 to 0x3, possibly through
+0x1 but never through 0x2, so CORE_IDLE never reports dropped work as done.
+From then on core-domain accesses complete at once as given under
 Transfers, and a pending COUNT_CLEAR is dropped. An access already waiting, or
 one that starts before the fabric has seen the reset, completes with 0, or with
 the value already read if the acknowledge had left the core. It ends by the

@@ -227,27 +227,35 @@ ci:
 .PHONY: ci
 
 # Sign-off from a clean checkout: the partition to GDS and views, its sign-off run, the top to GDS and its
-# sign-off run, then the project's own checks on the final databases, flat timing from the two runs' exports
-# among them. It takes hours; every failure is listed in signoff/pending and is the next work. The make
-# carries on past a failed level so that every check runs. Two jobs run side by side, each with THREADS
-# threads: the top is placed against the placed partition's abstract while the partition routes, and the
-# partition's sign-off run goes with the top's clock tree and routing. The top's own sign-off run, alone, takes
-# SIGNOFF_JOBS jobs.
-SIGNOFF_CHECKS := check-four-state check-floorplan check-flat-timing \
+# sign-off run, then the project's own checks on the final databases and the two runs' exports. These are the
+# four-state simulation, the partition's floorplan check, flat timing with the partition's model against it,
+# the partition's model against the partition, the partition's budgets against the top, the top's static drop
+# with each partition's current along its straps, and scan shift and SLVT share at each level. It takes
+# hours; every failure is listed in signoff/pending and is the next work. The make carries on past a failed
+# level so that every check runs, and a check whose input is missing fails. Two jobs run side by side, each
+# with THREADS threads: the top is placed against the placed partition's abstract while the partition routes,
+# and the partition's sign-off run goes with the top's clock tree and routing. The top's own sign-off run,
+# alone, takes SIGNOFF_JOBS jobs.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_CHECKS := check-four-state check-floorplan check-flat-timing check-timing-model check-budgets check-top-ir \
   check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
-FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb SCAN_PART_ODB=$(PART)/final.odb SCAN_TOP_ODB=$(BUILD)/tau_top/final.odb \
-  VT_ODB_bank_partition=$(PART)/final.odb VT_ODB_tau_top=$(BUILD)/tau_top/final.odb VT_PART_ODB=$(PART)/final.odb
+FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb \
+  SCAN_PART_ODB=$(PART)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb \
+  VT_ODB_bank_partition=$(PART)/final.odb VT_ODB_tau_top=$(TOP)/final.odb VT_PART_ODB=$(PART)/final.odb \
+  FLAT_TOP_OUT=$(SIGNOFF_OUT)/tau_top FLAT_PART_OUT=$(SIGNOFF_OUT)/bank_partition FLAT_PART_VIEWS=$(VIEWS) \
+  MODEL_CHECK_VIEWS=$(VIEWS) MODEL_CHECK_PART_OUT=$(SIGNOFF_OUT)/bank_partition \
+  BUDGET_TOP_OUT=$(SIGNOFF_OUT)/tau_top BUDGET_PART_OUT=$(SIGNOFF_OUT)/bank_partition
 
 SIGNOFF_JOBS ?= 14
 signoff:
 	status=0; \
 	$(MAKE) -j 2 partition-final top-place || status=1; \
-	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/bank_partition.toml --record -j $(THREADS) --out $(BUILD)/signoff/bank_partition \
-	  > $(BUILD)/signoff/bank_partition.log 2>&1 & partition_run=$$!; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/bank_partition.toml --record -j $(THREADS) --out $(SIGNOFF_OUT)/bank_partition \
+	  > $(SIGNOFF_OUT)/bank_partition.log 2>&1 & partition_run=$$!; \
 	$(MAKE) top-final || status=1; \
-	wait $$partition_run || status=1; tail -5 $(BUILD)/signoff/bank_partition.log; \
-	signoff run signoff/tau_top.toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/tau_top || status=1; \
+	wait $$partition_run || status=1; tail -5 $(SIGNOFF_OUT)/bank_partition.log; \
+	signoff run signoff/tau_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tau_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(FINAL_CHECK_VARS) || status=1; done; \
 	exit $$status
 

@@ -139,7 +139,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route (the partition's with its post-route ECO), GDS and hand-off views; the top's tree and routing read the routed partition's views, and `make top-final` also runs the top's marker repair on its routed database (`9_route_fix`, `make top-route-fix`) and its antenna check (`build/tau_top/antennas.rpt`). |
 | `make top-layer-rc` | Fits the top's per-layer wire resistance and capacitance to the extraction of the top's route in `build/` and writes a new `build/tau_top/layer_rc/layer_rc.tcl`; `flow/top/layer_rc.tcl`, which the global-route stage reads, is a committed copy of one such fit (needs Python 3, no packages). |
 | `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); the partition's second round gives its `final.odb` (`PARTITION_ECO=0` takes the routed one), and with `TOP_ECO=1` the top's ECO output becomes its `final.odb`; `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
-| `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`) and the project's own checks (hours). |
+| `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`), then the project's own checks on the final databases and the sign-off runs' exports: `check-four-state`, `check-floorplan` on the partition, `check-flat-timing`, `check-timing-model`, `check-budgets`, `check-top-ir`, `check-scan-*` and `check-vt-*` (hours). A check whose input is missing fails. |
 | `make model` | The two Murphi models (about five minutes). |
 | `make check-flat-timing`, `make check-timing-model`, `make check-budgets`, `make check-top-ir` | Flat timing of both levels (with the partition's model against it), the partition's model against the partition, the partition's budgets against the top's timing, and the top's static drop with each partition's current along its straps; each has a `-fails` target (or, for the model, a run on the old views) that must fail. |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |

@@ -166,16 +166,44 @@ runs/bank_partition_route.png: $(call stamp,flow/partition/image.tcl $(PART)/fin
 partition-image: runs/bank_partition_place.png
 partition-route-image: runs/bank_partition_route.png
 
-# Floorplan and scan targets of the placed partition. The check reads the
-# database that it is given, so it can also be pointed at an earlier stage.
-CHECK_ODB ?= $(PART)/7_place.odb
-check-floorplan: $(CHECK_ODB)
-	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit \
-	  -log $(PART)/check_floorplan.log flow/check_floorplan.tcl
+# Floorplan targets of one level: by default the placed partition (with its scan chains), or with LEVEL=tau_top
+# the final top. CHECK_ODB points the check at another database, such as an earlier stage.
+LEVEL ?= bank_partition
+FLOORPLAN_CHECK_bank_partition := flow/check_floorplan.tcl
+FLOORPLAN_CHECK_tau_top := flow/top/check_floorplan.tcl
+CHECK_ODB ?= $(if $(filter tau_top,$(LEVEL)),$(BUILD)/tau_top/final.odb,$(PART)/7_place.odb)
+FLOORPLAN_DIR := $(BUILD)/$(LEVEL)
 
-# The floorplan check on a bad input: bank 2's macro moved off the west edge,
-# bank 0's turned and a net given an M6 wire, in a copy of the database; the
-# check must fail on all three.
+check-floorplan: $(CHECK_ODB)
+	@test -n "$(FLOORPLAN_CHECK_$(LEVEL))" || { echo "FLOORPLAN CHECK FAIL: no check for LEVEL=$(LEVEL)"; exit 1; }
+	@mkdir -p $(FLOORPLAN_DIR)
+	LEVEL=$(LEVEL) CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -exit \
+	  -log $(FLOORPLAN_DIR)/check_floorplan.log $(FLOORPLAN_CHECK_$(LEVEL))
+
+# The floorplan check on a bad input, a spoiled copy of the database that must fail on every spoiled target.
+# In the partition: bank 2's macro moved off the west edge, bank 0's turned and a net given an M6 wire. In the
+# top: the outline widened, the northern partitions moved north past the channel limit, u_part2 unmirrored, a
+# queue macro turned, the AHB ports moved north, the routing layers raised to M8 with a signal wire there, and a
+# signal wire on M5 inside u_part0 (tests/floorplan/bad_top_floorplan.tcl).
+ifeq ($(LEVEL),tau_top)
+check-floorplan-fails: $(CHECK_ODB)
+	@mkdir -p $(FLOORPLAN_DIR)
+	LEVEL=tau_top CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(FLOORPLAN_DIR)/check_bad_floorplan.odb $(OPENROAD) -no_init -exit \
+	  -log $(FLOORPLAN_DIR)/bad_floorplan.log tests/floorplan/bad_top_floorplan.tcl > /dev/null
+	@if LEVEL=tau_top CHECK_ODB=$(FLOORPLAN_DIR)/check_bad_floorplan.odb $(OPENROAD) -no_init -exit \
+	  -log $(FLOORPLAN_DIR)/check_bad_floorplan.log $(FLOORPLAN_CHECK_tau_top) > /dev/null; then \
+	  echo "FLOORPLAN CHECK DID NOT FAIL ON A BAD INPUT"; exit 1; fi
+	@grep "FLW-0180" $(FLOORPLAN_DIR)/check_bad_floorplan.log
+	@log=$(FLOORPLAN_DIR)/check_bad_floorplan.log; status=0; \
+	  for miss in "outline .* is 1\.2[0-9]*:1, not 1\.2:1" "channel between u_part0 and u_part1 is .* limit" \
+	    "u_part2 (R0) has .* pins away from its edges" "faces its pins .* to the back of" \
+	    "ahb_hsel is on the north edge, not the south edge" "the database routes signals up to M8" \
+	    "routed above M7" "routed on M5 or below inside a partition"; do \
+	    grep -q -- "$$miss" $$log || { echo "FLOORPLAN CHECK MISSED: $$miss"; status=1; }; \
+	  done; \
+	  [ $$status -eq 0 ] && echo "FLOORPLAN CHECK FAILS ON A BAD INPUT, AS IT SHOULD" \
+	  || { echo "FLOORPLAN CHECK FAILED, BUT NOT ON EVERY SPOILED TARGET"; exit 1; }
+else
 check-floorplan-fails: $(CHECK_ODB)
 	LEVEL=bank_partition CHECK_ODB=$(CHECK_ODB) BAD_ODB=$(PART)/check_bad_floorplan.odb $(OPENROAD) -no_init -exit \
 	  -log $(PART)/bad_floorplan.log tests/floorplan/bad_floorplan.tcl > /dev/null
@@ -188,6 +216,7 @@ check-floorplan-fails: $(CHECK_ODB)
 	  && grep -q "is routed above M5" $(PART)/check_bad_floorplan.log \
 	  && echo "FLOORPLAN CHECK FAILS ON A BAD INPUT, AS IT SHOULD" \
 	  || { echo "FLOORPLAN CHECK FAILED, BUT NOT ON THE SPOILED MACROS"; exit 1; }
+endif
 
 # CI: the partition through global placement and scan stitching, with its
 # constraints, macros and supplies checked
@@ -228,9 +257,9 @@ ci:
 
 # Sign-off from a clean checkout: the partition to GDS and views, its sign-off run, the top to GDS and its
 # sign-off run, then the project's own checks on the final databases and the two runs' exports. These are the
-# four-state simulation, the partition's floorplan check, flat timing with the partition's model against it,
-# the partition's model against the partition, the partition's budgets against the top, the top's static drop
-# with each partition's current along its straps, and scan shift and SLVT share at each level. It takes
+# four-state simulation, the floorplan check of each level, flat timing with the partition's model against
+# it, the partition's model against the partition, the partition's budgets against the top, the top's static
+# drop with each partition's current along its straps, and scan shift and SLVT share at each level. It takes
 # hours; every failure is listed in signoff/pending and is the next work. The make carries on past a failed
 # level so that every check runs, and a check whose input is missing fails. Two jobs run side by side, each
 # with THREADS threads: the top is placed against the placed partition's abstract while the partition routes,
@@ -239,12 +268,13 @@ ci:
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_CHECKS := check-four-state check-floorplan check-flat-timing check-timing-model check-budgets check-top-ir \
   check-scan-bank_partition check-scan-tau_top check-vt-bank_partition check-vt-tau_top
-FINAL_CHECK_VARS := CHECK_ODB=$(PART)/final.odb \
+FINAL_CHECK_VARS := LEVEL=bank_partition CHECK_ODB=$(PART)/final.odb \
   SCAN_PART_ODB=$(PART)/final.odb SCAN_TOP_ODB=$(TOP)/final.odb \
   VT_ODB_bank_partition=$(PART)/final.odb VT_ODB_tau_top=$(TOP)/final.odb VT_PART_ODB=$(PART)/final.odb \
   FLAT_TOP_OUT=$(SIGNOFF_OUT)/tau_top FLAT_PART_OUT=$(SIGNOFF_OUT)/bank_partition FLAT_PART_VIEWS=$(VIEWS) \
   MODEL_CHECK_VIEWS=$(VIEWS) MODEL_CHECK_PART_OUT=$(SIGNOFF_OUT)/bank_partition \
   BUDGET_TOP_OUT=$(SIGNOFF_OUT)/tau_top BUDGET_PART_OUT=$(SIGNOFF_OUT)/bank_partition
+TOP_FINAL_CHECK_VARS := LEVEL=tau_top CHECK_ODB=$(TOP)/final.odb
 
 SIGNOFF_JOBS ?= 14
 signoff:
@@ -257,6 +287,7 @@ signoff:
 	wait $$partition_run || status=1; tail -5 $(SIGNOFF_OUT)/bank_partition.log; \
 	signoff run signoff/tau_top.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/tau_top || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check $(FINAL_CHECK_VARS) || status=1; done; \
+	$(MAKE) check-floorplan $(TOP_FINAL_CHECK_VARS) || status=1; \
 	exit $$status
 
 .PHONY: signoff

@@ -101,7 +101,8 @@ that review. Rows A and B come from a second review of the fixed plan.
      - the first synthesis (commit feebaf4, counts per level and unit in the
        specification, section Sizes), run records "Partition: four FP32
        adders against two" and "Top: technology mapping of the spine",
-       ``make check-floorplan`` (utilization and outline). The top's own
+       ``make check-floorplan`` (the partition's utilization, and with
+       ``LEVEL=tau_top`` the top's outline and channel). The top's own
        count, 53,246 cells, is 2.7 times the plan's estimate, within the
        sign-off size check (1.5 times the setting of 40,000).
    * - 7
@@ -112,9 +113,10 @@ that review. Rows A and B come from a second review of the fixed plan.
      - high
      - The queue is two mirrored pairs whose pin edges face a shared
        pin-access channel of about 5 um, in the 55 um spine.
-     - ``make check-floorplan`` (macros legal, keep-outs, orientation) and
-       the top's placed run. Global routing of the top is not yet in the
-       flow, so overflow around the queue is not yet checked.
+     - ``make check-floorplan`` (macros legal, keep-outs, orientation), with
+       ``LEVEL=tau_top`` the queue pairs' pin edges facing their shared
+       channel, and the top's placed run. Global routing of the top is not
+       yet in the flow, so overflow around the queue is not yet checked.
    * - A
      - A tile read was accepted and waited for a free read buffer entry. A
        tile write of the same beat, accepted later, issued first, so the read

@@ -1884,6 +1884,13 @@ Own checks and sign-off
    * - ``check-vt-LEVEL``
      - SLVT share of the placed cells, limit 25%
      - ``bank_partition`` 17.2% of 30,300 cells, no ``tau_top`` result yet
+   * - ``check-floorplan``
+     - the partition's utilization, macros, keep-outs, pins, routing layers
+       and chains; with ``LEVEL=tau_top`` the top's outline, channel between
+       the partition rows, pin edges, mirrored partitions, queue macro pairs
+       and routing layers
+     - pass on the placed partition and the top's floorplan of commit
+       3171724
 
 Each check has been seen to fail on a bad input.
 

@@ -50,12 +50,22 @@ top_function=$!
 check docs docs
 check four-state make check-four-state
 check partition-flow make ci-partition THREADS="$THREADS"
+
+# The partition's placement, whose abstract the top's floorplan reads, runs beside the partition's checks and
+# the top's synthesis.
+make partition-place THREADS="$THREADS" > "$log_dir/partition-place.log" 2>&1 &
+partition_place=$!
+
 check partition-floorplan-bad-input make check-floorplan-fails CHECK_ODB=build/bank_partition/6_scan_chains.odb
 check partition-scan-shift make check-scan-bank_partition SCAN_PART_ODB=build/bank_partition/6_scan_chains.odb
 check partition-vt make check-vt-bank_partition VT_ODB_bank_partition=build/bank_partition/6_scan_chains.odb
 check partition-early signoff run signoff/bank_partition.toml -j "$THREADS" \
   --early build/bank_partition/6_scan_chains.odb --out build/signoff/ci-early-bank_partition
 check top-synthesis make synth-tau_top
+wait $partition_place
+report partition-place $?
+check top-floorplan make check-floorplan LEVEL=tau_top CHECK_ODB=build/tau_top/3_floorplan.odb THREADS="$THREADS"
+check top-floorplan-bad-input make check-floorplan-fails LEVEL=tau_top CHECK_ODB=build/tau_top/3_floorplan.odb
 check top-early signoff run signoff/tau_top.toml -j "$THREADS" \
   --early build/tau_top/synth.v --out build/signoff/ci-early-tau_top
 

@@ -63,7 +63,7 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on the builds of `1a3e239`, `29b4bf7` and `c29c0ee`, only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
 | Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `c29c0ee`: clock slew 61.5 ps (5 pins over), port skew met, 415 pins over the slew limit at SS, none over capacitance (top of `1a3e239`: 56.3 ps, 48.4 ps, 525, 2) | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
 | Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points) | `make check-floorplan`, `runs/build_1a3e239.rst` |
-| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass | `runs/build_1a3e239.rst` |
+| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass; channel between the partition rows 7.86 um, and the top's floorplan check passes on the floorplan of `3171724` | `runs/build_1a3e239.rst`, `make check-floorplan LEVEL=tau_top` |
 | SLVT share | at most 25% of cells | partition 12.8%, all levels 10.8% | `make check-vt-*`, `runs/build_1a3e239.rst` |
 | Cells, partition | about 24,000 | 26,777 synthesized, 31,132 routed | `runs/build_1a3e239.rst` |
 | Cells, top own | about 20,000 | 50,838 synthesized (2.5 times the estimate, within the size check), 59,805 routed | `runs/build_1a3e239.rst` |
@@ -133,13 +133,14 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan (and the floorplan check on a bad input), scan-shift and Vt checks, the four-state simulation, and `signoff run --early` at both levels. Ends with a passed/failed count. |
+| `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan (and the floorplan check on a bad input), scan-shift and Vt checks, the four-state simulation, the partition's placement (beside its checks) and the top's synthesis and floorplan with the top's floorplan check (and that check on a bad input), and `signoff run --early` at both levels. Ends with a passed/failed count. |
 | `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route (the partition's with its post-route ECO), GDS and hand-off views; the top's tree and routing read the routed partition's views, and `make top-final` also runs the top's marker repair on its routed database (`9_route_fix`, `make top-route-fix`) and its antenna check (`build/tau_top/antennas.rpt`). |
 | `make top-layer-rc` | Fits the top's per-layer wire resistance and capacitance to the extraction of the top's route in `build/` and writes a new `build/tau_top/layer_rc/layer_rc.tcl`; `flow/top/layer_rc.tcl`, which the global-route stage reads, is a committed copy of one such fit (needs Python 3, no packages). |
 | `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); the partition's second round gives its `final.odb` (`PARTITION_ECO=0` takes the routed one), and with `TOP_ECO=1` the top's ECO output becomes its `final.odb`; `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
-| `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`), then the project's own checks on the final databases and the sign-off runs' exports: `check-four-state`, `check-floorplan` on the partition, `check-flat-timing`, `check-timing-model`, `check-budgets`, `check-top-ir`, `check-scan-*` and `check-vt-*` (hours). A check whose input is missing fails. |
+| `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`), then the project's own checks on the final databases and the sign-off runs' exports: `check-four-state`, `check-floorplan` at both levels, `check-flat-timing`, `check-timing-model`, `check-budgets`, `check-top-ir`, `check-scan-*` and `check-vt-*` (hours). A check whose input is missing fails. |
+| `make check-floorplan`, `make check-floorplan LEVEL=tau_top` | The floorplan targets of the placed partition (utilization, macros, keep-outs, pins, routing layers and scan chains), or of the final top (outline, channel between the partition rows, pin edges, mirrored partitions, queue macro pairs and routing layers). `CHECK_ODB` points the check at another database, and `make check-floorplan-fails` (with the same `LEVEL`) runs it on a spoiled copy, on which it must fail. |
 | `make model` | The two Murphi models (about five minutes). |
 | `make check-flat-timing`, `make check-timing-model`, `make check-budgets`, `make check-top-ir` | Flat timing of both levels (with the partition's model against it), the partition's model against the partition, the partition's budgets against the top's timing, and the top's static drop with each partition's current along its straps; each has a `-fails` target (or, for the model, a run on the old views) that must fail. |
 | `signoff run signoff/bank_partition.toml` | The sign-off of a level (after its flow has run to GDS). |

@@ -278,8 +278,10 @@ module tau_dispatcher
 
   // Acceptance guarantee for the next cycle: the half-wave then in E2 needs a
   // single pass, has its credit, and the arbiter serves atomics first. The
-  // tile queues are judged by their heads' requests of the next cycle, which
-  // are exact, so a tile access that may not go takes no acceptance cycle.
+  // tile queues are judged by their heads' requests of the next cycle, so a
+  // tile access that may not go takes no acceptance cycle. Those never miss a
+  // request, and only an access accepted into an empty queue may count as
+  // requesting when it will wait.
   assign e1_valid_next = (!e1_valid | e2_advance) ? e0_valid : e1_valid;
   assign e2_valid_next = e2_advance ? e1_valid : e2_valid;
   assign pending_next = e2_advance ? e1_leader : (pending & ~(issue & {LANES{grant_atomic}}));

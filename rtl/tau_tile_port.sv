@@ -65,11 +65,13 @@ module tau_tile_port
   logic                                rd_accept;
   logic [SLOTS-1:0]                    wq_valid_next;
   logic [SLOTS-1:0]                    rq_valid_next;
-  logic [SLOTS-1:0]                    wq_wait_next [SLOTS];
-  logic [SLOTS-1:0]                    rq_wait_next [SLOTS];
   logic                                wq_head_next;
   logic                                rq_head_next;
   logic                                rd_credit_next;
+  logic                                wr_head_new;
+  logic                                rd_head_new;
+  logic [SLOTS-1:0]                    wq_wait_held [SLOTS];
+  logic [SLOTS-1:0]                    rq_wait_held [SLOTS];
   logic                                rsp_pop;
   logic [SLOTS-1:0]                    wr_older;
   logic [SLOTS-1:0]                    rd_older;
@@ -131,41 +133,47 @@ module tau_tile_port
   end
 
   // wait bits: set on acceptance, cleared as the other queue issues
-  always_comb begin
+  always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int t = 0; t < SLOTS; t++) begin
-        wq_wait_next[s][t] = wq_wait[s][t];
         if (wr_accept && wq_tail == 1'(s)) begin
-          wq_wait_next[s][t] = wr_older[t];
+          wq_wait[s][t] <= wr_older[t];
         end else if (rd_issue && rq_head == 1'(t)) begin
-          wq_wait_next[s][t] = 1'b0;
+          wq_wait[s][t] <= 1'b0;
         end
-        rq_wait_next[s][t] = rq_wait[s][t];
         if (rd_accept && rq_tail == 1'(s)) begin
-          rq_wait_next[s][t] = rd_older[t];
+          rq_wait[s][t] <= rd_older[t];
         end else if (wr_issue && wq_head == 1'(t)) begin
-          rq_wait_next[s][t] = 1'b0;
+          rq_wait[s][t] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // The queue heads' requests of the next cycle, for the dispatcher's acceptance guarantee. A head that waits
+  // for an older access of the other queue, or a read without a credit, does not request and so is no contender
+  // for the broadcast cycle. An entry that takes the head as it is accepted counts as requesting, since its
+  // wait bits come from an address compare on the tile ports, too late for the path into req_ready; that may
+  // cost one acceptance cycle, never admit a half-wave without room. The response port's pop enters the
+  // read's credit at the last gate for the same reason.
+  assign wq_head_next = wq_head ^ wr_issue;
+  assign rq_head_next = rq_head ^ rd_issue;
+  assign wr_head_new = wr_accept & (wq_tail == wq_head_next);
+  assign rd_head_new = rd_accept & (rq_tail == rq_head_next);
+
+  always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      wq_wait[s] <= wq_wait_next[s];
-      rq_wait[s] <= rq_wait_next[s];
+      for (int t = 0; t < SLOTS; t++) begin
+        wq_wait_held[s][t] = wq_wait[s][t] & !(rd_issue && rq_head == 1'(t));
+        rq_wait_held[s][t] = rq_wait[s][t] & !(wr_issue && wq_head == 1'(t));
+      end
     end
   end
 
-  // The queue heads' requests of the next cycle, for the dispatcher's acceptance guarantee: they equal
-  // wr_request and rd_request one cycle later. A head that waits for an older access of the other queue, or a
-  // read without a credit, does not request and so is no contender for the broadcast cycle.
-  assign wq_head_next = wq_head ^ wr_issue;
-  assign rq_head_next = rq_head ^ rd_issue;
-  assign wr_request_next = wq_valid_next[wq_head_next] & !(|wq_wait_next[wq_head_next]);
-  // credits_next != 0, with the response port's pop at the last gate
   assign rd_credit_next = (credits != CREDIT_W'(rd_issue)) | rsp_pop;
-  assign rd_request_next = rq_valid_next[rq_head_next] & !(|rq_wait_next[rq_head_next]) & rd_credit_next;
+  assign wr_request_next = wq_valid_next[wq_head_next] & (wr_head_new | !(|wq_wait_held[wq_head_next]));
+  assign rd_request_next = rq_valid_next[rq_head_next] & (rd_head_new | !(|rq_wait_held[rq_head_next]))
+                           & rd_credit_next;
 
   // queue slots, each clocked when it takes a beat
   for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot

@@ -1731,7 +1731,7 @@ from the repository root with ``+test=NAME``:
    * - ``backpressure``
      - ``ret_ready`` held low until all 129 credits are used, then high for
        one cycle, and ``tile_rsp_ready`` held low until the read buffer is
-       full, with nothing lost
+       full, with nothing lost, then the ``stall_credit`` streams
    * - ``review``
      - the failing case of every design review finding
    * - ``reset_core``
@@ -1749,8 +1749,27 @@ from the repository root with ``+test=NAME``:
    * - ``workload``
      - a sustained workload that gives the activity for power and prints the
        figures below
+   * - ``stall_credit``
+     - ``tile_rsp_ready`` low, eight tile reads holding the read buffer
+       credits and two more waiting in the read queue, then 100 one-pass
+       half-waves offered back to back, which must be taken in 100 cycles;
+       again with a tile write waiting behind one of the waiting reads
+   * - ``status_reset``
+     - STATUS read in every fab_clk cycle across 24 core resets that drop
+       work, on a build in which each synchronizer's first stage may take a
+       new value a cycle late; STATUS must not read 0x00000002 between the
+       fall of ``rst_core_n`` and CORE_RESET
 
-Every run passes, in 5.7 s in all after a Verilator build of 6 to 8 minutes.
+The sign-off bench holds twelve runs, the first twelve above. It cannot
+replace a synchronizer, so ``status_reset`` runs only from ``tb/bench.mk``,
+and the ``stall_credit`` streams also run at the end of ``backpressure``. The
+Verilator builds of ``tb/bench.mk`` bind two checks into the RTL in every run:
+the tile port's next-cycle requests must equal its requests one cycle later,
+and a half-wave must never be taken while E0 holds one that stays. Icarus has
+no ``bind`` and runs without them.
+
+Every run passes, in 8.1 s in all, after two Verilator builds of about 7
+minutes each.
 The workload figures at ``FP_ADDERS`` = 2 are:
 
 .. list-table::

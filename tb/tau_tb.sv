@@ -473,6 +473,7 @@ module tau_tb;
   int           last_wr_accept_edge;
   int           last_rd_accept_edge;
   int           first_rsp_edge;
+  int           inflight_run;
 
   // reset state
   logic         core_in_reset;
@@ -861,6 +862,8 @@ module tau_tb;
       if (rd_taken)
         tile_rd_valid = 1'b0;
     end
+
+    inflight_run = (ex_count + et_count > 0) ? inflight_run + 1 : 0;
 
     // next request
     if (!req_valid) begin
@@ -2166,6 +2169,85 @@ module tau_tb;
     ret_ready_percent = 100;
     rsp_ready_percent = 100;
     fence();
+
+    // The sign-off bench takes twelve runs at most, so the stall_credit streams also run here.
+    test_stall_credit();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: atomics stream past tile accesses that may not go
+
+  // With tile_rsp_ready low, ten tile reads of distinct beats are offered back to back: eight issue and hold
+  // the read buffer credits, and two wait in the read queue. About 50 cycles later 100 one-pass half-waves are
+  // offered back to back and must be taken in 100 cycles, since the waiting reads take no broadcast cycle. The
+  // variant adds a tile write held behind one of the waiting reads of its beat.
+  task automatic credit_stall_stream(input logic with_write);
+    logic [8:0]  beats [10];
+    logic [95:0] addr;
+    logic [31:0] beats_before;
+    logic [31:0] beats_held;
+    int          reads_before;
+    int          responses_before;
+    int          start;
+    int          taken;
+    string       what;
+
+    what = with_write ? "tile write behind a waiting read" : "tile reads waiting for credits";
+    drain(2000, "credit stall");
+    core_wait(8);
+    ahb_read(REG_TILE_BEATS, beats_before);
+    rsp_ready_percent = 0;
+    reads_before = tile_rd_accepted;
+    responses_before = tile_rsp_seen;
+
+    // ten reads in cycles 0 to 9, on beats apart from the stream's words
+    start = cyc + 4;
+    for (int i = 0; i < 10; i++) begin
+      beats[i] = 9'(8 + 48 * i + rand_below(0, 48));
+      push_tile_read(beats[i], start + i, -1, 1'b1);
+    end
+    if (with_write)
+      push_tile_write(beats[9], rand256(0), start + 10, -1, 1'b1);
+    core_wait(20);
+    ahb_read(REG_TILE_BEATS, beats_held);
+    while (cyc < start + 60)
+      @(posedge core_clk);
+    if (tile_rd_accepted - reads_before != 10 || tr_count != 0)
+      fail($sformatf("credit stall: %0d of 10 tile reads accepted with tile_rsp_ready low",
+                     tile_rd_accepted - reads_before));
+    if (with_write && tw_count != 0)
+      fail("credit stall: tile write behind a waiting read not accepted");
+    if (beats_held - beats_before != 8)
+      fail($sformatf("credit stall: TILE_BEATS rose by %0d with tile_rsp_ready low, expected the 8 reads with credits",
+                     beats_held - beats_before));
+
+    // IADD on words 000 to 01C, banks 0, 2, ... 14, one pass each
+    timing_check = 1'b1;
+    last_pass_edge = -100;
+    for (int i = 0; i < 8; i++)
+      addr[12*i +: 12] = 12'(4 * i);
+    for (int i = 0; i < 100; i++)
+      push_generated(0, OP_IADD, 8'hFF, addr, (i == 0) ? 0 : (i == 99) ? 1 : -1);
+    for (int i = 0; i < 400 && (rq_count > 0 || req_valid || ex_count > 0); i++)
+      @(posedge core_clk);
+    timing_check = 1'b0;
+    taken = slot_acc[1] - slot_acc[0] + 1;
+    $display("stall_credit: 100 half-waves taken in %0d cycles, %s", taken, what);
+    if (rq_count > 0 || req_valid || ex_count > 0)
+      fail($sformatf("credit stall: %0d half-waves not taken or returned in 400 cycles, %s", rq_count + ex_count, what));
+    else if (taken != 100)
+      fail($sformatf("credit stall: 100 half-waves taken in %0d cycles, expected 100, %s", taken, what));
+    if (tile_rsp_seen != responses_before)
+      fail("credit stall: tile response taken with tile_rsp_ready low");
+
+    // release the responses; every read and the write then drain in order
+    rsp_ready_percent = 100;
+    drain(2000, "credit stall released");
+  endtask
+
+  task automatic test_stall_credit();
+    credit_stall_stream(1'b0);
+    credit_stall_stream(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2670,6 +2752,109 @@ module tau_tb;
     end
   endtask
 
+  // STATUS read back to back, one address phase in every fab_clk cycle, and judged as each read completes.
+  // Once rst_core_n has fallen with work in flight, STATUS must not read 0x2 (idle, out of reset) before it
+  // shows CORE_RESET. The status_reset run's build lets each synchronizer's first stage take a new value a
+  // cycle late, so the two bits cross with the skew that silicon may give them.
+  logic status_polling;
+  logic status_dropping;
+  real  status_fall_ns;
+  int   status_index [AHB_DEPTH];
+  int   status_pushed;
+  int   status_checked;
+  int   status_reads;
+  int   status_fail_reads;
+  int   status_reset_first [4];
+
+  initial begin
+    int          index;
+    logic [31:0] value;
+    status_polling = 1'b0;
+    status_dropping = 1'b0;
+    status_pushed = 0;
+    status_checked = 0;
+    status_reads = 0;
+    status_fail_reads = 0;
+    for (int v = 0; v < 4; v++)
+      status_reset_first[v] = 0;
+    forever begin
+      @(posedge fab_clk);
+      while (status_checked < status_pushed && ah_done[status_index[status_checked % AHB_DEPTH]]) begin
+        index = status_index[status_checked % AHB_DEPTH];
+        value = ah_rdata[index];
+        status_checked++;
+        status_reads++;
+        if (ah_abandoned[index])
+          continue;
+        if (value > 32'h3 || ^value === 1'bx)
+          fail($sformatf("STATUS read %08h", value));
+        if (status_dropping && value[0] === 1'b1) begin
+          status_dropping = 1'b0;
+          status_reset_first[value[1:0]]++;
+        end else if (status_dropping && value === 32'h2) begin
+          status_fail_reads++;
+          fail($sformatf("STATUS read 00000002 %0.2f ns after rst_core_n fell with work in flight, before CORE_RESET",
+                         $realtime - status_fall_ns));
+        end
+      end
+      if (status_polling && rst_fab_n) begin
+        while (ah_issued - ah_next < 2) begin
+          status_index[status_pushed % AHB_DEPTH] = ahb_push(1'b0, REG_STATUS, 32'd0, 0, 3'd2);
+          status_pushed++;
+        end
+      end
+    end
+  end
+
+  task automatic test_status_reset();
+    int drops;
+    int phase_bins [5];
+    int phase;
+
+    drops = 0;
+    for (int b = 0; b < 5; b++)
+      phase_bins[b] = 0;
+    status_polling = 1'b1;
+    for (int round = 0; round < 24; round++) begin
+      start_mixed_traffic(0, 150);
+      ret_ready_percent = 50;
+      rsp_ready_percent = 50;
+      core_wait(40 + rand_below(0, 160));
+
+      // Work counts as in flight when returns or tile responses have been owed for 16 core cycles, longer
+      // than the fabric takes to see CORE_IDLE fall, so no earlier idle level can still be on its way.
+      core_reset_assert();
+      if (inflight_run >= 16) begin
+        status_dropping = 1'b1;
+        status_fall_ns = $realtime;
+        drops++;
+        phase = $rtoi(($realtime - 0.37) / FAB_PERIOD_NS * 5.0) % 5;
+        phase_bins[phase]++;
+      end
+      offer_across_reset();
+      for (int i = 0; i < 200 && status_dropping; i++)
+        @(posedge fab_clk);
+      if (status_dropping)
+        fail("STATUS.CORE_RESET not shown 200 fab_clk cycles into a core reset");
+      status_dropping = 1'b0;
+      fab_wait(2 + rand_below(0, 8));
+      core_reset_release();
+      core_wait(30);
+      check_first_cycle_acceptance("status reset");
+      resynchronise();
+    end
+    status_polling = 1'b0;
+    fab_wait(8);
+
+    $display("status_reset: %0d of 24 core resets dropped work, %0d STATUS reads, %0d of them 0x2 before CORE_RESET",
+             drops, status_reads, status_fail_reads);
+    $display("status_reset: CORE_RESET first read as 0x1 in %0d resets and as 0x3 in %0d; falls by fifth of the fab_clk cycle %0d %0d %0d %0d %0d",
+             status_reset_first[1], status_reset_first[3], phase_bins[0], phase_bins[1], phase_bins[2], phase_bins[3],
+             phase_bins[4]);
+    if (drops < 20)
+      fail($sformatf("bench: only %0d of 24 core resets found work in flight", drops));
+  endtask
+
   task automatic test_reset_fab();
     int          index;
 
@@ -3167,6 +3352,7 @@ module tau_tb;
     // 16 at the functional clocks; a slower core_clk stretches the handshake
     wait_state_limit = (core_period_ns <= 0.92) ? 16 : int'(16.0 * core_period_ns / 0.909);
     tile_ambiguous_cases = 0;
+    inflight_run = 0;
 
     $display("tau_tb: test %s, seed %0d, core_clk %0.3f ns, fab_clk %0.3f ns, FP_ADDERS %0d",
              test_name, seed, core_period_ns, FAB_PERIOD_NS, FP_ADDERS);
@@ -3195,6 +3381,10 @@ module tau_tb;
       test_random();
     else if (test_name == "workload")
       test_workload();
+    else if (test_name == "stall_credit")
+      test_stall_credit();
+    else if (test_name == "status_reset")
+      test_status_reset();
     else
       fail($sformatf("unknown test %s", test_name));
     finish_test();

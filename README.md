@@ -134,7 +134,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | Command | What it does |
 |---|---|
 | `make ci` | The test command. Runs what `.ci/run` runs: documents, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the partition through scan stitching with its constraint, macro, supply, floorplan (and the floorplan check on a bad input), scan-shift and Vt checks, the four-state simulation, the partition's placement (beside its checks) and the top's synthesis and floorplan with the top's floorplan check (and that check on a bad input), and `signoff run --early` at both levels. Ends with a passed/failed count. |
-| `make -f tb/bench.mk bench` | All twelve bench runs in Verilator. |
+| `make -f tb/bench.mk bench` | Every bench run in Verilator: the twelve of the sign-off bench, `stall_credit`, and `status_reset` on a build of its own whose synchronizers may resolve a cycle late. |
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route (the partition's with its post-route ECO), GDS and hand-off views; the top's tree and routing read the routed partition's views, and `make top-final` also runs the top's marker repair on its routed database (`9_route_fix`, `make top-route-fix`) and its antenna check (`build/tau_top/antennas.rpt`). |
 | `make top-layer-rc` | Fits the top's per-layer wire resistance and capacitance to the extraction of the top's route in `build/` and writes a new `build/tau_top/layer_rc/layer_rc.tcl`; `flow/top/layer_rc.tcl`, which the global-route stage reads, is a committed copy of one such fit (needs Python 3, no packages). |

@@ -731,3 +731,33 @@ was not reached.
      - 0 router markers; DRC and LVS pass
      - \-
      - `top_layer_rc.rst`
+   * - top of 6934c54 placed (exact tile heads)
+     - tau_top, 6934c54
+     - detailed placement
+     - -52.2 ps
+     - -333 ps
+     - \-
+     - \-
+     - \-
+     - \-
+     - `top_repairs.rst`
+   * - top of 14fbee2 (a new tile head counts as requesting), empty build directory
+     - tau_top, 14fbee2
+     - global route
+     - -73.4 ps
+     - -6.8 ns
+     - met
+     - 0
+     - \-
+     - \-
+     - `top_repairs.rst`
+   * - top of 14fbee2 with fitted signal wire RC from placement on (dropped)
+     - tau_top, 14fbee2 and a local change
+     - global route, first route
+     - -309.5 ps
+     - -10.4 ns
+     - -88.3 ps
+     - 17 tracks
+     - \-
+     - \-
+     - `top_repairs.rst`

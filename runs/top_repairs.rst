@@ -1,0 +1,107 @@
+==========================================================
+Top: the acceptance guarantee and STATUS, laid out again
+==========================================================
+
+Two faults in the top's RTL were mended together (commits 3171724, 6934c54 and
+14fbee2), and the top was laid out again from synthesis on a new machine, in a
+build directory that started empty. The partition's inputs did not change.
+
+* The dispatcher's guarantee for ``req_ready`` counted a tile queue as a
+  contender for the next broadcast cycle whenever it held an entry, so a read
+  waiting without a read buffer credit, or a write held behind such a read,
+  kept ``req_ready`` low one cycle in four (the bench's ``stall_credit`` run
+  read 132 cycles for 100 half-waves on the RTL of 33635ac). The tile port
+  now gives its heads' requests of the next cycle.
+* A core reset that dropped work raised ``core_idle`` and ``core_reset`` at
+  the same edge, and their two synchronizers could let STATUS read 0x2
+  (``status_reset`` with the late synchronizer model: 9, 8 and 3 such reads in
+  24 resets for seeds 1 to 3 on 33635ac). ``core_idle`` now rises a core
+  cycle after the reset flag, and the fabric half takes a rise of CORE_IDLE
+  after two cycles at 1.
+
+The request register
+====================
+
+The first placement of the mended RTL judged each queue head exactly, with
+the new entry's wait bits from the address compare on the tile ports. That
+compare starts at ``tile_rd_addr`` (365 ps input delay, south edge) and the
+path ends at ``req_ready`` on the north edge::
+
+    365.0  369.3 ^ tile_rd_addr[5] (in)
+     18.2  387.5 ^ port_buffer_tile_rd_addr_5_/Y (BUFx12f_ASAP7_75t_SL)
+     51.4  439.0 v _76416_/Y (XNOR2x2_ASAP7_75t_SL)
+    ...
+    165.3  824.6 v _83241_/Y (OA211x2_ASAP7_75t_SL)
+    ...
+           911.1 v req_ready$_SDFF_PN0_/D              slack -52.2
+
+An entry accepted into its queue's head now counts as requesting whatever its
+wait bits (commit 14fbee2). That can cost one acceptance cycle when such an
+access then waits, and never admits a half-wave without room; the bench's
+bound check (``tb/tau_bench_checks.sv``) fails on any head request that the
+cycle before did not predict.
+
+.. list-table:: Placement (``7_place``, SS, ideal clocks)
+   :header-rows: 1
+
+   * - RTL
+     - WNS
+     - TNS
+     - Failing endpoints
+     - Worst endpoint
+   * - 3171724 (exact heads, idle rises in reset a cycle late)
+     - -17.5 ps
+     - -94 ps
+     - 18
+     - return queue ``wdata_in[63]``
+   * - 6934c54 (an idle core stays idle in reset)
+     - -52.2 ps
+     - -333 ps
+     - 47
+     - ``req_ready``
+   * - 14fbee2 (a new head counts as requesting)
+     - -3.3 ps
+     - -4.7 ps
+     - 2
+     - return queue ``wdata_in[3]``; ``req_ready`` +4.0 ps
+
+Variants that were dropped
+==========================
+
+* ABC's delay target for the top at 450 ps instead of 600 ps gave the same
+  netlist, byte for byte: ABC ends at 649.5 ps either way, so the target
+  does not bind.
+* Placement, clock tree and global route estimates with signal wires at the
+  fitted layer values averaged over M2 to M7 (``set_wire_rc -signal -layers``
+  after ``flow/top/layer_rc.tcl``), against the platform's signal value:
+  placement -1.6 ps and clock tree -20.4 ps (on the more pessimistic
+  estimate), but the first global route left 17 tracks of overflow (16 on M6)
+  and read -309.5 ps of setup and -88.3 ps of hold. It was stopped there; the
+  build below keeps the committed flow.
+
+Global route
+============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+   * - first route
+     - -65.7 ps
+     - -5.16 ns
+     - -2.7 ps
+     - 0
+   * - end of the stage (repair, legalization, route again)
+     - -73.4 ps
+     - -6.79 ns
+     - met
+     - 0
+
+Repair at global route stopped on the same return path as in
+``top_layer_rc.rst``: the assembler's prefix-apply adder into the return
+queue's ``wdata_in`` (worst ``u_return_queue.g_macro[0]``, ``wdata_in[60]``
+during repair).

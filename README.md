@@ -22,27 +22,26 @@ specification is `doc/spec.rst`, the port and register behaviour `doc/interface.
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. The partition's figures come from the build of
-commit `1a3e239` from an empty build directory (`runs/build_1a3e239.rst`). The top's figures come from its build of
-commit `c29c0ee` (`runs/top_layer_rc.rst`): commit `fc96646` gave the top's global-route stage per-layer wire
-resistance and capacitance fitted to a routed top's extraction, and `c29c0ee` added a marker-repair stage on the
-routed database. The top's stages from global route on ran with those files, in a copy of the build of `29b4bf7`
-whose earlier stages (from the build of `1a3e239`) have the same inputs; it is not the single `make signoff` command
-in a fresh clone. The later commits change only the pending list, the records and the documents. Its verdicts:
+The design is **not signed off**: the partition is, the top is not. The RTL of the top changed in commits `3171724`,
+`6934c54` and `14fbee2` (the acceptance guarantee judges each tile queue by whether its head can request in the next
+cycle, and STATUS never reads 0x2 across a core reset that drops work; `runs/top_repairs.rst`). Both levels are being
+built again from an empty build directory on a new machine with that RTL; the partition's inputs did not change.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
-| `bank_partition` (build of `1a3e239`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
-| `tau_top` (build of `c29c0ee`) | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
+| `bank_partition` (build of `14fbee2`, from an empty build directory) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
+| `tau_top` (build of `c29c0ee`, RTL before the repairs) | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
 
-The top's verdicts are from runs on the pending list of commit `00ac680` (both on the same databases, `-j 7` each).
-The first run on these databases, on the list before it, failed also on four rows whose misses this build no longer
-has (routing markers and shorts, the LVS short, capacitance). What stays open at the top: setup (-76.2 ps at SS, 254
-endpoints, TNS -3.4 ns), hold (-4.9 ps at FF on one endpoint, `ret_ready` into a return queue macro; SS and TT met),
-slew (415 pins at SS) and clock slew (61.5 ps at TT against 60 ps, 5 pins). The route, LVS, DRC, capacitance, output
-setup and port skew pass at the top. IR drop as sign-off computes it stays a `tool:` row (4.17% and 4.49% again on
-this build, with `make check-top-ir` passing at 1.44% and 1.82% on the build of `1a3e239`). Release 1.0
-(`doc/release.rst`) stays on the build of `1a3e239`, built from an empty build directory, whose clock slew passes.
+The partition's figures equal those of the build of `1a3e239` (setup +3.1 ps, hold +0.2 ps at FF, 43.4 mW). The top
+of `14fbee2` was in detailed routing when this README was written: its global route read -73.4 ps at SS (TNS
+-6.8 ns) with no overflow and hold met (`runs/top_repairs.rst`). Until it is signed off, the top's figures below
+are those of the build of `c29c0ee`, whose RTL predates the repairs (`runs/top_layer_rc.rst`); the top of
+`c29c0ee` was signed off on the pending list of commit `00ac680`. What stays open at the top of `c29c0ee`: setup
+(-76.2 ps at SS, 254 endpoints, TNS -3.4 ns), hold (-4.9 ps at FF on one endpoint, `ret_ready` into a return queue
+macro; SS and TT met), slew (415 pins at SS) and clock slew (61.5 ps at TT against 60 ps, 5 pins). IR drop as
+sign-off computes it stays a `tool:` row (4.17% and 4.49%, with `make check-top-ir` passing at 1.44% and 1.82% on
+the build of `1a3e239`). Release 1.0 (`doc/release.rst`) stays on the build of `1a3e239`, built from an empty build
+directory, whose clock slew passes.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -70,15 +69,19 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 712; top 30 chains, 23,393 flops, longest 918 | `make check-scan-*`, `runs/build_1a3e239.rst` |
 
 Closed: the specification and review table; coverage at both levels (in CI, and in every sign-off run); both
-protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels);
+protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels), with the runs `stall_credit` (100
+half-waves in 100 cycles while tile reads wait without a read buffer credit; 132 cycles on the RTL of `33635ac`) and
+`status_reset` (STATUS read every fab_clk cycle across 24 core resets with work in flight, on synchronizers that may
+resolve a cycle late; 0x2 read 3 to 9 times on `33635ac`), and checks bound into the RTL that no tile head requests
+unpredicted and no half-wave is taken without room;
 equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift, floorplan
-and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
+(both levels) and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
 top's output setup and port skew by sign-off on the builds of `29b4bf7` and `c29c0ee`; the top's routing, DRC, LVS
 and capacitance on the build of `c29c0ee`, and its routing, DRC, LVS and clock slew on the build of `1a3e239` (the
 release); its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
-(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `1a3e239`: 6,904 checks a corner, none more than 2 ps apart. CI passes 11 of 11 in a fresh clone of commit `5b5f78c` (16 min 36 s), and did in ones of `1dc8189` (16 min 43 s), `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
+(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `14fbee2`: 6,904 checks a corner, none more than 2 ps apart. CI passes 14 of 14 in a fresh clone of commit `bb82fa5` (30 min 2 s, beside a 12-thread detailed route of the top), and passed 11 of 11 in ones of `5b5f78c` (16 min 36 s), `1dc8189` (16 min 43 s), `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Top setup, -76.2 ps at SS (254 endpoints, TNS -3.4 ns, worst `e0_opcode[0]` to `e1_lower_wins[2]`) on the build of

@@ -105,3 +105,13 @@ Repair at global route stopped on the same return path as in
 ``top_layer_rc.rst``: the assembler's prefix-apply adder into the return
 queue's ``wdata_in`` (worst ``u_return_queue.g_macro[0]``, ``wdata_in[60]``
 during repair).
+
+Route
+=====
+
+``make top-final THREADS=12`` (detailed route beside CI for its first half
+hour): 35,809 markers after the first iteration, 0 after the thirteenth, in
+1 h 49 min. The marker-repair stage had nothing to do and the antenna check
+found 0 violations. The route stage's report (its own extraction, SS and FF)
+reads -64.1 ps of setup, worst from ``rst_core_n`` into the core reset
+synchronizer's path, and -0.9 ps of hold.

@@ -15,7 +15,7 @@ return-queue macros.
 ![Routed tau_top](runs/tau_top_route.png)
 
 The picture is the routed top (partitions as abstracts with their pins' wires, the spine between them) of commit
-`c29c0ee`, after its marker repair (`runs/top_layer_rc.rst`); `runs/bank_partition_route.png` is the partition of the
+`14fbee2`, built from an empty build directory (`runs/top_repairs.rst`); `runs/bank_partition_route.png` is the partition of the
 build of commit `1a3e239` from an empty build directory (`runs/build_1a3e239.rst`), and `runs/tau_top_place.png` the placed top of the clean build of `5a7b66a`. The
 specification is `doc/spec.rst`, the port and register behaviour `doc/interface.rst`, and the integration notes
 `doc/integration.rst`.
@@ -33,8 +33,9 @@ built again from an empty build directory on a new machine with that RTL; the pa
 | `tau_top` (build of `c29c0ee`, RTL before the repairs) | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
 
 The partition's figures equal those of the build of `1a3e239` (setup +3.1 ps, hold +0.2 ps at FF, 43.4 mW). The top
-of `14fbee2` was in detailed routing when this README was written: its global route read -73.4 ps at SS (TNS
--6.8 ns) with no overflow and hold met (`runs/top_repairs.rst`). Until it is signed off, the top's figures below
+of `14fbee2` is routed with no router marker and no antenna violation: its global route read -73.4 ps at SS (TNS
+-6.8 ns) with no overflow and hold met, and the route stage's own extraction reads -64.1 ps of setup and -0.9 ps of
+hold (`runs/top_repairs.rst`); its sign-off run was going when this README was written. Until it is signed off, the top's figures below
 are those of the build of `c29c0ee`, whose RTL predates the repairs (`runs/top_layer_rc.rst`); the top of
 `c29c0ee` was signed off on the pending list of commit `00ac680`. What stays open at the top of `c29c0ee`: setup
 (-76.2 ps at SS, 254 endpoints, TNS -3.4 ns), hold (-4.9 ps at FF on one endpoint, `ret_ready` into a return queue

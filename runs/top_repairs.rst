@@ -113,5 +113,6 @@ Route
 hour): 35,809 markers after the first iteration, 0 after the thirteenth, in
 1 h 49 min. The marker-repair stage had nothing to do and the antenna check
 found 0 violations. The route stage's report (its own extraction, SS and FF)
-reads -64.1 ps of setup, worst from ``rst_core_n`` into the core reset
-synchronizer's path, and -0.9 ps of hold.
+reads -64.1 ps of setup, worst from the assembler's record delay line
+(``u_return_assembler.g_stage[4].stage_head[2]``) to ``ret_data[61]``, and
+-0.9 ps of hold.

@@ -116,3 +116,77 @@ found 0 violations. The route stage's report (its own extraction, SS and FF)
 reads -64.1 ps of setup, worst from the assembler's record delay line
 (``u_return_assembler.g_stage[4].stage_head[2]``) to ``ret_data[61]``, and
 -0.9 ps of hold.
+
+Sign-off
+========
+
+Both levels were signed off in this build directory (``--record``; the
+partition also with ``--release``). The top's run used the pending list of
+commit b5fecef, written for the top of c29c0ee.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+   * - ``bank_partition``, ``--record`` (``-j 4``)
+     - SIGNOFF PASS, 28 passed
+   * - ``bank_partition``, ``--release`` (``-j 3``)
+     - SIGNOFF PASS, 29 passed
+   * - ``tau_top``, ``--record`` (``-j 12``)
+     - SIGNOFF FAIL, 25 passed; failed: slack, clocks; open: ir, electrical
+
+The top's two failed classes came from the list, not from new misses of the
+kind the list already held: ``clocks`` failed only on its pending row for
+clock slew ("nothing fails under the pending row"), since clock slew now
+passes at 50.7 ps at TT (61.5 ps on the top of c29c0ee), and ``slack`` on
+output setup, which had no row::
+
+    fail output_setup/func/SS: -0.007845 ns (at least 0), ft_out[134]$_DFF_P_/QN to ft_out[134]; 1 of 886 endpoints miss
+    fail setup/func/SS: -0.064079 ns (at least 0), u_return_assembler.g_stage[4].stage_head[2]$_DFF_P_/QN to ret_data[61]$_DFF_P_/D; 362 of 27983 endpoints miss, by 5.189 ns in all
+    fail hold/func/SS: -0.011412 ns (at least 0), ft_in[219] to u_feedthrough.stage1[219]$_DFF_P_/D; 14 of 27982 endpoints miss
+    fail slew/func/SS: 448 pins over; worst e1_operand[135]$_DFF_P_/D 0.6657 ns (at most 0.32)
+    fail drop/VDD: 4.1681 % (at most 2), 29.2 mV at u_part3
+    fail drop/VSS: 4.4911 % (at most 2), 31.4 mV at u_part0
+
+Routing, DRC, LVS, capacitance, port skew, clock slew, power (246.0 mW) and
+the function classes (bench, gatesim, mutants, coverage, equivalence)
+pass. Hold now misses at every corner (-11.4 ps SS, -8.1 ps TT, -6.0 ps FF)
+on the feedthrough's first flops, fed from the ``ft_in`` ports (minimum input
+delay 0) over unbuffered wires across the partitions; the global-route
+stage's estimate had met hold there with its 10 ps margin. The pending list
+of commit 8c53b04 names these misses for this build and drops the clock slew
+row.
+
+Project checks on the final databases and the two sign-off runs' exports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-floorplan`` (partition, ``final.odb``)
+     - fails: utilization 60.0% against at most 60% (pending row)
+   * - ``check-floorplan LEVEL=tau_top`` (``final.odb``)
+     - passes: channel, pin edges, mirroring, queue pairs, M7 top layer
+   * - ``check-scan-*``
+     - pass: partition 4 x 712; top 30 chains, 23,395 flops, longest 918
+   * - ``check-vt-*``
+     - pass: partition 12.8%, all levels 10.9% SLVT
+   * - ``check-four-state``
+     - passes
+   * - ``check-timing-model``
+     - passes at SS, TT and FF: 6,904 checks a corner, none beyond 2 ps
+   * - ``check-top-ir``
+     - passes: 1.44% VDD, 1.83% VSS
+   * - ``check-budgets``
+     - fails in functional mode: inputs up to 681.6 ps (9 ports), outputs up
+       to 635.4 ps (83 ports) against 500 ps; shift passes (1,726 budgets)
+   * - ``check-flat-timing``
+     - fails: func SS setup -64.1 ps (TNS -5.2 ns); hold -10.1, -4.5 and
+       -2.9 ps (func SS, TT, FF) and -14.6, -10.7 and -7.9 ps (shift),
+       worst ``ft_in[219]`` into ``u_feedthrough.stage1[219]``; the model is
+       optimistic by at most 25.7 ps of setup and 51.8 ps of hold, and no pin
+       misses flat timing while passing the model
+
+The top was not signed off with ``--release`` in this build.

@@ -24,25 +24,25 @@ specification is `doc/spec.rst`, the port and register behaviour `doc/interface.
 
 The design is **not signed off**: the partition is, the top is not. The RTL of the top changed in commits `3171724`,
 `6934c54` and `14fbee2` (the acceptance guarantee judges each tile queue by whether its head can request in the next
-cycle, and STATUS never reads 0x2 across a core reset that drops work; `runs/top_repairs.rst`). Both levels are being
-built again from an empty build directory on a new machine with that RTL; the partition's inputs did not change.
+cycle, and STATUS never reads 0x2 across a core reset that drops work). Both levels were then built with that RTL
+from an empty build directory on a new machine, stage by stage with `make partition-final`, `make top-place` and
+`make top-final` (the partition's inputs did not change), and signed off there (`runs/top_repairs.rst`). The
+commits after `14fbee2` change the bench, the checks, the documents and the records, not the flow's inputs.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
-| `bank_partition` (build of `14fbee2`, from an empty build directory) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
-| `tau_top` (build of `c29c0ee`, RTL before the repairs) | SIGNOFF OPEN, 25 passed; open: ir, slack, clocks, electrical | SIGNOFF FAIL, 26 passed; failed: ir, slack, clocks, electrical |
+| `bank_partition` (build of `14fbee2`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
+| `tau_top` (build of `14fbee2`) | SIGNOFF FAIL, 25 passed; failed: slack, clocks; open: ir, electrical | not run on this build |
 
-The partition's figures equal those of the build of `1a3e239` (setup +3.1 ps, hold +0.2 ps at FF, 43.4 mW). The top
-of `14fbee2` is routed with no router marker and no antenna violation: its global route read -73.4 ps at SS (TNS
--6.8 ns) with no overflow and hold met, and the route stage's own extraction reads -64.1 ps of setup and -0.9 ps of
-hold (`runs/top_repairs.rst`); its sign-off run was going when this README was written. Until it is signed off, the top's figures below
-are those of the build of `c29c0ee`, whose RTL predates the repairs (`runs/top_layer_rc.rst`); the top of
-`c29c0ee` was signed off on the pending list of commit `00ac680`. What stays open at the top of `c29c0ee`: setup
-(-76.2 ps at SS, 254 endpoints, TNS -3.4 ns), hold (-4.9 ps at FF on one endpoint, `ret_ready` into a return queue
-macro; SS and TT met), slew (415 pins at SS) and clock slew (61.5 ps at TT against 60 ps, 5 pins). IR drop as
-sign-off computes it stays a `tool:` row (4.17% and 4.49%, with `make check-top-ir` passing at 1.44% and 1.82% on
-the build of `1a3e239`). Release 1.0 (`doc/release.rst`) stays on the build of `1a3e239`, built from an empty build
-directory, whose clock slew passes.
+The top's run used the pending list written for the top of `c29c0ee`: `clocks` failed only on that list's row for
+clock slew, which now passes (50.7 ps at TT), and `slack` on output setup at `ft_out[134]` (-7.8 ps), which had no
+row. The pending list of commit `8c53b04` names this build's misses. What stays open at the top: setup (-64.1 ps at
+SS, 362 endpoints, TNS -5.2 ns, on the return assembler's path into `ret_data` and the return queue), hold (-11.4 ps
+at SS, -8.1 ps at TT, -6.0 ps at FF, from the `ft_in` ports into the feedthrough's first flops), output setup at
+`ft_out[134]`, and slew (448 pins at SS). Routing, DRC, LVS, capacitance, port skew and clock slew pass at the top,
+and the partition's figures equal those of the build of `1a3e239` (setup +3.1 ps, hold +0.2 ps at FF). IR drop as
+sign-off computes it stays a `tool:` row (4.17% and 4.49% again), with `make check-top-ir` passing at 1.44% and
+1.83%. Release 1.0 (`doc/release.rst`) stays on the build of `1a3e239`, whose RTL predates the repairs.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.
 
@@ -55,19 +55,19 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
 | Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks, on RTL and on the final netlists | sign-off bench and gatesim, `1a3e239` |
 | Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: +3.1 ps at SS, after its post-route ECO | `runs/build_1a3e239.rst` |
-| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -76.2 ps at SS (254 endpoints, TNS -3.4 ns), TT and FF met; output setup met (-110.0 ps and -12.2 ps in the build of `1a3e239`, the release) | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
-| Flat timing | met in every mode and corner | top of `c29c0ee`: passes in func TT and shift TT; fails func SS setup -76.2 ps, hold -3.1 ps (func FF) to -7.5 ps (shift FF); model vs flat: setup within 38.1 ps, hold within 52.1 ps, no pin hidden (build of `1a3e239`: -106.7 ps, hold to -23.7 ps) | `make check-flat-timing`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
-| Hold | met at FF | partition: +0.2 ps at FF; top: -4.9 ps at FF on one endpoint (`ret_ready` into a return queue macro), SS and TT met; -10.8 ps at FF in the build of `1a3e239` | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
-| Routing, DRC, LVS | clean | partition clean; top of `c29c0ee` clean (its route left 1 marker, which the marker-repair stage routed away); top of `1a3e239` (the release) clean | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
-| Global route overflow, top | none | 0 tracks | `runs/top_queue_clock.rst` |
-| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on the builds of `1a3e239`, `29b4bf7` and `c29c0ee`, only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `1a3e239`) 1.44% and 1.82% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
-| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `c29c0ee`: clock slew 61.5 ps (5 pins over), port skew met, 415 pins over the slew limit at SS, none over capacitance (top of `1a3e239`: 56.3 ps, 48.4 ps, 525, 2) | `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
-| Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points) | `make check-floorplan`, `runs/build_1a3e239.rst` |
-| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass; channel between the partition rows 7.86 um, and the top's floorplan check passes on the floorplan of `3171724` | `runs/build_1a3e239.rst`, `make check-floorplan LEVEL=tau_top` |
-| SLVT share | at most 25% of cells | partition 12.8%, all levels 10.8% | `make check-vt-*`, `runs/build_1a3e239.rst` |
+| Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -64.1 ps at SS (362 endpoints, TNS -5.2 ns), TT and FF met; output setup -7.8 ps at `ft_out[134]` (-76.2 ps and output setup met on the top of `c29c0ee`; -110.0 ps and -12.2 ps in the build of `1a3e239`, the release) | `runs/top_repairs.rst`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
+| Flat timing | met in every mode and corner | build of `14fbee2`: fails func SS setup -64.1 ps, and hold in every mode and corner (-2.9 ps func FF to -14.6 ps shift SS) on the feedthrough's first flops; model vs flat: setup within 25.7 ps, hold within 51.8 ps, no pin hidden (top of `c29c0ee`: passed func TT and shift TT) | `make check-flat-timing`, `runs/top_repairs.rst`, `runs/top_layer_rc.rst` |
+| Hold | met at FF | partition: +0.2 ps at FF; top: -6.0 ps at FF (-11.4 ps at SS, -8.1 ps at TT) from the `ft_in` ports into the feedthrough's first flops; -4.9 ps at FF on the top of `c29c0ee`, -10.8 ps in the build of `1a3e239` | `runs/top_repairs.rst`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
+| Routing, DRC, LVS | clean | partition clean; top of `14fbee2` clean (0 router markers, 0 antenna violations); tops of `c29c0ee` and `1a3e239` (the release) clean | `runs/top_repairs.rst`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
+| Global route overflow, top | none | 0 tracks (build of `14fbee2`) | `runs/top_repairs.rst` |
+| IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on the builds of `1a3e239`, `29b4bf7`, `c29c0ee` and `14fbee2`, only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `14fbee2`) 1.44% and 1.83% | `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
+| Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `14fbee2`: clock slew 50.7 ps, port skew met, 448 pins over the slew limit at SS, none over capacitance (top of `c29c0ee`: 61.5 ps and 415 pins) | `runs/top_repairs.rst`, `runs/top_layer_rc.rst` |
+| Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points), builds of `1a3e239` and `14fbee2` | `make check-floorplan`, `runs/build_1a3e239.rst` |
+| Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass; channel between the partition rows 7.86 um, and the top's floorplan check passes on the final top of `14fbee2` | `runs/build_1a3e239.rst`, `make check-floorplan LEVEL=tau_top` |
+| SLVT share | at most 25% of cells | partition 12.8%, all levels 10.9% | `make check-vt-*`, `runs/top_repairs.rst` |
 | Cells, partition | about 24,000 | 26,777 synthesized, 31,132 routed | `runs/build_1a3e239.rst` |
-| Cells, top own | about 20,000 | 50,838 synthesized (2.5 times the estimate, within the size check), 59,805 routed | `runs/build_1a3e239.rst` |
-| Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 712; top 30 chains, 23,393 flops, longest 918 | `make check-scan-*`, `runs/build_1a3e239.rst` |
+| Cells, top own | about 20,000 | 50,898 synthesized (2.5 times the estimate, within the size check), 59,477 routed | `runs/top_repairs.rst` |
+| Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 712; top 30 chains, 23,395 flops, longest 918 | `make check-scan-*`, `runs/top_repairs.rst` |
 
 Closed: the specification and review table; coverage at both levels (in CI, and in every sign-off run); both
 protocol models; the full RTL; the bench (signoff `bench`, `gatesim` and `mutants` pass at both levels), with the runs `stall_credit` (100
@@ -76,44 +76,46 @@ half-waves in 100 cycles while tile reads wait without a read buffer credit; 132
 resolve a cycle late; 0x2 read 3 to 9 times on `33635ac`), and checks bound into the RTL that no tile head requests
 unpredicted and no half-wave is taken without room;
 equivalence, crossings, constraints, exceptions and SDC checks at both levels; the four-state, scan-shift, floorplan
-(both levels) and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`); the
-top's output setup and port skew by sign-off on the builds of `29b4bf7` and `c29c0ee`; the top's routing, DRC, LVS
-and capacitance on the build of `c29c0ee`, and its routing, DRC, LVS and clock slew on the build of `1a3e239` (the
-release); its macros inside the die, its port buffers and its antenna check (a
+(both levels) and Vt checks, each seen to fail on a bad input; the partition's sign-off (SIGNOFF PASS, and with `--release`), on the build of `14fbee2`; the
+top's routing, DRC, LVS, capacitance, port skew and clock slew by sign-off on the build of `14fbee2` (and its
+routing, DRC, LVS and clock slew on the build of `1a3e239`, the release); the top's floorplan check on its final
+database; the top's `make check-top-ir`; its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
 (`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `14fbee2`: 6,904 checks a corner, none more than 2 ps apart. CI passes 14 of 14 in a fresh clone of commit `bb82fa5` (30 min 2 s, beside a 12-thread detailed route of the top), and passed 11 of 11 in ones of `5b5f78c` (16 min 36 s), `1dc8189` (16 min 43 s), `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
-- Top setup, -76.2 ps at SS (254 endpoints, TNS -3.4 ns, worst `e0_opcode[0]` to `e1_lower_wins[2]`) on the build of
-  `c29c0ee`, from -97.5 ps on the build of `29b4bf7` and -110.0 ps on that of `1a3e239`. With the platform's
-  per-layer values the global-route stage read -25.6 ps where the route then read -97.5 ps; with values fitted to
-  that route's extraction (`flow/top/layer_rc.tcl`) it reads -79.6 ps and the route -76.2 ps
-  (`runs/top_layer_rc.rst`). Repair at global route now stops on the return assembler's prefix-apply adder and its
-  wire of about 110 um north into the return queue (`ret_data`, the queue macros' `wdata_in`, `pre_data`): the
-  assembler's cells lie around y 60 um, the queue at y 133 to 201 um. Repair again after legalization, or a 100 um
-  wire limit, ended no better; the next step is the placement of the assembler's last stage by the queue. The
-  partition's timing model carries no slew limit on its inputs (`runs/top_model_slew.rst`). The top's post-route ECO
-  stays off (`TOP_ECO = 0`): three ECO runs on the routed top of `1a3e239` ended no better than the route
-  (`runs/top_eco.rst`).
-- Top hold: -4.9 ps at FF on one endpoint (`ret_ready` into a return queue macro's write enable); SS and TT met.
-- Top slew (415 pins at SS, no repair after routing) and clock slew (61.5 ps at TT against 60 ps, 5 pins; 56.3 ps on
-  the same clock tree in the build of `1a3e239`, not yet traced). Sign-off at the top does not see the partition
-  inputs over 320 ps (the model has no limit there); flat timing shows them at the partitions' input buffers.
-- The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads 4.17% and 4.49%; a `tool:`
-  row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and 1.82%. The item passed in
-  a run that lacked the partition's power, where it should have failed.
+- Top setup, -64.1 ps at SS (362 endpoints, TNS -5.2 ns, worst `u_return_assembler.g_stage[4].stage_head[2]` to
+  `ret_data[61]`) on the build of `14fbee2`; -76.2 ps on the top of `c29c0ee`, -97.5 ps on `29b4bf7` and -110.0 ps
+  on `1a3e239`. Global route (with the per-layer RC fitted to a routed top, `flow/top/layer_rc.tcl`) read -73.4 ps,
+  and repair there stops on the return assembler's prefix-apply adder and its wire of about 110 um north into the
+  return queue (`ret_data`, the queue macros' `wdata_in`, `pre_data`). Repair again after legalization, a 100 um
+  wire limit (`runs/top_layer_rc.rst`), a tighter ABC target and fitted signal wire RC from placement on
+  (`runs/top_repairs.rst`) ended no better; the next step is the placement of the assembler's last stage by the
+  queue. The partition's timing model carries no slew limit on its inputs (`runs/top_model_slew.rst`). The top's
+  post-route ECO stays off (`TOP_ECO = 0`): three ECO runs on the routed top of `1a3e239` ended no better than the
+  route (`runs/top_eco.rst`).
+- Top output setup: -7.8 ps at SS at `ft_out[134]`, the feedthrough's last wire over a partition to the east edge.
+- Top hold: -11.4 ps at SS, -8.1 ps at TT and -6.0 ps at FF (14, 12 and 8 endpoints) from the `ft_in` ports into the
+  feedthrough's first flops, whose wires run unbuffered over the partitions; the global-route stage's estimate met
+  hold there with its 10 ps margin, and no hold repair runs after routing.
+- Top slew: 448 pins at SS, no repair after routing. Sign-off at the top does not see the partition inputs over
+  320 ps (the model has no limit there); flat timing shows them at the partitions' input buffers.
+- The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads
+  4.17% and 4.49%; a `tool:` row, with `make check-top-ir` (current along the partitions' straps) passing at 1.44% and
+  1.83%. The item passed in a run that lacked the partition's power, where it should have failed.
 - The partition's utilization, 60.0% routed by the floorplan check against 60% (it fails by less than 0.05 points);
   its margins are small (setup 3.1 ps, hold 0.2 ps, clock slew 1.1 ps).
-- Port budgets: `make check-budgets` fails in functional mode on the top of `c29c0ee`: inputs up to 675.2 ps after the
-  edge (5 ports, worst `u_part1/scan_in[0]`) and outputs needed up to 659.4 ps before it (46 ports, worst
-  `u_part0/rsp_data[26]`) against the partition SDC's 500 ps; shift mode now passes (1,726 port budgets). On the build
-  of `1a3e239` it failed in both modes.
-- Flat timing fails in every mode and corner on hold (-17.7 to -23.7 ps), and at func SS on setup (-106.7 ps), on the
-  build of `1a3e239`. On the sign-off exports of the top of `c29c0ee` (with the partition of `1a3e239`) it passes for
-  the first time in func TT and shift TT, and fails at func SS on setup (-76.2 ps, TNS -3.4 ns) and on hold at func FF
-  (-3.1 ps), shift SS (-3.3 ps) and shift FF (-7.5 ps); the model is optimistic against flat timing by at most 38.1 ps
-  of setup and 52.1 ps of hold, and no pin misses flat timing while passing the model (`runs/top_layer_rc.rst`).
+- Port budgets: `make check-budgets` fails in functional mode on the build of `14fbee2`: inputs up to 681.6 ps after
+  the edge (9 ports, worst `u_part1/scan_in[2]`) and outputs needed up to 635.4 ps before it (83 ports, worst
+  `u_part1/rsp_data[138]`) against the partition SDC's 500 ps; shift mode passes (1,726 port budgets).
+- Flat timing on the build of `14fbee2` fails at func SS on setup (-64.1 ps, TNS -5.2 ns) and on hold in every mode
+  and corner (-2.9 ps at func FF to -14.6 ps at shift SS), on the feedthrough's first flops; the model is optimistic
+  against flat timing by at most 25.7 ps of setup and 51.8 ps of hold, and no pin misses flat timing while passing
+  the model (`runs/top_repairs.rst`). On the top of `c29c0ee` it passed in func TT and shift TT.
+- The acceptance guarantee counts a tile access accepted into the head of its queue as requesting, so such an
+  access that then waits behind an older access of the other queue costs one acceptance cycle; the exact version
+  missed setup at `req_ready` by 52.2 ps at placement (`runs/top_repairs.rst`).
 - Mutants meet both bars at both levels, but the partition's survivors have no test that can tell them from the
   design: in the bank slice, write and read enables stuck on that only rewrite a row with the data it already holds
   or add idle reads, a kind that the dispatcher never sends, and the reset of `result_valid`, whose only effect is a

@@ -761,3 +761,13 @@ was not reached.
      - \-
      - \-
      - `top_repairs.rst`
+   * - top of 14fbee2 signed off (``--record``, pending list of b5fecef)
+     - tau_top, 14fbee2, empty build directory
+     - sign-off
+     - -64.1 ps
+     - -5.2 ns
+     - -11.4 ps (SS), -8.1 ps (TT), -6.0 ps (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - \-
+     - `top_repairs.rst`

@@ -28,6 +28,20 @@ from global route on; the rest change only make's dependencies, settings
 that are off by default (the top's post-route ECO and a slew limit on the
 partition models' inputs), the pending list and the records.
 
+The RTL of release 1.0 has two faults that commits 3171724, 6934c54 and
+14fbee2 mend in the top (run record "Top: the acceptance guarantee and STATUS,
+laid out again"): half-waves are taken at three per four cycles while a tile
+read waits for a read buffer credit, and STATUS can read 0x00000002 for a
+fab_clk cycle when a core reset drops work. Both levels of 14fbee2 were built
+from an empty build directory and signed off with ``--record``: the partition
+passes, and the top routes clean, passes clock slew (50.7 ps at TT) and reads
+-64.1 ps of setup at SS, with hold misses into the feedthrough (-11.4 ps at
+SS) and output setup at ``ft_out[134]`` (-7.8 ps) that the build of 1a3e239
+did not have in that form. That build has not been run with ``--release`` and
+its views were not handed off, so release 1.0 keeps the build of 1a3e239 and
+carries both faults; the next release is to be made from the build of
+14fbee2 or later.
+
 Contents
 ========
 

@@ -771,3 +771,13 @@ was not reached.
      - 0 router markers; DRC and LVS pass
      - \-
      - `top_repairs.rst`
+   * - top of 14fbee2 signed off again (``--record``, pending list of 8c53b04)
+     - tau_top, 14fbee2, empty build directory
+     - sign-off
+     - -64.1 ps
+     - -5.2 ns
+     - -11.4 ps (SS), -8.1 ps (TT), -6.0 ps (FF)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - \-
+     - `top_repairs.rst`

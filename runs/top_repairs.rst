@@ -156,7 +156,9 @@ on the feedthrough's first flops, fed from the ``ft_in`` ports (minimum input
 delay 0) over unbuffered wires across the partitions; the global-route
 stage's estimate had met hold there with its 10 ps margin. The pending list
 of commit 8c53b04 names these misses for this build and drops the clock slew
-row.
+row. A second ``--record`` run on that list (``-j 14``, same databases) reads::
+
+    SIGNOFF OPEN tau_top (not signed off): 26 passed; open: ir, slack, electrical
 
 Project checks on the final databases and the two sign-off runs' exports:
 

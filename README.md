@@ -32,11 +32,12 @@ commits after `14fbee2` change the bench, the checks, the documents and the reco
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | `bank_partition` (build of `14fbee2`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
-| `tau_top` (build of `14fbee2`) | SIGNOFF FAIL, 25 passed; failed: slack, clocks; open: ir, electrical | not run on this build |
+| `tau_top` (build of `14fbee2`) | SIGNOFF OPEN, 26 passed; open: ir, slack, electrical | not run on this build |
 
-The top's run used the pending list written for the top of `c29c0ee`: `clocks` failed only on that list's row for
-clock slew, which now passes (50.7 ps at TT), and `slack` on output setup at `ft_out[134]` (-7.8 ps), which had no
-row. The pending list of commit `8c53b04` names this build's misses. What stays open at the top: setup (-64.1 ps at
+The top's verdict is from its second run, on the pending list of commit `8c53b04`, which names this build's misses.
+The first run, on the list written for the top of `c29c0ee`, read SIGNOFF FAIL (25 passed): `clocks` failed only on
+that list's row for clock slew, which now passes (50.7 ps at TT), and `slack` on output setup at `ft_out[134]`
+(-7.8 ps), which had no row. What stays open at the top: setup (-64.1 ps at
 SS, 362 endpoints, TNS -5.2 ns, on the return assembler's path into `ret_data` and the return queue), hold (-11.4 ps
 at SS, -8.1 ps at TT, -6.0 ps at FF, from the `ft_in` ports into the feedthrough's first flops), output setup at
 `ft_out[134]`, and slew (448 pins at SS). Routing, DRC, LVS, capacitance, port skew and clock slew pass at the top,

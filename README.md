@@ -52,10 +52,10 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, both levels of `1a3e239` |
-| Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload` |
-| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks, on RTL and on the final netlists | sign-off bench and gatesim, `1a3e239` |
-| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: +3.1 ps at SS, after its post-route ECO | `runs/build_1a3e239.rst` |
+| Throughput | 8 atomics per cycle on distinct banks or combining lanes | 8.00 (FADD 4.04 at `FP_ADDERS` = 2) | sign-off bench, `+test=workload`, both levels of the build of `14fbee2` (`runs/top_repairs.rst`) |
+| Cycles per extra pass | 1 | 1.00, every opcode | sign-off bench, `+test=workload`, build of `14fbee2` |
+| Request-to-return latency | at most 13 cycles, equal for every bank | 10 on all 16 banks, on RTL and on the final netlists | sign-off bench and gatesim, both levels of the build of `14fbee2` |
+| Core clock, partition | 909 ps at SS with 5% OCV | routed and extracted: +3.1 ps at SS, after its post-route ECO (builds of `14fbee2` and `1a3e239`) | `runs/top_repairs.rst`, `runs/build_1a3e239.rst` |
 | Core clock, top | 909 ps at SS with 5% OCV | routed and extracted: -64.1 ps at SS (362 endpoints, TNS -5.2 ns), TT and FF met; output setup -7.8 ps at `ft_out[134]` (-76.2 ps and output setup met on the top of `c29c0ee`; -110.0 ps and -12.2 ps in the build of `1a3e239`, the release) | `runs/top_repairs.rst`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
 | Flat timing | met in every mode and corner | build of `14fbee2`: fails func SS setup -64.1 ps, and hold in every mode and corner (-2.9 ps func FF to -14.6 ps shift SS) on the feedthrough's first flops; model vs flat: setup within 25.7 ps, hold within 51.8 ps, no pin hidden (top of `c29c0ee`: passed func TT and shift TT) | `make check-flat-timing`, `runs/top_repairs.rst`, `runs/top_layer_rc.rst` |
 | Hold | met at FF | partition: +0.2 ps at FF; top: -6.0 ps at FF (-11.4 ps at SS, -8.1 ps at TT) from the `ft_in` ports into the feedthrough's first flops; -4.9 ps at FF on the top of `c29c0ee`, -10.8 ps in the build of `1a3e239` | `runs/top_repairs.rst`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
@@ -66,7 +66,7 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points), builds of `1a3e239` and `14fbee2` | `make check-floorplan`, `runs/build_1a3e239.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass; channel between the partition rows 7.86 um, and the top's floorplan check passes on the final top of `14fbee2` | `runs/build_1a3e239.rst`, `make check-floorplan LEVEL=tau_top` |
 | SLVT share | at most 25% of cells | partition 12.8%, all levels 10.9% | `make check-vt-*`, `runs/top_repairs.rst` |
-| Cells, partition | about 24,000 | 26,777 synthesized, 31,132 routed | `runs/build_1a3e239.rst` |
+| Cells, partition | about 24,000 | 26,777 synthesized, 31,132 routed (builds of `14fbee2` and `1a3e239`) | `runs/top_repairs.rst`, `runs/build_1a3e239.rst` |
 | Cells, top own | about 20,000 | 50,898 synthesized (2.5 times the estimate, within the size check), 59,477 routed | `runs/top_repairs.rst` |
 | Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 712; top 30 chains, 23,395 flops, longest 918 | `make check-scan-*`, `runs/top_repairs.rst` |
 

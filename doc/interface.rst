@@ -681,7 +681,9 @@ word's value before the lane's own operation.
    * - stalled tile response port
      - when the read buffer is full tile reads wait, and so does a tile write
        that must follow one of them to its beat, with the writes queued
-       behind it. Atomics carry on.
+       behind it. Atomics carry on. A tile access that takes the head of its
+       queue as it is accepted and must then wait can hold ``req_ready`` low
+       for one cycle.
    * - feedthrough
      - ``ft_out`` is ``ft_in`` two core_clk cycles later, whatever the resets
        or the traffic

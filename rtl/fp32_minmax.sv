@@ -1,4 +1,4 @@
-// FP32 minNum and maxNum on flushed operands, -0 below +0
+// FP32 minimumNumber and maximumNumber on flushed operands, -0 below +0
 module fp32_minmax
   import bank_arith_pkg::*;
 (

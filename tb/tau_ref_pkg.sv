@@ -200,7 +200,7 @@ package tau_ref_pkg;
     return value[31] ? ~value : {1'b1, value[30:0]};
   endfunction
 
-  // IEEE 754-2008 minNum and maxNum after flushing
+  // IEEE 754-2019 minimumNumber and maximumNumber after flushing
   function automatic logic [31:0] fp32_minmax(input logic [31:0] a_in, input logic [31:0] b_in,
                                               input logic take_max);
     /* verilator no_inline_task */

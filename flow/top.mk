@@ -108,14 +108,14 @@ $(TOP)/9_route_fix.odb $(TOP)/9_route_fix.def $(TOP)/9_route_fix.spef &: \
 	FIX_SOURCE=$(TOP)/9_route.odb FIX_DRC=$(TOP)/9_route_drc.rpt FIX_OUTPUT=$(TOP)/9_route_fix \
 	  FIX_ROUNDS=$(TOP_FIX_ROUNDS) DROUTE_END_ITER=$(TOP_FIX_DROUTE_END_ITER) $(call run_top_routed,9_route_fix,route_fix)
 
-# The final database is the route's after the marker repair, or with TOP_ECO = 1 the post-route ECO's (flow/eco.mk). The ECO stays
-# off by default: on the first top run with it, its repair took setup from -153.0 to about -76 ps and hold to
-# +2 ps by its own estimate (1,003 hold buffers), but its detailed route stopped six minutes in on a pin
-# without access point (DRT-1231, a scan flop's SE), and once retried without that net's wires it diverged
-# (59,039, 18,456 and 62,838 markers after its first three iterations) and was stopped. On the build of commit
-# 1a3e239 it stopped the same way three times; routed again from the incremental global route it ended at
-# -498.7 ps, and routed again whole at -209.1 ps, against the routed top's -110.0 ps (runs/top_eco.rst).
-TOP_ECO ?= 0
+# The final database is the post-route ECO's (flow/eco.mk), or with TOP_ECO = 0 the route's after the marker
+# repair. The routed top of commit 14fbee2 missed hold at every corner (ft_in into the feedthrough's first flops),
+# output setup at ft_out[134] and slew on 448 pins, with no repair after routing. Earlier ECO runs on the top of
+# commit 1a3e239 (about 1,000 hold buffers) stopped on pins without access point (DRT-1231) while keeping the
+# unchanged nets' wires, or ended worse in setup once routed again from a congested incremental global route or
+# from a new global route (runs/top_eco.rst); the ECO now routes every net again from the kept global routes
+# (TOP_ECO_UNROUTE = wires, runs/top_hold_eco.rst).
+TOP_ECO ?= 1
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route_fix)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \
   $(call stamp,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/$(TOP_FINAL_SOURCE).def $(TOP)/$(TOP_FINAL_SOURCE).spef)

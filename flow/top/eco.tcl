@@ -10,6 +10,7 @@ set clock_slew_bar [eco_setting ECO_CLOCK_SLEW_SS_PS 65]
 
 read_eco_parasitics [eco_setting ECO_SPEF "$level_dir/9_route.spef"]
 eco_report "routed, extracted" $clock_slew_bar
+report_checks -path_delay max -scenes ss -to [all_outputs] -group_path_count 5 -format end
 
 set cells_before [inst_states]
 set nets_before [net_states]
@@ -25,9 +26,11 @@ if {$unroute ne "all"} {
   global_route -start_incremental
 }
 
-# 1. Slew, capacitance and fanout on signal nets
-set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length 200
+# 1. Slew, capacitance and fanout on signal nets, unless ECO_SLEW_REPAIR is 0
+if {[eco_setting ECO_SLEW_REPAIR 1]} {
+  set slew_margin [eco_setting ECO_SLEW_MARGIN 10]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -max_wire_length 200
+}
 
 # 2. Clock nets over the bar, unless ECO_CLOCK_REPAIR is 0
 if {[eco_setting ECO_CLOCK_REPAIR 1]} {
@@ -39,17 +42,44 @@ if {[eco_setting ECO_CLOCK_REPAIR 1]} {
 # 0.99 ns of slew at a partition pin, an AND2x2 on 45 fF at 0.45 ns into a clock gate's enable). Repair at
 # global route, with the router's parasitics, was still in its first pass of repair_design after 27 minutes.
 if {[eco_setting ECO_SETUP_REPAIR 1]} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp -repair_tns 100 -max_passes 10 -verbose
+  repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN 0] -skip_last_gasp -repair_tns 100 -max_passes 10 -verbose
 }
 
 # 4. Hold, only where ECO_HOLD_MARGIN is given. On the clean build's routed top, whose misses came from clock
 # skew, repair at a 6 ps margin reached the 5% buffer bound (RSZ-0060) after 3,262 buffers with the worst
 # endpoint still at -174.1 ps; the top's clock tree has been built as a structure since.
 set hold_margin [eco_setting ECO_HOLD_MARGIN ""]
+# ECO_PORT_HOLD_MARGIN (ps) moves the minimum input delay of the core clock's input ports that much earlier for
+# the hold repair, on the same reference register, and puts it back after. Sign-off reads the layout flat and
+# takes the ports' reference register nearest the mean clock arrival of every register, the partitions' among
+# them; here the partitions are timing models, the mean is the top's registers' alone and another register is
+# taken. On the routed top of commit 14fbee2 this session read hold from ft_in into the feedthrough 7.9, 7.0 and
+# 5.1 ps better than sign-off at SS, TT and FF (-3.5, -1.1 and -0.9 ps against -11.4, -8.1 and -6.0 ps), and
+# flat timing read 3.2 ps worse again than sign-off in shift mode at SS. A hold margin as large for every
+# endpoint put 762 buffers on 690 endpoints, scan paths among them, where sign-off and this session agree.
+set port_hold_margin [eco_setting ECO_PORT_HOLD_MARGIN ""]
+if {$port_hold_margin ne ""} {
+  set core_inputs [get_ports -filter "direction == input" {req_* ret_* tile_* ft_in*}]
+  # the reference register that the constraints took (sign-off's SDC helper records it)
+  set chosen [array names ::clock_arrival::chosen core_clk,*]
+  if {[llength $chosen] != 1} {
+    utl::error FLW 122 "expected one reference register for core_clk's ports, found [llength $chosen]"
+  }
+  set core_reference [list -clock core_clk -reference_pin $::clock_arrival::chosen([lindex $chosen 0])]
+  set_input_delay {*}$core_reference -min [expr {-$port_hold_margin}] $core_inputs
+  utl::info FLW 121 "hold repair reads [llength $core_inputs] core clock input ports $port_hold_margin ps earlier\
+    (reference [string range [lindex $chosen 0] 9 end])"
+}
 if {$hold_margin ne ""} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 5 -verbose
 }
+if {$port_hold_margin ne ""} {
+  set_input_delay {*}$core_reference -min 0 $core_inputs
+}
 
+# The changed nets have no extracted parasitics here, so this reads them without wire.
+eco_report "repaired, changed nets without parasitics" $clock_slew_bar
+report_checks -path_delay max -scenes ss -to [all_outputs] -group_path_count 5 -format end
 place_changed_cells $cells_before
 unroute_changed_nets $cells_before $nets_before $level_dir/${eco_tag}_nets.txt
 
@@ -88,29 +118,11 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 check_placement -verbose
 global_connect
 
-# ECO_ROUTE = 0 stops here: the top's detailed route needs about 30 GB and an hour.
+# ECO_ROUTE = 0 stops here: the top's detailed route needs about 30 GB and an hour. The database then holds the
+# changed nets' global routes, and flow/top/eco_route.tcl routes them in a stage of its own.
 if {![eco_setting ECO_ROUTE 1]} {
   write_stage $eco_output
   exit
 }
 
-route_eco $level_dir/${eco_tag}_drc.rpt
-report_wire_length -detailed_route -summary
-utl::info FLW 116 "[routed_net_count] signal nets with wires after the ECO"
-
-global_connect
-
-# Extraction drops the router's patches, so the database and DEF are written first.
-write_stage $eco_output
-write_def [file rootname $eco_output].def.tmp
-file rename -force [file rootname $eco_output].def.tmp [file rootname $eco_output].def
-
-check_power_grid -net VDD
-check_power_grid -net VSS
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $level_dir/$eco_tag.spef
-read_eco_parasitics $level_dir/$eco_tag.spef
-eco_report "after the ECO, extracted" $clock_slew_bar
-report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 > $level_dir/${eco_tag}_worst_path.rpt
-report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 > $level_dir/${eco_tag}_worst_hold.rpt
+source flow/top/eco_finish.tcl

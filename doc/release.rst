@@ -40,7 +40,10 @@ SS) and output setup at ``ft_out[134]`` (-7.8 ps) that the build of 1a3e239
 did not have in that form. That build has not been run with ``--release`` and
 its views were not handed off, so release 1.0 keeps the build of 1a3e239 and
 carries both faults; the next release is to be made from the build of
-14fbee2 or later.
+14fbee2 or later. A post-route ECO on the top of 14fbee2 (commit 2930826),
+made to repair its hold, output setup and slew misses, ended at -360.9 ps of
+setup at SS and was dropped (run record "Top: repair after routing (hold,
+output setup and slew)"); the top's flow keeps it off.
 
 Contents
 ========

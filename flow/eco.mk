@@ -71,8 +71,8 @@ partition-eco-report: $(foreach stage,final 10_eco 11_eco,$(ECO_REPORT_CORNERS:%
 TOP_ECO_SPEF ?= $(TOP)/9_route_fix.spef
 TOP_ECO_HOLD_MARGIN ?= 5
 # TOP_ECO_PORT_HOLD_MARGIN (ps): the core clock's input ports are read that much earlier by the hold repair
-# alone, since sign-off, reading the partitions flat, takes their reference register earlier in the tree
-# (flow/top/eco.tcl).
+# alone, since the ECO's session, which reads the SDC before the SPEF and with three corners, takes another
+# reference register for the ports than sign-off does (flow/top/eco.tcl).
 TOP_ECO_PORT_HOLD_MARGIN ?= 10
 # TOP_ECO_SETUP_MARGIN (ps): setup repair works to this margin. Sign-off read output setup at ft_out[134] 14.8 ps
 # worse than the ECO's session on the routed top of commit 14fbee2 (-7.8 against +7.0 ps), for the same cause.

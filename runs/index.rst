@@ -781,3 +781,23 @@ was not reached.
      - 0 router markers; DRC and LVS pass
      - \-
      - `top_repairs.rst`
+   * - partition of 14fbee2 signed off again on the RTL of 1f428b3 (``--record``)
+     - bank_partition, 1f428b3 (netlist of 14fbee2)
+     - sign-off
+     - +3.1 ps
+     - 0
+     - +0.2 ps (FF)
+     - \-
+     - DRC and LVS pass
+     - 8,504.6 um2 die
+     - `top_hold_eco.rst`
+   * - top of 14fbee2, post-route ECO routed again whole from the kept global routes (dropped)
+     - tau_top, 2930826 on the route of 14fbee2
+     - detailed route, extracted (ECO's session)
+     - -360.9 ps
+     - -10.2 ns
+     - -14.1 ps (FF, ECO's session)
+     - \-
+     - 0 router markers
+     - \-
+     - `top_hold_eco.rst`

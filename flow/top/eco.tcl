@@ -50,13 +50,14 @@ if {[eco_setting ECO_SETUP_REPAIR 1]} {
 # endpoint still at -174.1 ps; the top's clock tree has been built as a structure since.
 set hold_margin [eco_setting ECO_HOLD_MARGIN ""]
 # ECO_PORT_HOLD_MARGIN (ps) moves the minimum input delay of the core clock's input ports that much earlier for
-# the hold repair, on the same reference register, and puts it back after. Sign-off reads the layout flat and
-# takes the ports' reference register nearest the mean clock arrival of every register, the partitions' among
-# them; here the partitions are timing models, the mean is the top's registers' alone and another register is
-# taken. On the routed top of commit 14fbee2 this session read hold from ft_in into the feedthrough 7.9, 7.0 and
-# 5.1 ps better than sign-off at SS, TT and FF (-3.5, -1.1 and -0.9 ps against -11.4, -8.1 and -6.0 ps), and
-# flat timing read 3.2 ps worse again than sign-off in shift mode at SS. A hold margin as large for every
-# endpoint put 762 buffers on 690 endpoints, scan paths among them, where sign-off and this session agree.
+# the hold repair, on the same reference register, and puts it back after. The SDC takes the ports' reference
+# register nearest the mean clock arrival that the session has when it reads the SDC. Sign-off reads the SPEF
+# first, a corner a session; this session reads the SDC first, with three corners, and takes another register.
+# On the routed top of commit 14fbee2 it read hold from ft_in into the feedthrough 7.9, 7.0 and 5.1 ps better
+# than sign-off at SS, TT and FF (-3.5, -1.1 and -0.9 ps against -11.4, -8.1 and -6.0 ps); a session that read
+# the SPEF first at SS took sign-off's register (cmd_row[43]) and read sign-off's -11.41 ps
+# (runs/top_hold_eco.rst). A hold margin as large for every endpoint put 762 buffers on 690 endpoints, scan paths
+# among them, where sign-off and this session agree.
 set port_hold_margin [eco_setting ECO_PORT_HOLD_MARGIN ""]
 if {$port_hold_margin ne ""} {
   set core_inputs [get_ports -filter "direction == input" {req_* ret_* tile_* ft_in*}]
@@ -92,7 +93,8 @@ unroute_changed_nets $cells_before $nets_before $level_dir/${eco_tag}_nets.txt
 # with congestion (GRT-0115) and the changed nets detoured: the net from ret_data[195]'s QN took 519 um of
 # wire where it had 125, at 1,050 ps of slew, and setup at SS went from -110.0 to -498.7 ps. Routed again
 # whole, the top ended at -209.1 ps: the clock nets and the repaired nets took other wires, and the repair,
-# made on the old route's parasitics, no longer fitted them (runs/top_eco.rst). So the top's ECO stays off.
+# made on the old route's parasitics, no longer fitted them (runs/top_eco.rst). ECO_UNROUTE = wires keeps the
+# incremental global route and takes every wire off before the detailed route (flow/top/eco_finish.tcl).
 if {$unroute eq "all"} {
   set wires 0
   foreach net [[ord::get_db_block] getNets] {

@@ -27,11 +27,14 @@ The design is **not signed off**: the partition is, the top is not. The RTL of t
 cycle, and STATUS never reads 0x2 across a core reset that drops work). Both levels were then built with that RTL
 from an empty build directory on a new machine, stage by stage with `make partition-final`, `make top-place` and
 `make top-final` (the partition's inputs did not change), and signed off there (`runs/top_repairs.rst`). The
-commits after `14fbee2` change the bench, the checks, the documents and the records, not the flow's inputs.
+commits after `14fbee2` change the bench, the checks, the documents, the records, comments in the RTL (commit
+`1f428b3`: both levels' synthesized netlists are unchanged, byte for byte) and the top's post-route ECO, which
+stays off (`TOP_ECO = 0`); the default flow's inputs are unchanged. The partition was signed off again on the RTL
+of `1f428b3` (`runs/top_hold_eco.rst`).
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
-| `bank_partition` (build of `14fbee2`) | **SIGNOFF PASS**, 28 passed | **SIGNOFF PASS**, 29 passed |
+| `bank_partition` (build of `14fbee2`) | **SIGNOFF PASS**, 28 passed (again on the RTL of `1f428b3`) | **SIGNOFF PASS**, 29 passed |
 | `tau_top` (build of `14fbee2`) | SIGNOFF OPEN, 26 passed; open: ir, slack, electrical | not run on this build |
 
 The top's verdict is from its second run, on the pending list of commit `8c53b04`, which names this build's misses.
@@ -95,11 +98,19 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   (`runs/top_repairs.rst`) ended no better; the next step is the placement of the assembler's last stage by the
   queue. The partition's timing model carries no slew limit on its inputs (`runs/top_model_slew.rst`). The top's
   post-route ECO stays off (`TOP_ECO = 0`): three ECO runs on the routed top of `1a3e239` ended no better than the
-  route (`runs/top_eco.rst`).
+  route (`runs/top_eco.rst`), and on the routed top of `14fbee2` an ECO of 633 cells (slew, setup to a 20 ps
+  margin, hold), routed again whole from the kept global routes, ended at 0 markers but at -360.9 ps of setup,
+  since the incremental global route had sent changed nets round long detours; kept the unchanged nets' wires, it
+  stopped on a pin without access point and its markers grew (`runs/top_hold_eco.rst`).
 - Top output setup: -7.8 ps at SS at `ft_out[134]`, the feedthrough's last wire over a partition to the east edge.
 - Top hold: -11.4 ps at SS, -8.1 ps at TT and -6.0 ps at FF (14, 12 and 8 endpoints) from the `ft_in` ports into the
-  feedthrough's first flops, whose wires run unbuffered over the partitions; the global-route stage's estimate met
-  hold there with its 10 ps margin, and no hold repair runs after routing.
+  feedthrough's first flops, which are clocked 56 ps after the ports' reference register; the global-route stage's
+  estimate met hold there with its 10 ps margin, and no hold repair runs after routing (the ECO above is off).
+- The flow's sessions read the SDC before the parasitics and with several corners, so the SDC takes another
+  reference register for the ports than sign-off, which reads the SPEF first, a corner a session: on the routed
+  top of `14fbee2` the ECO's session read hold into the feedthrough 5 to 8 ps better than sign-off and output setup
+  at `ft_out[134]` 14.8 ps better, and a session that read the SPEF first read sign-off's figures exactly
+  (`runs/top_hold_eco.rst`). The flow's port figures can therefore be off sign-off's by about 15 ps either way.
 - Top slew: 448 pins at SS, no repair after routing. Sign-off at the top does not see the partition inputs over
   320 ps (the model has no limit there); flat timing shows them at the partitions' input buffers.
 - The top's IR item: sign-off feeds each partition's whole current at the midpoints of its supply straps and reads

@@ -801,3 +801,13 @@ was not reached.
      - 0 router markers
      - \-
      - `top_hold_eco.rst`
+   * - top of 14fbee2, hold-only post-route ECO keeping the unchanged nets' wires (not clean)
+     - tau_top, flow of 0b5e778 with slew and setup repair off, on the route of 14fbee2
+     - detailed route, extracted (sign-off's reading order, by hand)
+     - -64.3 ps
+     - -5.3 ns
+     - +4.8 ps (SS), +2.7 ps (TT), +1.3 ps (FF)
+     - \-
+     - 837 router markers
+     - \-
+     - `top_hold_eco.rst`

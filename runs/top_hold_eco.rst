@@ -161,3 +161,72 @@ the RTL only). It was signed off again on that RTL, on the databases of the
 build of 14fbee2 (``signoff run signoff/bank_partition.toml --record -j 3``):
 **SIGNOFF PASS**, 28 passed, setup +3.1 ps (0.003051 ns) and hold +0.2 ps
 (0.00024 ns), 26,777 synthesized cells, 43.4 mW, as on the build of 14fbee2.
+
+Hold alone, keeping the unchanged nets' wires
+=============================================
+
+Run H repaired hold alone (no slew or setup repair), with the 5 ps margin
+and the ports read 10 ps earlier, on ``9_route.odb`` (byte for byte equal to
+``9_route_fix.odb``; the SPEFs differ only in their date line): 63 hold
+buffers on 61 endpoints, 126 nets to route, hold +15.4, +12.4 and +6.2 ps at
+SS, TT and FF and setup unchanged (-64.1 ps) in the ECO's own reading. ``make
+build/tau_top/10_eco_unrouted.odb TOP_ECO_SLEW_REPAIR=0 TOP_ECO_SETUP_REPAIR=0
+TOP_ECO_UNROUTE=changed`` wrote a database byte for byte equal to H's.
+
+Its detailed route (``flow/top/eco_route.tcl``, 12 threads) kept the
+unchanged nets' wires. The first attempt stopped at 40% of the first
+iteration, after 11 min, on the same pin as B's
+(``u_return_queue.g_info[3].stored_entry[3]$_DFF_P_/SE``, 314 markers), the
+second at 30% on ``e0_operand[74]$_DFF_P_/SE`` (628 markers); each time the
+script took that net's wires off and ran again. The third attempt passed the
+first iteration with 1,685 markers, then read 974, 961, 886, 870, 860, 841
+and from the seventh iteration on 837 markers, and ended at the bound of 15
+(1 h 22 min for the three attempts): 539 shorts, 210 end-of-line keep-outs,
+36 metal spacing, 23 cut spacing, 21 end-of-line spacing and 8 cut shorts,
+on M2 to M7. The database is not clean and was not signed off.
+
+Its timing, read as sign-off reads it (the SPEF first, then the SDC, one
+corner a session; a session script run by hand, not in the tree) and with the
+markers left as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Output setup, ``ft_out[134]``
+     - Slew pins
+   * - SS
+     - -64.28 ps
+     - +4.83 ps
+     - -6.04 ps
+     - 449
+   * - TT
+     - +87.17 ps
+     - +2.72 ps
+     - met
+     - 82
+   * - FF
+     - +138.05 ps
+     - +1.25 ps
+     - met
+     - 54
+
+So the hold repair with the port margin meets hold at every corner in that
+reading (from -11.4, -8.1 and -6.0 ps), and leaves setup, output setup and
+slew where they were. What stands in the way is the route: a detailed route
+that keeps the unchanged nets' wires does not find access to some scan flops'
+SE pins and does not converge.
+
+Next
+====
+
+* Find the pins without access point before the ECO's detailed route (the
+  router's ``pin_access``) and take their nets' wires off first, or route
+  the ECO's nets with the marker-repair stage (``flow/top/route_fix.tcl``)
+  on the 837 markers.
+* Read the SPEF before the SDC, a corner a session, in the ECO's timing, so
+  that the ports' reference register is sign-off's and the port margin can go.
+* Output setup at ``ft_out[134]`` and slew need changes small enough that
+  the incremental global route does not detour them.

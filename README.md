@@ -86,7 +86,7 @@ routing, DRC, LVS and clock slew on the build of `1a3e239`, the release); the to
 database; the top's `make check-top-ir`; its macros inside the die, its port buffers and its antenna check (a
 stage of its own, 0 violations; the kit has no antenna rules, so sign-off marks antenna N/A); the top's global-route
 overflow; the top grid's M5 straps, which a check in the power-grid stage keeps out of the partitions
-(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `14fbee2`: 6,904 checks a corner, none more than 2 ps apart. CI passes 14 of 14 in a fresh clone of commit `bb82fa5` (30 min 2 s, beside a 12-thread detailed route of the top), and passed 11 of 11 in ones of `5b5f78c` (16 min 36 s), `1dc8189` (16 min 43 s), `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
+(`runs/top_grid_blockage.rst`). The partition's timing model against the partition's own timing (`make check-timing-model`) passes at SS, TT and FF on the build of `14fbee2`: 6,904 checks a corner, none more than 2 ps apart. CI passes 14 of 14 in a fresh clone of commit `0b5e778` (29 min 0 s, beside a 12-thread detailed route of the top), passed 14 of 14 in one of `bb82fa5` (30 min 2 s), and passed 11 of 11 in ones of `5b5f78c` (16 min 36 s), `1dc8189` (16 min 43 s), `78eec28` (14 min 4 s), `6ff6229` (16 min 22 s) and `1a3e239` (15 min 48 s).
 
 Open, each recorded in `runs/` and listed in `signoff/pending`:
 - Top setup, -64.1 ps at SS (362 endpoints, TNS -5.2 ns, worst `u_return_assembler.g_stage[4].stage_head[2]` to
@@ -101,7 +101,11 @@ Open, each recorded in `runs/` and listed in `signoff/pending`:
   route (`runs/top_eco.rst`), and on the routed top of `14fbee2` an ECO of 633 cells (slew, setup to a 20 ps
   margin, hold), routed again whole from the kept global routes, ended at 0 markers but at -360.9 ps of setup,
   since the incremental global route had sent changed nets round long detours; kept the unchanged nets' wires, it
-  stopped on a pin without access point and its markers grew (`runs/top_hold_eco.rst`).
+  stopped on a pin without access point and its markers grew. A hold-only ECO (63 buffers, 126 nets) keeping
+  the unchanged nets' wires stopped twice on scan flops' SE pins without access point and ended its third
+  attempt at 837 router markers; read as sign-off reads timing, it meets hold at SS, TT and FF (+4.8, +2.7 and
+  +1.3 ps) and leaves setup, output setup and slew as they were. It is not clean and was not signed off
+  (`runs/top_hold_eco.rst`).
 - Top output setup: -7.8 ps at SS at `ft_out[134]`, the feedthrough's last wire over a partition to the east edge.
 - Top hold: -11.4 ps at SS, -8.1 ps at TT and -6.0 ps at FF (14, 12 and 8 endpoints) from the `ft_in` ports into the
   feedthrough's first flops, which are clocked 56 ps after the ports' reference register; the global-route stage's

@@ -219,6 +219,19 @@ slew where they were. What stands in the way is the route: a detailed route
 that keeps the unchanged nets' wires does not find access to some scan flops'
 SE pins and does not converge.
 
+The marker-repair stage (``flow/top/route_fix.tcl``, one round) on this
+database stopped at once: ``[ERROR FLW-0170] marker net rsp_data[236] is not
+in the database``, a marker that names a net of the partition's pins.
+
+IR drop tried again
+===================
+
+``signoff run signoff/tau_top.toml --only ir -j 2`` on the top of 14fbee2
+(the final database of its build, with the tree of commit 6426aa4): drop/VDD
+4.1681% at ``u_part3`` and drop/VSS 4.4911% at ``u_part0`` (at most 2%), the
+same as before; the ``tool:`` row stays (SIGNOFF PARTIAL, since only that
+check ran).
+
 Next
 ====
 

@@ -45,7 +45,7 @@ SS, 362 endpoints, TNS -5.2 ns, on the return assembler's path into `ret_data` a
 at SS, -8.1 ps at TT, -6.0 ps at FF, from the `ft_in` ports into the feedthrough's first flops), output setup at
 `ft_out[134]`, and slew (448 pins at SS). Routing, DRC, LVS, capacitance, port skew and clock slew pass at the top,
 and the partition's figures equal those of the build of `1a3e239` (setup +3.1 ps, hold +0.2 ps at FF). IR drop as
-sign-off computes it stays a `tool:` row (4.17% and 4.49% again), with `make check-top-ir` passing at 1.44% and
+sign-off computes it stays a `tool:` row (4.17% and 4.49% again, and again in a run of `--only ir` after commit `6426aa4`), with `make check-top-ir` passing at 1.44% and
 1.83%. Release 1.0 (`doc/release.rst`) stays on the build of `1a3e239`, whose RTL predates the repairs.
 
 RTL freeze is declared on the RTL of commit `8b59ff0`; later RTL changes need a reason from a report, a review finding or a failing test.

@@ -63,65 +63,76 @@ partition-eco: $(PART)/11_eco.odb
 partition-eco-report: $(foreach stage,final 10_eco 11_eco,$(ECO_REPORT_CORNERS:%=$(PART_ECO_REPORTS)/$(stage)_%.log))
 
 # The top's ECO reads the routed partition's views, as its route does, and starts from the route after its marker
-# repair. It runs in two stages: 10_eco_unrouted.odb (repair, legalization and the incremental global route) and
-# 10_eco.odb (detailed route, extraction and reports). Hold is repaired where TOP_ECO_HOLD_MARGIN is not empty:
-# the first top run on the closure flow missed hold by 35.6 ps at SS on 53 endpoints (feedthrough inputs) and
-# 31.3 ps at FF on 116, after the clean build's 1,357 at -171.6 ps; the top of commit 14fbee2, without a repair
-# after routing, missed it by 11.4, 8.1 and 6.0 ps at SS, TT and FF from ft_in into the feedthrough.
+# repair, keeping every wire. Its timing is read as sign-off reads it, the parasitics before the constraints and
+# one corner and one mode a session (flow/top/eco_timing.tcl):
+#   10_eco_swaps.txt        at SS, the cells to take to SLVT: the drivers of nets over the slew limit, the cells of
+#                           output paths within TOP_ECO_SETUP_MARGIN, and those of the paths into partition inputs
+#                           that arrive later than TOP_ECO_PARTITION_INPUT_BUDGET after the partition's clock
+#   10_eco_hold_MODE_CORNER.txt  with those swaps, the endpoints below TOP_ECO_HOLD_TARGET of hold slack
+# 10_eco_unrouted.odb (flow/top/eco_local.tcl) puts a hold cell in front of each such endpoint and routes the
+# changed nets globally; 10_eco.odb (flow/top/eco_route.tcl) is their detailed route, after which the listed cells
+# are taken to SLVT, with the extraction and reports. The ECO that repaired with repair_timing on the session's own reading
+# (flow/top/eco.tcl) is no longer run (README).
 TOP_ECO_SPEF ?= $(TOP)/9_route_fix.spef
-TOP_ECO_HOLD_MARGIN ?= 5
-# TOP_ECO_PORT_HOLD_MARGIN (ps): the core clock's input ports are read that much earlier by the hold repair
-# alone, since the ECO's session, which reads the SDC before the SPEF and with three corners, takes another
-# reference register for the ports than sign-off does (flow/top/eco.tcl).
-TOP_ECO_PORT_HOLD_MARGIN ?= 10
-# TOP_ECO_SETUP_MARGIN (ps): setup repair works to this margin. Sign-off read output setup at ft_out[134] 14.8 ps
-# worse than the ECO's session on the routed top of commit 14fbee2 (-7.8 against +7.0 ps), for the same cause.
+# TOP_ECO_HOLD_TARGET (ps): endpoints with less hold slack, as sign-off reads it, get a hold cell that is meant to
+# give them at least this much. Flat timing read hold into the feedthrough up to 3.2 ps worse than sign-off on the
+# routed top of commit 14fbee2 (-14.6 against -11.4 ps in shift mode at SS). There, 39 endpoints read less than
+# 6 ps at some corner and mode, 35 of them the feedthrough's first flops, and 227 less than 10 ps, most of them
+# at FF in functional mode (runs/top_local_eco.rst).
+TOP_ECO_HOLD_TARGET ?= 6
+# TOP_ECO_SETUP_MARGIN (ps): output paths with less setup slack at SS are taken to SLVT, and a hold cell must
+# leave this much setup slack at SS.
 TOP_ECO_SETUP_MARGIN ?= 20
-TOP_ECO_SLEW_MARGIN ?= 10
-TOP_ECO_CLOCK_SLEW_SS_PS ?= 65
-# Clock repair only where TOP_ECO_CLOCK_REPAIR is 1: the routed top's clock slew is within sign-off's limit (56.3
-# ps at TT in the build of commit 1a3e239), and a larger buffer loads the net above it and moves the skew between
-# the regions and the partitions, which the port skew limit reads.
-TOP_ECO_CLOCK_REPAIR ?= 0
-# all: every signal wire is taken off and the global route is made again whole (flow/top/eco.tcl); wires: the
-# changed nets are routed globally on their own and every signal wire is then taken off, so that the detailed
-# route is made whole from the kept global routes (flow/top/eco_finish.tcl); changed: only the changed nets lose
-# their wires.
-TOP_ECO_UNROUTE ?= wires
+# TOP_ECO_PARTITION_INPUT_BUDGET (ps): the partition's functional SDC gives its inputs 500 ps after its clock.
+TOP_ECO_PARTITION_INPUT_BUDGET ?= 500
+TOP_ECO_CORNERS := ss tt ff
+TOP_ECO_MODES := func shift
+TOP_ECO_HOLD_FILES := $(foreach mode,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS:%=$(TOP)/10_eco_hold_$(mode)_%.txt))
+TOP_ECO_TIMING_INPUTS := flow/top/eco_timing.tcl $(TOP_SETUP) constraints/tau_top_func.sdc constraints/tau_top_shift.sdc \
+  $(PARTITION_VIEWS)
 TOP_ECO_DROUTE_END_ITER ?= $(TOP_DROUTE_END_ITER)
 
-# The ECO repairs and times at every corner: sign-off reads hold at SS, TT and FF.
-TOP_ECO_CORNERS ?= ss tt ff
-TOP_ECO_SLEW_REPAIR ?= 1
-TOP_ECO_SETUP_REPAIR ?= 1
-TOP_ECO_INPUTS := flow/top/eco.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_route_fix.odb $(TOP)/9_route_fix.spef $(PARTITION_VIEWS)
-top_eco_settings = ECO_SPEF='$(TOP_ECO_SPEF)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-  ECO_SLEW_REPAIR=$(TOP_ECO_SLEW_REPAIR) ECO_SETUP_REPAIR=$(TOP_ECO_SETUP_REPAIR) CORNERS='$(TOP_ECO_CORNERS)' \
-  ECO_PORT_HOLD_MARGIN=$(TOP_ECO_PORT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-  ECO_CLOCK_SLEW_SS_PS=$(TOP_ECO_CLOCK_SLEW_SS_PS) ECO_CLOCK_REPAIR=$(TOP_ECO_CLOCK_REPAIR) ECO_UNROUTE=$(TOP_ECO_UNROUTE) \
-  DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER)
+$(TOP)/10_eco_swaps.txt: $(call stamp,$(TOP_ECO_TIMING_INPUTS) $(TOP)/9_route_fix.odb $(TOP_ECO_SPEF))
+	CORNERS=ss ECO_MODE=func ECO_SOURCE=$(TOP)/9_route_fix.odb ECO_SPEF=$(TOP_ECO_SPEF) ECO_SWAPS_OUT=$@ \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_PARTITION_INPUT_BUDGET=$(TOP_ECO_PARTITION_INPUT_BUDGET) \
+	  $(call run_top_routed,10_eco_swaps,eco_timing)
 
-# repair, legalization and the incremental global route, without detailed route
-$(TOP)/10_eco_unrouted.odb: $(call stamp,$(TOP_ECO_INPUTS))
-	$(top_eco_settings) ECO_ROUTE=0 ECO_SOURCE=$(TOP)/9_route_fix.odb ECO_OUTPUT=$@ $(call run_top_routed,10_eco_unrouted,eco)
+$(TOP)/10_eco_hold_%.txt: $(call stamp,$(TOP_ECO_TIMING_INPUTS) $(TOP)/9_route_fix.odb $(TOP_ECO_SPEF) $(TOP)/10_eco_swaps.txt)
+	CORNERS=$(lastword $(subst _, ,$*)) ECO_MODE=$(firstword $(subst _, ,$*)) ECO_SOURCE=$(TOP)/9_route_fix.odb \
+	  ECO_SPEF=$(TOP_ECO_SPEF) ECO_SWAPS_IN=$(TOP)/10_eco_swaps.txt ECO_HOLD_OUT=$@ ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_TARGET) \
+	  $(call run_top_routed,10_eco_hold_$*,eco_timing)
 
-# the detailed route of the changed nets, extraction and reports
+# swaps, hold cells, legalization and the incremental global route, without detailed route
+$(TOP)/10_eco_unrouted.odb: $(call stamp,flow/top/eco_local.tcl flow/eco.tcl $(TOP_SETUP) $(TOP_SDC) $(TOP)/9_route_fix.odb \
+  $(TOP_ECO_SPEF) $(PARTITION_VIEWS) $(TOP_ECO_HOLD_FILES))
+	CORNERS=ss ECO_SOURCE=$(TOP)/9_route_fix.odb ECO_SPEF=$(TOP_ECO_SPEF) ECO_OUTPUT=$@ \
+	  ECO_HOLD_FILES='$(TOP_ECO_HOLD_FILES)' ECO_HOLD_TARGET=$(TOP_ECO_HOLD_TARGET) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  $(call run_top_routed,10_eco_unrouted,eco_local)
+
+# the detailed route of the changed nets, keeping every other wire, with extraction and reports. A pin without
+# access point (DRT-1231) takes its net's wires off too, and the route runs again (flow/eco.tcl, route_eco).
 $(TOP)/10_eco.odb $(TOP)/10_eco.def $(TOP)/10_eco.spef &: $(call stamp,flow/top/eco_route.tcl flow/top/eco_finish.tcl flow/eco.tcl \
-  $(TOP_SETUP) $(TOP_SDC) $(TOP)/10_eco_unrouted.odb $(PARTITION_VIEWS))
-	$(top_eco_settings) ECO_SOURCE=$(TOP)/10_eco_unrouted.odb ECO_OUTPUT=$(TOP)/10_eco.odb $(call run_top_routed,10_eco,eco_route)
+  $(TOP_SETUP) $(TOP_SDC) $(TOP)/10_eco_unrouted.odb $(TOP)/10_eco_swaps.txt $(PARTITION_VIEWS))
+	CORNERS='$(TOP_ECO_CORNERS)' ECO_SOURCE=$(TOP)/10_eco_unrouted.odb ECO_OUTPUT=$(TOP)/10_eco.odb ECO_UNROUTE=changed \
+	  ECO_SWAPS=$(TOP)/10_eco_swaps.txt \
+	  DROUTE_END_ITER=$(TOP_ECO_DROUTE_END_ITER) $(call run_top_routed,10_eco,eco_route)
 
 TOP_ECO_REPORTS := $(TOP)/eco_report
+TOP_ECO_REPORT_RUNS := $(foreach mode,$(TOP_ECO_MODES),$(TOP_ECO_CORNERS:%=$(mode)_%))
 
-$(TOP_ECO_REPORTS)/9_route_fix_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/9_route_fix.odb $(TOP_ECO_SPEF) $(PARTITION_VIEWS))
+# the routed top before and after the ECO, read as sign-off reads it
+$(TOP_ECO_REPORTS)/9_route_fix_%.log: $(call stamp,$(TOP_ECO_TIMING_INPUTS) $(TOP)/9_route_fix.odb $(TOP_ECO_SPEF))
 	@mkdir -p $(@D)
-	ABSTRACT_DIR=$(VIEWS) $(call run_eco_report,tau_top,$*,$(TOP)/9_route_fix.odb,$(TOP_ECO_SPEF),$(@:.log=))
+	CORNERS=$(lastword $(subst _, ,$*)) ECO_MODE=$(firstword $(subst _, ,$*)) ECO_SOURCE=$(TOP)/9_route_fix.odb \
+	  ECO_SPEF=$(TOP_ECO_SPEF) $(call run_top_routed,eco_report/9_route_fix_$*,eco_timing)
 
-$(TOP_ECO_REPORTS)/10_eco_%.log: $(call stamp,flow/eco_report.tcl flow/eco.tcl $(TOP)/10_eco.odb $(TOP)/10_eco.spef $(PARTITION_VIEWS))
+$(TOP_ECO_REPORTS)/10_eco_%.log: $(call stamp,$(TOP_ECO_TIMING_INPUTS) $(TOP)/10_eco.odb $(TOP)/10_eco.spef)
 	@mkdir -p $(@D)
-	ABSTRACT_DIR=$(VIEWS) $(call run_eco_report,tau_top,$*,$(TOP)/10_eco.odb,$(TOP)/10_eco.spef,$(@:.log=))
+	CORNERS=$(lastword $(subst _, ,$*)) ECO_MODE=$(firstword $(subst _, ,$*)) ECO_SOURCE=$(TOP)/10_eco.odb \
+	  ECO_SPEF=$(TOP)/10_eco.spef $(call run_top_routed,eco_report/10_eco_$*,eco_timing)
 
 top-eco: $(TOP)/10_eco.odb
 top-eco-unrouted: $(TOP)/10_eco_unrouted.odb
-top-eco-report: $(foreach stage,9_route_fix 10_eco,$(ECO_REPORT_CORNERS:%=$(TOP_ECO_REPORTS)/$(stage)_%.log))
+top-eco-report: $(foreach stage,9_route_fix 10_eco,$(TOP_ECO_REPORT_RUNS:%=$(TOP_ECO_REPORTS)/$(stage)_%.log))
 
 .PHONY: partition-eco partition-eco-report top-eco top-eco-unrouted top-eco-report

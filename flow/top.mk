@@ -108,15 +108,12 @@ $(TOP)/9_route_fix.odb $(TOP)/9_route_fix.def $(TOP)/9_route_fix.spef &: \
 	FIX_SOURCE=$(TOP)/9_route.odb FIX_DRC=$(TOP)/9_route_drc.rpt FIX_OUTPUT=$(TOP)/9_route_fix \
 	  FIX_ROUNDS=$(TOP_FIX_ROUNDS) DROUTE_END_ITER=$(TOP_FIX_DROUTE_END_ITER) $(call run_top_routed,9_route_fix,route_fix)
 
-# The final database is the route's after the marker repair, or with TOP_ECO = 1 the post-route ECO's
-# (flow/eco.mk). The ECO stays off. On the routed top of commit 1a3e239 (about 1,000 hold buffers) it stopped on
-# pins without access point (DRT-1231) while keeping the unchanged nets' wires, or ended worse in setup once
-# routed again from a congested incremental global route or from a new global route (runs/top_eco.rst). On the
-# routed top of commit 14fbee2, 633 cells changed and every net routed again from the kept global routes ended at
-# 0 markers but at -360.9 ps of setup at SS (from -64.1 ps): the incremental global route had sent changed nets
-# round long detours (net6830 from 10 to 80 fF); keeping the unchanged nets' wires it stopped on DRT-1231 again
-# and its markers grew (runs/top_hold_eco.rst).
-TOP_ECO ?= 0
+# The final database is the post-route ECO's (flow/eco.mk), or with TOP_ECO = 0 the route's after the marker
+# repair. The ECO keeps every wire: it takes cells to SLVT and puts hold cells at the endpoints' own pins, so that
+# only short nets are routed again. ECOs that repaired with repair_timing and routed the changed nets again
+# (runs/top_eco.rst, runs/top_hold_eco.rst) stopped on pins without access point (DRT-1231), ended with router
+# markers on the feedthrough's input nets, or lost setup where the incremental global route detoured changed nets.
+TOP_ECO ?= 1
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),10_eco,9_route_fix)
 $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.spef &: \
   $(call stamp,$(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/$(TOP_FINAL_SOURCE).def $(TOP)/$(TOP_FINAL_SOURCE).spef)

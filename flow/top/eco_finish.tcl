@@ -15,7 +15,86 @@ if {[eco_setting ECO_UNROUTE changed] eq "wires"} {
   }
   utl::info FLW 123 "every signal wire taken off for the detailed route: $wires wires"
 }
-route_eco $level_dir/${eco_tag}_drc.rpt
+# The top's route: as route_eco (flow/eco.tcl), with up to ECO_ROUTE_ATTEMPTS attempts. The routed top's ECO
+# of commit 14fbee2 with 63 hold buffers stopped twice on DRT-1231, each time on another scan flop's SE pin,
+# before its third attempt ran through (runs/top_hold_eco.rst). The router keeps its markers from one attempt to
+# the next: on the top of commit 14fbee2 with 38 hold cells, the third attempt began with the 235 markers of the
+# two that had stopped and ended with the same 235, none of which the router's own check (drt::check_drc) found
+# in the written database beside the markers that it also finds in the route stage's (runs/top_local_eco.rst).
+proc route_top_eco {drc_report} {
+  set args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+  set end_iter [eco_setting DROUTE_END_ITER ""]
+  if {$end_iter ne ""} {
+    lappend args -droute_end_iter $end_iter
+  }
+  set attempts [eco_setting ECO_ROUTE_ATTEMPTS 6]
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    # The error's message is only its code (DRT-1231): the pins stand in the router's log, which is read back.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$args} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+      lappend pins $pin
+    }
+    if {$attempt == $attempts || ![string match *DRT-1231* $message] && $pins eq {}} {
+      error $message
+    }
+    set wires 0
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set wire [[$iterm getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wires
+      }
+    }
+    if {$wires == 0} {
+      error $message
+    }
+    utl::warn FLW 147 "router stopped on [llength $pins] pins without access point (attempt $attempt):\
+      $wires more wires taken off: [join $pins {, }]"
+  }
+}
+route_top_eco $level_dir/${eco_tag}_drc.rpt
+
+# Cells taken to SLVT (ECO_SWAPS, flow/top/eco_timing.tcl) after the detailed route. A change of Vt keeps the
+# cell's layout, so the wires stay as they are; the router is not given the swapped cells, since on the routed
+# top of commit 14fbee2, with 226 of them swapped before it, the first iteration of the ECO's route ended at
+# 19,782 markers on M2 to M7, and 544 without them (runs/top_local_eco.rst).
+if {[eco_setting ECO_SWAPS ""] ne ""} {
+  set in [open [eco_setting ECO_SWAPS ""] r]
+  set swapped 0
+  set reasons [dict create]
+  while {[gets $in line] >= 0} {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line name reason
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} twin]} {
+      utl::error FLW 141 "$name ($master) is not an LVT cell"
+    }
+    set state [list {*}[$inst getLocation] [$inst getOrient]]
+    replace_cell $name $twin
+    if {$state ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      utl::error FLW 151 "$name moved when it was taken to SLVT"
+    }
+    dict incr reasons $reason
+    incr swapped
+  }
+  close $in
+  utl::info FLW 142 "$swapped cells taken to SLVT after the route\
+    ([join [lmap {reason count} $reasons {list $reason $count}] {, }])"
+}
 report_wire_length -detailed_route -summary
 utl::info FLW 116 "[routed_net_count] signal nets with wires after the ECO"
 

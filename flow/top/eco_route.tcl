@@ -1,5 +1,5 @@
-# tau_top ECO, second stage: the detailed route of a database that flow/top/eco.tcl repaired and routed globally
-# with ECO_ROUTE = 0 (ECO_SOURCE), written to ECO_OUTPUT with its DEF and SPEF
+# tau_top ECO, second stage: the detailed route of a database that flow/top/eco_local.tcl (or flow/top/eco.tcl with
+# ECO_ROUTE = 0) changed and routed globally (ECO_SOURCE), written to ECO_OUTPUT with its DEF and SPEF
 source flow/top/setup.tcl
 source flow/eco.tcl
 read_top_stage $eco_source

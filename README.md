@@ -160,7 +160,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs the D
 | `make partition-place`, `make top-place` | The flow of each level through detailed placement, one database a stage in `build/`; the top is placed on the partition's placed abstract. |
 | `make partition-final`, `make top-final` | Each level's clock tree, global and detailed route (the partition's with its post-route ECO), GDS and hand-off views; the top's tree and routing read the routed partition's views, and `make top-final` also runs the top's marker repair on its routed database (`9_route_fix`, `make top-route-fix`) and its antenna check (`build/tau_top/antennas.rpt`). |
 | `make top-layer-rc` | Fits the top's per-layer wire resistance and capacitance to the extraction of the top's route in `build/` and writes a new `build/tau_top/layer_rc/layer_rc.tcl`; `flow/top/layer_rc.tcl`, which the global-route stage reads, is a committed copy of one such fit (needs Python 3, no packages). |
-| `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); the partition's second round gives its `final.odb` (`PARTITION_ECO=0` takes the routed one), and with `TOP_ECO=1` the top's ECO output becomes its `final.odb`; `make partition-eco-report` and `make top-eco-report` give timing, slew and clock slew before and after, one session a corner. |
+| `make partition-eco`, `make top-eco` | Repair on each level's routed database and a new route of only the nets that it changes (`10_eco.odb`, and `11_eco.odb` for the partition's second round); the partition's second round gives its `final.odb` (`PARTITION_ECO=0` takes the routed one). The top's ECO (`flow/top/eco_timing.tcl`, `flow/top/eco_local.tcl`, `flow/top/eco_route.tcl`) reads timing as sign-off does (the SPEF before the SDC, a corner and a mode a session), takes cells to SLVT where a net is over the slew limit, an output path is within 20 ps or a partition input arrives late, and puts a hold cell at each endpoint's own pin that reads less than 6 ps of hold; every other wire is kept. Its output is the top's `final.odb` (`TOP_ECO=0` takes the route's). `make partition-eco-report` and `make top-eco-report` give timing and slew before and after, one session a corner (and a mode, at the top). |
 | `make signoff` | Every level as far as the flow goes, the sign-off command at each level (with `--record`, which writes `runs/signoff.csv`), then the project's own checks on the final databases and the sign-off runs' exports: `check-four-state`, `check-floorplan` at both levels, `check-flat-timing`, `check-timing-model`, `check-budgets`, `check-top-ir`, `check-scan-*` and `check-vt-*` (hours). A check whose input is missing fails. |
 | `make check-floorplan`, `make check-floorplan LEVEL=tau_top` | The floorplan targets of the placed partition (utilization, macros, keep-outs, pins, routing layers and scan chains), or of the final top (outline, channel between the partition rows, pin edges, mirrored partitions, queue macro pairs and routing layers). `CHECK_ODB` points the check at another database, and `make check-floorplan-fails` (with the same `LEVEL`) runs it on a spoiled copy, on which it must fail. |
 | `make model` | The two Murphi models (about five minutes). |

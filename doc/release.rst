@@ -43,7 +43,13 @@ carries both faults; the next release is to be made from the build of
 14fbee2 or later. A post-route ECO on the top of 14fbee2 (commit 2930826),
 made to repair its hold, output setup and slew misses, ended at -360.9 ps of
 setup at SS and was dropped (run record "Top: repair after routing (hold,
-output setup and slew)"); the top's flow keeps it off.
+output setup and slew)"). The post-route ECO of commit dbc84ec keeps every
+wire of the routed top: it takes 226 cells to SLVT after the detailed route
+and puts 38 hold cells at the endpoints' own pins. On the top of 14fbee2 it
+meets hold at SS, TT and FF and output setup, takes slew from 448 to 254
+pins, and leaves setup at -64.0 ps at SS, as sign-off reads it (run record
+"Top: post-route ECO with every wire kept (SLVT swaps, hold cells)"). That top has not been run with ``--release`` and its views were not
+handed off, so release 1.0 still keeps the build of 1a3e239.
 
 Contents
 ========

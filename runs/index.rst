@@ -811,3 +811,13 @@ was not reached.
      - 837 router markers
      - \-
      - `top_hold_eco.rst`
+   * - top of 14fbee2, post-route ECO keeping every wire (SLVT swaps, 38 hold cells)
+     - tau_top, dbc84ec on the route of 14fbee2
+     - detailed route, extracted, signed off
+     - -64.0 ps
+     - -4.7 ns
+     - +5.5 ps (SS), +8.6 ps (TT), +4.5 ps (FF)
+     - \-
+     - DRC and routing pass in sign-off
+     - \-
+     - `top_local_eco.rst`

@@ -59,19 +59,19 @@ tau_top,bench_latency_max_cycles,10
 tau_top,bench_latency_min_cycles,10
 tau_top,bench_workload_end_ns,3980.8
 tau_top,bench_workload_start_ns,1239
-tau_top,cell_area_um2,9840.52
+tau_top,cell_area_um2,9842.86
 tau_top,core_area_um2,56407.9
 tau_top,die_area_um2,56407.9
 tau_top,die_aspect_ratio,1.2
 tau_top,excepted_endpoints,928
 tau_top,exceptions,23
-tau_top,hold_slack_ns,-0.011412
+tau_top,hold_slack_ns,0.004501
 tau_top,latency_spread_cycles,0
 tau_top,max_delays_ns,0.909
 tau_top,outline_aspect_ratio,1.2
 tau_top,period_ns,0.909
-tau_top,power_mw,246.024
-tau_top,setup_slack_ns,-0.064079
+tau_top,power_mw,246.066
+tau_top,setup_slack_ns,-0.064036
 tau_top,synth_cells,50898
 tau_top,timed_endpoints,57741
-tau_top,wire_length_um,1.02885e+06
+tau_top,wire_length_um,1.02912e+06

@@ -111,15 +111,20 @@ the second attempt's (235), the same pins as before; the stage took each net's
 wires off and ran again. The third attempt began its first iteration with
 those 235 markers, ended it at 544, and then read 310, 277, 236 and, from the
 fifth iteration to the bound of 15, 235: the router keeps its markers from one
-attempt to the next, and the 235 it reports at the end are the two stopped
+attempt to the next, and the 235 it reports at the end equal the two stopped
 attempts' count. The router's own check (``drt::check_drc``, in a session of
 its own, by hand) read the written database in four boxes that hold all 235
-report markers and found 754 markers there (355 end-of-line keep-outs, 66
-metal spacing, 64 corner spacing, 59 end-of-line spacing, 19 minimum width,
+report markers and found 754 markers there (483 end-of-line keep-outs, 86
+metal spacing, 85 end-of-line spacing, 74 corner spacing, 26 minimum width,
 no short), every one of which it also finds at the same place in the route
 stage's database (``9_route_fix.odb``), where it finds 2 more; sign-off read
 that database's routing and DRC clean. The 38 hold cells' nets and the 226
-swaps changed nothing that this check sees.
+swaps changed nothing that this check sees. A whole-die check was stopped by
+the machine for memory (44 GB). The stage's log was later overwritten by an
+unintended second start of the stage (the make of a later check, after a
+change of comments in ``flow/top/eco_local.tcl``), which the machine stopped
+for memory before it wrote anything but ``10_eco_unrouted.odb`` again (the
+same size); the figures above were read from the first log.
 
 Timing after the ECO, as sign-off reads it (``make top-eco-report``,
 functional mode):
@@ -151,4 +156,85 @@ functional mode):
 Sign-off
 ========
 
-SIGNOFF_RESULT
+``make top-final`` then copied ``10_eco`` to ``final`` and wrote the GDS,
+the antenna report (0 violations) and the views.
+
+Both levels were signed off on the build directory with the tree of commit
+dbc84ec:
+
+* ``signoff run signoff/bank_partition.toml --record -j 2``: **SIGNOFF PASS**,
+  28 passed, setup +3.1 ps, hold +0.2 ps, as before.
+* ``signoff run signoff/tau_top.toml --record -j 12``: SIGNOFF FAIL, 25 passed;
+  failed: slack, levels; open: ir, electrical (58 min).
+
+  - ``slack`` failed only on two rows of the pending list under which nothing
+    fails any more: ``tau_top:slack:hold/*`` and
+    ``tau_top:slack:output_setup/func/*``. Hold: +5.5 ps at SS
+    (``u_feedthrough.stage1[59]``), +8.6 ps at TT, +4.5 ps at FF (the queue
+    macro's ``wen_in``, left alone by the ECO), the same in shift mode;
+    output setup +55.5 ps at ``ft_out[134]``. Setup -64.036 ps at SS (335 of
+    27,983 endpoints, 4.665 ns in all), under its row.
+  - ``levels`` failed because the partition's ``--release`` report predates
+    the comment change in ``rtl/fp32_minmax.sv`` (commit 1f428b3).
+  - ``electrical``: slew 254 pins at SS (worst ``e1_operand[135]$_DFF_P_/D``
+    at 0.6305 ns), 63 at TT, 54 at FF, under its row; capacitance none.
+  - ``ir``: 4.1681% and 4.4911%, the ``tool:`` row.
+  - routing, DRC (``drc`` 3 of 3), LVS, clocks (clock slew 50.7 ps at TT),
+    port skew, equivalence, gate-level simulation, mutants and the rest
+    pass.
+
+The project's checks on the sign-off exports and final databases:
+
+* ``make check-flat-timing``: fails at func SS on setup only (-64.0 ps, TNS
+  -4.7 ns); hold passes in every mode and corner (+6.9, +12.1 and +4.5 ps at
+  func SS, TT and FF; +4.3, +5.7 and +6.3 ps at shift SS, TT and FF); model
+  against flat timing as before (setup within 25.7 ps, hold within 51.8 ps, no
+  pin hidden).
+* ``make check-budgets``: functional mode fails, inputs up to 651.9 ps after
+  the edge (5 ports, worst ``u_part1/scan_in[2]``) and outputs needed up to
+  597.8 ps before it (71 ports); shift mode passes (1,726 budgets).
+* ``make check-scan-tau_top`` on the final databases: SCAN SHIFT PASS, 30
+  chains, 23,395 flops, longest 918, 6,095 bits compared.
+* ``make check-vt-tau_top`` on the final databases: 11.0% SLVT (20,269 of
+  184,043 cells).
+* ``make check-floorplan LEVEL=tau_top`` on a copy of the final database: the
+  top's floorplan targets are met.
+* ``make check-top-ir``: TOP IR PASS, 1.44% VDD and 1.83% VSS with each
+  partition's current along its straps.
+
+Against the better figure of the two earlier tops (the tops
+of c29c0ee and 14fbee2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Better of the two tops
+     - This top
+   * - Hold
+     - -4.9 ps at FF on one endpoint, SS and TT met
+     - met at SS, TT and FF (+5.5, +8.6, +4.5 ps)
+   * - Output setup
+     - met
+     - met (+55.5 ps at ``ft_out[134]``)
+   * - Slew
+     - 415 pins at SS, worst 0.648 ns
+     - 254 pins, worst 0.631 ns
+   * - Flat timing, hold
+     - fails func FF, shift SS, shift FF
+     - passes in every mode and corner
+   * - Port budgets, inputs
+     - up to 675.2 ps, 5 ports
+     - up to 651.9 ps, 5 ports
+   * - Setup
+     - -64.1 ps at SS
+     - -64.0 ps at SS
+   * - Clock slew
+     - 50.7 ps, met
+     - 50.7 ps, met
+
+With the two rows taken off the pending list, ``signoff run
+signoff/tau_top.toml --only slack -j 6`` (an output folder of its own) read
+SIGNOFF PARTIAL: slack open on the setup row alone, setup -64.036 ps and hold
++4.501 ps. The partition's ``--release`` run, which ``levels`` reads, is not
+yet made again on the RTL of commit 1f428b3.

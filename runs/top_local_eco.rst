@@ -236,5 +236,7 @@ of c29c0ee and 14fbee2):
 With the two rows taken off the pending list, ``signoff run
 signoff/tau_top.toml --only slack -j 6`` (an output folder of its own) read
 SIGNOFF PARTIAL: slack open on the setup row alone, setup -64.036 ps and hold
-+4.501 ps. The partition's ``--release`` run, which ``levels`` reads, is not
-yet made again on the RTL of commit 1f428b3.
++4.501 ps. ``signoff run signoff/bank_partition.toml --release -j 8`` on the
+same build then read **SIGNOFF PASS**, 29 passed, and ``signoff run
+signoff/tau_top.toml --only levels`` (an output folder of its own) passed
+``levels`` (SIGNOFF PARTIAL, since only that check ran).

@@ -36,14 +36,14 @@ records and comments in the RTL.
 
 | Level | `signoff run --record` | `signoff run --release` |
 |---|---|---|
-| `bank_partition` (build of `14fbee2`) | **SIGNOFF PASS**, 28 passed (again after commit `dbc84ec`) | **SIGNOFF PASS**, 29 passed |
+| `bank_partition` (build of `14fbee2`) | **SIGNOFF PASS**, 28 passed (again after commit `dbc84ec`) | **SIGNOFF PASS**, 29 passed (again after commit `dbc84ec`) |
 | `tau_top` (build of `14fbee2`, ECO of `dbc84ec`) | SIGNOFF FAIL, 25 passed; failed: slack, levels; open: ir, electrical | not run on this build |
 
 The top's run failed `slack` only on the pending list's rows for hold and for output setup at `ft_out[134]`,
 under which nothing fails any more (the rows are gone from `signoff/pending`), and `levels` because the partition's
 `--release` report predates the comment change in `rtl/fp32_minmax.sv` (commit `1f428b3`). With the pending list
-updated, `signoff run --only slack` reads slack open on setup alone (SIGNOFF PARTIAL); the partition's `--release`
-run, which `levels` reads, is not yet made again on the RTL of `1f428b3`. What stays
+updated, `signoff run --only slack` reads slack open on setup alone (SIGNOFF PARTIAL), and with the partition's
+`--release` run made again (SIGNOFF PASS, 29 passed) `signoff run --only levels` passes (SIGNOFF PARTIAL). What stays
 open at the top: setup (-64.0 ps at SS, 335 endpoints, TNS -4.7 ns, on the return assembler's path into `ret_data`
 and the return queue) and slew (254 pins at SS, worst 0.631 ns). Hold passes at SS, TT and FF in both modes (+5.5,
 +8.6 and +4.5 ps), output setup passes (+55.5 ps at `ft_out[134]`), and routing, DRC, LVS, capacitance, port skew

@@ -66,14 +66,14 @@ Every miss is on `signoff/pending` with its figure and cause. Each run has a rec
 | Flat timing | met in every mode and corner | build of `14fbee2` with the top's post-route ECO: fails only func SS setup (-64.0 ps, TNS -4.7 ns); hold passes in every mode and corner (+4.3 ps shift SS to +12.1 ps func TT), where before the ECO it failed in every one (-2.9 ps func FF to -14.6 ps shift SS); model vs flat: setup within 25.7 ps, hold within 51.8 ps, no pin hidden | `make check-flat-timing`, `runs/top_local_eco.rst`, `runs/top_repairs.rst` |
 | Hold | met at FF | partition: +0.2 ps at FF; top after the post-route ECO: +4.5 ps at FF (+5.5 ps at SS, +8.6 ps at TT), in both modes; before it -6.0 ps at FF (-11.4 ps at SS, -8.1 ps at TT) from the `ft_in` ports into the feedthrough's first flops; -4.9 ps at FF on the top of `c29c0ee`, -10.8 ps in the build of `1a3e239` | `runs/top_local_eco.rst`, `runs/top_repairs.rst`, `runs/build_1a3e239.rst` |
 | Routing, DRC, LVS | clean | partition clean; top of `14fbee2` with the post-route ECO: sign-off's routing, DRC and LVS pass, 0 antenna violations; the ECO's route reports the 235 router markers of its two stopped attempts, none of which the router's own check finds in the written database beside those it also finds in the route stage's (`runs/top_local_eco.rst`); tops of `c29c0ee` and `1a3e239` (the release) clean | `runs/top_local_eco.rst`, `runs/top_layer_rc.rst`, `runs/build_1a3e239.rst` |
-| Global route overflow, top | none | 0 tracks (build of `14fbee2`) | `runs/top_repairs.rst` |
+| Global route overflow, top | none | 0 tracks (build of `14fbee2`, route stage; the post-route ECO routed its 76 nets incrementally on that route) | `runs/top_repairs.rst`, `runs/top_local_eco.rst` |
 | IR drop | 3% per rail (partition 1%, top 2%) | partition within its limit; top by sign-off 4.17% VDD, 4.49% VSS on the builds of `1a3e239`, `29b4bf7`, `c29c0ee` and `14fbee2` (before and after the top's post-route ECO), only at the partitions' feed nodes (a `tool:` row); with each partition's current along its straps (`make check-top-ir`, build of `14fbee2` with the ECO) 1.44% and 1.83% | `runs/top_local_eco.rst`, `runs/top_route_layers.rst`, `runs/build_1a3e239.rst`, `runs/top_grid_blockage.rst` |
 | Electrical and clock limits | slew 320 ps, clock slew 60 ps at TT, port skew 45.5 ps | partition within every limit (clock slew 58.9 ps at TT); top of `14fbee2` with the post-route ECO: clock slew 50.7 ps, port skew met, 254 pins over the slew limit at SS (worst 0.631 ns; 448 and 0.666 ns before the ECO), none over capacitance (top of `c29c0ee`: 61.5 ps and 415 pins) | `runs/top_local_eco.rst`, `runs/top_repairs.rst`, `runs/top_layer_rc.rst` |
 | Partition utilization | 53% | 53.4% at the floorplan, 60.0% routed (the check allows 60% and fails by less than 0.05 points), builds of `1a3e239` and `14fbee2` | `make check-floorplan`, `runs/build_1a3e239.rst` |
 | Outline | 1.2:1, channels at most 12 um; fixed at RTL freeze: top at most 56,410 um2, partition at most 8,505 um2 | die 260.172 x 216.81 um (56,408 um2), partition 90.774 x 93.69 um (8,504.6 um2), sign-off goals pass; channel between the partition rows 7.86 um, and the top's floorplan check passes on the final top of `14fbee2`, again after the post-route ECO | `runs/build_1a3e239.rst`, `make check-floorplan LEVEL=tau_top` |
 | SLVT share | at most 25% of cells | partition 12.8%, all levels 11.0% with the top's post-route ECO (10.9% before it) | `make check-vt-*`, `runs/top_local_eco.rst` |
 | Cells, partition | about 24,000 | 26,777 synthesized, 31,132 routed (builds of `14fbee2` and `1a3e239`) | `runs/top_repairs.rst`, `runs/build_1a3e239.rst` |
-| Cells, top own | about 20,000 | 50,898 synthesized (2.5 times the estimate, within the size check), 59,477 routed | `runs/top_repairs.rst` |
+| Cells, top own | about 20,000 | 50,898 synthesized (2.5 times the estimate, within the size check), 59,477 routed, 59,515 with the post-route ECO's 38 hold cells (`make check-vt-tau_top` on the final top) | `runs/top_repairs.rst`, `runs/top_local_eco.rst` |
 | Scan | full scan, chains of about 1,000 flops or fewer | shift simulation passes on the final databases: partition 4 x 712; top 30 chains, 23,395 flops, longest 918 (again after the top's post-route ECO, which put a hold cell on one scan input) | `make check-scan-*`, `runs/top_repairs.rst`, `runs/top_local_eco.rst` |
 
 Closed: the specification and review table; coverage at both levels (in CI, and in every sign-off run); both
